@@ -1,0 +1,164 @@
+.. ============================================================================
+.. design_review.rst   Review findings, fixes and their covering tests
+.. ============================================================================
+
+=====================================
+Hash Match Engine: Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding that could be shown with a failing case is listed in the
+following table with its fix and the test or run that covers it. DR-01 to
+DR-12 come from the first review of the plan. DR-13 to DR-18 come from a
+second review, and each of them also held against the plan as first written.
+The testbench runs named here are described in the verification plan
+(Hash Match Engine: Verification, section 2), and the status of each run is
+kept there and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The front is not reloaded at the frame clear. With the front at 100
+       and numbering restarting at 0, the bundle of CU 1 is released before
+       any block of CU 0. With the front at 200 the bundle deadlocks.
+     - High
+     - CU numbers run on across frames, and the clear waits until the front
+       has reached the start bundle's CU less one (superseded by DR-13).
+     - Message model; bench run ``frame`` (frame changes after 100 and 200
+       CUs)
+   * - DR-02
+     - A core reset in mid-frame sets the front to a constant, and for half
+       of the CU numbers the first bundle after reset waits forever.
+     - High
+     - After a core reset or enable the front is unknown. The first bundle
+       is released at once and loads the front.
+     - Message model; bench run ``core_reset``
+   * - DR-03
+     - A reset of one domain alone flips a toggle and fires a BIST start or
+       a settings transfer on the other side.
+     - High
+     - Each reset is synchronized into both domains. Receivers are held idle
+       while either reset is asserted and track their synchronizer output.
+     - Bench run ``ring_reset``, swept over each ring-cycle phase
+   * - DR-04
+     - A BIST start under traffic empties the table while the front still
+       counts the inserts, and meets traffic at the macro ports.
+     - High
+     - An enable bit. Disable drains both inputs and sets idle. BIST starts
+       only while idle and is otherwise refused and flagged.
+     - Message model; bench run ``bist``, on RTL and the final netlist
+   * - DR-05
+     - Settings sampled at the barrier without an acknowledge can load a mix
+       of old and new bits.
+     - Medium
+     - Request and acknowledge with data held in the ring, refused writes
+       while busy, a shadow in the core applied at the barrier.
+     - Bench run ``settings``; crossings listed as qualified
+   * - DR-06
+     - A synchronous reset lets a port accept a transfer as reset is
+       asserted, and the transfer is lost.
+     - Medium
+     - Every ready output is gated by its domain's synchronized reset, which
+       also resets the logic at the same edge (see DR-17).
+     - Bench run ``reset_phase``
+   * - DR-07
+     - Result back-pressure lets a waiting probe's forwarding set change, so
+       the probe sees an old entry.
+     - High
+     - The forwarding set is captured at the macro read, nothing stalls
+       between the read and the result FIFO, and probes are accepted only
+       against FIFO space.
+     - Bank cycle model; bench run ``forward``
+   * - DR-08
+     - The filter tests the 8x8 sub-block. A 16x16 CU at (0,64) with lane
+       (8,72) matching (0,8) passes, but the CU's own block lands at (-8,0).
+     - High
+     - The bundle carries the CU's position and size, and the filter tests
+       the CU's own block.
+     - Reference model tests; bench run ``filter``
+   * - DR-09
+     - Eight probes per cycle cannot hold under uniformly random hashes.
+     - Decision
+     - Evenly spread hashes are defined per window of four bundles. The
+       random rate is measured and reported, not a target.
+     - Bench runs ``workload`` (balanced) and ``random``
+   * - DR-10
+     - The bank's M6 straps are counted in neither IR run.
+     - High
+     - The top's M7 straps cross each bank at a fixed pitch and offset, and
+       the bank's sign-off feeds its grid at those landing points.
+     - Bank and top IR runs (not yet run)
+   * - DR-11
+     - Hold buffers at the 1,152 macro inputs are missing from the size and
+       strip budgets.
+     - Medium
+     - Macro clock pins on an early branch, about 50 ps ahead of the
+       flip-flops. Remaining hold buffers are counted.
+     - Bank clock tree run (not yet run)
+   * - DR-12
+     - The minimum reset length was given two ways.
+     - Low
+     - 8 ring cycles (80 ns, 112 core cycles).
+     - Bench run ``reset_phase``
+   * - DR-13
+     - The new frame's clear can overtake the old frame's last blocks. Frame
+       A ends with CU 99 still in reconstruction when frame B's start bundle
+       (CU 0) arrives. The table is cleared, CU 99's blocks enter the new
+       frame's table, and the front jumps to 99.
+     - High
+     - CU numbers run on across frames. The clear waits until the front has
+       reached the start bundle's CU less one, except while it is unknown.
+     - Message model; bench run ``frame`` (start bundle while the last CU is
+       in reconstruction)
+   * - DR-14
+     - Disabling hangs when an accepted bundle waits for its front. The
+       recon input is closed, so the front never moves and idle never sets.
+     - High
+     - Disable closes the probe input at once and the recon input only when
+       every accepted bundle has been released.
+     - Message model; bench run ``bist``
+   * - DR-15
+     - A core reset early in a frame leaves both inputs deadlocked. The
+       record of the clear is lost, the start block of CU 0 waits for a
+       clear that only the next frame brings, and the bundle of CU 2 waits
+       behind it.
+     - High
+     - A recon start block of CU k passes once a bundle of CU k or later has
+       been released since the last reset or enable.
+     - Message model; bench run ``core_reset``
+   * - DR-16
+     - A core reset during a settings transfer blocks all later writes. The
+       core sees no event after reset, so no acknowledge comes and the ring
+       refuses every write until it is reset too.
+     - Medium
+     - The ring abandons a transfer or snapshot when it sees the core in
+       reset, and sends the settings and enable again (and restarts a
+       snapshot) when it sees the core leave reset.
+     - Bench run ``ring_reset``
+   * - DR-17
+     - An asynchronous reset assertion reaches running logic. Shadow bits
+       load unevenly near a ring reset, and the ready outputs drop at any
+       moment into running neighbours.
+     - Medium
+     - Both edges of each reset are synchronized in every receiving domain,
+       and that one signal drives the crossing logic, the synchronous reset
+       and the ready gating.
+     - Bench run ``reset_phase``; crossings check
+   * - DR-18
+     - Nothing prevents an enable during BIST. Inputs open while March C-
+       runs, probes read test patterns and the final emptying deletes
+       counted inserts.
+     - High
+     - Both inputs stay closed from the BIST start until the table has been
+       emptied. An enable written meanwhile takes effect then.
+     - Message model; bench run ``bist``

@@ -1,0 +1,421 @@
+.. ============================================================================
+.. specification.rst   Function, timing and floorplan of the engine
+.. ============================================================================
+
+=====================================
+Hash Match Engine: Specification
+=====================================
+
+1 Design
+========
+
+The hash match engine (HME) holds the intra-block-copy hash table of one
+screen-content AV1 encoder core. Reconstructed luma enters as one 8x8 block
+of 8-bit pixels (512 bits) per cycle. Each block is hashed to a 32-bit CRC-32C
+and its position is inserted into one of eight banks. Mode decision probes the
+table with up to eight source-block hashes per cycle, and each bank returns
+the four best block-vector candidates of each probe on its own result lane.
+
+The engine runs at 1.4 GHz (0.714 ns) at the SS corner (0.63 V, 100 C) in
+ASAP7. It is hierarchical. One hardened partition, ``hme_bank``, is placed
+eight times (``u_bank0`` to ``u_bank7``) around a horizontal spine that holds
+the top-level logic of ``hme_top``. The sizing parameter ``WAYS`` (ways per
+bucket) is 16, and 8 is accepted. Ports and registers are given in the
+interface document (Hash Match Engine: Interface).
+
+2 Units
+=======
+
+The top level holds the units in the following table.
+
+==================== ================== =======================================
+Unit                 Module             Function
+==================== ================== =======================================
+Hash generator       ``hme_hash_gen``   Registers the block, computes CRC-32C
+                                        in two stages, forms the insert
+Sequencer            ``hme_sequencer``  Tracks the front, holds bundles, runs
+                                        the frame barrier, enable and idle
+Probe crossbar       ``hme_probe_xbar`` Per-bank probe queues, bank probe
+                                        ports, result slices
+Ring node            ``hme_ring_node``  CSR ring node on ``ring_clk``, the
+                                        crossings and BIST start
+Reference pipeline   ``hme_ref_pipe``   Two stages of the reference bus
+==================== ================== =======================================
+
+Each bank holds the units in the following table.
+
+==================== ==================== =====================================
+Unit                 Module               Function
+==================== ==================== =====================================
+Bucket table         ``hme_bucket_table`` Eight macros, fill state, insert
+                                          path, March C- BIST
+Probe pipeline       ``hme_probe_pipe``   Tag compare, forwarding, valid-region
+                                          filter, vector cost
+Sorter               ``hme_sorter``       Best four by cost, result FIFO and
+                                          result port
+==================== ==================== =====================================
+
+Macros, clock gates, synchronizers and reset synchronizers are reached
+through the wrappers ``hme_sram_128x64``, ``hme_clock_gate``, ``hme_sync`` and
+``hme_reset_sync``.
+
+3 Hash and table
+================
+
+3.1 Hash
+--------
+
+The hash is CRC-32C (polynomial 0x1EDC6F41, reflected, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF) over the 64 pixels of the block in raster
+order, pixel (0,0) first. The check value of the ASCII string "123456789" is
+0xE3069283. Probe hashes are computed by the same rule outside the engine.
+
+The hash is split as in the following table.
+
+========== ============================================
+Bits       Use
+========== ============================================
+2:0        Bank
+9:3        Bucket within the bank
+31:10      Check tag source; the tag is bits
+           ``[10 +: TAG_BITS]``
+========== ============================================
+
+3.2 Buckets and entries
+-----------------------
+
+A bucket is one row across the bank's eight 128x64 macros (512 bits) and
+holds ``WAYS`` entries of ``512/WAYS`` bits. Way ``w`` occupies bits
+``[w*E +: E]`` of the row, with ``E = 512/WAYS``, so macro ``m`` holds bits
+``[64*m +: 64]``. An entry holds the fields in the following table, from bit 0
+up, and unused bits are 0.
+
+========== ===========
+Field      Width
+========== ===========
+x          9
+y          9
+tag        TAG_BITS
+========== ===========
+
+Each bucket has a fill state in flip-flops: a write pointer of
+``log2(WAYS)`` bits and a full flag. Ways below the pointer, or every way
+once the bucket is full, are valid. An insert writes the way at the pointer,
+which is the oldest way once the bucket is full, and advances the pointer;
+at the wrap the full flag is set. The macro's bit mask limits each write to
+its own way. Reset and the frame clear empty every bucket in one cycle, so
+the macros are never initialized. The age of a valid way is its distance
+behind the pointer: the way just written has age 0.
+
+3.3 Macro
+---------
+
+``fakeregfile_128x64`` has one read and one write port, both on ``core_clk``.
+A read registers its address at the rising edge and gives the word after the
+clock-to-output time. A write takes effect at the rising edge, for the bits
+set in the mask. A read of a word that is written at the same edge returns X
+in the written bits, so the design never reads a word in the cycle it is
+written. The project's own model of the macro behaves so.
+
+4 Ordering rules
+================
+
+4.1 Front and release
+---------------------
+
+Every recon block carries its CU number (8 bits, modulo 256), a last-block
+flag and a start flag. The reconstruction front is the newest CU whose last
+block has been dispatched to the banks. A bundle of CU ``k`` is released to
+the crossbar when the front has reached ``k-1``, which is tested as
+``(front - k + 1) mod 256 < 128``. At most 127 CUs may be in flight between
+the recon and probe inputs. The front is unknown after a core reset and after
+the engine is enabled. The first bundle is then released at once and loads
+the front with its CU number less one.
+
+A probe observes a prefix of its bank's insert stream, which holds at least
+every insert of CUs before its own. Any later insert is a position that the
+valid-region filter rejects for this CU, so the one visible freedom is an
+entry evicted by a later insert. At the bank's own ports the rule is exact: a
+probe sees every insert that reached the bank at least one cycle earlier,
+with its eviction. The release path is at least one cycle longer than the
+insert path, so the probe of CU ``k`` reaches its bank after the last insert
+of CU ``k-1``.
+
+4.2 Forwarding
+--------------
+
+An insert updates the fill state in the cycle it reaches the bank and is
+written to its macro two edges later. A probe reads the fill state and the
+macro together, so the fill state can show a way that the macro does not hold
+yet. The probe pipeline captures the write register (the insert that the
+macro writes at the probe's read edge) with the probe, and uses that entry in
+place of the macro's bits for its way. The captured set does not change
+later, because nothing stalls between the macro read and the result FIFO.
+
+4.3 Frame barrier
+-----------------
+
+CU numbers run on across frames, so the front needs no reload at a frame
+change and a late block of the old frame cannot pass the barrier early. When
+the bundle with ``probe_start`` of CU ``k`` reaches the sequencer, the
+sequencer waits until the front has reached ``k-1`` (or is unknown) and every
+result of earlier bundles has been delivered. It then dispatches the clear to
+every bank in the insert slot, applies the settings shadow, loads the front
+with ``k-1`` and releases the bundle. The recon block with ``recon_start`` of
+CU ``k`` waits at the recon input until a bundle of CU ``k`` or later has been
+released since the last reset or enable, which the start bundle is. The same
+rule lets a start block pass after a core reset once traffic has resumed with
+a later CU.
+
+4.4 Enable, idle and BIST
+-------------------------
+
+Clearing ``enable`` closes the probe input at once and the recon input once
+every accepted bundle is released, so that a bundle held for its front can
+still be released. When every accepted probe has delivered its result and
+every accepted block other than a held start block has been dispatched, the
+core sets ``idle``. Setting ``enable`` opens both inputs, with the front
+unknown. A BIST start is accepted only while the core is idle. The inputs stay
+closed from the start until BIST has emptied the table, and an ``enable``
+written meanwhile is applied then. A start at any other time is refused and
+sets ``bist_refused``.
+
+BIST runs March C- on every macro, with the elements {up w0; up r0 w1; up r1
+w0; down r0 w1; down r1 w0; up r0} over all 128 words with all-0 and all-1
+data, reading and writing a word in separate cycles. It takes at most 4,096
+core cycles. ``bist_pass`` is set when no bank failed.
+
+5 Pipeline and latency
+======================
+
+A probe returns its result within 20 cycles without contention. The planned
+stages, from the probe's acceptance to valid at ``result_``, are listed in the
+following table.
+
+=========================================== ============================ ======
+Stage                                       Where                        Cycles
+=========================================== ============================ ======
+Probe input register, sequencer check       Spine centre                 2
+Crossbar decode and queue write             Spine centre, then segment   2
+Queue read to bank input register           Spine segment, bank edge     1
+Fill-state read and macro read              Bank                         2
+Tag compare and forwarding                  Bank                         1
+Valid-region filter and vector cost         Bank                         2
+Top-four sorter                             Bank                         3
+Bank result register and result slice       Bank edge, spine segment     2
+Total                                                                    15
+=========================================== ============================ ======
+
+A bank accepts a probe only against free space in its result FIFO, counting
+every probe in flight from its input register onwards, so back-pressure stops
+probes at the bank's input and never inside the pipeline. Each bank reads one
+bucket per cycle, so its load must stay at or below one probe per cycle.
+
+Throughput is eight probes per cycle, with one insert per cycle at the same
+time, when the hashes are evenly spread and the front is ahead of the probes.
+Evenly spread means that every bank receives the same number of probes in
+every window of four bundles. Under uniformly random hashes each bank's load
+is exactly one, so no finite queue reaches eight. That rate is measured and
+reported, and is not a target.
+
+6 Matching, filter and cost
+===========================
+
+A way matches when it is valid and its tag equals the probe's tag. A
+candidate at position ``c``, matched by the lane at position ``l``, gives the
+vector ``v = c - l`` for the whole CU.
+
+6.1 Valid region
+----------------
+
+The filter applies the intra-block-copy block vector constraints of the AV1
+specification, in the form that the reference encoder applies them, to the
+CU's own block, that is the block at the CU's position plus ``v``, with the CU's width
+and height. In units of 8 pixels, with the CU at (cx, cy) of size (w, h),
+tile bounds x0, x1, y0, y1 (end exclusive) and ``S = 8`` (64 pixels) or
+``S = 16`` (128 pixels) for the superblock, the candidate is kept when every
+condition in the following table holds.
+
+======= ===================================================================
+Step    Condition
+======= ===================================================================
+Tile    ``cx+vx >= x0``, ``cy+vy >= y0``, ``cx+vx+w <= x1``,
+        ``cy+vy+h <= y1``
+Delay   ``src_sb64 < active_sb64 - 4``
+Wave    ``src_row <= act_row`` and
+        ``src_col < act_col - 4 + G * (act_row - src_row)``
+======= ===================================================================
+
+The terms are as follows, with integer division rounding down.
+
+- ``act_row = cy / S`` and ``act_col = cx / 8``.
+- ``src_row = (cy+vy+h-1) / S`` and ``src_col = (cx+vx+w-1) / 8``.
+- ``W = (x1 - x0 - 1) / 8 + 1``, the tile width in 64-pixel columns.
+- ``active_sb64 = act_row * W + act_col`` and
+  ``src_sb64 = src_row * W + src_col``.
+- ``G = 5`` for 64-pixel and ``G = 6`` for 128-pixel superblocks.
+
+The delay term is the 256-pixel delay (four 64-pixel columns).
+
+6.2 Cost and ranking
+--------------------
+
+The vector cost is the L1 distance between the candidate vector and the
+bundle's predicted vector, ``|vx - px| + |vy - py|``, in units of 8 pixels
+(11 bits). The result holds the four kept candidates of lowest cost, sorted
+by cost and then by age, the newer entry first. A forwarded insert is newer
+than every way of the macro.
+
+7 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table.
+
+============== ============== ========== ========== ===========================
+Clock          Port           func       shift      Uncertainty (hold, setup)
+============== ============== ========== ========== ===========================
+``core_clk``   ``core_clk``   0.714 ns   5.0 ns     8 ps, 21 ps
+``ring_clk``   ``ring_clk``   10.0 ns    5.0 ns     8 ps, 21 ps
+============== ============== ========== ========== ===========================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis, and every port is held to 2.0 ns in and
+out, the same 40% of the period as the ring's 4 ns. In ``func`` the scan
+inputs and outputs carry no data and are cut by exceptions with a written
+reason.
+
+Each reset is asserted and released through ``hme_reset_sync``, a two-stage
+synchronizer on both edges, in each domain. Its output is the domain's
+synchronous reset and gates every ready output of the domain, so that the two
+change at the same edge and no port accepts a transfer while the logic behind
+it is in reset. An asynchronous assertion therefore never reaches running
+logic or a neighbour's flip-flops. In ``test_mode`` the synchronizer is
+bypassed.
+
+Each reset is also synchronized into the other domain, and the receiving side
+of every crossing is held idle while either reset is asserted. A toggle
+receiver takes its previous value from its synchronizer output while held, so
+a reset of one side alone creates no event on the other. The minimum reset
+length is 8 ring cycles (80 ns, 112 core cycles). It covers two ring cycles to
+enter reset, the synchronizers into the other domain (two cycles and one of
+margin) and a handshake round trip of four ring cycles.
+
+The crossings are listed in the following table.
+
+============================ ========== =======================================
+Crossing                     Direction  Scheme
+============================ ========== =======================================
+Settings and enable          ring to    Request and acknowledge toggles; the
+                             core       ring holds the data until acknowledged
+BIST start                   ring to    Toggle synchronizer
+                             core
+BIST status, idle, enabled   core to    Two-stage synchronizers
+                             ring
+Counter snapshots            core to    Request and acknowledge with held data
+                             ring
+``core_rst_n``,              each into  Reset synchronizers
+``ring_rst_n``               both
+============================ ========== =======================================
+
+When the ring sees the core enter reset, it abandons a transfer or snapshot
+in flight and sends nothing further. When it sees the core leave reset, it
+sends the settings and enable again and restarts a requested snapshot. An
+acknowledge can therefore never be lost between the two resets.
+
+8 Floorplan
+===========
+
+The die is 490 x 245 um (2:1). The eight banks stand in two rows of four
+around a horizontal spine 45 um high. Banks 0 to 3 are placed west to east in
+the north row in orientation R0, and banks 4 to 7 in the south row in MX, so
+that every bank's pins face the spine. Bank ``b`` sits above or below bank
+``b+4``. Channels between banks are 10 um wide (12 um at most), and the die
+margin is 6 um.
+
+The die sizes follow from the bank. Eight macros take
+8 x 8.36 x 33.6 = 2,247 um2. At the first estimate of about 5,000 um2 of
+cells, the bank needs (2,247 + 5,000) / 0.63 = 11,500 um2 of core at 63%
+utilization, so the bank is about 112 x 94 um. The width is
+4 x 112 + 3 x 10 + 2 x 6 = 490 um, and the height 2 x 94 + 45 + 2 x 6 =
+245 um. The sizes are set again from the first synthesis.
+
+Inside a bank, the macros stand in four columns of two at the edge away from
+the spine. Each column's pins face west into a logic strip of about 18 um
+that holds the read registers, tag compare, filter and cost of that column's
+four ways. The sorter, fill state, insert path and port registers lie along
+the spine edge, with the pins grouped by interface around the middle of that
+edge. The spine is divided into four segments, one under each bank column,
+each holding the probe queues and result slices of its two banks. The hash
+generator, sequencer and crossbar centre sit in the middle of the spine,
+under the recon pins (north) and the probe pins (south). The ring node sits at
+the west end beside the ring and test pins. The reference-bus stages sit at
+one third and two thirds of the die width, so the three wire segments are
+equal. Top-level signals cross the banks on M7 only.
+
+The bank's port budget is 0.45 ns outside the bank, for each port, since
+every bank port is registered. That leaves 0.714 - 0.45 - 0.021 = 0.243 ns
+inside the bank for a pin-to-flop path.
+
+9 Power grid and IR drop
+========================
+
+The banks route signals to M6 and the top to M7, and M8 and M9 carry power.
+A bank has M1 rails, M5 straps over the cells and over each macro's M4 supply
+pins, and M6 straps that are its supply pins. The top has M7 straps that land
+on the banks' M6, and wide M8 and M9 straps. Bumps at 50 um pitch, alternating
+VDD and VSS, over the whole outline are the top's supply sources.
+
+The top's M7 straps cross each bank at a fixed pitch and offset in the bank's
+own frame, which the MX copies keep. The bank's sign-off feeds its grid at
+those landing points on M6, so the drop along the bank's M6 counts in the
+bank's share. The limit of 3% per rail at 1.25 times the virus power is 2.4%
+at the virus power, since static drop is linear in current. The drops of the
+two levels add, and the limit is shared as 0.6% in the bank and 1.8% at the
+top. Each macro counts 3 mW with both ports busy, which is an estimate. The
+placeholder energy tables of the macro's Liberty are left out of the power
+view.
+
+The power virus reads in every bank on every cycle with an insert every
+cycle, hits the tag in all ways, so the filters and sorters switch, and
+toggles the reference bus every cycle. Its standard-cell power must be at
+least 1.4 times that of the sustained workload.
+
+10 Clock tree and test
+======================
+
+The core clock enters at the south centre and runs along the spine as a trunk
+with a tap at each segment. Each bank's clock pin sits at the middle of its
+spine edge. The top's tree is balanced against the banks' own insertion
+delay. Skew is held to 60 ps among the flip-flops of a bank and to 120 ps
+across the hierarchy. The macro's only Liberty view is typical, so its 50 ps
+hold applies at every corner. The macros' clock pins therefore hang on an
+early branch of the bank's tree, about 50 ps ahead of the flip-flops, which
+the macro input paths can afford in setup.
+
+Every flip-flop is scanned except the synchronizer stages. A bank has two
+chains, and the top has seventeen. Chains 0 to 15 each pass through one bank
+chain (chain ``c`` of bank ``b`` is top chain ``2b+c``) and a segment of
+top-level core flip-flops, and chain 16 holds the ``ring_clk`` flip-flops.
+Clock gates are inserted by synthesis, with the test enable driven by
+``scan_en`` or ``test_mode``. ASAP7 scan flip-flops have no asynchronous
+reset, so the design uses synchronous resets outside the reset
+synchronizers.
+
+11 Sizes
+========
+
+The specification estimates 33,000 instances per bank and 36,000 at the top,
+about 300,000 in all with 64 macros. The main contributors are listed in the
+following table.
+
+====== ========================================================================
+Level  Main contributors
+====== ========================================================================
+Bank   512-bit read register, 16 tag comparators, forwarding, 16 valid-region
+       filters and cost units, a 16-to-4 sorter, fill state, result FIFO, BIST
+Top    512-bit recon register and CRC tree, 1,026 reference-bus flip-flops,
+       eight probe queues with eight write ports, eight result slices, ring
+       node
+====== ========================================================================
+
+At most 25% of instances are SLVT.

@@ -1,0 +1,48 @@
+# ============================================================================
+# tools.mk   Tool commands and options for synthesis and layout
+# ============================================================================
+
+THREADS          ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ----------------------------------------------------------------------------
+SYNTH             = gatesyn
+SYNTH_SCRIPT      = tools/synth.tcl
+SYNTH_EFFORT     ?= medium
+SYNTH_SDC_DIR     = /opt/signoff
+
+# SLVT cells are priced 20% above their RVT twins, for less leakage and
+# margin to the specification's 25% share (bank 3.4% here, 8.9% at the
+# tool's default of 0.04).
+SYNTH_LEAK_PRICE ?= 0.2
+
+# $(call synthesize,TOP,FILES,SDC,BLACKBOXES,PARAMETERS,NETLIST)
+define synthesize
+	@mkdir -p $(dir $(6))logs
+	@echo "synthesis: $(1)"
+	@SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
+	SYNTH_BLACKBOXES='$(4)' SYNTH_PARAMETERS='$(5)' SYNTH_NETLIST='$(6)' \
+	SYNTH_REPORTS='$(dir $(6))reports' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIB)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(CELL_LEFS) $(MACRO_LEF)' \
+	SYNTH_CLOCK_GATE='$(CLOCK_GATE)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(dir $(6))logs/1_synth.log 2>&1 \
+	  || { tail -20 $(dir $(6))logs/1_synth.log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Layout: laypnr
+# ----------------------------------------------------------------------------
+PNR               = laypnr -exit
+PNR_HOOKS         = $(CURDIR)/tools/hooks
+
+# $(call layout,SCRIPT,RESULTS,STAGE)
+define layout
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "layout: $(3)"
+	@RESULTS_DIR='$(CURDIR)/$(2)' STAGE='$(3)' HOOKS_DIR='$(PNR_HOOKS)' \
+	$(layout_env) $(PNR) $(1) > $(2)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(2)/logs/$(3).log; exit 1; }
+endef

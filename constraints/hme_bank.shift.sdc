@@ -27,7 +27,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ----------------------------------------------------------------------------
 # Test pins
 # ----------------------------------------------------------------------------
+# Shift holds the scan enable high through the whole mode.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens the clock gates and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

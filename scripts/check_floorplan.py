@@ -171,10 +171,12 @@ def check_bank(design, sizes):
           f"{len(columns)} columns holding {per_column} (4 columns of 2)")
 
     height = sizes[MACRO_MASTER][1]
-    top_gap = max(core[3] - (c[3] + height) for c in macros)
+    column_tops = [max(c[3] + height for c in macros if round(c[2], 1) == x) for x in columns]
+    top_gap = max(core[3] - top for top in column_tops)
     lowest = min(c[3] for c in macros)
     check("macros_away_from_spine", top_gap <= 2.0 and lowest > core[1] + (core[3] - core[1]) / 4,
-          f"top gap {top_gap:.2f} um, lowest macro at {lowest - core[1]:.1f} um above the spine edge")
+          f"columns end {top_gap:.2f} um below the far edge at most, lowest macro "
+          f"{lowest - core[1]:.1f} um above the spine edge")
 
     strip = min(c[2] for c in macros) - core[0]
     gaps = [columns[i + 1] - (columns[i] + sizes[MACRO_MASTER][0]) for i in range(len(columns) - 1)]
@@ -292,7 +294,8 @@ def check_top(design, sizes):
 # ----------------------------------------------------------------------------
 def check_settings(level, path):
     text = open(path).read()
-    match = re.search(r"set_routing_layers\s+.*-signal\s+\S*?-?(M\d+)", text)
+    match = (re.search(r"set_routing_layers\s+.*-signal\s+\S*?-?(M\d+)", text)
+             or re.search(r"^set\s+signal_layers\s+\S*?-?(M\d+)\s*$", text, re.MULTILINE))
     top = match.group(1) if match else None
     want = "M6" if level == "bank" else "M7"
     check("routing_layers", top == want, f"signal routing up to {top} in {path} ({want})")

@@ -17,7 +17,8 @@ TOP_RTL       ?= $(RTL_FILES)
 BANK_SDC      ?= constraints/hme_bank.func.sdc
 TOP_SDC       ?= constraints/hme_top.func.sdc
 
-.PHONY: all synth-bank synth-top floorplan-bank place-bank clean-bank clean-top
+.PHONY: all synth-bank synth-top floorplan-bank place-bank route-bank views-bank gds-bank \
+        clean-bank clean-top
 all: place-bank synth-top
 
 # ----------------------------------------------------------------------------
@@ -69,10 +70,18 @@ $(TOP)/synth/hme_top.v: $(TOP)/synth/hme_top.stamp
 # ----------------------------------------------------------------------------
 # Bank layout
 # ----------------------------------------------------------------------------
+# Fast (FF, 0.77 V, 25 C) and typical (TT, 0.70 V, 0 C) twins of the slow
+# libraries
+FAST_LIBS      = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS   = $(subst _SS_,_TT_,$(SLOW_LIBS))
+CELL_GDS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 layout_env = FLOW_DIR='$(CURDIR)/flow' PLATFORM_DIR='$(PLATFORM_DIR)' \
              THREADS='$(THREADS)' TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' MACRO_LEF='$(MACRO_LEF)' \
-             SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIB='$(CURDIR)/$(MACRO_LIB)' \
+             SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+             TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIB='$(CURDIR)/$(MACRO_LIB)' \
+             CELL_GDS='$(CELL_GDS)' \
              DONT_USE='$(DONT_USE)' $(level_env)
 
 $(BANK)/%: level_env = DESIGN=hme_bank SDC_FILE='$(CURDIR)/$(BANK_SDC)' \
@@ -101,9 +110,55 @@ $(eval $(call bank_stage,2_6_scan,scan,$(BANK)/2_5_pdn.odb flow/common/scan.tcl)
 $(eval $(call bank_stage,3_1_gplace,global_place,$(BANK)/2_6_scan.odb))
 $(eval $(call bank_stage,3_2_resize,resize,$(BANK)/3_1_gplace.odb))
 $(eval $(call bank_stage,3_3_dplace,detail_place,$(BANK)/3_2_resize.odb flow/common/report.tcl))
+$(eval $(call bank_stage,3_4_chains,scan_chains,$(BANK)/3_3_dplace.odb flow/common/scan.tcl))
+$(eval $(call bank_stage,4_1_cts,clock_tree,$(BANK)/3_4_chains.odb flow/common/report.tcl))
+$(eval $(call bank_stage,4_2_repair,cts_repair,$(BANK)/4_1_cts.odb flow/common/report.tcl))
+$(eval $(call bank_stage,5_1_grt,global_route,$(BANK)/4_2_repair.odb flow/common/report.tcl))
+$(eval $(call bank_stage,5_2_route,detail_route,$(BANK)/5_1_grt.odb flow/common/report.tcl))
+$(eval $(call bank_stage,6_1_fill,fill,$(BANK)/5_2_route.odb))
+$(eval $(call bank_stage,6_2_final,final,$(BANK)/6_1_fill.odb flow/common/report.tcl))
+$(BANK)/final/hme_bank.def $(BANK)/final/hme_bank.v: $(BANK)/6_2_final.odb ;
 
 floorplan-bank: $(BANK)/2_6_scan.odb
 place-bank: $(BANK)/3_3_dplace.odb $(BANK)/3_3_dplace.png
+route-bank: $(BANK)/final/hme_bank.def $(BANK)/6_2_final.png
+
+# ----------------------------------------------------------------------------
+# Bank hand-off
+# ----------------------------------------------------------------------------
+# Each corner's timing view and parasitics come from a session of their
+# own, with constraints that leave the inputs undriven, so that the top's
+# own drivers are not counted twice.
+view_corner_ss = slow
+view_corner_tt = typical
+view_corner_ff = fast
+BANK_VIEWS     = $(BANK)/views/hme_bank.lef \
+                 $(foreach tag,ss tt ff,$(BANK)/views/hme_bank_$(tag).lib)
+
+$(BANK)/views/hme_bank.sdc: $(BANK_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+.PRECIOUS: $(BANK)/views/hme_bank_%.stamp
+$(BANK)/views/hme_bank_%.stamp: $(BANK)/6_2_final.odb $(BANK)/views/hme_bank.sdc \
+                                flow/bank/views.tcl $(BANK_COMMON) FORCE
+	$(update_stamp)
+
+$(BANK)/views/hme_bank_%.lib: level_env = DESIGN=hme_bank VIEW_TAG=$* VIEW_CORNER=$(view_corner_$*) \
+                                SDC_FILE='$(CURDIR)/$(BANK)/views/hme_bank.sdc'
+$(BANK)/views/hme_bank_%.lib: $(BANK)/views/hme_bank_%.stamp
+	$(call layout,flow/bank/views.tcl,$(BANK),views_$*)
+
+$(BANK)/views/hme_bank.lef: $(BANK)/6_2_final.odb flow/bank/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,flow/bank/abstract.tcl,$(BANK),views_lef)
+
+$(BANK)/final/hme_bank.gds: $(BANK)/6_2_final.odb flow/bank/gds.tcl tools/hooks/write_gds.tcl \
+                            flow/bank/settings.tcl
+	$(call layout,flow/bank/gds.tcl,$(BANK),gds)
+
+views-bank: $(BANK_VIEWS)
+gds-bank: $(BANK)/final/hme_bank.gds
 
 # Picture of the placed bank, drawn by OpenROAD from the DEF
 OPENROAD      ?= openroad
@@ -117,3 +172,5 @@ clean-bank:
 	rm -rf $(BANK)
 clean-top:
 	rm -rf $(TOP)
+
+include flow/top/rules.mk

@@ -7,3 +7,11 @@ bank_place_1,9aa8fe2 + working tree (rtl 86186bf6ca63),hme_bank,dplace,0.017,0.0
 bank_place_strips,9aa8fe2 + working tree (rtl 86186bf6ca63),hme_bank,gplace,,,,,,,,failed: GPL-0301 (134% outside the way strips); inclusive regions act as fences; not kept
 bank_synth_2,9aa8fe2 + working tree (rtl fd8497c4591a),hme_bank,synth,0.004,0.000,,,,22531,3885.1,WAYS=16; estimate of synthesis; 7498 registers; 166 clock gates; SLVT 2.1%
 bank_place_2,9aa8fe2 + working tree (rtl fd8497c4591a),hme_bank,dplace,0.005,0.000,0.009,0,,24580,4609.7,ideal clocks; core 117.72 x 92.07 um; utilization 63.9%; worst path way age to sorter key (16 cells)
+bank_cts_1,d306d69 + working tree (bank flow to GDS),hme_bank,cts,0.022,0.000,0.010,,,26341,4783.7,after the tree and repair at SS and FF; flop skew 23.8 ps SS; macro clock lead 47 to 49 ps SS and 21 to 23 ps FF; 1435 hold cells (12 at macro inputs); worst macro-input hold +9.4 ps FF before repair
+bank_route_0,d306d69 + working tree (bank flow to GDS),hme_bank,droute,0.020,0.000,0.011,0,1384,27063,4842.7,failed: router did not close; markers all at the macro pin faces (M4 spacing and end-of-line keep-out); pins reached by vias from M5
+bank_route_1,d306d69 + working tree (bank flow to GDS),hme_bank,final,0.029,0.000,0.009,0,0,27074,4847.6,M5 closed over the macro pin strips; filler and decap placed; views and GDS written; signoff --only timing and layout groups passed (setup 0.032 hold 0.008); skew 24.7 ps
+bank_hold_6,d306d69 + working tree (bank flow to GDS),hme_bank,final,,0.000,0.006,0,0,26634,,hold margin 6 ps for comparison; 1748 hold cells against 2160 at 10 ps; not kept
+top_place_1,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.270,-17.102,0.064,0,,64202,10833.3,placed-bank views; reference stages fixed; probe queues drawn to the spine centre; queue-to-bank paths -262 ps
+top_place_2,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.178,-11.234,0.065,,,,,queue entries fixed beside their banks; broadcast trees of electrical repair too slow
+top_place_3,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.085,-0.766,0.067,0,,64097,10816.1,setup repair at placement; worst path core_rst_n to result_valid
+top_place_4,d306d69 (top netlist 74cd19a5b4d4),hme_top,dplace,-0.076,-0.675,0.063,0,,64329,10933.4,routed-bank views; repair closes reachable ends; worst core_rst_n to ref_out_valid; 1.3% of die above detailed-route fill

@@ -76,6 +76,12 @@ set top_m7_offset          2.7
 set scan_enable            scan_en
 # Gates that synthesis infers take the same test enable as those of the RTL.
 set gate_test_enable       test_mode
+set scan_chains            2
+# Stripe width of the chain's up and down runs, about twice the flop pitch
+set scan_stripe_width      2.4
+set scan_port_buffer       BUFx2_ASAP7_75t_R
+# A synchronizer's first stage never ends a chain.
+set scan_keep_off_end      {*stage1*}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -84,3 +90,67 @@ set placement_density      0.62
 set placement_seed         1
 # Tie cells are copied so that none feeds pins farther than this (um)
 set tie_separation         10.0
+
+# ----------------------------------------------------------------------------
+# Timing behind the tree
+# ----------------------------------------------------------------------------
+# The flow times one mode with the test pins free and the scan ports on the
+# functional budget (ps), so that repair sees the shift paths too.
+set test_pins              {scan_en test_mode}
+set scan_inputs            {scan_in*}
+set scan_outputs           {scan_out*}
+set scan_clock             core_clk
+set scan_port_delay        450
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_root_buffer        BUFx12_ASAP7_75t_L
+set cts_buffers            {BUFx12_ASAP7_75t_L}
+# Skew and slew at the slow corner (ps); the tree keeps a share of the
+# skew for routing, and the sign-off slew limit of 60 ps holds at typical.
+set cts_max_skew           30
+set cts_max_slew           60
+# The macros' typical view asks 50 ps of hold at every corner, so their
+# clock pins hang on their own branch that leads the flip-flops by about
+# this much (ps, slow corner). The branch cells are tried in this order.
+set macro_clock            core_clk
+set macro_clock_pins       {rclk wclk}
+set macro_clock_lead       50
+set macro_clock_cells      {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Each macro's own buffer stands this far west of its clock pins (um).
+set macro_clock_buffer_gap 2.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Margins (ps) for routing and for the top, where flat timing read hold a
+# few ps worse than the block alone
+set repair_setup_margin    10
+set repair_hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Layers closed over the macro's pin strip, from its west edge to where its
+# own M4 obstruction begins (um)
+set macro_pin_closed_layers {M5}
+set macro_pin_strip        0.1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Largest first, decap ahead of plain filler. The filler takes the Vt of
+# its neighbours, so every flavour is offered.
+set fill_cells             {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Cells that the kit ships without a layout
+set gds_empty_cells        {fake.*}

@@ -29,8 +29,8 @@ proc report_placement_figures {} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  array set area {cells 0.0 taps 0.0 macros 0.0}
-  array set count {cells 0 taps 0 macros 0 buffers 0 registers 0 SLVT 0}
+  array set area {cells 0.0 taps 0.0 macros 0.0 fill 0.0}
+  array set count {cells 0 taps 0 macros 0 fill 0 buffers 0 registers 0 SLVT 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -39,6 +39,8 @@ proc report_placement_figures {} {
       set kind macros
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set kind taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set kind fill
     } else {
       set kind cells
       if {[string match *_ASAP7_75t_SL $name]} { incr count(SLVT) }
@@ -57,6 +59,7 @@ proc report_placement_figures {} {
   puts $fp [format "slvt_pct          %10.1f" [expr {100.0 * $count(SLVT) / max(1, $count(cells))}]]
   puts $fp [format "taps              %10d" $count(taps)]
   puts $fp [format "macros            %10d" $count(macros)]
+  puts $fp [format "fill_cells        %10d" $count(fill)]
   puts $fp [format "utilization_pct   %10.1f" \
     [expr {100.0 * ($area(cells) + $area(taps) + $area(macros)) / $core_area}]]
   close $fp
@@ -69,4 +72,168 @@ proc report_placement_figures {} {
 proc report_congestion {} {
   set file $::reports_dir/$::stage.congestion.rpt
   global_route -allow_congestion -congestion_report_file $file -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Early and late arrival of the rising clock edge at a pin, in ps
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Clock pins of the flip-flops, without clock gates and macros
+proc flop_clock_pins {} {
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell_name in $blocks || [string match ICG* $cell_name]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Clock pins of the registers that start or end a port path
+proc port_register_clock_pins {} {
+  set pins {}
+  foreach end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end startpoint]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend clock_pins [get_full_name $clock_pin]
+    }
+  }
+  return [get_pins [lsort -unique $clock_pins]]
+}
+
+# Latency and skew of the flip-flops, the offset of the port registers from
+# their mean, and the lead of each macro's clock over it, at every corner.
+# Skew is the spread of the mean of early and late arrival; the derated
+# spread takes the latest late against the earliest early arrival.
+proc report_clock_figures {macros} {
+  set fp [open $::reports_dir/$::stage.clock w]
+  set flops [flop_clock_pins]
+  set port_flops [lmap pin [port_register_clock_pins] {get_full_name $pin}]
+  puts $fp [format "%-8s %6s %9s %9s %9s %8s %11s %12s" corner flops min_ps mean_ps max_ps skew_ps derated_ps \
+    port_off_ps]
+  set means {}
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set mids {}
+    set port_mids {}
+    set earlies {}
+    set lates {}
+    foreach pin $flops {
+      lassign [clock_arrival $pin $scene] early late
+      if {$early eq ""} {
+        continue
+      }
+      set mid [expr {($early + $late) / 2}]
+      lappend mids $mid
+      lappend earlies $early
+      lappend lates $late
+      if {[get_full_name $pin] in $port_flops} {
+        lappend port_mids $mid
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    dict set means $scene $mean
+    set low [tcl::mathfunc::min {*}$mids]
+    set high [tcl::mathfunc::max {*}$mids]
+    set port_offset [tcl::mathfunc::max {*}[lmap mid $port_mids {expr {abs($mid - $mean)}}]]
+    puts $fp [format "%-8s %6d %9.1f %9.1f %9.1f %8.1f %11.1f %12.1f" $scene [llength $mids] $low $mean $high \
+      [expr {$high - $low}] [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}] $port_offset]
+  }
+  puts $fp ""
+  puts $fp [format "%-44s %-6s %-8s %10s %8s" macro pin corner arrival_ps lead_ps]
+  foreach inst $macros {
+    foreach pin {rclk wclk} {
+      dict for {scene mean} $means {
+        lassign [clock_arrival [get_pins [$inst getName]/$pin] $scene] early late
+        set arrival [expr {($early + $late) / 2}]
+        puts $fp [format "%-44s %-6s %-8s %10.1f %8.1f" [string map {\\ {}} [$inst getName]] $pin $scene \
+          $arrival [expr {$mean - $arrival}]]
+      }
+    }
+  }
+  close $fp
+  return $means
+}
+
+# Names of the instances, to tell the cells that a step adds
+proc cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc new_cells {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  return $added
+}
+
+# Hold cells by the kind of pin that they delay: scan input, macro input or
+# other data input
+proc report_hold_cells {cells file} {
+  set block [ord::get_db_block]
+  array set count {scan 0 macro 0 data 0}
+  foreach name $cells {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    set kind data
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set kind macro
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        set kind scan
+      }
+    }
+    incr count($kind)
+  }
+  set fp [open $file w]
+  puts $fp [format "hold_cells        %6d" [llength $cells]]
+  foreach kind {scan macro data} {
+    puts $fp [format "at_%-14s %6d" ${kind}_inputs $count($kind)]
+  }
+  close $fp
+}
+
+# Worst hold slack at the macro inputs
+proc report_macro_hold {macros scene} {
+  set pins [get_pins -of_objects [get_cells [lmap inst $macros {$inst getName}]] -filter "direction == input"]
+  set fp [open $::reports_dir/$::stage.macro_hold w]
+  puts $fp [format "%9s  %s" slack_ps "endpoint ($scene corner)"]
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -to $pins] {
+    puts $fp [format "%9.1f  %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+  close $fp
 }

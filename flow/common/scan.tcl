@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl   Scan flip-flop swap and clock gate test enables
+# scan.tcl   Scan flip-flop swap, gate test enables and chains
 # ============================================================================
 
 # Each DFFHQNx* becomes the SDFHx* of the same drive and Vt. The two cells
@@ -70,4 +70,136 @@ proc connect_clock_gate_tests {test_enable} {
     }
   }
   return $count
+}
+
+# ----------------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------------
+# The scan flip-flops are split by x into equal shares, one a chain. Each
+# share is cut into an even number of stripes that the chain runs up and
+# down, starting at the stripe nearest its scan_in pin, so that it ends at
+# the pin edge too. ASAP7's SDFH has only QN, so every stage inverts.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc stitch_scan_chains {chain_count stripe_width port_buffer keep_off_end report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $inst]
+  }
+  set flops [lsort -real -index 0 $flops]
+  set total [llength $flops]
+
+  set fp [open $report_file w]
+  puts $fp "# Every stage inverts: scan_out\[c\] gives the last flop's QN."
+  puts $fp [format "# %-5s %5s %9s %9s  %s" chain index x_um y_um instance]
+  set summary {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set share [lrange $flops $first $last]
+
+    # Stripes, numbered from the side of the scan_in pin
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set pin_x [expr {([[$in_port getBBox] xMin] + [[$in_port getBBox] xMax]) / 2.0 / $dbu}]
+    set x0 [lindex $share 0 0]
+    set x1 [lindex $share end 0]
+    set stripes [expr {max(2, 2 * round(($x1 - $x0) / $stripe_width / 2))}]
+    set width [expr {max(1e-3, ($x1 - $x0) / $stripes)}]
+    set from_east [expr {abs($pin_x - $x1) < abs($pin_x - $x0)}]
+    set keyed {}
+    foreach flop $share {
+      lassign $flop x y inst
+      set stripe [expr {min($stripes - 1, int(($x - $x0) / $width))}]
+      if {$from_east} {
+        set stripe [expr {$stripes - 1 - $stripe}]
+      }
+      set key [expr {$stripe % 2 ? -$y : $y}]
+      lappend keyed [list $stripe $key $x $y $inst]
+    }
+    set order [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+
+    # A flop that must not end a chain trades places with the one before.
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [matches_any [[lindex $order $end 4] getName] $keep_off_end]} {
+      set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
+      incr end -1
+    }
+
+    # Scan input through a buffer at the pin
+    set first_flop [lindex $order 0 4]
+    set in_net [$in_port getNet]
+    [$first_flop findITerm SI] connect $in_net
+    set in_box [$in_port getBBox]
+    insert_buffer -net [$in_net getName] -buffer_cell $port_buffer \
+      -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain \
+      -location [list [expr {double([$in_box xMin]) / $dbu}] $core_y0]
+
+    # Each QN drives the next SI
+    set previous $first_flop
+    foreach entry [lrange $order 1 end] {
+      set inst [lindex $entry 4]
+      set output [$previous findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$previous getName]_scan_out"]
+        $output connect $net
+      }
+      [$inst findITerm SI] connect $net
+      set previous $inst
+    }
+
+    # Scan output through the port's own buffer, whose tie is dropped
+    set out_net [$out_port getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set last_net [[$previous findITerm QN] getNet]
+    if {$last_net eq "NULL"} {
+      set last_net [odb::dbNet_create $block "[$previous getName]_scan_out"]
+      [$previous findITerm QN] connect $last_net
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "scan_out\[$chain\] has no port buffer to take over"
+    }
+    set input [$driver findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $last_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+
+    set index 0
+    foreach entry $order {
+      lassign $entry stripe key x y inst
+      puts $fp [format "  %-5d %5d %9.3f %9.3f  %s" $chain $index $x $y [string map {\\ {}} [$inst getName]]]
+      incr index
+    }
+    lappend summary [list $chain [llength $order] $stripes [[lindex $order 0 4] getName] [$previous getName]]
+  }
+  close $fp
+  return $summary
 }

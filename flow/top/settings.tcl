@@ -1,0 +1,141 @@
+# ============================================================================
+# settings.tcl   Top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Top-level signals cross the banks on M7, above the banks' own M1 to M6.
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Four banks of 118.8 x 93.69 um stand in each row, with three channels and
+# a margin m on every side. For a 2:1 die
+#   width  = 4 x 118.8 + 3 x 10.8 + 2m  = 507.6 + 2m
+#   height = 2 x 93.69 + spine + 2m     = width / 2
+# so the spine is 66.42 - m high. A margin of 6.48 um (135 M5 tracks, 120
+# sites) puts every bank pin on a top M5 track and leaves a spine of
+# 59.94 um, exactly 222 rows. The die is then 520.56 x 260.28 um.
+# The channel is one M7 strap pitch, so the banks stand 12 pitches apart
+# and every bank sees the top's straps at the same place in its own frame.
+set bank_master            hme_bank
+set bank_columns           4
+set channel_width          10.8
+set die_margin             6.48
+set site                   asap7sc7p5t
+# Rows stop this far short of the banks, so that the outer rails keep clear
+# of the banks' obstructions; 218 rows remain.
+set row_halo               0.54
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+# Banks 0 to 3 stand west to east in the north row (R0), banks 4 to 7 under
+# them mirrored about x (MX), so that every bank's pins face the spine.
+set north_orientation      R0
+set south_orientation      MX
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails and the M5 and M6 straps of the spine repeat the bank's grid.
+set m5_width               0.12
+set m5_spacing             0.072
+set m5_pitch               5.4
+set m5_offset              0.3
+set m6_width               0.288
+set m6_spacing             0.096
+set m6_pitch               5.4
+set m6_offset              0.513
+# M7 crosses every bank at x = 2.7 + k x 10.8 (VDD) and 8.1 + k x 10.8
+# (VSS) in the bank's frame, the landing points of the bank's sign-off.
+# The core starts at the west edge of banks 0 and 4, so the offset is the
+# same. 0.544 um is the widest M7 that the width table allows.
+set m7_width               0.544
+set m7_pitch               10.8
+set m7_offset              2.7
+# M8 runs across the banks and the spine. 2.0 um is the widest M8.
+set m8_width               1.6
+set m8_pitch               10.8
+set m8_offset              2.7
+# Bumps sit at 50 um in 10 columns and 5 rows, centred on the die, and the
+# columns alternate VDD and VSS, so that each M9 strap carries one net along
+# a whole column of bumps. M9 pairs repeat every 20 um, which is 100 / 5, so
+# a VDD strap passes every VDD column and a VSS strap every VSS column.
+set m9_width               1.6
+set m9_pitch               20.0
+set bump_pitch             50.0
+set bump_columns           10
+set bump_rows              5
+# Each bump is fed over its pad, 16 um across, at points along its strap.
+set bump_pad               16.0
+set bump_points            5
+# Via cut pitches that keep the kit's via spacing rules above M6
+set v6_cut_pitch           0.078
+set v7_cut_pitch           0.078
+set v8_cut_pitch           0.114
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# North and south pins stand on every third M7 track and keep clear of the
+# M7 straps; the reference bus takes every free M6 track of the spine.
+set edge_pin_layer         M7
+set edge_pin_step          3
+set side_pin_layer         M6
+set side_pin_step          1
+set strap_clearance        0.1
+set pin_group_gap          2.0
+set pins_north             {recon_*}
+set pins_south_middle      {core_clk core_rst_n}
+set pins_south_centre      {probe_*}
+set pins_south_west        {ring_* scan_* test_mode}
+set pins_west              {ref_in_*}
+set pins_east              {ref_out_*}
+# Result lane b leaves below bank column b mod 4. Lane b holds bits
+# [b x W/8 +: W/8] of each bus of width W.
+set result_ports           {result_*}
+set result_lanes           8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable            scan_en
+set gate_test_enable       test_mode
+
+# ----------------------------------------------------------------------------
+# Placement guides
+# ----------------------------------------------------------------------------
+# The two reference-bus stages stand at one third and two thirds of the die
+# width, so the three wire runs are equal. Each stage is a block of
+# flip-flops, bit by bit at the height of its pins.
+set reference_stages       {u_ref_stage1 u_ref_stage2}
+set reference_slots        4
+set reference_slot_pitch   2.16
+# Each bank's probe queue stands in the spine rows next to the bank, under
+# its probe pins, so that the read multiplexers lie between the entries and
+# the pins. The eight entries of a bit stack in one column of eight rows,
+# and the columns follow the order of the pins that they drive, 24 to a
+# band. Four bands of 96 bits take 32 rows on each side of the spine and
+# leave the middle 154 rows to the reference bus. Half of each band is
+# left for the multiplexers.
+set probe_queue            {u_probe_xbar.gen_bank[%d].u_queue}
+set queue_columns          24
+set queue_column_pitch     2.7
+set queue_band_rows        8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set placement_density      0.55
+set placement_seed         1
+set tie_separation         10.0

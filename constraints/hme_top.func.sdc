@@ -110,6 +110,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 # Scan data
 # ----------------------------------------------------------------------------
-# Scan inputs and outputs carry no data in functional mode.
-set_false_path -from [get_ports scan_in]
-set_false_path -to [get_ports scan_out]
+# Scan inputs and outputs carry no data in functional mode. Their paths are
+# bounded to one period, to keep the wires short, and hold is not checked.
+set_max_delay 714 -from [get_ports scan_in]
+set_max_delay 714 -to [get_ports scan_out]
+set_false_path -hold -from [get_ports scan_in]
+set_false_path -hold -to [get_ports scan_out]

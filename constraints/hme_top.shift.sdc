@@ -44,22 +44,18 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Every port is held to 2.0 ns in shift, the 40% share of the ring's budget.
 set core_outside [at_mean_arrival core_clk]
-set ring_ports [get_ports {ring_in_valid ring_in_data ring_out_ready ring_in_ready ring_out_valid
-                           ring_out_data ring_rst_n}]
-set clock_ports [get_ports {core_clk ring_clk}]
-set core_inputs {}
-foreach port [get_ports -filter "direction == input" *] {
-    if {[lsearch -exact [get_full_name $ring_ports] [get_full_name $port]] >= 0} continue
-    if {[lsearch -exact [get_full_name $clock_ports] [get_full_name $port]] >= 0} continue
-    if {[get_full_name $port] eq "scan_in[16]"} continue
-    lappend core_inputs $port
-}
-set core_outputs {}
-foreach port [get_ports -filter "direction == output" *] {
-    if {[lsearch -exact [get_full_name $ring_ports] [get_full_name $port]] >= 0} continue
-    if {[get_full_name $port] eq "scan_out[16]"} continue
-    lappend core_outputs $port
-}
+set core_inputs [get_ports {recon_valid recon_data recon_x recon_y recon_cu recon_last recon_start
+                            probe_valid probe_lane_valid probe_hash probe_x probe_y probe_cu probe_cu_x
+                            probe_cu_y probe_cu_w probe_cu_h probe_pred_x probe_pred_y probe_start probe_tag
+                            result_ready ref_in_valid ref_in_data core_rst_n scan_en test_mode
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                            scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                            scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {recon_ready probe_ready result_valid result_tag result_lane result_cand_valid
+                             result_mv_x result_mv_y result_cost ref_out_valid ref_out_data
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                             scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                             scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay  {*}$core_outside -max 2000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs

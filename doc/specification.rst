@@ -325,22 +325,27 @@ acknowledge can therefore never be lost between the two resets.
 8 Floorplan
 ===========
 
-The die is 490 x 245 um (2:1). The eight banks stand in two rows of four
-around a horizontal spine 45 um high. Banks 0 to 3 are placed west to east in
-the north row in orientation R0, and banks 4 to 7 in the south row in MX, so
-that every bank's pins face the spine. Bank ``b`` sits above or below bank
-``b+4``. Channels between banks are 10 um wide (12 um at most), and the die
-margin is 6 um.
+The die is 520.56 x 260.28 um (2:1). The eight banks stand in two rows of
+four around a horizontal spine 59.94 um high. Banks 0 to 3 are placed west to
+east in the north row in orientation R0, and banks 4 to 7 in the south row in
+MX, so that every bank's pins face the spine. Bank ``b + 4`` sits below bank
+``b``. Channels between banks are 10.8 um wide (12 um at most), and the die
+margin is 6.48 um.
 
-The die sizes follow from the bank. Eight macros take
-8 x 8.36 x 33.6 = 2,247 um2. At the first estimate of about 5,000 um2 of
-cells, the bank needs (2,247 + 5,000) / 0.63 = 11,500 um2 of core at 63%
-utilization, so the bank is about 112 x 94 um. The width is
-4 x 112 + 3 x 10 + 2 x 6 = 490 um, and the height 2 x 94 + 45 + 2 x 6 =
-245 um. The sizes are set again from the first synthesis.
+The sizes follow from the first synthesis of the bank (22,531 cells and
+3,885 um2 at 16 ways). Eight macros take 8 x 8.36 x 33.6 = 2,247 um2. With
+every flip-flop counted as its scan twin and with the taps, a core of
+117.72 x 92.07 um holds them at 63% utilization, and the bank's outline is
+118.8 x 93.69 um. Its width is eleven pitches of the top's M7 supply straps
+(10.8 um), so that the straps land at the same place in every copy, and the
+channels are one strap pitch wide. The die width is then
+4 x 118.8 + 3 x 10.8 + 2 x 6.48 = 520.56 um, and its height is half of that.
+The spine takes what is left, 260.28 - 2 x 93.69 - 2 x 6.48 = 59.94 um. The
+margin of 6.48 um is a whole number of M5 tracks and of placement sites, so
+that every bank pin lies on a top M5 track.
 
 Inside a bank, the macros stand in four columns of two at the edge away from
-the spine. Each column's pins face west into a logic strip of about 18 um
+the spine. Each column's pins face west into a logic strip of about 21 um
 that holds the read registers, tag compare, filter and cost of that column's
 four ways. The sorter, fill state, insert path and port registers lie along
 the spine edge, with the pins grouped by interface around the middle of that
@@ -363,10 +368,13 @@ The banks route signals to M6 and the top to M7, and M8 and M9 carry power.
 A bank has M1 rails, M5 straps over the cells and over each macro's M4 supply
 pins, and M6 straps that are its supply pins. The top has M7 straps that land
 on the banks' M6, and wide M8 and M9 straps. Bumps at 50 um pitch, alternating
-VDD and VSS, over the whole outline are the top's supply sources.
+VDD and VSS, over the whole outline are the top's supply sources. The bumps stand in
+10 columns and 5 rows, and the nets alternate from column to column, so that
+every bump lies on an M9 strap of its own net.
 
-The top's M7 straps cross each bank at a fixed pitch and offset in the bank's
-own frame, which the MX copies keep. The bank's sign-off feeds its grid at
+The top's M7 straps cross each bank at a pitch of 10.8 um per net, with VDD
+at x = 2.7 + 10.8k um and VSS at x = 8.1 + 10.8k um in the bank's own frame,
+which the MX copies keep. The bank's sign-off feeds its grid at
 those landing points on M6, so the drop along the bank's M6 counts in the
 bank's share. The limit of 3% per rail at 1.25 times the virus power is 2.4%
 at the virus power, since static drop is linear in current. The drops of the

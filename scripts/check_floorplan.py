@@ -15,7 +15,7 @@ import sys
 
 MACRO_MASTER = "fakeregfile_128x64"
 BANK_MASTER = "hme_bank"
-SYNCHRONIZER_PATTERN = re.compile(r"(u_sync|sync_stage|reset_sync|u_rst_sync|stage1|stage2)", re.IGNORECASE)
+SYNCHRONIZER_PATTERN = re.compile(r"_sync\.stage[12]\b")
 
 results = []
 
@@ -224,9 +224,13 @@ def check_bank(design, sizes):
 
 def check_scan(design):
     flops = [c for c in design["components"] if re.match(r"(S?DFF|SDF|DHL|DLL|DFFASR)", c[1])]
-    plain = [c for c in flops if not c[1].startswith("SDF") and not SYNCHRONIZER_PATTERN.search(c[0])]
+    synchronizers = [c for c in flops if SYNCHRONIZER_PATTERN.search(c[0])]
+    plain = [c for c in flops if not c[1].startswith("SDF") and c not in synchronizers]
+    scanned = [c for c in synchronizers if c[1].startswith("SDF")]
     check("scan_flops", bool(flops) and not plain,
           f"{len(flops)} flip-flops, {len(plain)} without scan outside synchronizers {[c[0] for c in plain[:3]]}")
+    check("synchronizers_unscanned", not scanned,
+          f"{len(synchronizers)} synchronizer stages, {len(scanned)} of them scan flops {[c[0] for c in scanned[:2]]}")
 
 
 # ----------------------------------------------------------------------------

@@ -40,11 +40,13 @@ lib   = { typical = "build/kit/fakeregfile_128x64.lib" }
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The scan stage also ties the test enable of the clock gates that synthesis
+# inferred to test_mode, so the netlists are compared in functional mode.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, and inferred clock gates get their test enable there"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -1,0 +1,2753 @@
+// ============================================================================
+// hme_tb.sv   Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hme_tb;
+
+  import hme_tb_pkg::*;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  localparam int  STREAM_SIZE   = 32768;
+  localparam int  FRAME_SIZE    = 1024;
+  localparam int  EPOCH_SIZE    = 2048;
+  localparam int  CU_SIZE       = 4096;
+  localparam int  FIFO_SIZE     = 1024;
+  localparam int  LIST_SIZE     = 256;
+  localparam int  ERROR_LIMIT   = 30;
+  localparam int  LATENCY_LIMIT = 20;
+  localparam int  BIST_CYCLES   = 4096;
+  localparam real DRIVE_DELAY   = 0.05;
+  localparam real RING_HALF     = 5.0;
+  localparam real RESET_MIN     = 80.0;
+  localparam real WATCHDOG_NS   = 150000.0;
+
+  // Registers
+  localparam logic [7:0] REG_ID      = 8'h00;
+  localparam logic [7:0] REG_CTRL    = 8'h01;
+  localparam logic [7:0] REG_TILE_X  = 8'h02;
+  localparam logic [7:0] REG_TILE_Y  = 8'h03;
+  localparam logic [7:0] REG_SB      = 8'h04;
+  localparam logic [7:0] REG_STATUS  = 8'h05;
+  localparam logic [7:0] REG_BIST    = 8'h06;
+  localparam logic [7:0] REG_SNAP    = 8'h07;
+  localparam logic [7:0] REG_PROBES  = 8'h08;
+  localparam logic [7:0] REG_INSERTS = 8'h09;
+  localparam logic [7:0] REG_RESULTS = 8'h0A;
+
+  localparam logic [31:0] ID_VALUE = 32'h484D_4501;
+
+  // STATUS bits
+  localparam int ST_IDLE         = 0;
+  localparam int ST_ENABLED      = 1;
+  localparam int ST_BIST_RUNNING = 2;
+  localparam int ST_BIST_DONE    = 3;
+  localparam int ST_BIST_PASS    = 4;
+  localparam int ST_BIST_REFUSED = 5;
+  localparam int ST_BUSY         = 6;
+  localparam int ST_CORE_RESET   = 7;
+  localparam int ST_SNAP_BUSY    = 8;
+
+  // Lane plans
+  localparam int PLAN_BALANCED = 0;
+  localparam int PLAN_RANDOM   = 1;
+  localparam int PLAN_ONE_BANK = 2;
+  localparam int PLAN_EACH     = 3;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [31:0]  hash;
+    logic [8:0]   x;
+    logic [8:0]   y;
+    logic [31:0]  cu;
+    logic [31:0]  frame;
+    logic         last;
+    logic         start;
+  } recon_item_t;
+
+  typedef struct packed {
+    logic [7:0]   lane_valid;
+    logic [255:0] hash;
+    logic [71:0]  x;
+    logic [71:0]  y;
+    logic [31:0]  cu;
+    logic [31:0]  frame;
+    logic [8:0]   cu_x;
+    logic [8:0]   cu_y;
+    logic [3:0]   cu_w;
+    logic [3:0]   cu_h;
+    logic [9:0]   pred_x;
+    logic [9:0]   pred_y;
+    logic         start;
+    logic [7:0]   tag;
+  } bundle_item_t;
+
+  typedef struct packed {
+    logic [31:0] hash;
+    logic [8:0]  lane_x;
+    logic [8:0]  lane_y;
+    logic [8:0]  cu_x;
+    logic [8:0]  cu_y;
+    logic [3:0]  cu_w;
+    logic [3:0]  cu_h;
+    logic [9:0]  pred_x;
+    logic [9:0]  pred_y;
+    logic [31:0] cu;
+    logic [31:0] frame;
+    logic [31:0] epoch;
+    logic        unknown_front;
+    logic [7:0]  tag;
+    logic [2:0]  lane;
+    logic [31:0] accept_cycle;
+  } probe_record_t;
+
+  typedef struct packed {
+    logic [7:0] tag;
+    logic [2:0] lane;
+    result_t    result;
+  } lane_payload_t;
+
+  typedef struct packed {
+    logic [47:0] packet;
+    logic [31:0] id;
+  } ring_entry_t;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name   = "workload";
+  int unsigned seed        = 1;
+  real         core_period = 0.714;
+  int          error_count = 0;
+  int          core_cycle  = 0;
+  int          ring_cycle  = 0;
+
+  function automatic int unsigned name_hash(input string text);
+    int unsigned value;
+    value = 32'd2166136261;
+    for (int i = 0; i < text.len(); i++)
+      value = (value ^ int'(text[i])) * 32'd16777619;
+    return value;
+  endfunction
+
+  function void read_arguments();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+  endfunction
+
+  function void finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR %0.3f ns core cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count == ERROR_LIMIT)
+      finish_run();
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    read_arguments();
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring phase is an even number of picoseconds, while core rising edges
+  // fall on odd ones at the nominal period, so the two never coincide.
+  initial begin
+    int unsigned mix;
+    real         phase;
+    read_arguments();
+    mix   = name_hash(test_name) ^ (seed * 32'd2654435761);
+    phase = (1000.0 + 2.0 * real'(mix % 4000)) / 1000.0;
+    #(phase);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF);
+      ring_clk = 1'b0;
+      #(RING_HALF);
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog expired after %0.0f ns", WATCHDOG_NS));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         core_rst_n       = 1'b0;
+  logic         ring_rst_n       = 1'b0;
+  logic [16:0]  scan_out;
+
+  logic         recon_valid      = 1'b0;
+  logic         recon_ready;
+  logic [511:0] recon_data       = '0;
+  logic [8:0]   recon_x          = '0;
+  logic [8:0]   recon_y          = '0;
+  logic [7:0]   recon_cu         = '0;
+  logic         recon_last       = 1'b0;
+  logic         recon_start      = 1'b0;
+
+  logic         probe_valid      = 1'b0;
+  logic         probe_ready;
+  logic [7:0]   probe_lane_valid = '0;
+  logic [255:0] probe_hash       = '0;
+  logic [71:0]  probe_x          = '0;
+  logic [71:0]  probe_y          = '0;
+  logic [7:0]   probe_cu         = '0;
+  logic [8:0]   probe_cu_x       = '0;
+  logic [8:0]   probe_cu_y       = '0;
+  logic [3:0]   probe_cu_w       = 4'd1;
+  logic [3:0]   probe_cu_h       = 4'd1;
+  logic [9:0]   probe_pred_x     = '0;
+  logic [9:0]   probe_pred_y     = '0;
+  logic         probe_start      = 1'b0;
+  logic [7:0]   probe_tag        = '0;
+
+  logic [7:0]   result_valid;
+  logic [7:0]   result_ready     = '0;
+  logic [63:0]  result_tag;
+  logic [23:0]  result_lane;
+  logic [31:0]  result_cand_valid;
+  logic [319:0] result_mv_x;
+  logic [319:0] result_mv_y;
+  logic [351:0] result_cost;
+
+  logic         ref_in_valid     = 1'b0;
+  logic [511:0] ref_in_data      = '0;
+  logic         ref_out_valid;
+  logic [511:0] ref_out_data;
+
+  logic         ring_in_valid    = 1'b0;
+  logic         ring_in_ready;
+  logic [47:0]  ring_in_data     = '0;
+  logic         ring_out_valid;
+  logic         ring_out_ready   = 1'b0;
+  logic [47:0]  ring_out_data;
+
+  hme_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (17'd0),
+    .scan_out          (scan_out),
+    .recon_valid       (recon_valid),
+    .recon_ready       (recon_ready),
+    .recon_data        (recon_data),
+    .recon_x           (recon_x),
+    .recon_y           (recon_y),
+    .recon_cu          (recon_cu),
+    .recon_last        (recon_last),
+    .recon_start       (recon_start),
+    .probe_valid       (probe_valid),
+    .probe_ready       (probe_ready),
+    .probe_lane_valid  (probe_lane_valid),
+    .probe_hash        (probe_hash),
+    .probe_x           (probe_x),
+    .probe_y           (probe_y),
+    .probe_cu          (probe_cu),
+    .probe_cu_x        (probe_cu_x),
+    .probe_cu_y        (probe_cu_y),
+    .probe_cu_w        (probe_cu_w),
+    .probe_cu_h        (probe_cu_h),
+    .probe_pred_x      (probe_pred_x),
+    .probe_pred_y      (probe_pred_y),
+    .probe_start       (probe_start),
+    .probe_tag         (probe_tag),
+    .result_valid      (result_valid),
+    .result_ready      (result_ready),
+    .result_tag        (result_tag),
+    .result_lane       (result_lane),
+    .result_cand_valid (result_cand_valid),
+    .result_mv_x       (result_mv_x),
+    .result_mv_y       (result_mv_y),
+    .result_cost       (result_cost),
+    .ref_in_valid      (ref_in_valid),
+    .ref_in_data       (ref_in_data),
+    .ref_out_valid     (ref_out_valid),
+    .ref_out_data      (ref_out_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_ready     (ring_in_ready),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_ready    (ring_out_ready),
+    .ring_out_data     (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Each process draws from its own generator, so results do not depend on
+  // the order in which the simulator runs processes of one time step.
+  logic [31:0] test_state = 32'h2545_F491;
+  logic [31:0] core_state = 32'h9E37_79B9;
+  logic [31:0] ring_state = 32'h7F4A_7C15;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function logic [31:0] test_random();
+    test_state = xorshift(test_state);
+    return test_state;
+  endfunction
+
+  function int test_below(input int limit);
+    return int'(test_random() % limit);
+  endfunction
+
+  function bit test_chance(input int percent);
+    return test_below(100) < percent;
+  endfunction
+
+  function int core_below(input int limit);
+    core_state = xorshift(core_state);
+    return int'(core_state % limit);
+  endfunction
+
+  function bit core_chance(input int percent);
+    return core_below(100) < percent;
+  endfunction
+
+  function int ring_below(input int limit);
+    ring_state = xorshift(ring_state);
+    return int'(ring_state % limit);
+  endfunction
+
+  function bit ring_chance(input int percent);
+    return ring_below(100) < percent;
+  endfunction
+
+  function logic [511:0] random_block();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = test_random();
+    return value;
+  endfunction
+
+  function void seed_generators();
+    logic [31:0] mix;
+    mix = name_hash(test_name) ^ (seed * 32'd2654435761);
+    if (mix == 0)
+      mix = 32'h1;
+    test_state = xorshift(mix ^ 32'h2545_F491);
+    core_state = xorshift(mix ^ 32'h9E37_79B9);
+    ring_state = xorshift(mix ^ 32'h7F4A_7C15);
+    if (test_state == 0) test_state = 32'h1;
+    if (core_state == 0) core_state = 32'h2;
+    if (ring_state == 0) ring_state = 32'h3;
+  endfunction
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+
+  // Insert stream in acceptance order, with a chain through each bucket
+  int          stream_count = 0;
+  logic [8:0]  stream_x      [STREAM_SIZE];
+  logic [8:0]  stream_y      [STREAM_SIZE];
+  logic [31:0] stream_hash   [STREAM_SIZE];
+  int          stream_prev   [STREAM_SIZE];
+  int          bucket_newest [8][128];
+  int          cu_end        [CU_SIZE];
+  int          frame_clear   [FRAME_SIZE];
+  int          table_floor   = 0;
+
+  // Reconstruction front, in unwrapped CU numbers
+  int front_cu              = -1000000;
+  bit front_unknown_pending = 1'b1;
+  bit enable_transfer_open  = 1'b0;
+
+  // Settings: the ring's copy, the values the core shadow may hold, and the
+  // candidate values of every barrier epoch
+  tile_t ring_tile        = TILE_RESET;
+  bit    ring_enable      = 1'b0;
+  tile_t shadow_set       [4];
+  int    shadow_count     = 1;
+  bit    transfer_tracked = 1'b0;
+  int    epoch            = 0;
+  tile_t epoch_tile       [EPOCH_SIZE][4];
+  int    epoch_count      [EPOCH_SIZE];
+  int    epoch_mask       [EPOCH_SIZE];
+  bit    epoch_frozen     [EPOCH_SIZE];
+
+  // Outstanding probes of each bank, in bank order
+  probe_record_t probe_fifo [8][FIFO_SIZE];
+  int            fifo_head  [8];
+  int            fifo_tail  [8];
+  int            outstanding = 0;
+
+  // Result lanes
+  bit            lane_seen  [8];
+  lane_payload_t lane_held  [8];
+  int            lane_floor [8];
+  int            lane_lower [8];
+  int            lane_upper [8];
+  int            lane_first [8];
+
+  // Counters since the last core reset
+  int unsigned count_probes  = 0;
+  int unsigned count_inserts = 0;
+  int unsigned count_results = 0;
+
+  // Figures
+  int measure_start    = -1;
+  int measure_end      = -1;
+  int measure_probes   = 0;
+  int measure_inserts  = 0;
+  bit latency_tracking = 1'b0;
+  int latency_max      = 0;
+  int latency_count    = 0;
+  int checked_results  = 0;
+  int checked_hits     = 0;
+  int checked_candidates = 0;
+  int checked_windows  = 0;
+
+  // Directed filter cases
+  localparam int CASE_SIZE = 128;
+  bit          filter_checking = 1'b0;
+  int          filter_cases    = 0;
+  logic [159:0] filter_word    [CASE_SIZE];
+  int          filter_checked  = 0;
+
+  initial begin
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 128; k++)
+        bucket_newest[b][k] = -1;
+      fifo_head[b] = 0;
+      fifo_tail[b] = 0;
+      lane_seen[b] = 1'b0;
+    end
+    for (int c = 0; c < CU_SIZE; c++)
+      cu_end[c] = -1;
+    for (int f = 0; f < FRAME_SIZE; f++)
+      frame_clear[f] = -1;
+    shadow_set[0]   = TILE_RESET;
+    epoch_tile[0][0] = TILE_RESET;
+    epoch_count[0]  = 1;
+    epoch_mask[0]   = 1;
+    epoch_frozen[0] = 1'b0;
+  end
+
+  // ==========================================================================
+  // Settings model
+  // ==========================================================================
+
+  function void epoch_add(input int which, input tile_t tile);
+    for (int i = 0; i < epoch_count[which]; i++)
+      if (epoch_tile[which][i] == tile)
+        return;
+    if (epoch_count[which] >= 4) begin
+      fail("more than four candidate settings at one barrier");
+      return;
+    end
+    epoch_tile[which][epoch_count[which]] = tile;
+    epoch_mask[which] = epoch_mask[which] | (1 << epoch_count[which]);
+    epoch_count[which]++;
+  endfunction
+
+  function void shadow_add(input tile_t tile);
+    bit present;
+    present = 1'b0;
+    for (int i = 0; i < shadow_count; i++)
+      if (shadow_set[i] == tile)
+        present = 1'b1;
+    if (!present) begin
+      if (shadow_count < 4) begin
+        shadow_set[shadow_count] = tile;
+        shadow_count++;
+      end else begin
+        fail("more than four unresolved settings transfers");
+      end
+    end
+
+    // A barrier that has produced no result yet may still take the new value
+    if (!epoch_frozen[epoch])
+      epoch_add(epoch, tile);
+  endfunction
+
+  function void shadow_resolve(input tile_t tile);
+    shadow_set[0] = tile;
+    shadow_count  = 1;
+  endfunction
+
+  function void open_epoch();
+    if (epoch + 1 >= EPOCH_SIZE) begin
+      fail("barrier epoch table full");
+      return;
+    end
+    epoch++;
+    epoch_count[epoch]  = 0;
+    epoch_mask[epoch]   = 0;
+    epoch_frozen[epoch] = 1'b0;
+    for (int i = 0; i < shadow_count; i++)
+      epoch_add(epoch, shadow_set[i]);
+  endfunction
+
+  // ==========================================================================
+  // Accepted transfers
+  // ==========================================================================
+
+  function void record_insert(input recon_item_t item);
+    int index;
+    int bank;
+    int bucket;
+    int cu;
+    int frame;
+    cu    = int'(item.cu);
+    frame = int'(item.frame);
+    if (stream_count >= STREAM_SIZE || cu >= CU_SIZE || frame + 1 >= FRAME_SIZE) begin
+      fail("reference model tables are too small for this run");
+      return;
+    end
+    index = stream_count;
+    if (frame_clear[frame] < 0)
+      frame_clear[frame] = index;
+    bank   = int'(item.hash[2:0]);
+    bucket = int'(item.hash[9:3]);
+    stream_x[index]    = item.x;
+    stream_y[index]    = item.y;
+    stream_hash[index] = item.hash;
+    stream_prev[index] = bucket_newest[bank][bucket];
+    bucket_newest[bank][bucket] = index;
+    cu_end[cu] = index + 1;
+    if (item.last && cu > front_cu)
+      front_cu = cu;
+    stream_count++;
+    count_inserts++;
+    if (core_cycle >= measure_start && core_cycle < measure_end)
+      measure_inserts++;
+  endfunction
+
+  function void record_bundle(input bundle_item_t item);
+    bit            unknown;
+    probe_record_t record;
+    int            bank;
+    int            slot;
+    unknown = front_unknown_pending || enable_transfer_open;
+    if (unknown) begin
+      front_unknown_pending = 1'b0;
+      if (int'(item.cu) - 1 > front_cu)
+        front_cu = int'(item.cu) - 1;
+    end
+    if (item.start || unknown)
+      open_epoch();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (item.lane_valid[lane]) begin
+        record.hash          = item.hash[32*lane +: 32];
+        record.lane_x        = item.x[9*lane +: 9];
+        record.lane_y        = item.y[9*lane +: 9];
+        record.cu_x          = item.cu_x;
+        record.cu_y          = item.cu_y;
+        record.cu_w          = item.cu_w;
+        record.cu_h          = item.cu_h;
+        record.pred_x        = item.pred_x;
+        record.pred_y        = item.pred_y;
+        record.cu            = item.cu;
+        record.frame         = item.frame;
+        record.epoch         = epoch;
+        record.unknown_front = unknown;
+        record.tag           = item.tag;
+        record.lane          = lane[2:0];
+        record.accept_cycle  = core_cycle;
+        bank = int'(record.hash[2:0]);
+        if (fifo_tail[bank] - fifo_head[bank] >= FIFO_SIZE) begin
+          fail($sformatf("more than %0d probes outstanding on bank %0d", FIFO_SIZE, bank));
+        end else begin
+          slot = fifo_tail[bank] % FIFO_SIZE;
+          probe_fifo[bank][slot] = record;
+          fifo_tail[bank]++;
+          outstanding++;
+        end
+        count_probes++;
+        if (core_cycle >= measure_start && core_cycle < measure_end)
+          measure_probes++;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // Entries of one bucket between the floor and the upper bound, newest
+  // first, with every entry at or after the lower bound and the WAYS entries
+  // before it
+  int scan_list [LIST_SIZE];
+  int scan_count;
+  int scan_recent;
+
+  function void scan_bucket(input int bank, input int bucket, input int floor,
+                            input int lower, input int upper);
+    int index;
+    int older;
+    scan_count  = 0;
+    scan_recent = 0;
+    older       = 0;
+    index       = bucket_newest[bank][bucket];
+    while (index >= 0 && index >= floor) begin
+      if (index < upper) begin
+        if (scan_count >= LIST_SIZE) begin
+          fail("probe window holds too many inserts for the scoreboard");
+          return;
+        end
+        scan_list[scan_count] = index;
+        scan_count++;
+        if (index >= lower) begin
+          scan_recent++;
+        end else begin
+          older++;
+          if (older >= WAYS)
+            break;
+        end
+      end
+      index = stream_prev[index];
+    end
+  endfunction
+
+  // Result of the table state that leaves out the first newest entries
+  function result_t state_result(input probe_record_t record, input tile_t tile,
+                                 input int newest_skipped);
+    int cost_list [0:WAYS-1];
+    int vx_list   [0:WAYS-1];
+    int vy_list   [0:WAYS-1];
+    int found;
+    int entry;
+    int vx;
+    int vy;
+    found = 0;
+    for (int w = newest_skipped; w < scan_count && w < newest_skipped + WAYS; w++) begin
+      entry = scan_list[w];
+      if (stream_hash[entry][10 +: TAG_BITS] == record.hash[10 +: TAG_BITS]) begin
+        vx = int'(stream_x[entry]) - int'(record.lane_x);
+        vy = int'(stream_y[entry]) - int'(record.lane_y);
+        if (region_keep(tile, int'(record.cu_x), int'(record.cu_y), int'(record.cu_w),
+                        int'(record.cu_h), vx, vy)) begin
+          cost_list[found] = vector_cost(vx, vy, signed10(record.pred_x), signed10(record.pred_y));
+          vx_list[found]   = vx;
+          vy_list[found]   = vy;
+          found++;
+        end
+      end
+    end
+    return rank_best_four(found, cost_list, vx_list, vy_list);
+  endfunction
+
+  function string record_text(input probe_record_t record);
+    return $sformatf("probe tag %0d lane %0d CU %0d (%0d mod 256) hash %08h lane (%0d,%0d) CU (%0d,%0d) %0dx%0d pred (%0d,%0d) accepted in cycle %0d",
+                     record.tag, record.lane, record.cu, record.cu % 256, record.hash,
+                     record.lane_x, record.lane_y, record.cu_x, record.cu_y, record.cu_w, record.cu_h,
+                     signed10(record.pred_x), signed10(record.pred_y), record.accept_cycle);
+  endfunction
+
+  // Bounds of the prefix that a probe may see, fixed when its result appears
+  function void bind_bounds(input int bank, input probe_record_t record);
+    int floor;
+    int lower;
+    int upper;
+    int next_clear;
+    int frame;
+    frame = int'(record.frame);
+    upper = stream_count;
+    floor = table_floor;
+    if (frame_clear[frame] < 0)
+      floor = stream_count;
+    else if (frame_clear[frame] > floor)
+      floor = frame_clear[frame];
+    next_clear = frame_clear[frame + 1];
+    if (next_clear >= 0 && next_clear < upper)
+      upper = next_clear;
+    if (floor > upper)
+      floor = upper;
+    lower = floor;
+    if (!record.unknown_front) begin
+      if (front_cu < int'(record.cu) - 1)
+        fail($sformatf("result on lane %0d before the front reached CU %0d: %s",
+                       bank, int'(record.cu) - 1, record_text(record)));
+      for (int cu = int'(record.cu) - 1; cu >= 0 && cu >= int'(record.cu) - 64; cu--) begin
+        if (cu_end[cu] > floor) begin
+          lower = cu_end[cu];
+          break;
+        end
+      end
+      if (lower > upper)
+        lower = upper;
+    end
+    lane_floor[bank] = floor;
+    lane_lower[bank] = lower;
+    lane_upper[bank] = upper;
+    epoch_frozen[int'(record.epoch)] = 1'b1;
+  endfunction
+
+  function void check_filter_case(input probe_record_t record, input result_t seen);
+    logic [159:0] word;
+    result_t      wanted;
+    int           index;
+    index = int'(record.tag);
+    if (index >= filter_cases)
+      return;
+    word   = filter_word[index];
+    wanted = '0;
+    if (word[159]) begin
+      wanted.valid[0] = 1'b1;
+      wanted.mv_x[0]  = 10'(int'(word[73:65]) - int'(word[91:83]));
+      wanted.mv_y[0]  = 10'(int'(word[64:56]) - int'(word[82:74]));
+      wanted.cost[0]  = word[35:25];
+    end
+    filter_checked++;
+    if (seen != wanted)
+      fail($sformatf("filter case %0d: expected %s, seen %s", index, result_text(wanted), result_text(seen)));
+  endfunction
+
+  function void evaluate_result(input int bank, input probe_record_t record, input lane_payload_t seen);
+    int      which;
+    int      matched;
+    result_t expected;
+    result_t expected_low;
+    bit      packed_ok;
+
+    // Identity and format
+    if (seen.tag !== record.tag || seen.lane !== record.lane)
+      fail($sformatf("lane %0d carries tag %0d lane %0d, next in bank order is %s",
+                     bank, seen.tag, seen.lane, record_text(record)));
+    packed_ok = (seen.result.valid == 4'b0000) || (seen.result.valid == 4'b0001) ||
+                (seen.result.valid == 4'b0011) || (seen.result.valid == 4'b0111) ||
+                (seen.result.valid == 4'b1111);
+    if (!packed_ok)
+      fail($sformatf("lane %0d candidates not packed: valid %b", bank, seen.result.valid));
+    for (int k = 0; k < 4; k++)
+      if (!seen.result.valid[k] && (seen.result.mv_x[k] != 0 || seen.result.mv_y[k] != 0 ||
+                                    seen.result.cost[k] != 0))
+        fail($sformatf("lane %0d candidate %0d is invalid but its fields are not 0", bank, k));
+
+    // Any prefix between the bounds, under any candidate settings
+    scan_bucket(bank, int'(record.hash[9:3]), lane_floor[bank], lane_lower[bank], lane_upper[bank]);
+    matched = 0;
+    for (which = 0; which < epoch_count[int'(record.epoch)]; which++) begin
+      for (int skipped = 0; skipped <= scan_recent; skipped++) begin
+        expected = state_result(record, epoch_tile[int'(record.epoch)][which], skipped);
+        if (expected == seen.result) begin
+          matched = matched | (1 << which);
+          break;
+        end
+      end
+    end
+    if (matched == 0) begin
+      expected     = state_result(record, epoch_tile[int'(record.epoch)][0], 0);
+      expected_low = state_result(record, epoch_tile[int'(record.epoch)][0], scan_recent);
+      fail($sformatf("lane %0d result %s matches no allowed table state; %s; inserts %0d to %0d (floor %0d), expected %s with all of them or %s with the fewest",
+                     bank, result_text(seen.result), record_text(record), lane_lower[bank],
+                     lane_upper[bank], lane_floor[bank], result_text(expected), result_text(expected_low)));
+    end else begin
+      epoch_mask[int'(record.epoch)] = epoch_mask[int'(record.epoch)] & matched;
+      if (epoch_mask[int'(record.epoch)] == 0)
+        fail($sformatf("results after one barrier fit no single settings value (lane %0d, %s)",
+                       bank, record_text(record)));
+    end
+
+    checked_results++;
+    if (seen.result.valid[0] === 1'b1)
+      checked_hits++;
+    for (int k = 0; k < 4; k++)
+      if (seen.result.valid[k] === 1'b1)
+        checked_candidates++;
+    if (scan_recent > 0)
+      checked_windows++;
+
+    if (filter_checking)
+      check_filter_case(record, seen.result);
+  endfunction
+
+  function lane_payload_t lane_payload(input int bank);
+    lane_payload_t value;
+    value.tag          = result_tag[8*bank +: 8];
+    value.lane         = result_lane[3*bank +: 3];
+    value.result.valid = result_cand_valid[4*bank +: 4];
+    value.result.mv_x  = result_mv_x[40*bank +: 40];
+    value.result.mv_y  = result_mv_y[40*bank +: 40];
+    value.result.cost  = result_cost[44*bank +: 44];
+    return value;
+  endfunction
+
+  function void watch_results(input bit in_reset);
+    lane_payload_t seen;
+    probe_record_t record;
+    int            latency;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (result_valid[bank] === 1'b1) begin
+        seen = lane_payload(bank);
+        if (!lane_seen[bank]) begin
+          lane_seen[bank]  = 1'b1;
+          lane_held[bank]  = seen;
+          lane_first[bank] = core_cycle;
+          if (fifo_head[bank] == fifo_tail[bank])
+            fail($sformatf("result on lane %0d (tag %0d lane %0d) with no outstanding probe of bank %0d",
+                           bank, seen.tag, seen.lane, bank));
+          else
+            bind_bounds(bank, probe_fifo[bank][fifo_head[bank] % FIFO_SIZE]);
+        end else if (seen !== lane_held[bank]) begin
+          fail($sformatf("lane %0d result changed while valid and not taken", bank));
+          lane_held[bank] = seen;
+        end
+        if (result_ready[bank] === 1'b1) begin
+          if (fifo_head[bank] != fifo_tail[bank]) begin
+            record = probe_fifo[bank][fifo_head[bank] % FIFO_SIZE];
+            evaluate_result(bank, record, lane_held[bank]);
+            latency = lane_first[bank] - int'(record.accept_cycle);
+            if (latency_tracking) begin
+              latency_count++;
+              if (latency > latency_max)
+                latency_max = latency;
+            end
+            fifo_head[bank]++;
+            outstanding--;
+          end
+          count_results++;
+          lane_seen[bank] = 1'b0;
+        end
+      end else begin
+        if (lane_seen[bank] && !in_reset)
+          fail($sformatf("result_valid of lane %0d fell before the result was taken", bank));
+        lane_seen[bank] = 1'b0;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core domain drivers and checks
+  // ==========================================================================
+
+  recon_item_t  recon_queue  [$];
+  bundle_item_t bundle_queue [$];
+  recon_item_t  recon_current;
+  bundle_item_t probe_current;
+  bit           recon_offering = 1'b0;
+  bit           probe_offering = 1'b0;
+
+  // Driver controls
+  bit         recon_hold      = 1'b0;
+  bit         probe_hold      = 1'b0;
+  bit         drop_in_reset   = 1'b1;
+  int         recon_gap       = 0;
+  int         probe_gap       = 0;
+  int         ready_percent   = 100;
+  logic [7:0] ready_block     = 8'h00;
+  int         ref_mode        = 0;
+  int         recon_taken     = 0;
+  int         bundles_taken   = 0;
+
+  // Inputs that must stay closed, and the first cycle either ready rose
+  bit         closed_watch     = 1'b0;
+  int         first_open_cycle = -1;
+
+  // Model of the reset synchronizer: the domain is in reset from the second
+  // rising edge after the reset input falls to the second after it rises
+  bit core_sync1       = 1'b0;
+  bit core_sync2       = 1'b0;
+  bit core_sync3       = 1'b0;
+  bit core_initial     = 1'b1;
+  int core_reset_edges = 0;
+  int core_run_edges   = 0;
+  int core_resets      = 0;
+
+  logic         ref_seen_valid [2];
+  logic [511:0] ref_seen_data  [2];
+  logic [511:0] ref_next_data  = '0;
+
+  function logic [31:0] core_random32();
+    core_state = xorshift(core_state);
+    return core_state;
+  endfunction
+
+  function void check_core_outputs(input bit gated, input bit quiet);
+    bit check_gate;
+    bit check_quiet;
+    check_gate  = gated && (!core_initial || core_reset_edges >= 3);
+    check_quiet = quiet && (!core_initial || core_reset_edges >= 4);
+    if (check_gate) begin
+      if (recon_ready !== 1'b0)
+        fail($sformatf("recon_ready is %b while the core is in reset", recon_ready));
+      if (probe_ready !== 1'b0)
+        fail($sformatf("probe_ready is %b while the core is in reset", probe_ready));
+    end
+    if (check_quiet) begin
+      if (result_valid !== 8'h00)
+        fail($sformatf("result_valid is %b while the core is in reset", result_valid));
+      if (ref_out_valid !== 1'b0)
+        fail($sformatf("ref_out_valid is %b while the core is in reset", ref_out_valid));
+    end
+
+    // Unknown values once the first reset has ended
+    if (!core_initial) begin
+      if ($isunknown(recon_ready) || $isunknown(probe_ready) || $isunknown(result_valid) ||
+          $isunknown(ref_out_valid) || $isunknown(scan_out))
+        fail($sformatf("unknown core output: recon_ready %b probe_ready %b result_valid %b ref_out_valid %b",
+                       recon_ready, probe_ready, result_valid, ref_out_valid));
+      if (scan_out !== 17'd0)
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
+      for (int bank = 0; bank < 8; bank++)
+        if (result_valid[bank] === 1'b1 && $isunknown(lane_payload(bank)))
+          fail($sformatf("unknown field in the result of lane %0d", bank));
+      if (ref_out_valid === 1'b1 && $isunknown(ref_out_data))
+        fail("unknown ref_out_data while ref_out_valid is 1");
+    end
+
+    // Reference bus: two core-clock stages
+    if (core_run_edges >= 3) begin
+      if (ref_out_valid !== ref_seen_valid[1])
+        fail($sformatf("ref_out_valid is %b, ref_in_valid two cycles earlier was %b",
+                       ref_out_valid, ref_seen_valid[1]));
+      else if (ref_out_valid === 1'b1 && ref_out_data !== ref_seen_data[1])
+        fail("ref_out_data differs from ref_in_data two cycles earlier");
+    end
+    ref_seen_valid[1] = ref_seen_valid[0];
+    ref_seen_data[1]  = ref_seen_data[0];
+    ref_seen_valid[0] = ref_in_valid;
+    ref_seen_data[0]  = ref_in_data;
+
+    if (closed_watch && first_open_cycle < 0 && (recon_ready === 1'b1 || probe_ready === 1'b1))
+      first_open_cycle = core_cycle;
+  endfunction
+
+  function void watch_core_inputs();
+    if (recon_valid === 1'b1 && recon_ready === 1'b1) begin
+      record_insert(recon_current);
+      recon_offering = 1'b0;
+      recon_taken++;
+    end
+    if (probe_valid === 1'b1 && probe_ready === 1'b1) begin
+      record_bundle(probe_current);
+      probe_offering = 1'b0;
+      bundles_taken++;
+    end
+  endfunction
+
+  // Everything accepted before this edge is discarded by the reset
+  function void core_reset_flush();
+    for (int bank = 0; bank < 8; bank++) begin
+      fifo_head[bank] = fifo_tail[bank];
+      lane_seen[bank] = 1'b0;
+    end
+    outstanding           = 0;
+    table_floor           = stream_count;
+    front_cu              = -1000000;
+    front_unknown_pending = 1'b1;
+    count_probes          = 0;
+    count_inserts         = 0;
+    count_results         = 0;
+    shadow_resolve(ring_tile);
+    if (drop_in_reset) begin
+      recon_offering = 1'b0;
+      probe_offering = 1'b0;
+    end
+    core_resets++;
+  endfunction
+
+  task drive_core();
+    bit         closed;
+    logic [7:0] ready_next;
+    closed = drop_in_reset && !core_sync2;
+
+    if (!recon_offering && !recon_hold && !closed && recon_queue.size() > 0 &&
+        !core_chance(recon_gap)) begin
+      recon_current  = recon_queue.pop_front();
+      recon_offering = 1'b1;
+    end
+    if (!probe_offering && !probe_hold && !closed && bundle_queue.size() > 0 &&
+        !core_chance(probe_gap)) begin
+      probe_current  = bundle_queue.pop_front();
+      probe_offering = 1'b1;
+    end
+    for (int bank = 0; bank < 8; bank++)
+      ready_next[bank] = !ready_block[bank] && (ready_percent >= 100 || core_chance(ready_percent));
+
+    recon_valid      <= #(DRIVE_DELAY) recon_offering;
+    recon_data       <= #(DRIVE_DELAY) recon_current.data;
+    recon_x          <= #(DRIVE_DELAY) recon_current.x;
+    recon_y          <= #(DRIVE_DELAY) recon_current.y;
+    recon_cu         <= #(DRIVE_DELAY) recon_current.cu[7:0];
+    recon_last       <= #(DRIVE_DELAY) recon_current.last;
+    recon_start      <= #(DRIVE_DELAY) recon_current.start;
+
+    probe_valid      <= #(DRIVE_DELAY) probe_offering;
+    probe_lane_valid <= #(DRIVE_DELAY) probe_current.lane_valid;
+    probe_hash       <= #(DRIVE_DELAY) probe_current.hash;
+    probe_x          <= #(DRIVE_DELAY) probe_current.x;
+    probe_y          <= #(DRIVE_DELAY) probe_current.y;
+    probe_cu         <= #(DRIVE_DELAY) probe_current.cu[7:0];
+    probe_cu_x       <= #(DRIVE_DELAY) probe_current.cu_x;
+    probe_cu_y       <= #(DRIVE_DELAY) probe_current.cu_y;
+    probe_cu_w       <= #(DRIVE_DELAY) probe_current.cu_w;
+    probe_cu_h       <= #(DRIVE_DELAY) probe_current.cu_h;
+    probe_pred_x     <= #(DRIVE_DELAY) probe_current.pred_x;
+    probe_pred_y     <= #(DRIVE_DELAY) probe_current.pred_y;
+    probe_start      <= #(DRIVE_DELAY) probe_current.start;
+    probe_tag        <= #(DRIVE_DELAY) probe_current.tag;
+
+    result_ready     <= #(DRIVE_DELAY) ready_next;
+
+    // Reference bus: idle, random beats, or every bit toggling
+    case (ref_mode)
+      1: begin
+        for (int i = 0; i < 16; i++)
+          ref_next_data[32*i +: 32] = core_random32();
+        ref_in_valid <= #(DRIVE_DELAY) core_chance(50);
+        ref_in_data  <= #(DRIVE_DELAY) ref_next_data;
+      end
+      2: begin
+        ref_next_data = ~ref_next_data;
+        ref_in_valid <= #(DRIVE_DELAY) 1'b1;
+        ref_in_data  <= #(DRIVE_DELAY) ref_next_data;
+      end
+      default: begin
+        ref_in_valid <= #(DRIVE_DELAY) 1'b0;
+      end
+    endcase
+  endtask
+
+  always @(posedge core_clk) begin
+    bit gated;
+    bit quiet;
+    core_cycle++;
+    gated = !core_sync2;
+    quiet = !core_sync2 && !core_sync3;
+    core_reset_edges = gated ? core_reset_edges + 1 : 0;
+
+    check_core_outputs(gated, quiet);
+    watch_results(gated);
+    watch_core_inputs();
+    if (gated && core_sync3)
+      core_reset_flush();
+
+    core_sync3 = core_sync2;
+    core_sync2 = core_sync1;
+    core_sync1 = core_rst_n;
+    if (core_sync2) begin
+      core_run_edges++;
+      core_initial = 1'b0;
+    end else begin
+      core_run_edges = 0;
+    end
+
+    drive_core();
+  end
+
+  // ==========================================================================
+  // Ring agent
+  // ==========================================================================
+
+  // Entries without a waiting request: packets passing through, and reads of
+  // ID whose whole response is known
+  localparam logic [31:0] PASSING = 32'hFFFF_FFFF;
+  localparam logic [31:0] ID_READ = 32'hFFFF_FFFE;
+
+  ring_entry_t ring_send_queue   [$];
+  ring_entry_t ring_expect_queue [$];
+  ring_entry_t ring_current;
+  bit          ring_offering      = 1'b0;
+  logic [47:0] ring_response      [256];
+  bit          ring_done          [256];
+  bit          ring_lost          [256];
+  int          ring_next_id       = 0;
+  int          ring_gap           = 0;
+  int          ring_out_percent   = 100;
+  int          ring_background    = 0;
+  bit          ring_drop_in_reset = 1'b0;
+  bit          ring_out_seen      = 1'b0;
+  logic [47:0] ring_out_held;
+  int          ring_passed        = 0;
+
+  bit ring_sync1       = 1'b0;
+  bit ring_sync2       = 1'b0;
+  bit ring_sync3       = 1'b0;
+  bit ring_initial     = 1'b1;
+  int ring_reset_edges = 0;
+  int ring_run_edges   = 0;
+
+  function logic [31:0] ring_random32();
+    ring_state = xorshift(ring_state);
+    return ring_state;
+  endfunction
+
+  function ring_entry_t ring_expectation(input ring_entry_t entry);
+    ring_entry_t expected;
+    expected = entry;
+    if (entry.id == ID_READ)
+      expected.packet = {1'b1, 2'b00, 1'b0, 4'd0, REG_ID, ID_VALUE};
+    else if (entry.id == PASSING && entry.packet[47] == 1'b0)
+      expected.packet[43:40] = entry.packet[43:40] - 4'd1;
+    return expected;
+  endfunction
+
+  function void ring_take(input logic [47:0] packet);
+    ring_entry_t expected;
+    int          id;
+    if (ring_expect_queue.size() == 0) begin
+      fail($sformatf("unexpected packet %012h on ring_out", packet));
+      return;
+    end
+    expected = ring_expect_queue.pop_front();
+    if (expected.id == PASSING || expected.id == ID_READ) begin
+      if (packet !== expected.packet)
+        fail($sformatf("ring packet %012h expected, %012h seen", expected.packet, packet));
+      ring_passed++;
+    end else begin
+      id = int'(expected.id);
+      if (packet[47] !== 1'b1 || packet[44:32] !== expected.packet[44:32])
+        fail($sformatf("response %012h does not answer request %012h", packet, expected.packet));
+      ring_response[id] = packet;
+      ring_done[id]     = 1'b1;
+    end
+  endfunction
+
+  function void check_ring_outputs(input bit gated, input bit quiet);
+    if (gated && (!ring_initial || ring_reset_edges >= 3) && ring_in_ready !== 1'b0)
+      fail($sformatf("ring_in_ready is %b while the ring is in reset", ring_in_ready));
+    if (quiet && (!ring_initial || ring_reset_edges >= 4) && ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid is %b while the ring is in reset", ring_out_valid));
+    if (!ring_initial) begin
+      if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid))
+        fail($sformatf("unknown ring output: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail("unknown ring_out_data while ring_out_valid is 1");
+    end
+  endfunction
+
+  function void watch_ring(input bit gated);
+    if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
+      ring_expect_queue.push_back(ring_expectation(ring_current));
+      ring_offering = 1'b0;
+    end
+    if (ring_out_valid === 1'b1) begin
+      if (!ring_out_seen) begin
+        ring_out_seen = 1'b1;
+        ring_out_held = ring_out_data;
+      end else if (ring_out_data !== ring_out_held) begin
+        fail("ring_out_data changed while valid and not taken");
+        ring_out_held = ring_out_data;
+      end
+      if (ring_out_ready === 1'b1) begin
+        ring_take(ring_out_held);
+        ring_out_seen = 1'b0;
+      end
+    end else begin
+      if (ring_out_seen && !gated)
+        fail("ring_out_valid fell before the packet was taken");
+      ring_out_seen = 1'b0;
+    end
+  endfunction
+
+  function void ring_reset_flush();
+    ring_entry_t entry;
+    while (ring_expect_queue.size() > 0) begin
+      entry = ring_expect_queue.pop_front();
+      if (entry.id != PASSING && entry.id != ID_READ) begin
+        ring_lost[int'(entry.id)] = 1'b1;
+        ring_done[int'(entry.id)] = 1'b1;
+      end
+    end
+    ring_out_seen    = 1'b0;
+    ring_tile        = TILE_RESET;
+    ring_enable      = 1'b0;
+    transfer_tracked = 1'b0;
+    if (!core_sync2)
+      shadow_resolve(TILE_RESET);
+    if (ring_drop_in_reset)
+      ring_offering = 1'b0;
+  endfunction
+
+  function ring_entry_t background_packet();
+    ring_entry_t entry;
+    logic [31:0] first;
+    logic [31:0] second;
+    first  = ring_random32();
+    second = ring_random32();
+    entry.id = PASSING;
+    case (first[1:0])
+      2'd0: begin
+        entry.packet = {1'b0, 2'b00, 1'b0, 4'd0, REG_ID, second};
+        entry.id     = ID_READ;
+      end
+      2'd1: entry.packet = {1'b1, first[3:2], first[4], first[8:5], first[16:9], second};
+      default: entry.packet = {1'b0, 2'b00, first[4], 4'(1 + first[8:5] % 15), first[16:9], second};
+    endcase
+    if (entry.id == ID_READ)
+      entry.packet[31:0] = 32'd0;
+    return entry;
+  endfunction
+
+  task drive_ring();
+    bit closed;
+    closed = ring_drop_in_reset && !ring_sync2;
+    if (ring_background > 0 && ring_send_queue.size() < 2 && ring_chance(ring_background))
+      ring_send_queue.push_back(background_packet());
+    if (!ring_offering && !closed && ring_send_queue.size() > 0 && !ring_chance(ring_gap)) begin
+      ring_current  = ring_send_queue.pop_front();
+      ring_offering = 1'b1;
+    end
+    ring_in_valid  <= #(DRIVE_DELAY) ring_offering;
+    ring_in_data   <= #(DRIVE_DELAY) ring_current.packet;
+    ring_out_ready <= #(DRIVE_DELAY) (ring_out_percent >= 100) || ring_chance(ring_out_percent);
+  endtask
+
+  always @(posedge ring_clk) begin
+    bit gated;
+    bit quiet;
+    ring_cycle++;
+    gated = !ring_sync2;
+    quiet = !ring_sync2 && !ring_sync3;
+    ring_reset_edges = gated ? ring_reset_edges + 1 : 0;
+
+    check_ring_outputs(gated, quiet);
+    watch_ring(gated);
+    if (gated && ring_sync3)
+      ring_reset_flush();
+
+    ring_sync3 = ring_sync2;
+    ring_sync2 = ring_sync1;
+    ring_sync1 = ring_rst_n;
+    if (ring_sync2) begin
+      ring_run_edges++;
+      ring_initial = 1'b0;
+    end else begin
+      ring_run_edges = 0;
+    end
+
+    drive_ring();
+  end
+
+  // ==========================================================================
+  // Ring requests
+  // ==========================================================================
+
+  function int ring_post(input bit write, input logic [7:0] address, input logic [31:0] data);
+    ring_entry_t entry;
+    int          id;
+    id = ring_next_id % 256;
+    ring_next_id++;
+    ring_done[id] = 1'b0;
+    ring_lost[id] = 1'b0;
+    entry.packet  = {1'b0, 2'b00, write, 4'd0, address, data};
+    entry.id      = id;
+    ring_send_queue.push_back(entry);
+    return id;
+  endfunction
+
+  task automatic ring_wait(input int id, output logic [1:0] status, output logic [31:0] value,
+                           output bit lost);
+    int waited;
+    waited = 0;
+    while (!ring_done[id] && waited < 800) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = ring_response[id][46:45];
+    value  = ring_response[id][31:0];
+    lost   = ring_lost[id];
+    if (!ring_done[id]) begin
+      fail($sformatf("no response to ring request %0d in %0d ring cycles", id, waited));
+      status = 2'b11;
+      value  = '0;
+      lost   = 1'b1;
+    end
+  endtask
+
+  task automatic ring_request(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [1:0] status, output logic [31:0] value, output bit lost);
+    ring_wait(ring_post(write, address, data), status, value, lost);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    bit         lost;
+    ring_request(1'b0, address, 32'd0, status, value, lost);
+    if (lost)
+      fail($sformatf("read of register %02h lost", address));
+    else if (status != 2'd0)
+      fail($sformatf("read of register %02h answered with status %0d", address, status));
+  endtask
+
+  // An expected status of -1 accepts any
+  function void check_write_response(input logic [7:0] address, input logic [31:0] data,
+                                     input int expected, input logic [1:0] status,
+                                     input logic [31:0] value);
+    if (expected >= 0 && status != expected[1:0])
+      fail($sformatf("write of %08h to register %02h answered with status %0d, %0d expected",
+                     data, address, status, expected));
+    if (status == 2'd2 && address > REG_RESULTS) begin
+      if (value !== 32'd0)
+        fail($sformatf("write to unlisted address %02h answered with data %08h", address, value));
+    end else if (value !== data) begin
+      fail($sformatf("write response of register %02h carries %08h, not the write data %08h",
+                     address, value, data));
+    end
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data, input int expected,
+                            output logic [1:0] status);
+    logic [31:0] value;
+    bit          lost;
+    ring_request(1'b1, address, data, status, value, lost);
+    if (lost)
+      fail($sformatf("write of register %02h lost", address));
+    else
+      check_write_response(address, data, expected, status, value);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ring_read(REG_STATUS, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== wanted)
+      fail($sformatf("register %02h reads %08h, %08h expected", address, value, wanted));
+  endtask
+
+  // Settings and enable writes, followed in the model
+  function void settings_applied(input logic [7:0] address, input logic [31:0] data);
+    case (address)
+      REG_CTRL:   ring_enable = data[0];
+      REG_TILE_X: begin
+        ring_tile.x0 = data[9:0];
+        ring_tile.x1 = data[25:16];
+      end
+      REG_TILE_Y: begin
+        ring_tile.y0 = data[9:0];
+        ring_tile.y1 = data[25:16];
+      end
+      REG_SB:     ring_tile.sb128 = data[0];
+      default: ;
+    endcase
+    if (address == REG_CTRL && data[0]) begin
+      front_unknown_pending = 1'b1;
+      enable_transfer_open  = 1'b1;
+    end
+    shadow_add(ring_tile);
+    transfer_tracked = 1'b1;
+  endfunction
+
+  task automatic settings_finish(input int id, input logic [7:0] address, input logic [31:0] data,
+                                 input int expected, output logic [1:0] status);
+    logic [31:0] value;
+    bit          lost;
+    ring_wait(id, status, value, lost);
+    if (lost) begin
+      fail($sformatf("write of register %02h lost", address));
+      status = 2'b11;
+      return;
+    end
+    check_write_response(address, data, expected, status, value);
+    if (status == 2'd0)
+      settings_applied(address, data);
+  endtask
+
+  task automatic settings_write(input logic [7:0] address, input logic [31:0] data, input int expected,
+                                output logic [1:0] status);
+    settings_finish(ring_post(1'b1, address, data), address, data, expected, status);
+  endtask
+
+  task automatic wait_transfer_done();
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      read_status(value);
+      polls++;
+    end while (value[ST_BUSY] && polls < 100);
+    if (value[ST_BUSY]) begin
+      fail("settings transfer still busy after 100 status reads");
+    end else if (transfer_tracked) begin
+      shadow_resolve(ring_tile);
+      transfer_tracked     = 1'b0;
+      enable_transfer_open = 1'b0;
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int limit, input string what);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      read_status(value);
+      polls++;
+    end while (value[bit_index] != level && polls < limit);
+    if (value[bit_index] != level)
+      fail($sformatf("%s: STATUS bit %0d still %0d after %0d reads (STATUS %03h)",
+                     what, bit_index, value[bit_index], polls, value[8:0]));
+  endtask
+
+  task automatic set_enable(input bit on);
+    logic [1:0] status;
+    settings_write(REG_CTRL, {31'd0, on}, 0, status);
+    wait_transfer_done();
+    wait_status(ST_ENABLED, on, 40, on ? "enable" : "disable");
+  endtask
+
+  function automatic logic [31:0] tile_x_word(input tile_t tile);
+    return {6'd0, tile.x1, 6'd0, tile.x0};
+  endfunction
+
+  function automatic logic [31:0] tile_y_word(input tile_t tile);
+    return {6'd0, tile.y1, 6'd0, tile.y0};
+  endfunction
+
+  // Writes the registers that differ from the ring's copy
+  task automatic set_tile(input tile_t tile);
+    logic [1:0] status;
+    if (tile.x0 != ring_tile.x0 || tile.x1 != ring_tile.x1) begin
+      settings_write(REG_TILE_X, tile_x_word(tile), 0, status);
+      wait_transfer_done();
+    end
+    if (tile.y0 != ring_tile.y0 || tile.y1 != ring_tile.y1) begin
+      settings_write(REG_TILE_Y, tile_y_word(tile), 0, status);
+      wait_transfer_done();
+    end
+    if (tile.sb128 != ring_tile.sb128) begin
+      settings_write(REG_SB, {31'd0, tile.sb128}, 0, status);
+      wait_transfer_done();
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [1:0] status;
+    ring_write(REG_SNAP, 32'd1, 0, status);
+    wait_status(ST_SNAP_BUSY, 1'b0, 40, "counter snapshot");
+    expect_register(REG_PROBES, count_probes);
+    expect_register(REG_INSERTS, count_inserts);
+    expect_register(REG_RESULTS, count_results);
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  // Block contents that repeat, eight for each bank
+  localparam int PATTERNS = 64;
+  logic [511:0] pattern_data  [PATTERNS];
+  logic [31:0]  pattern_hash  [PATTERNS];
+  int           bank_patterns [8][8];
+  int           bank_fill     [8];
+
+  // CU geometry, kept by unwrapped CU number
+  logic [8:0] cu_x_of      [CU_SIZE];
+  logic [8:0] cu_y_of      [CU_SIZE];
+  logic [3:0] cu_w_of      [CU_SIZE];
+  logic [3:0] cu_h_of      [CU_SIZE];
+  int         cu_frame_of  [CU_SIZE];
+  bit         cu_first_of  [CU_SIZE];
+  int         cu_bundles   [CU_SIZE];
+
+  // Walk of CUs through superblocks, in raster order inside a strip
+  int walk_x0      = 0;
+  int walk_y0      = 0;
+  int walk_columns = 2;
+  int walk_index   = 0;
+
+  int gen_frame        = 0;
+  bit frame_pending    = 1'b0;
+  int gen_tag          = 0;
+  int bundle_sequence  = 0;
+  int pred_range       = 8;
+
+  // Banks of the eight lanes in each group of four balanced bundles: every
+  // bank gets four probes per group, and every window of four bundles
+  // holds the same multiset
+  int balanced_banks [4][8] = '{'{0, 0, 1, 1, 2, 2, 3, 3},
+                                '{4, 4, 5, 5, 6, 6, 7, 7},
+                                '{0, 0, 1, 1, 6, 6, 7, 7},
+                                '{2, 2, 3, 3, 4, 4, 5, 5}};
+
+  function void make_patterns();
+    logic [511:0] data;
+    logic [31:0]  hash;
+    int           count;
+    int           bank;
+    for (int b = 0; b < 8; b++)
+      bank_fill[b] = 0;
+    count = 0;
+    while (count < PATTERNS) begin
+      data = random_block();
+      hash = crc32c_block(data);
+      bank = int'(hash[2:0]);
+      if (bank_fill[bank] < 8) begin
+        pattern_data[count] = data;
+        pattern_hash[count] = hash;
+        bank_patterns[bank][bank_fill[bank]] = count;
+        bank_fill[bank]++;
+        count++;
+      end
+    end
+  endfunction
+
+  function void begin_frame(input int origin_x, input int origin_y);
+    gen_frame++;
+    walk_index    = 0;
+    walk_x0       = origin_x;
+    walk_y0       = origin_y;
+    frame_pending = 1'b1;
+  endfunction
+
+  function void set_geometry(input int cu, input int x, input int y, input int w, input int h);
+    if (cu >= CU_SIZE) begin
+      fail("CU table too small for this run");
+      return;
+    end
+    cu_x_of[cu]     = x[8:0];
+    cu_y_of[cu]     = y[8:0];
+    cu_w_of[cu]     = w[3:0];
+    cu_h_of[cu]     = h[3:0];
+    cu_frame_of[cu] = gen_frame;
+    cu_first_of[cu] = frame_pending;
+    cu_bundles[cu]  = 0;
+    frame_pending   = 1'b0;
+  endfunction
+
+  function void place_cu(input int cu, input int w, input int h);
+    int per_row;
+    int per_superblock;
+    int superblock;
+    int slot;
+    per_row        = 8 / w;
+    per_superblock = per_row * (8 / h);
+    superblock     = walk_index / per_superblock;
+    slot           = walk_index % per_superblock;
+    set_geometry(cu, walk_x0 + (superblock % walk_columns) * 8 + (slot % per_row) * w,
+                 walk_y0 + (superblock / walk_columns) * 8 + (slot / per_row) * h, w, h);
+    walk_index++;
+  endfunction
+
+  function void push_recon_block(input int cu, input int x, input int y, input logic [511:0] data,
+                                 input logic [31:0] hash, input bit last, input bit first);
+    recon_item_t item;
+    item.data  = data;
+    item.hash  = hash;
+    item.x     = x[8:0];
+    item.y     = y[8:0];
+    item.cu    = cu;
+    item.frame = cu_frame_of[cu];
+    item.last  = last;
+    item.start = first && cu_first_of[cu];
+    recon_queue.push_back(item);
+  endfunction
+
+  // Blocks first to first+count-1 of a CU, in raster order
+  function void push_recon_part(input int cu, input int first, input int count, input int hit_percent);
+    int           w;
+    int           pattern;
+    logic [511:0] data;
+    logic [31:0]  hash;
+    w = int'(cu_w_of[cu]);
+    for (int i = first; i < first + count; i++) begin
+      if (test_chance(hit_percent)) begin
+        pattern = test_below(PATTERNS);
+        data    = pattern_data[pattern];
+        hash    = pattern_hash[pattern];
+      end else begin
+        data = random_block();
+        hash = crc32c_block(data);
+      end
+      push_recon_block(cu, int'(cu_x_of[cu]) + i % w, int'(cu_y_of[cu]) + i / w, data, hash,
+                       i == w * int'(cu_h_of[cu]) - 1, i == 0);
+    end
+  endfunction
+
+  function void push_recon_cu(input int cu, input int hit_percent);
+    push_recon_part(cu, 0, int'(cu_w_of[cu]) * int'(cu_h_of[cu]), hit_percent);
+  endfunction
+
+  function logic [31:0] lane_hash(input int bank, input int hit_percent);
+    logic [31:0] value;
+    if (test_chance(hit_percent))
+      return pattern_hash[bank_patterns[bank][test_below(bank_fill[bank])]];
+    value      = test_random();
+    value[2:0] = bank[2:0];
+    return value;
+  endfunction
+
+  function int random_signed(input int range);
+    return test_below(2 * range + 1) - range;
+  endfunction
+
+  function bundle_item_t new_bundle(input int cu);
+    bundle_item_t item;
+    item            = '0;
+    item.cu         = cu;
+    item.frame      = cu_frame_of[cu];
+    item.cu_x       = cu_x_of[cu];
+    item.cu_y       = cu_y_of[cu];
+    item.cu_w       = cu_w_of[cu];
+    item.cu_h       = cu_h_of[cu];
+    item.pred_x     = 10'(random_signed(pred_range));
+    item.pred_y     = 10'(random_signed(pred_range));
+    item.start      = cu_first_of[cu] && cu_bundles[cu] == 0;
+    item.tag        = gen_tag[7:0];
+    gen_tag++;
+    return item;
+  endfunction
+
+  function void set_lane(inout bundle_item_t item, input int lane, input logic [31:0] hash);
+    item.lane_valid[lane]   = 1'b1;
+    item.hash[32*lane +: 32] = hash;
+    item.x[9*lane +: 9]     = 9'(int'(item.cu_x) + test_below(int'(item.cu_w)));
+    item.y[9*lane +: 9]     = 9'(int'(item.cu_y) + test_below(int'(item.cu_h)));
+  endfunction
+
+  function void push_bundle(input bundle_item_t item);
+    bundle_queue.push_back(item);
+    cu_bundles[int'(item.cu)]++;
+    bundle_sequence++;
+  endfunction
+
+  function void push_bundles(input int cu, input int count, input int plan, input int valid_percent,
+                             input int hit_percent);
+    bundle_item_t item;
+    int           banks [8];
+    int           swap;
+    int           other;
+    for (int n = 0; n < count; n++) begin
+      item = new_bundle(cu);
+      for (int lane = 0; lane < 8; lane++) begin
+        case (plan)
+          PLAN_BALANCED: banks[lane] = balanced_banks[bundle_sequence % 4][lane];
+          PLAN_EACH:     banks[lane] = lane;
+          default:       banks[lane] = test_below(8);
+        endcase
+      end
+      if (plan == PLAN_BALANCED || plan == PLAN_EACH) begin
+        for (int lane = 7; lane > 0; lane--) begin
+          other        = test_below(lane + 1);
+          swap         = banks[lane];
+          banks[lane]  = banks[other];
+          banks[other] = swap;
+        end
+      end
+      for (int lane = 0; lane < 8; lane++)
+        if (valid_percent >= 100 || test_chance(valid_percent))
+          set_lane(item, lane, lane_hash(banks[lane], hit_percent));
+      if (item.lane_valid == 8'h00 && !item.start)
+        set_lane(item, 0, lane_hash(banks[0], hit_percent));
+      push_bundle(item);
+    end
+  endfunction
+
+  function void push_empty_start(input int cu);
+    bundle_item_t item;
+    item = new_bundle(cu);
+    push_bundle(item);
+  endfunction
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  function bit traffic_busy();
+    return recon_queue.size() > 0 || recon_offering || bundle_queue.size() > 0 ||
+           probe_offering || outstanding > 0;
+  endfunction
+
+  task automatic wait_drained(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (traffic_busy() && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (traffic_busy())
+      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d probes outstanding, %0d blocks and %0d bundles not accepted)",
+                     where, limit, outstanding, recon_queue.size() + recon_offering,
+                     bundle_queue.size() + probe_offering));
+  endtask
+
+  task automatic wait_accepted(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while ((recon_queue.size() > 0 || recon_offering || bundle_queue.size() > 0 || probe_offering) &&
+           waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: stimulus not accepted in %0d cycles", where, limit));
+  endtask
+
+  task automatic throttle();
+    int waited;
+    waited = 0;
+    while ((recon_queue.size() > 48 || bundle_queue.size() > 48) && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail($sformatf("stimulus stalled for 5000 cycles (%0d blocks and %0d bundles waiting, %0d probes outstanding)",
+                     recon_queue.size(), bundle_queue.size(), outstanding));
+  endtask
+
+  // Recon runs lead CUs ahead of the bundles
+  task automatic run_traffic(input int first_cu, input int cus, input int lead, input int w, input int h,
+                             input int bundles, input int plan, input int valid_percent,
+                             input int hit_percent);
+    for (int i = 0; i < cus + lead; i++) begin
+      if (i < cus) begin
+        place_cu(first_cu + i, w, h);
+        push_recon_cu(first_cu + i, hit_percent);
+      end
+      if (i >= lead)
+        push_bundles(first_cu + i - lead, bundles, plan, valid_percent, hit_percent);
+      throttle();
+    end
+  endtask
+
+  // A point in a core cycle clear of both clocks' rising edges: an odd
+  // number of picoseconds after a falling core edge
+  task automatic reset_point();
+    @(negedge core_clk);
+    #((21.0 + 2.0 * real'(test_below(139))) / 1000.0);
+  endtask
+
+  task automatic pulse_core_reset(input real length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input real length);
+    ring_rst_n = 1'b0;
+    #(length);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    while (!core_sync2)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring_running();
+    while (!ring_sync2)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(100.0);
+    reset_point();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_core_running();
+    wait_ring_running();
+    wait_ring_cycles(2);
+  endtask
+
+  task automatic finish_test();
+    int stray;
+    wait_drained(4000, "end of run");
+    ready_block   = 8'h00;
+    ready_percent = 100;
+    stray         = count_results;
+    wait_cycles(40);
+    if (count_results != stray)
+      fail("results appeared after every probe had been answered");
+    for (int bank = 0; bank < 8; bank++)
+      if (fifo_head[bank] != fifo_tail[bank])
+        fail($sformatf("%0d probes of bank %0d never answered", fifo_tail[bank] - fifo_head[bank], bank));
+    ring_background = 0;
+    check_counters();
+    $display("Checked %0d results, %0d with candidates (%0d candidates), %0d with a choice of table states; %0d inserts, %0d core resets, %0d ring packets passed",
+             checked_results, checked_hits, checked_candidates, checked_windows, stream_count,
+             core_resets, ring_passed);
+    $display("FIGURE cycles %0d", core_cycle);
+    finish_run();
+  endtask
+
+  function void self_check_crc();
+    logic [31:0] value;
+    value = crc32c_check_string();
+    if (value != 32'hE306_9283)
+      fail($sformatf("CRC-32C of \"123456789\" is %08h, E3069283 expected", value));
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  function string rate_text(input int count, input int cycles);
+    return $sformatf("%0.4f", real'(count) / real'(cycles));
+  endfunction
+
+  // Sustained balanced traffic
+  task automatic run_workload();
+    int window;
+    start_up();
+    set_enable(1'b1);
+    ref_mode = 1;
+    begin_frame(0, 0);
+    window        = 2000;
+    measure_start = core_cycle + 400;
+    measure_end   = measure_start + window;
+    run_traffic(0, 700, 8, 2, 2, 4, PLAN_BALANCED, 100, 60);
+    if (core_cycle < measure_end)
+      fail($sformatf("traffic ended in cycle %0d, before the steady window ended", core_cycle));
+    wait_drained(3000, "workload");
+    $display("FIGURE probe_rate %s", rate_text(measure_probes, window));
+    $display("FIGURE insert_rate %s", rate_text(measure_inserts, window));
+  endtask
+
+  // Single probes with nothing else in flight
+  task automatic run_latency();
+    bundle_item_t item;
+    int           bank;
+    start_up();
+    set_enable(1'b1);
+    begin_frame(0, 0);
+    place_cu(0, 2, 2);
+    push_empty_start(0);
+    push_recon_cu(0, 60);
+    run_traffic(1, 47, 0, 2, 2, 0, PLAN_RANDOM, 100, 60);
+    wait_drained(1000, "latency fill");
+    place_cu(48, 2, 2);
+    latency_tracking = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      item = new_bundle(48);
+      bank = i % 8;
+      set_lane(item, (3 * i) % 8, lane_hash(bank, 70));
+      push_bundle(item);
+      wait_drained(200, "latency probe");
+      wait_cycles(8);
+    end
+    latency_tracking = 1'b0;
+    if (latency_count != 24)
+      fail($sformatf("%0d latency samples, 24 expected", latency_count));
+    $display("FIGURE idle_latency %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("idle latency %0d cycles, at most %0d allowed", latency_max, LATENCY_LIMIT));
+  endtask
+
+  // Every bank reads every cycle, every way hits, the reference bus toggles
+  task automatic run_virus();
+    bundle_item_t item;
+    int           virus [8];
+    int           count;
+    int           bank;
+    int           pattern;
+    int           banks [8];
+    int           other;
+    int           swap;
+    start_up();
+    set_enable(1'b1);
+    ref_mode   = 2;
+    pred_range = 60;
+    begin_frame(0, 0);
+    for (int b = 0; b < 8; b++)
+      virus[b] = bank_patterns[b][0];
+
+    // Sixteen blocks of each bank's content, far above the probing CUs
+    count = 0;
+    for (int cu = 0; cu < 432; cu++) begin
+      set_geometry(cu, 0, 0, 2, 2);
+      if (cu == 0)
+        push_empty_start(0);
+      for (int j = 0; j < 4; j++) begin
+        pattern = virus[count % 8];
+        push_recon_block(cu, (count * 37) % 480, (count / 8) % 24, pattern_data[pattern],
+                         pattern_hash[pattern], j == 3, j == 0);
+        count++;
+      end
+
+      // Bundles lag the fill by 32 CUs, one lane for each bank
+      if (cu >= 32) begin
+        for (int n = 0; n < 4; n++) begin
+          item      = new_bundle(cu - 32);
+          item.cu_x = 9'(100 + 2 * ((cu - 32) % 64));
+          item.cu_y = 9'(200 + 2 * (((cu - 32) / 64) % 8));
+          item.cu_w = 4'd2;
+          item.cu_h = 4'd2;
+          for (int lane = 0; lane < 8; lane++)
+            banks[lane] = lane;
+          for (int lane = 7; lane > 0; lane--) begin
+            other        = test_below(lane + 1);
+            swap         = banks[lane];
+            banks[lane]  = banks[other];
+            banks[other] = swap;
+          end
+          for (int lane = 0; lane < 8; lane++)
+            set_lane(item, lane, pattern_hash[virus[banks[lane]]]);
+          push_bundle(item);
+        end
+      end
+      throttle();
+    end
+    wait_drained(3000, "virus");
+  endtask
+
+  // Uniform random banks, then random lanes, gaps and back-pressure
+  task automatic run_random();
+    int window;
+    int cu;
+    int w;
+    int h;
+    int sizes [3] = '{1, 2, 4};
+    start_up();
+    set_enable(1'b1);
+    ref_mode = 1;
+    begin_frame(0, 0);
+    window        = 900;
+    measure_start = core_cycle + 300;
+    measure_end   = measure_start + window;
+    run_traffic(0, 320, 8, 2, 2, 4, PLAN_RANDOM, 100, 50);
+    if (core_cycle < measure_end)
+      fail("uniform traffic ended before its window ended");
+    wait_drained(3000, "uniform traffic");
+    $display("FIGURE random_probe_rate %s", rate_text(measure_probes, window));
+
+    recon_gap        = 20;
+    probe_gap        = 20;
+    ready_percent    = 70;
+    ring_background  = 40;
+    ring_gap         = 20;
+    ring_out_percent = 70;
+    cu               = 320;
+    fork
+      begin
+        for (int i = 0; i < 160 + 4; i++) begin
+          if (i == 80)
+            begin_frame(16, 0);
+          if (i < 160) begin
+            w = sizes[test_below(3)];
+            h = sizes[test_below(3)];
+            place_cu(cu + i, w, h);
+            push_recon_cu(cu + i, 50);
+          end
+          if (i >= 4)
+            push_bundles(cu + i - 4, (cu_first_of[cu + i - 4]) ? 1 + test_below(3) : test_below(4),
+                         PLAN_RANDOM, 60, 50);
+          throttle();
+        end
+      end
+      begin
+        logic [31:0] value;
+        for (int i = 0; i < 12; i++) begin
+          wait_ring_cycles(6 + test_below(10));
+          read_status(value);
+          if (value[ST_ENABLED] !== 1'b1 || value[ST_BIST_RUNNING] !== 1'b0)
+            fail($sformatf("STATUS %03h under random traffic", value[8:0]));
+          expect_register(REG_ID, ID_VALUE);
+        end
+      end
+    join
+    wait_drained(6000, "random traffic");
+    recon_gap        = 0;
+    probe_gap        = 0;
+    ready_percent    = 100;
+    ring_gap         = 0;
+    ring_out_percent = 100;
+    ring_background  = 0;
+    wait_ring_cycles(10);
+    if (ring_expect_queue.size() != 0)
+      fail($sformatf("%0d ring packets never left the node", ring_expect_queue.size()));
+    if (ring_passed == 0)
+      fail("no packet passed through the ring node");
+  endtask
+
+  // Frame changes after 100 and 200 CUs, with CU numbers running on
+  task automatic run_frame();
+    start_up();
+    set_enable(1'b1);
+
+    // Frame A, CUs 0 to 99, the last one large and slow
+    begin_frame(0, 0);
+    run_traffic(0, 99, 4, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    place_cu(99, 4, 4);
+    push_recon_part(99, 0, 3, 80);
+    push_bundles(99, 1, PLAN_RANDOM, 80, 60);
+    wait_accepted(2000, "frame A");
+
+    // Frame B starts while CU 99 is still being reconstructed
+    begin_frame(0, 16);
+    place_cu(100, 2, 2);
+    push_bundles(100, 1, PLAN_EACH, 100, 100);
+    wait_cycles(80);
+    push_recon_part(99, 3, 13, 80);
+    push_recon_cu(100, 60);
+    run_traffic(101, 99, 4, 2, 2, 1, PLAN_RANDOM, 80, 60);
+
+    // Frame C at CU 200 opens with a bundle without a valid lane
+    begin_frame(0, 32);
+    place_cu(200, 2, 2);
+    push_recon_cu(200, 60);
+    push_empty_start(200);
+    push_bundles(200, 1, PLAN_RANDOM, 80, 60);
+    run_traffic(201, 60, 4, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    wait_drained(3000, "frame C");
+  endtask
+
+  // Core reset alone in mid-traffic, at several CU numbers
+  task automatic run_core_reset();
+    int          first_cu [4] = '{40, 170, 250, 356};
+    int          cu;
+    int          start_cu;
+    logic [31:0] value;
+    logic [1:0]  status;
+    start_up();
+    set_enable(1'b1);
+    drop_in_reset = 1'b1;
+
+    // One superblock column, so that later CUs find blocks of earlier ones
+    // in the valid region, and stale entries would show after a reset
+    walk_columns = 1;
+    begin_frame(0, 0);
+    cu = 0;
+    for (int round = 0; round < 4; round++) begin
+      run_traffic(cu, 12, 2, 2, 2, 2, PLAN_RANDOM, 80, 80);
+      wait_cycles(12);
+      reset_point();
+      recon_queue.delete();
+      bundle_queue.delete();
+      if (round == 1) begin
+        fork
+          pulse_core_reset(600.0);
+          begin
+            wait_ring_cycles(5);
+            read_status(value);
+            if (value[ST_CORE_RESET] !== 1'b1)
+              fail($sformatf("STATUS %03h does not show the core in reset", value[8:0]));
+            ring_write(REG_BIST, 32'd1, 1, status);
+            ring_write(REG_SNAP, 32'd1, 1, status);
+            if (core_rst_n !== 1'b0)
+              fail("ring accesses took longer than the core reset");
+          end
+        join
+      end else begin
+        pulse_core_reset(RESET_MIN + real'(test_below(40)));
+      end
+
+      // A bundle and a block wait for the first cycle after the reset
+      cu = first_cu[round];
+      place_cu(cu, 2, 2);
+      push_recon_cu(cu, 60);
+      push_bundles(cu, 2, PLAN_RANDOM, 80, 80);
+      run_traffic(cu + 1, 20, 2, 2, 2, 2, PLAN_RANDOM, 80, 80);
+      wait_drained(3000, $sformatf("traffic after core reset %0d", round));
+      read_status(value);
+      if (value[ST_ENABLED] !== 1'b1 || value[ST_BUSY] !== 1'b0 || value[ST_CORE_RESET] !== 1'b0)
+        fail($sformatf("STATUS %03h after the core reset, enabled and no transfer expected", value[8:0]));
+      cu = cu + 21;
+    end
+
+    // Core reset after a start bundle's clear, before the CU's first block
+    check_counters();
+    begin_frame(0, 32);
+    start_cu = cu;
+    place_cu(start_cu, 2, 2);
+    push_bundles(start_cu, 1, PLAN_RANDOM, 100, 80);
+    wait_drained(1000, "start bundle before the core reset");
+    reset_point();
+    pulse_core_reset(RESET_MIN + 10.0);
+    push_recon_cu(start_cu, 60);
+    place_cu(start_cu + 1, 2, 2);
+    push_recon_cu(start_cu + 1, 60);
+    place_cu(start_cu + 2, 2, 2);
+    push_recon_cu(start_cu + 2, 60);
+    push_bundles(start_cu + 2, 2, PLAN_RANDOM, 100, 80);
+    run_traffic(start_cu + 3, 12, 2, 2, 2, 2, PLAN_RANDOM, 80, 60);
+    wait_drained(3000, "traffic resumed mid-frame");
+  endtask
+
+  // A TILE_X write, then a ring reset a given number of ring cycles after the
+  // node took the request. The transfer may or may not reach the core.
+  task automatic write_then_ring_reset(input tile_t next, input int phase);
+    tile_t       carried;
+    logic [1:0]  status;
+    logic [31:0] value;
+    bit          lost;
+    int          id;
+    carried    = ring_tile;
+    carried.x0 = next.x0;
+    carried.x1 = next.x1;
+    id = ring_post(1'b1, REG_TILE_X, tile_x_word(next));
+    fork
+      ring_wait(id, status, value, lost);
+      begin
+        while (ring_send_queue.size() > 0 || ring_offering)
+          @(negedge ring_clk);
+        wait_ring_cycles(phase);
+        #(real'(2 * test_below(4000) + 1) / 1000.0);
+        pulse_ring_reset(RESET_MIN);
+      end
+    join
+    if (!lost && status != 2'd0)
+      fail($sformatf("TILE_X write before the ring reset answered with status %0d", status));
+    transfer_tracked = 1'b0;
+    shadow_add(carried);
+  endtask
+
+  // Ring reset alone during settings transfers, and a core reset during one
+  task automatic run_ring_reset();
+    tile_t       tile_a;
+    tile_t       tile_b;
+    tile_t       current;
+    tile_t       next;
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          started;
+    int          transfer_cycles;
+    int          phases;
+    int          cu;
+    int          id;
+    bit          disabled;
+    start_up();
+    set_enable(1'b1);
+    tile_a    = TILE_RESET;
+    tile_a.x0 = 10'd4;
+    tile_b    = TILE_RESET;
+    tile_b.x0 = 10'd8;
+
+    // Three settings writes and one refused BIST start
+    settings_write(REG_TILE_X, tile_x_word(tile_a), 0, status);
+    wait_transfer_done();
+    settings_write(REG_TILE_Y, tile_y_word(TILE_RESET), 0, status);
+    wait_transfer_done();
+    settings_write(REG_SB, 32'd0, 0, status);
+    wait_transfer_done();
+    begin_frame(0, 0);
+    fork
+      run_traffic(0, 40, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+      begin
+        wait_cycles(80);
+        ring_write(REG_BIST, 32'd1, -1, status);
+      end
+    join
+    wait_drained(2000, "traffic around the refused BIST start");
+    read_status(value);
+    if (value[ST_BIST_REFUSED] !== 1'b1 || value[ST_BIST_RUNNING] !== 1'b0 || value[ST_BIST_DONE] !== 1'b0)
+      fail($sformatf("STATUS %03h after a BIST start under traffic", value[8:0]));
+
+    // Length of one transfer, from the node taking the write to the
+    // status read that first shows it finished
+    id = ring_post(1'b1, REG_TILE_X, tile_x_word(tile_b));
+    while (ring_send_queue.size() > 0 || ring_offering)
+      @(negedge ring_clk);
+    started = ring_cycle;
+    settings_finish(id, REG_TILE_X, tile_x_word(tile_b), 0, status);
+    wait_transfer_done();
+    transfer_cycles = ring_cycle - started;
+    settings_write(REG_TILE_X, tile_x_word(tile_a), 0, status);
+    wait_transfer_done();
+    phases = transfer_cycles + 1;
+    if (phases > 12)
+      phases = 12;
+    $display("Settings transfer done within %0d ring cycles, ring reset swept over %0d phases",
+             transfer_cycles, phases);
+
+    current = tile_a;
+    cu      = 40;
+    for (int phase = 0; phase < phases; phase++) begin
+      next     = (current == tile_a) ? tile_b : tile_a;
+      disabled = phase % 2;
+      if (disabled) begin
+        set_enable(1'b0);
+        wait_status(ST_IDLE, 1'b1, 60, "disable before the ring reset");
+        write_then_ring_reset(next, phase);
+      end else begin
+        begin_frame(0, 0);
+        fork
+          run_traffic(cu, 100, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+          begin
+            wait_cycles(30);
+            write_then_ring_reset(next, phase);
+          end
+        join
+        cu = cu + 100;
+      end
+      wait_ring_running();
+      wait_ring_cycles(4);
+
+      // The core kept its enable and saw no BIST start or transfer
+      read_status(value);
+      if (value[ST_ENABLED] !== !disabled || value[ST_BIST_RUNNING] !== 1'b0 ||
+          value[ST_BIST_DONE] !== 1'b0 || value[ST_BUSY] !== 1'b0 || value[ST_CORE_RESET] !== 1'b0)
+        fail($sformatf("STATUS %03h after a ring reset in phase %0d", value[8:0], phase));
+      expect_register(REG_CTRL, 32'd0);
+      expect_register(REG_TILE_X, tile_x_word(TILE_RESET));
+      expect_register(REG_TILE_Y, tile_y_word(TILE_RESET));
+      expect_register(REG_SB, 32'd0);
+
+      if (!disabled) begin
+        // The next barrier applies what the core held, old or new bounds
+        wait_drained(3000, "traffic through the ring reset");
+        begin_frame(0, 0);
+        run_traffic(cu, 16, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+        cu = cu + 16;
+        wait_drained(2000, "frame after the ring reset");
+        set_tile(next);
+        settings_write(REG_CTRL, 32'd1, 0, status);
+        wait_transfer_done();
+      end else begin
+        // The table is intact: traffic resumes in the same frame
+        set_tile(next);
+        set_enable(1'b1);
+        run_traffic(cu, 16, 4, 2, 2, 2, PLAN_RANDOM, 80, 80);
+        cu = cu + 16;
+        wait_drained(2000, "traffic after re-enable");
+      end
+      current = next;
+    end
+
+    // Core reset during a settings transfer; writes are accepted again
+    next = (current == tile_a) ? tile_b : tile_a;
+    id   = ring_post(1'b1, REG_TILE_X, tile_x_word(next));
+    while (ring_send_queue.size() > 0 || ring_offering)
+      @(negedge ring_clk);
+    reset_point();
+    fork
+      settings_finish(id, REG_TILE_X, tile_x_word(next), 0, status);
+      pulse_core_reset(RESET_MIN);
+    join
+    wait_core_running();
+    wait_status(ST_CORE_RESET, 1'b0, 20, "core reset seen ending by the ring");
+    wait_status(ST_BUSY, 1'b0, 60, "transfer after the core reset");
+    wait_status(ST_ENABLED, 1'b1, 20, "enable resent after the core reset");
+    transfer_tracked     = 1'b0;
+    enable_transfer_open = 1'b0;
+    shadow_resolve(ring_tile);
+    settings_write(REG_TILE_Y, tile_y_word(TILE_RESET), 0, status);
+    wait_transfer_done();
+    begin_frame(0, 0);
+    run_traffic(cu, 16, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+    wait_drained(2000, "frame after the core reset");
+  endtask
+
+  // BIST refused under traffic, disable with a held bundle, BIST after
+  // disable with an enable written while it runs
+  task automatic run_bist();
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          taken;
+    int          started;
+    int          last_running;
+    int          done_cycle;
+    int          polls;
+    int          issued;
+    bit          held;
+    start_up();
+    set_enable(1'b1);
+    begin_frame(0, 0);
+
+    // Refused under traffic, with the table left as it was
+    fork
+      run_traffic(0, 60, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+      begin
+        wait_cycles(120);
+        ring_write(REG_BIST, 32'd1, -1, status);
+        wait_ring_cycles(6);
+        read_status(value);
+        if (value[ST_BIST_REFUSED] !== 1'b1 || value[ST_BIST_RUNNING] !== 1'b0 ||
+            value[ST_BIST_DONE] !== 1'b0 || value[ST_ENABLED] !== 1'b1)
+          fail($sformatf("STATUS %03h after a BIST start under traffic", value[8:0]));
+      end
+    join
+    run_traffic(60, 30, 4, 2, 2, 2, PLAN_RANDOM, 80, 90);
+    wait_drained(2000, "traffic after the refused BIST start");
+
+    // Disable while a bundle waits for its front
+    place_cu(90, 2, 2);
+    push_recon_part(90, 0, 3, 60);
+    place_cu(91, 2, 2);
+    push_bundles(91, 1, PLAN_RANDOM, 100, 80);
+    wait_cycles(60);
+    held = !probe_offering && bundle_queue.size() == 0;
+    if (!held)
+      $display("Note: the bundle of CU 91 waits at the probe port, not inside the engine");
+    set_enable(1'b0);
+    place_cu(92, 2, 2);
+    push_bundles(92, 1, PLAN_RANDOM, 100, 90);
+    taken = bundles_taken;
+    wait_cycles(100);
+    if (bundles_taken != taken)
+      fail("a bundle was accepted after the engine was disabled");
+    push_recon_part(90, 3, 1, 60);
+    push_recon_cu(91, 60);
+    push_recon_part(92, 0, 2, 60);
+    wait_status(ST_IDLE, 1'b1, 100, "idle after disable with a held bundle");
+    if (held && outstanding != 0)
+      fail($sformatf("%0d probes of the held bundle unanswered at idle", outstanding));
+    taken = recon_taken;
+    wait_cycles(100);
+    if (recon_taken != taken)
+      fail("a recon block was accepted after idle was set");
+
+    // BIST runs, an enable written meanwhile waits for its end
+    ring_write(REG_BIST, 32'd1, 0, status);
+    table_floor      = stream_count;
+    started          = core_cycle;
+    closed_watch     = 1'b1;
+    first_open_cycle = -1;
+    settings_write(REG_CTRL, 32'd1, 0, status);
+    last_running = -1;
+    done_cycle   = -1;
+    polls        = 0;
+    while (done_cycle < 0 && polls < 200) begin
+      issued = core_cycle;
+      read_status(value);
+      polls++;
+      if (value[ST_BIST_RUNNING] === 1'b1) begin
+        last_running = issued;
+        if (value[ST_ENABLED] === 1'b1)
+          fail($sformatf("STATUS %03h shows the enable applied while BIST runs", value[8:0]));
+      end
+      if (value[ST_BIST_DONE] === 1'b1 && value[ST_BIST_RUNNING] === 1'b0)
+        done_cycle = core_cycle;
+    end
+    if (done_cycle < 0)
+      fail("BIST did not finish");
+    if (last_running < 0)
+      fail("STATUS never showed BIST running");
+    if (value[ST_BIST_PASS] !== 1'b1 || value[ST_BIST_REFUSED] !== 1'b0)
+      fail($sformatf("STATUS %03h at the end of BIST, pass expected", value[8:0]));
+    $display("BIST finished within %0d core cycles of its start", done_cycle - started);
+    if (done_cycle - started > BIST_CYCLES + 300)
+      fail($sformatf("BIST took %0d core cycles", done_cycle - started));
+
+    // The status read lags the core by up to three ring cycles
+    if (first_open_cycle >= 0 && first_open_cycle < last_running - 50)
+      fail($sformatf("an input opened in cycle %0d while BIST still ran in cycle %0d",
+                     first_open_cycle, last_running - 50));
+    closed_watch = 1'b0;
+    wait_transfer_done();
+    wait_status(ST_ENABLED, 1'b1, 40, "enable after BIST");
+
+    // The table is empty: the held bundle and later probes find nothing old
+    push_recon_part(92, 2, 2, 60);
+    run_traffic(93, 30, 4, 2, 2, 2, PLAN_RANDOM, 80, 90);
+    wait_drained(2000, "traffic after BIST");
+  endtask
+
+  // Settings writes against busy transfers and frame barriers
+  task automatic run_settings();
+    tile_t       tile_a;
+    tile_t       tile_c;
+    tile_t       tile_d;
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          cu;
+    int          first_id;
+    int          second_id;
+    int          third_id;
+    start_up();
+
+    // Registers after reset
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_TILE_X, tile_x_word(TILE_RESET));
+    expect_register(REG_TILE_Y, tile_y_word(TILE_RESET));
+    expect_register(REG_SB, 32'd0);
+    expect_register(REG_BIST, 32'd0);
+    expect_register(REG_SNAP, 32'd0);
+    read_status(value);
+    if (value[8:0] !== 9'h001)
+      fail($sformatf("STATUS %03h after reset, 001 expected", value[8:0]));
+    for (int i = 0; i < 3; i++) begin
+      logic [7:0]  address;
+      logic [31:0] data;
+      bit          lost;
+      address = (i == 0) ? 8'h0B : (i == 1) ? 8'h3F : 8'hFF;
+      ring_request(1'b0, address, 32'd0, status, data, lost);
+      if (lost || status != 2'd2 || data !== 32'd0)
+        fail($sformatf("read of unlisted address %02h: status %0d data %08h", address, status, data));
+    end
+    ring_write(8'h20, 32'h1234_5678, 2, status);
+    ring_write(REG_ID, 32'h0000_0000, 2, status);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF, 2, status);
+    ring_write(REG_PROBES, 32'h5555_5555, 2, status);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_PROBES, 32'd0);
+
+    set_enable(1'b1);
+    tile_a       = TILE_RESET;
+    tile_a.x0    = 10'd4;
+    tile_a.y0    = 10'd2;
+    tile_c       = tile_a;
+    tile_c.sb128 = 1'b1;
+    tile_d       = TILE_RESET;
+    tile_d.x0    = 10'd8;
+
+    // A write while a transfer is busy is refused and changes nothing
+    begin_frame(0, 0);
+    cu = 0;
+    fork
+      run_traffic(cu, 60, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
+      begin
+        wait_cycles(60);
+        first_id  = ring_post(1'b1, REG_TILE_X, tile_x_word(tile_a));
+        second_id = ring_post(1'b1, REG_TILE_Y, tile_y_word(tile_a));
+        settings_finish(first_id, REG_TILE_X, tile_x_word(tile_a), 0, status);
+        settings_finish(second_id, REG_TILE_Y, tile_y_word(tile_a), 1, status);
+        expect_register(REG_TILE_Y, tile_y_word(TILE_RESET));
+        wait_transfer_done();
+        expect_register(REG_TILE_X, tile_x_word(tile_a));
+        settings_write(REG_TILE_Y, tile_y_word(tile_a), 0, status);
+        wait_transfer_done();
+        expect_register(REG_TILE_Y, tile_y_word(tile_a));
+      end
+    join
+    cu = cu + 60;
+
+    // The new bounds wait for the barrier; this frame keeps the old ones
+    run_traffic(cu, 20, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
+    cu = cu + 20;
+    wait_drained(2000, "frame before the barrier");
+    begin_frame(0, 16);
+    run_traffic(cu, 40, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
+    cu = cu + 40;
+    wait_drained(2000, "frame with the new bounds");
+
+    // Writes around a frame change, the barrier takes old or new
+    for (int round = 0; round < 3; round++) begin
+      settings_write(REG_SB, {31'd0, ~ring_tile.sb128}, 0, status);
+      wait_ring_cycles(2 * round);
+      begin_frame(0, 32 + 16 * round);
+      run_traffic(cu, 24, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
+      cu = cu + 24;
+      wait_transfer_done();
+      wait_drained(2000, "frame after a write near its barrier");
+    end
+
+    // A refused write does not reach the next frame
+    first_id  = ring_post(1'b1, REG_CTRL, 32'd1);
+    second_id = ring_post(1'b1, REG_TILE_X, tile_x_word(tile_d));
+    third_id  = ring_post(1'b1, REG_SB, 32'd0);
+    settings_finish(first_id, REG_CTRL, 32'd1, 0, status);
+    settings_finish(second_id, REG_TILE_X, tile_x_word(tile_d), 1, status);
+    settings_finish(third_id, REG_SB, 32'd0, 1, status);
+    wait_transfer_done();
+    expect_register(REG_TILE_X, tile_x_word(tile_a));
+    begin_frame(0, 96);
+    run_traffic(cu, 30, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
+    wait_drained(2000, "frame after refused writes");
+  endtask
+
+  // Resets at random phases with valid held high, alone and together
+  task automatic run_reset_phase();
+    int  kinds [6] = '{0, 1, 2, 0, 1, 2};
+    int  cu;
+    real ring_delay;
+    start_up();
+    set_enable(1'b1);
+    drop_in_reset   = 1'b0;
+    ring_background = 100;
+    begin_frame(0, 0);
+    cu = 0;
+    for (int round = 0; round < 6; round++) begin
+      fork
+        run_traffic(cu, 30, 2, 2, 2, 2, PLAN_RANDOM, 70, 60);
+        begin
+          wait_cycles(20 + test_below(60));
+          reset_point();
+          ring_delay = (round == 5) ? real'(2 * test_below(15000) + 1) / 1000.0 : 0.0;
+          case (kinds[round])
+            0: pulse_core_reset(RESET_MIN);
+            1: pulse_ring_reset(RESET_MIN);
+            default: begin
+              fork
+                pulse_core_reset(RESET_MIN);
+                begin
+                  #(ring_delay);
+                  pulse_ring_reset(RESET_MIN);
+                end
+              join
+            end
+          endcase
+
+          // A ring reset clears CTRL, so enable again
+          if (kinds[round] != 0) begin
+            wait_ring_running();
+            set_enable(1'b1);
+          end
+        end
+      join
+      cu = cu + 30;
+
+      // After a core reset the queued traffic is stale: start afresh with
+      // a finished CU, so that later bundles find their front
+      if (kinds[round] != 1) begin
+        wait_core_running();
+        recon_queue.delete();
+        bundle_queue.delete();
+        cu = cu + 2;
+        place_cu(cu, 1, 1);
+        push_recon_cu(cu, 0);
+        cu = cu + 1;
+      end
+      run_traffic(cu, 12, 2, 2, 2, 2, PLAN_RANDOM, 70, 60);
+      cu = cu + 12;
+      wait_drained(4000, $sformatf("traffic after reset round %0d", round));
+    end
+    ring_background = 0;
+  endtask
+
+  // Inserts and probes of one full bucket a few cycles apart, with the
+  // result lane stalled
+  task automatic run_forward();
+    bundle_item_t item;
+    int           cu;
+    int           bank;
+    int           pattern;
+    int           spacing;
+    int           probe_cu;
+    logic [511:0] data;
+    logic [31:0]  hash;
+    start_up();
+    set_enable(1'b1);
+    begin_frame(0, 0);
+    set_geometry(0, 0, 0, 1, 1);
+    push_empty_start(0);
+    data = random_block();
+    push_recon_block(0, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(500, "forward start");
+    cu = 1;
+    for (int round = 0; round < 8; round++) begin
+      bank    = round;
+      pattern = bank_patterns[bank][1 + round % 7];
+      hash    = pattern_hash[pattern];
+      spacing = round % 4;
+
+      // Sixteen entries fill the bucket, oldest cheapest
+      set_geometry(cu, 0, 0, 4, 4);
+      for (int j = 0; j < 16; j++)
+        push_recon_block(cu, 2 * j, 4, pattern_data[pattern], hash, j == 15, j == 0);
+      wait_drained(500, "bucket fill");
+
+      // The seventeenth evicts the oldest
+      ready_block[bank] = 1'b1;
+      recon_hold        = 1'b1;
+      probe_hold        = 1'b1;
+      set_geometry(cu + 1, 0, 0, 1, 1);
+      push_recon_block(cu + 1, 1, 4, pattern_data[pattern], hash, 1'b1, 1'b1);
+      probe_cu = (round < 4) ? cu + 2 : cu + 1;
+      set_geometry(cu + 2, 40, 40, 1, 1);
+      set_geometry(probe_cu, 40, 40, 1, 1);
+      for (int n = 0; n < 6; n++) begin
+        item        = new_bundle(probe_cu);
+        item.pred_x = 10'(-40);
+        item.pred_y = 10'(-36);
+        for (int lane = 0; lane < 8; lane++)
+          set_lane(item, lane, (lane % 3 == 2) ? lane_hash(test_below(8), 50) : hash);
+        push_bundle(item);
+      end
+
+      // Bundle first, then the insert a few cycles later, or the reverse
+      if (round < 4) begin
+        probe_hold = 1'b0;
+        wait_cycles(spacing);
+        recon_hold = 1'b0;
+      end else begin
+        recon_hold = 1'b0;
+        wait_cycles(spacing);
+        probe_hold = 1'b0;
+      end
+
+      // More evictions while the results wait
+      set_geometry(cu + 3, 0, 0, 4, 1);
+      for (int j = 0; j < 4; j++)
+        push_recon_block(cu + 3, 3 + 2 * j, 5, pattern_data[pattern], hash, j == 3, j == 0);
+      wait_cycles(40);
+      ready_block[bank] = 1'b0;
+      wait_drained(1000, $sformatf("forward round %0d", round));
+      cu = cu + 4;
+    end
+  endtask
+
+  // Directed filter cases and the reference functions against their files
+  task automatic run_filter();
+    logic [543:0] crc_word  [32];
+    logic [159:0] word;
+    tile_t        tile;
+    tile_t        group_tile;
+    bundle_item_t item;
+    logic [511:0] data;
+    logic [31:0]  hash   [CASE_SIZE];
+    int           first;
+    int           last;
+    int           cu;
+    int           vx;
+    int           vy;
+    int           lane;
+    bit           keep;
+    int           cost;
+
+    // Reference functions against the case files
+    // Unread lines keep all ones, which no case line holds in its zero bits
+    for (int i = 0; i < 32; i++)
+      crc_word[i] = '1;
+    for (int i = 0; i < CASE_SIZE; i++)
+      filter_word[i] = '1;
+    $readmemh("tests/cases/crc_blocks.hex", crc_word);
+    $readmemh("tests/cases/filter_cases.hex", filter_word);
+    for (int i = 0; i < 32; i++) begin
+      if ($isunknown(crc_word[i]) || crc_word[i] == '1)
+        fail($sformatf("tests/cases/crc_blocks.hex has no block %0d", i));
+      else if (crc32c_block(crc_word[i][511:0]) != crc_word[i][543:512])
+        fail($sformatf("CRC-32C of block %0d is %08h, the case file gives %08h", i,
+                       crc32c_block(crc_word[i][511:0]), crc_word[i][543:512]));
+    end
+    filter_cases = 0;
+    while (filter_cases < CASE_SIZE && !$isunknown(filter_word[filter_cases]) &&
+           filter_word[filter_cases][24:0] == 25'd0)
+      filter_cases++;
+    $display("%0d filter cases read", filter_cases);
+    if (filter_cases < 64)
+      fail($sformatf("tests/cases/filter_cases.hex holds %0d cases, at least 64 expected", filter_cases));
+    for (int i = 0; i < filter_cases; i++) begin
+      word       = filter_word[i];
+      tile.sb128 = word[158];
+      tile.x0    = word[157:148];
+      tile.x1    = word[147:138];
+      tile.y0    = word[137:128];
+      tile.y1    = word[127:118];
+      vx   = int'(word[73:65]) - int'(word[91:83]);
+      vy   = int'(word[64:56]) - int'(word[82:74]);
+      keep = region_keep(tile, int'(word[117:109]), int'(word[108:100]), int'(word[99:96]),
+                         int'(word[95:92]), vx, vy);
+      cost = vector_cost(vx, vy, signed10(word[55:46]), signed10(word[45:36]));
+      if (keep != word[159] || cost != int'(word[35:25]))
+        fail($sformatf("filter case %0d: bench gives keep %0d cost %0d, the case file keep %0d cost %0d",
+                       i, keep, cost, word[159], word[35:25]));
+    end
+
+    // The same cases through the engine, one frame per run of equal settings
+    start_up();
+    set_enable(1'b1);
+    filter_checking = 1'b1;
+    cu    = 0;
+    first = 0;
+    while (first < filter_cases) begin
+      word             = filter_word[first];
+      group_tile.sb128 = word[158];
+      group_tile.x0    = word[157:148];
+      group_tile.x1    = word[147:138];
+      group_tile.y0    = word[137:128];
+      group_tile.y1    = word[127:118];
+      last = first;
+      while (last + 1 < filter_cases && filter_word[last + 1][158:118] == word[158:118])
+        last++;
+      set_tile(group_tile);
+
+      // Case i inserts its candidate in CU cu+i and probes from CU cu+i+1.
+      // The last probing CU gets a block too, so that the next frame's start
+      // CU is new and its front is reached.
+      begin_frame(0, 0);
+      for (int i = first; i <= last; i++) begin
+        set_geometry(cu + i - first, 0, 0, 1, 1);
+        if (i == first)
+          push_empty_start(cu);
+        data    = random_block();
+        hash[i] = crc32c_block(data);
+        push_recon_block(cu + i - first, int'(filter_word[i][73:65]), int'(filter_word[i][64:56]),
+                         data, hash[i], 1'b1, 1'b1);
+      end
+      set_geometry(cu + last - first + 1, 0, 0, 1, 1);
+      data = random_block();
+      push_recon_block(cu + last - first + 1, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
+      for (int i = first; i <= last; i++) begin
+        word        = filter_word[i];
+        item        = '0;
+        item.cu     = cu + i - first + 1;
+        item.frame  = gen_frame;
+        item.cu_x   = word[117:109];
+        item.cu_y   = word[108:100];
+        item.cu_w   = word[99:96];
+        item.cu_h   = word[95:92];
+        item.pred_x = word[55:46];
+        item.pred_y = word[45:36];
+        item.tag    = i[7:0];
+        lane        = i % 8;
+        item.lane_valid[lane]    = 1'b1;
+        item.hash[32*lane +: 32] = hash[i];
+        item.x[9*lane +: 9]      = word[91:83];
+        item.y[9*lane +: 9]      = word[82:74];
+        push_bundle(item);
+      end
+      wait_drained(2000, $sformatf("filter cases %0d to %0d", first, last));
+      cu    = cu + last - first + 2;
+      first = last + 1;
+    end
+    filter_checking = 1'b0;
+    if (filter_checked != filter_cases)
+      fail($sformatf("%0d of %0d filter cases answered", filter_checked, filter_cases));
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    read_arguments();
+    seed_generators();
+    make_patterns();
+    self_check_crc();
+    $display("Test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "virus":       run_virus();
+      "random":      run_random();
+      "frame":       run_frame();
+      "core_reset":  run_core_reset();
+      "ring_reset":  run_ring_reset();
+      "bist":        run_bist();
+      "settings":    run_settings();
+      "reset_phase": run_reset_phase();
+      "forward":     run_forward();
+      "filter":      run_filter();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule

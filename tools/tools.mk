@@ -46,3 +46,13 @@ define layout
 	$(layout_env) $(PNR) $(1) > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(2)/logs/$(3).log; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence: gatesyn writes the reference, eqcheck proves it
+# ----------------------------------------------------------------------------
+# $(call prove_equal,TOP,NETLIST,WORKDIR,LIBS,RTL)
+define prove_equal
+	@echo "equivalence: $(1)"
+	@bash tools/equivalence.sh $(1) $(2) $(3) $(4) -- $(5) \
+	  || { tail -20 $(3)/eqcheck.log 2>/dev/null; tail -5 $(3)/ref.log 2>/dev/null; exit 1; }
+endef

@@ -7,6 +7,7 @@ module hme_hash_gen #(
 ) (
     input  wire                clk,
     input  wire                reset_n,
+    input  wire                gate_reset_n,
     input  wire                test_mode,
 
     input  wire                recon_valid,
@@ -25,7 +26,7 @@ module hme_hash_gen #(
 
     output reg                 recon_accepted,
     output wire                dispatch_last,
-    output wire [7:0]          dispatch_cu,
+    output wire [7:0]          dispatch_cu_plus_one,
     output wire                busy,
 
     output reg  [7:0]          ins_valid,
@@ -41,7 +42,7 @@ module hme_hash_gen #(
     // ========================================================================
 
     localparam [31:0] CRC_POLY    = 32'h82F63B78;
-    localparam        CHUNKS      = 4;
+    localparam        CHUNKS      = 8;
     localparam        CHUNK_BITS  = 512 / CHUNKS;
     localparam        BLOCK_BITS  = 540;
     localparam        HASH_BITS   = 10 + TAG_BITS;
@@ -107,7 +108,7 @@ module hme_hash_gen #(
     // Nothing is taken behind a start block, so a held one never traps a later block in the skid.
     wire recon_allowed = recon_open & ~skid_valid & ~(input_valid & input_start);
 
-    assign recon_ready = reset_n & recon_allowed;
+    assign recon_ready = gate_reset_n & recon_allowed;
 
     // The clock gates load data registers only, so they leave the reset out.
     wire accept     = recon_valid & recon_ready;
@@ -115,13 +116,14 @@ module hme_hash_gen #(
     wire skid_load  = offered & ~input_take;
     wire input_load = input_take & (skid_valid | offered);
 
+    // The next skid state is a kept net, so the reset is its last gate.
+    (* keep *) wire skid_valid_next = ~input_take & (accept | skid_valid);
+
     always @(posedge clk) begin
         if (!reset_n)
             skid_valid <= 1'b0;
-        else if (input_take)
-            skid_valid <= 1'b0;
-        else if (accept)
-            skid_valid <= 1'b1;
+        else
+            skid_valid <= skid_valid_next;
     end
 
     always @(posedge clk) begin
@@ -186,7 +188,7 @@ module hme_hash_gen #(
     reg  [CHUNKS*HASH_BITS-1:0] crc_partial;
     reg  [8:0]                  crc_x;
     reg  [8:0]                  crc_y;
-    reg  [7:0]                  crc_cu;
+    reg  [7:0]                  crc_cu_plus_one;
     reg                         crc_last;
 
     // The clear takes the slot of the input block, which holds for that cycle.
@@ -210,22 +212,26 @@ module hme_hash_gen #(
     );
 
     always @(posedge crc_clk) begin
-        crc_partial <= partial_next;
-        crc_x       <= input_x;
-        crc_y       <= input_y;
-        crc_cu      <= input_cu;
-        crc_last    <= input_last;
+        crc_partial     <= partial_next;
+        crc_x           <= input_x;
+        crc_y           <= input_y;
+        crc_cu_plus_one <= input_cu + 8'd1;
+        crc_last        <= input_last;
     end
 
     // ========================================================================
     // CRC stage 2 and dispatch register
     // ========================================================================
 
-    wire [HASH_BITS-1:0] hash = crc_partial[0 +: HASH_BITS]
-                              ^ crc_partial[HASH_BITS +: HASH_BITS]
-                              ^ crc_partial[2*HASH_BITS +: HASH_BITS]
-                              ^ crc_partial[3*HASH_BITS +: HASH_BITS]
-                              ^ CRC_OFFSET[HASH_BITS-1:0];
+    reg  [HASH_BITS-1:0] hash;
+    integer              part;
+
+    always @* begin
+        hash = CRC_OFFSET[HASH_BITS-1:0];
+        for (part = 0; part < CHUNKS; part = part + 1)
+            hash = hash ^ crc_partial[part*HASH_BITS +: HASH_BITS];
+    end
+
     wire                 crc_insert = crc_valid & ~crc_clear;
 
     integer bank;
@@ -261,8 +267,9 @@ module hme_hash_gen #(
     // Front update and busy
     // ========================================================================
 
-    assign dispatch_last = crc_insert & crc_last;
-    assign dispatch_cu   = crc_cu;
+    // The front is kept plus one, so the CU comes plus one too.
+    assign dispatch_last        = crc_insert & crc_last;
+    assign dispatch_cu_plus_one = crc_cu_plus_one;
 
     assign busy = skid_valid | (input_valid & ~input_held) | crc_valid | (|ins_valid) | ins_clear;
 

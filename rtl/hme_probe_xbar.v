@@ -7,6 +7,7 @@ module hme_probe_xbar #(
 ) (
     input  wire                       clk,
     input  wire                       reset_n,
+    input  wire                       gate_reset_n,
     input  wire                       test_mode,
 
     input  wire                       release_bundle,
@@ -23,6 +24,8 @@ module hme_probe_xbar #(
     input  wire [7:0]                 stage_tag,
     input  wire [31:0]                stage_bank_count,
     input  wire [23:0]                stage_lane_rank,
+    input  wire [63:0]                stage_lane_pointer,
+    input  wire [63:0]                write_pointer,
     output wire [7:0]                 queue_pop,
     output wire [7:0]                 result_delivered,
 
@@ -67,36 +70,50 @@ module hme_probe_xbar #(
     // Bank and queue entry of every lane
     // ========================================================================
 
-    // Queue write pointers are kept here, so each lane's entry and each
-    // entry's write enable are decoded ahead of the decode register. The
-    // queue's clock gates then take their enables straight from flops.
-    reg  [23:0]            write_pointer;
+    // Each entry's write enable and the lane that writes it are decoded
+    // ahead of the decode register, so the queues' clock gates and data
+    // multiplexers take them straight from flops.
     reg  [63:0]            lane_match;
     reg  [63:0]            lane_entry;
-    reg  [2:0]             lane_slot;
+    reg  [7:0]             lane_rank;
     reg  [63:0]            entry_write;
+    reg  [191:0]           entry_source;
     reg  [8*LANE_BITS-1:0] lane_data;
 
     integer bank;
     integer lane;
     integer entry;
+    integer offset;
 
     always @* begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
             for (bank = 0; bank < 8; bank = bank + 1)
                 lane_match[8*bank+lane] = stage_lane_valid[lane] & (stage_lane_hash[lane*HASH_BITS +: 3] == bank[2:0]);
-            lane_slot = write_pointer[3*stage_lane_hash[lane*HASH_BITS +: 3] +: 3] + stage_lane_rank[3*lane +: 3];
-            lane_entry[8*lane +: 8] = 8'd1 << lane_slot;
+            // Entry of the lane, its rank past the pointer of its bank
+            lane_rank = 8'd1 << stage_lane_rank[3*lane +: 3];
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                lane_entry[8*lane+entry] = 1'b0;
+                for (offset = 0; offset < 8; offset = offset + 1)
+                    lane_entry[8*lane+entry] = lane_entry[8*lane+entry]
+                        | (stage_lane_pointer[8*lane + (entry - offset + 8) % 8] & lane_rank[offset]);
+            end
             lane_data[lane*LANE_BITS +: LANE_BITS] = {stage_lane_y[9*lane +: 9],
                                                       stage_lane_x[9*lane +: 9],
                                                       stage_lane_hash[lane*HASH_BITS + 10 +: TAG_BITS],
                                                       stage_lane_hash[lane*HASH_BITS + 3 +: 7]};
         end
+        // The lanes of one bank take consecutive entries from its pointer,
+        // so the write enables follow from the pointer and the count alone.
         for (bank = 0; bank < 8; bank = bank + 1) begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
                 entry_write[8*bank+entry] = 1'b0;
+                for (offset = 0; offset < 8; offset = offset + 1)
+                    entry_write[8*bank+entry] = entry_write[8*bank+entry]
+                        | (write_pointer[8*bank + (entry - offset + 8) % 8] & (stage_bank_count[4*bank +: 4] > offset[3:0]));
+                entry_source[3*(8*bank+entry) +: 3] = 3'd0;
                 for (lane = 0; lane < 8; lane = lane + 1)
-                    entry_write[8*bank+entry] = entry_write[8*bank+entry] | (lane_match[8*bank+lane] & lane_entry[8*lane+entry]);
+                    entry_source[3*(8*bank+entry) +: 3] = entry_source[3*(8*bank+entry) +: 3]
+                        | ({3{lane_match[8*bank+lane] & lane_entry[8*lane+entry]}} & lane[2:0]);
             end
         end
     end
@@ -105,31 +122,20 @@ module hme_probe_xbar #(
     // Decode register
     // ========================================================================
 
-    reg  [63:0]            decode_match;
-    reg  [63:0]            decode_write;
-    reg  [31:0]            decode_count;
-    reg  [63:0]            decode_entry;
-    reg  [8*LANE_BITS-1:0] decode_lane;
-    reg  [53:0]            decode_bundle;
+    reg  [63:0]             decode_write;
+    reg  [31:0]             decode_count;
+    reg  [191:0]            decode_source;
+    reg  [16*LANE_BITS-1:0] decode_lane;
+    reg  [107:0]            decode_bundle;
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            decode_match <= 64'd0;
             decode_write <= 64'd0;
             decode_count <= 32'd0;
         end else begin
-            decode_match <= release_bundle ? lane_match : 64'd0;
             decode_write <= release_bundle ? entry_write : 64'd0;
             decode_count <= release_bundle ? stage_bank_count : 32'd0;
         end
-    end
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            write_pointer <= 24'd0;
-        else if (release_bundle)
-            for (bank = 0; bank < 8; bank = bank + 1)
-                write_pointer[3*bank +: 3] <= write_pointer[3*bank +: 3] + stage_bank_count[4*bank +: 3];
     end
 
     wire decode_clk;
@@ -141,10 +147,13 @@ module hme_probe_xbar #(
         .gated_clk   (decode_clk)
     );
 
+    // Lane data and bundle fields are held twice, for the queues of the
+    // west half of the spine (banks 0, 1, 4, 5) and of the east half, so
+    // each copy drives 32 entries instead of 64.
     always @(posedge decode_clk) begin
-        decode_entry  <= lane_entry;
-        decode_lane   <= lane_data;
-        decode_bundle <= {stage_tag, stage_pred_y, stage_pred_x, stage_cu_h, stage_cu_w, stage_cu_y, stage_cu_x};
+        decode_source <= entry_source;
+        decode_lane   <= {2{lane_data}};
+        decode_bundle <= {2{stage_tag, stage_pred_y, stage_pred_x, stage_cu_h, stage_cu_w, stage_cu_y, stage_cu_x}};
     end
 
     // ========================================================================
@@ -160,12 +169,11 @@ module hme_probe_xbar #(
                 .clk           (clk),
                 .reset_n       (reset_n),
                 .test_mode     (test_mode),
-                .write_match   (decode_match[8*index +: 8]),
                 .write_enable  (decode_write[8*index +: 8]),
-                .write_entry   (decode_entry),
+                .write_source  (decode_source[24*index +: 24]),
                 .write_count   (decode_count[4*index +: 4]),
-                .write_lane    (decode_lane),
-                .write_bundle  (decode_bundle),
+                .write_lane    (decode_lane[((index % 4) / 2)*8*LANE_BITS +: 8*LANE_BITS]),
+                .write_bundle  (decode_bundle[((index % 4) / 2)*54 +: 54]),
                 .prb_valid     (prb_valid[index]),
                 .prb_ready     (prb_ready[index]),
                 .prb_bucket    (prb_bucket[7*index +: 7]),
@@ -188,6 +196,7 @@ module hme_probe_xbar #(
             hme_result_slice u_result_slice (
                 .clk          (clk),
                 .reset_n      (reset_n),
+                .gate_reset_n (gate_reset_n),
                 .test_mode    (test_mode),
                 .res_valid    (res_valid[index]),
                 .res_ready    (res_ready[index]),

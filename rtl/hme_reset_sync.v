@@ -6,7 +6,8 @@ module hme_reset_sync (
     input  wire clk,
     input  wire rst_in_n,
     input  wire test_mode,
-    output wire rst_out_n
+    output wire rst_out_n,
+    output wire rst_sync_n
 );
 
     reg stage1;
@@ -19,5 +20,8 @@ module hme_reset_sync (
 
     // In test mode the pin drives the reset directly, so scan controls it.
     assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+    // The last stage alone, without the bypass
+    assign rst_sync_n = stage2;
 
 endmodule

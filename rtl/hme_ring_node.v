@@ -5,6 +5,7 @@
 module hme_ring_node (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        gate_reset_n,
     input  wire        core_reset_n,
 
     input  wire        ring_in_valid,
@@ -109,8 +110,8 @@ module hme_ring_node (
     wire out_take   = ~out_valid | ring_out_ready;
     wire in_advance = in_valid & out_take;
 
-    assign ring_in_ready  = reset_n & (~in_valid | out_take);
-    assign ring_out_valid = reset_n & out_valid;
+    assign ring_in_ready  = gate_reset_n & (~in_valid | out_take);
+    assign ring_out_valid = gate_reset_n & out_valid;
 
     wire accept = ring_in_valid & ring_in_ready;
 

@@ -8,6 +8,7 @@ module hme_sequencer #(
 ) (
     input  wire                      clk,
     input  wire                      reset_n,
+    input  wire                      gate_reset_n,
     input  wire                      test_mode,
 
     input  wire                      probe_valid,
@@ -40,7 +41,7 @@ module hme_sequencer #(
     output reg  [3:0]                delivered_count,
 
     input  wire                      dispatch_last,
-    input  wire [7:0]                dispatch_cu,
+    input  wire [7:0]                dispatch_cu_plus_one,
     output reg                       clear_request,
     output reg                       released_valid,
     output reg  [7:0]                released_cu,
@@ -59,6 +60,8 @@ module hme_sequencer #(
     output wire [7:0]                stage_tag,
     output reg  [31:0]               stage_bank_count,
     output reg  [23:0]               stage_lane_rank,
+    output reg  [63:0]               stage_lane_pointer,
+    output reg  [63:0]               write_pointer,
     input  wire [7:0]                queue_pop,
     input  wire [7:0]                result_delivered,
 
@@ -69,9 +72,9 @@ module hme_sequencer #(
     output reg                       cfg_sb128
 );
 
-    localparam       HASH_BITS   = 10 + TAG_BITS;
-    localparam       BUNDLE_BITS = 215 + 8 * HASH_BITS;
-    localparam [3:0] FREE_RESET  = QUEUE_DEPTH;
+    localparam       HASH_BITS    = 10 + TAG_BITS;
+    localparam       BUNDLE_BITS  = 215 + 8 * HASH_BITS;
+    localparam [7:0] FREE_RESET   = {QUEUE_DEPTH{1'b1}};
 
     function [3:0] popcount8;
         input [7:0] bits;
@@ -83,18 +86,107 @@ module hme_sequencer #(
         end
     endfunction
 
-    function [31:0] bank_count;
+    // Bank of each valid lane, one-hot at [8*lane + bank]
+    function [63:0] lane_banks;
         input [7:0]             lane_valid;
         input [8*HASH_BITS-1:0] lane_hash;
-        integer                 counted_bank;
-        integer                 counted_lane;
+        integer                 decoded_lane;
+        integer                 decoded_bank;
         begin
-            for (counted_bank = 0; counted_bank < 8; counted_bank = counted_bank + 1) begin
-                bank_count[4*counted_bank +: 4] = 4'd0;
-                for (counted_lane = 0; counted_lane < 8; counted_lane = counted_lane + 1)
-                    if (lane_valid[counted_lane] && lane_hash[counted_lane*HASH_BITS +: 3] == counted_bank[2:0])
-                        bank_count[4*counted_bank +: 4] = bank_count[4*counted_bank +: 4] + 4'd1;
+            for (decoded_lane = 0; decoded_lane < 8; decoded_lane = decoded_lane + 1)
+                for (decoded_bank = 0; decoded_bank < 8; decoded_bank = decoded_bank + 1)
+                    lane_banks[8*decoded_lane + decoded_bank] = lane_valid[decoded_lane]
+                        && lane_hash[decoded_lane*HASH_BITS +: 3] == decoded_bank[2:0];
+        end
+    endfunction
+
+    // Lane j and a later lane l carry valid and share a bank, at bit
+    // l*(l-1)/2 + j
+    function [27:0] lane_pairs;
+        input [7:0]             lane_valid;
+        input [8*HASH_BITS-1:0] lane_hash;
+        integer                 later;
+        integer                 earlier;
+        begin
+            for (later = 1; later < 8; later = later + 1)
+                for (earlier = 0; earlier < later; earlier = earlier + 1)
+                    lane_pairs[later*(later-1)/2 + earlier] = lane_valid[earlier]
+                        && lane_hash[earlier*HASH_BITS +: 3] == lane_hash[later*HASH_BITS +: 3];
+        end
+    endfunction
+
+    // Bit k is set when at least k of the four bits are set
+    function [4:0] at_least4;
+        input [3:0] bits;
+        begin
+            at_least4[0] = 1'b1;
+            at_least4[1] = |bits;
+            at_least4[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3])
+                         | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+            at_least4[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3])
+                         | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+            at_least4[4] = &bits;
+        end
+    endfunction
+
+    // Bit k is set when the two halves hold at least k between them
+    function [8:1] at_least8;
+        input [4:0] low;
+        input [4:0] high;
+        integer     total;
+        integer     part;
+        begin
+            for (total = 1; total < 9; total = total + 1) begin
+                at_least8[total] = 1'b0;
+                for (part = 0; part < 5; part = part + 1)
+                    if (total - part >= 0 && total - part < 5)
+                        at_least8[total] = at_least8[total] | (low[part] & high[total-part]);
             end
+        end
+    endfunction
+
+    function [3:0] thermometer_count;
+        input [8:1] at_least;
+        begin
+            thermometer_count[3] = at_least[8];
+            thermometer_count[2] = at_least[4] & ~at_least[8];
+            thermometer_count[1] = (at_least[2] & ~at_least[4]) | (at_least[6] & ~at_least[8]);
+            thermometer_count[0] = (at_least[1] & ~at_least[2]) | (at_least[3] & ~at_least[4])
+                                 | (at_least[5] & ~at_least[6]) | (at_least[7] & ~at_least[8]);
+        end
+    endfunction
+
+    // Bit k of a thermometer for any k, 1 below 1 and 0 above 8
+    function at_least_bit;
+        input [8:1] at_least;
+        input integer total;
+        begin
+            if (total < 1)
+                at_least_bit = 1'b1;
+            else if (total > 8)
+                at_least_bit = 1'b0;
+            else
+                at_least_bit = at_least[total];
+        end
+    endfunction
+
+    function [2:0] count7;
+        input [6:0] bits;
+        begin
+            count7 = ({2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]})
+                   + ({2'd0, bits[3]} + {2'd0, bits[4]} + {2'd0, bits[5]})
+                   + {2'd0, bits[6]};
+        end
+    endfunction
+
+    // CU ahead of the front plus one, modulo 256
+    function ahead;
+        input [7:0] front_plus_one;
+        input [7:0] cu;
+        reg   [7:0] front_distance;
+        begin
+            front_distance = front_plus_one - cu;
+            ahead          = front_distance[7];
         end
     endfunction
 
@@ -124,7 +216,7 @@ module hme_sequencer #(
 
     wire probe_allowed = enable_applied & ~bist_running & ~skid_valid;
 
-    assign probe_ready = reset_n & probe_allowed;
+    assign probe_ready = gate_reset_n & probe_allowed;
 
     // The clock gates load data registers only, so they leave the reset out.
     wire accept        = probe_valid & probe_ready;
@@ -172,50 +264,138 @@ module hme_sequencer #(
         skid_bundle <= port_bundle;
     end
 
-
-    // Lanes per bank are counted as a bundle enters, because the credit test
-    // of the next cycle needs them straight from flops.
-    reg  [31:0] skid_bank_count;
-    reg  [31:0] input_bank_count;
+    // Only the bank of each lane and the pairs of lanes that share a bank
+    // are decoded behind the port. The input register holds the banks
+    // twice, one copy for the credit test and one for the pointers.
+    reg  [63:0] skid_lane_banks;
+    reg  [27:0] skid_lane_pairs;
+    reg  [63:0] input_lane_banks;
+    reg  [63:0] input_count_banks;
+    reg  [27:0] input_lane_pairs;
 
     always @(posedge skid_clk) begin
-        skid_bank_count <= bank_count(probe_lane_valid, port_hash);
+        skid_lane_banks <= lane_banks(probe_lane_valid, port_hash);
+        skid_lane_pairs <= lane_pairs(probe_lane_valid, port_hash);
     end
 
     always @(posedge input_clk) begin
-        input_bundle     <= skid_valid ? skid_bundle : port_bundle;
-        input_bank_count <= skid_valid ? skid_bank_count : bank_count(probe_lane_valid, port_hash);
+        input_bundle      <= skid_valid ? skid_bundle : port_bundle;
+        input_lane_banks  <= skid_valid ? skid_lane_banks : lane_banks(probe_lane_valid, port_hash);
+        input_count_banks <= skid_valid ? skid_lane_banks : lane_banks(probe_lane_valid, port_hash);
+        input_lane_pairs  <= skid_valid ? skid_lane_pairs : lane_pairs(probe_lane_valid, port_hash);
     end
 
     integer bank;
     integer index;
     integer earlier;
+    integer total;
 
     // ========================================================================
-    // Rank of each lane among the lanes of its bank
+    // Bank count and rank of each lane among the lanes of its bank
     // ========================================================================
 
-    wire [7:0]             input_lane_valid = input_bundle[7:0];
-    wire [8*HASH_BITS-1:0] input_lane_hash  = input_bundle[8 +: 8*HASH_BITS];
+    wire [7:0] input_lane_valid = input_bundle[7:0];
 
+    reg  [63:0] input_at_least;
+    reg  [31:0] input_bank_count;
     reg  [23:0] input_lane_rank;
     reg  [3:0]  input_lane_count;
+    reg  [3:0]  low_lanes;
+    reg  [3:0]  high_lanes;
+    reg  [6:0]  earlier_pairs;
+
+    // Counts as thermometers of two halves, two gates deep
+    always @* begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                low_lanes[index]  = input_count_banks[8*index + bank];
+                high_lanes[index] = input_count_banks[8*(index+4) + bank];
+            end
+            input_at_least[8*bank +: 8]   = at_least8(at_least4(low_lanes), at_least4(high_lanes));
+            input_bank_count[4*bank +: 4] = thermometer_count(input_at_least[8*bank +: 8]);
+        end
+        for (index = 0; index < 8; index = index + 1) begin
+            earlier_pairs = 7'd0;
+            for (earlier = 0; earlier < index; earlier = earlier + 1)
+                earlier_pairs[earlier] = input_lane_pairs[index*(index-1)/2 + earlier];
+            input_lane_rank[3*index +: 3] = count7(earlier_pairs);
+        end
+        input_lane_count = popcount8(input_lane_valid);
+    end
+
+    // ========================================================================
+    // Queue write pointers
+    // ========================================================================
+
+    // The one-hot pointers after the release of the stage bundle are flops
+    // of their own, loaded with the stage, so that the release only selects.
+    // They are meaningful only while the stage holds a bundle. Each lane
+    // takes the pointer of its bank as the bundle enters the stage.
+    function [63:0] rotate_pointers;
+        input [63:0] pointers;
+        input [63:0] at_least;
+        integer      rotated_bank;
+        integer      position;
+        integer      count;
+        reg   [8:0]  one_hot;
+        begin
+            for (rotated_bank = 0; rotated_bank < 8; rotated_bank = rotated_bank + 1) begin
+                one_hot[0] = ~at_least[8*rotated_bank];
+                for (count = 1; count < 8; count = count + 1)
+                    one_hot[count] = at_least[8*rotated_bank + count - 1] & ~at_least[8*rotated_bank + count];
+                one_hot[8] = at_least[8*rotated_bank + 7];
+                for (position = 0; position < 8; position = position + 1) begin
+                    rotate_pointers[8*rotated_bank + position] = 1'b0;
+                    for (count = 0; count < 9; count = count + 1)
+                        rotate_pointers[8*rotated_bank + position] = rotate_pointers[8*rotated_bank + position]
+                            | (one_hot[count] & pointers[8*rotated_bank + (position - count + 8) % 8]);
+                end
+            end
+        end
+    endfunction
+
+    reg  [63:0] write_pointer_after;
+    reg  [63:0] pointer_released;
+    reg  [63:0] pointer_held;
+
+    (* keep *) wire [63:0] after_released = rotate_pointers(write_pointer_after, input_at_least);
+    (* keep *) wire [63:0] after_held     = rotate_pointers(write_pointer, input_at_least);
 
     always @* begin
         for (index = 0; index < 8; index = index + 1) begin
-            input_lane_rank[3*index +: 3] = 3'd0;
-            for (earlier = 0; earlier < index; earlier = earlier + 1)
-                if (input_lane_valid[earlier] && input_lane_hash[earlier*HASH_BITS +: 3] == input_lane_hash[index*HASH_BITS +: 3])
-                    input_lane_rank[3*index +: 3] = input_lane_rank[3*index +: 3] + 3'd1;
+            pointer_released[8*index +: 8] = 8'd0;
+            pointer_held[8*index +: 8]     = 8'd0;
+            for (bank = 0; bank < 8; bank = bank + 1) begin
+                pointer_released[8*index +: 8] = pointer_released[8*index +: 8]
+                    | ({8{input_lane_banks[8*index + bank]}} & write_pointer_after[8*bank +: 8]);
+                pointer_held[8*index +: 8]     = pointer_held[8*index +: 8]
+                    | ({8{input_lane_banks[8*index + bank]}} & write_pointer[8*bank +: 8]);
+            end
         end
-        input_lane_count = popcount8(input_lane_valid);
+    end
+
+    (* keep *) wire [63:0] lane_pointer_released = pointer_released;
+    (* keep *) wire [63:0] lane_pointer_held     = pointer_held;
+    (* keep *) wire [63:0] input_lane_pointer    = release_bundle ? lane_pointer_released : lane_pointer_held;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            write_pointer       <= {8{8'd1}};
+            write_pointer_after <= {8{8'd1}};
+        end else begin
+            if (release_bundle)
+                write_pointer <= write_pointer_after;
+            if (input_advance)
+                write_pointer_after <= release_bundle ? after_released : after_held;
+        end
     end
 
     // ========================================================================
     // Sequencer stage
     // ========================================================================
 
-    reg  [3:0] stage_lane_count;
+    reg  [3:0]  stage_lane_count;
+    reg  [63:0] stage_at_least;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -234,10 +414,12 @@ module hme_sequencer #(
     );
 
     always @(posedge stage_clk) begin
-        stage_bundle     <= input_bundle;
-        stage_bank_count <= input_bank_count;
-        stage_lane_rank  <= input_lane_rank;
-        stage_lane_count <= input_lane_count;
+        stage_bundle       <= input_bundle;
+        stage_bank_count   <= input_bank_count;
+        stage_at_least     <= input_at_least;
+        stage_lane_rank    <= input_lane_rank;
+        stage_lane_pointer <= input_lane_pointer;
+        stage_lane_count   <= input_lane_count;
     end
 
     wire [7:0] stage_cu;
@@ -252,14 +434,11 @@ module hme_sequencer #(
     // ========================================================================
 
     reg         front_known;
-    reg  [7:0]  front;
+    reg  [7:0]  front_ahead;
     reg         front_reached;
     reg         credit_ok;
     reg         barrier_go;
-    reg  [9:0]  outstanding;
-    reg  [31:0] free;
-    reg  [31:0] free_reserved;
-    reg  [31:0] free_next;
+    reg  [63:0] free_at_least;
 
     wire new_front = stage_start | ~front_known;
 
@@ -269,47 +448,96 @@ module hme_sequencer #(
     assign release_bundle = stage_valid & credit_ok & (stage_start ? barrier_go : front_reached);
 
     wire [7:0]  input_cu         = input_bundle[152 + 8*HASH_BITS +: 8];
-    wire        front_known_next = ~enable_rise & (front_known | (release_bundle & new_front));
-    reg  [7:0]  fits_released;
-    reg  [7:0]  fits_held;
-    reg  [7:0]  fits_loaded;
-    reg  [7:0]  front_next;
+    wire        front_load       = release_bundle & new_front;
+    wire        front_known_next = ~enable_rise & (front_known | front_load);
     reg  [7:0]  front_ahead_next;
 
-    // A last block dispatched at the same edge is newer than the bundle's own
-    // load. The front plus one is selected first and the distance to either
-    // candidate CU is formed beside it, to keep the subtraction off the release.
+    // The front is held plus one. A last block dispatched at the same edge
+    // is newer than the bundle's own load.
     always @* begin
-        if (dispatch_last) begin
-            front_next       = dispatch_cu;
-            front_ahead_next = dispatch_cu + 8'd1;
-        end else if (release_bundle & new_front) begin
-            front_next       = stage_cu - 8'd1;
+        if (dispatch_last)
+            front_ahead_next = dispatch_cu_plus_one;
+        else if (front_load)
             front_ahead_next = stage_cu;
-        end else begin
-            front_next       = front;
-            front_ahead_next = front + 8'd1;
-        end
+        else
+            front_ahead_next = front_ahead;
+    end
+
+    // The distances are kept nets formed from flops, so that synthesis
+    // shares none of them under a late select. The front test is formed for
+    // a release and for none, and the release selects.
+    (* keep *) wire dispatch_to_input = ahead(dispatch_cu_plus_one, input_cu);
+    (* keep *) wire dispatch_to_stage = ahead(dispatch_cu_plus_one, stage_cu);
+    (* keep *) wire stage_to_input    = ahead(stage_cu, input_cu);
+    (* keep *) wire front_to_input    = ahead(front_ahead, input_cu);
+    (* keep *) wire front_to_stage    = ahead(front_ahead, stage_cu);
+
+    wire input_ahead_released = dispatch_last ? dispatch_to_input : (new_front ? stage_to_input : front_to_input);
+    wire stage_ahead_released = dispatch_last ? dispatch_to_stage : (~new_front & front_to_stage);
+    wire input_ahead_held     = dispatch_last ? dispatch_to_input : front_to_input;
+    wire stage_ahead_held     = dispatch_last ? dispatch_to_stage : front_to_stage;
+
+    (* keep *) wire reached_released = (enable_rise | ~(front_known | new_front))
+                                     | ~(input_valid ? input_ahead_released : stage_ahead_released);
+    (* keep *) wire reached_held     = (enable_rise | ~front_known)
+                                     | ~((input_valid & ~stage_valid) ? input_ahead_held : stage_ahead_held);
+
+    // Free entries and lane counts are thermometers (bit k set for at least
+    // k), so compares and updates carry no chain. The room is the free
+    // entries less the stage lanes, for k from -1 to 8. A pop from a
+    // distant queue arrives late, so it only selects between two results.
+    reg  [79:0] room_at_least;
+    reg  [63:0] free_next;
+    reg  [7:0]  released_fits;
+    reg  [7:0]  released_fits_pop;
+    reg  [7:0]  loaded_fits;
+    reg  [7:0]  loaded_fits_pop;
+    reg  [7:0]  held_fits;
+    reg  [7:0]  held_fits_pop;
+    reg         room;
+    integer     lanes;
+
+    always @* begin
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            free_reserved[4*bank +: 4] = free[4*bank +: 4] - stage_bank_count[4*bank +: 4];
-            free_next[4*bank +: 4]     = (release_bundle ? free_reserved[4*bank +: 4] : free[4*bank +: 4])
-                                       + {3'd0, queue_pop[bank]};
-            // A pop from a distant queue arrives late, so it only selects between two compares.
-            if (queue_pop[bank]) begin
-                fits_released[bank] = input_bank_count[4*bank +: 4] <= free_reserved[4*bank +: 4] + 4'd1;
-                fits_held[bank]     = stage_bank_count[4*bank +: 4] <= free[4*bank +: 4] + 4'd1;
-                fits_loaded[bank]   = input_bank_count[4*bank +: 4] <= free[4*bank +: 4] + 4'd1;
-            end else begin
-                fits_released[bank] = input_bank_count[4*bank +: 4] <= free_reserved[4*bank +: 4];
-                fits_held[bank]     = stage_bank_count[4*bank +: 4] <= free[4*bank +: 4];
-                fits_loaded[bank]   = input_bank_count[4*bank +: 4] <= free[4*bank +: 4];
+            for (total = -1; total < 9; total = total + 1) begin
+                room = 1'b1;
+                for (lanes = 1; lanes < 9; lanes = lanes + 1)
+                    room = room & (~stage_at_least[8*bank + lanes - 1]
+                                   | at_least_bit(free_at_least[8*bank +: 8], lanes + total));
+                room = room & at_least_bit(free_at_least[8*bank +: 8], total);
+                room_at_least[10*bank + total + 1] = room;
             end
+
+            released_fits[bank]     = 1'b1;
+            released_fits_pop[bank] = 1'b1;
+            loaded_fits[bank]       = 1'b1;
+            loaded_fits_pop[bank]   = 1'b1;
+            for (total = 1; total < 9; total = total + 1) begin
+                released_fits[bank]     = released_fits[bank] & (~input_at_least[8*bank + total - 1]
+                                                                 | room_at_least[10*bank + total + 1]);
+                released_fits_pop[bank] = released_fits_pop[bank] & (~input_at_least[8*bank + total - 1]
+                                                                     | room_at_least[10*bank + total]);
+                loaded_fits[bank]       = loaded_fits[bank] & (~input_at_least[8*bank + total - 1]
+                                                             | at_least_bit(free_at_least[8*bank +: 8], total));
+                loaded_fits_pop[bank]   = loaded_fits_pop[bank] & (~input_at_least[8*bank + total - 1]
+                                                                 | at_least_bit(free_at_least[8*bank +: 8], total - 1));
+                if (release_bundle)
+                    free_next[8*bank + total - 1] = queue_pop[bank] ? room_at_least[10*bank + total]
+                                                                    : room_at_least[10*bank + total + 1];
+                else
+                    free_next[8*bank + total - 1] = queue_pop[bank] ? at_least_bit(free_at_least[8*bank +: 8], total - 1)
+                                                                    : free_at_least[8*bank + total - 1];
+            end
+            held_fits[bank]     = room_at_least[10*bank + 1];
+            held_fits_pop[bank] = room_at_least[10*bank];
         end
     end
 
-    wire [7:0] distance_to_input = front_ahead_next - input_cu;
-    wire [7:0] distance_to_stage = front_ahead_next - stage_cu;
-    wire [7:0] front_distance_next = input_advance ? distance_to_input : distance_to_stage;
+    // Kept nets, so that the release and the reset select last
+    (* keep *) wire [63:0] free_at_least_next = free_next;
+    (* keep *) wire [7:0]  fits_released      = (queue_pop & released_fits_pop) | (~queue_pop & released_fits);
+    (* keep *) wire [7:0]  fits_held          = (queue_pop & held_fits_pop) | (~queue_pop & held_fits);
+    (* keep *) wire [7:0]  fits_loaded        = (queue_pop & loaded_fits_pop) | (~queue_pop & loaded_fits);
 
     // Credits of the bundle that the stage holds next
     wire credit_ok_next = release_bundle ? &fits_released : (stage_valid ? &fits_held : &fits_loaded);
@@ -317,18 +545,41 @@ module hme_sequencer #(
     always @(posedge clk) begin
         if (!reset_n) begin
             front_known   <= 1'b0;
-            front         <= 8'd0;
+            front_ahead   <= 8'd1;
             front_reached <= 1'b1;
-            free          <= {8{FREE_RESET}};
+            free_at_least <= {8{FREE_RESET}};
             credit_ok     <= 1'b1;
         end else begin
             front_known   <= front_known_next;
-            front         <= front_next;
-            front_reached <= ~front_known_next | ~front_distance_next[7];
-            free          <= free_next;
+            front_ahead   <= front_ahead_next;
+            front_reached <= release_bundle ? reached_released : reached_held;
+            free_at_least <= free_at_least_next;
             credit_ok     <= credit_ok_next;
         end
     end
+
+    // ========================================================================
+    // Results outstanding
+    // ========================================================================
+
+    // Lanes released and results delivered are counted apart, modulo 1024,
+    // and compared, so that no sum of both lies behind the release.
+    reg  [9:0] released_lanes;
+    reg  [9:0] delivered_results;
+
+    (* keep *) wire [9:0] released_lanes_taken = released_lanes + {6'd0, stage_lane_count};
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            released_lanes    <= 10'd0;
+            delivered_results <= 10'd0;
+        end else begin
+            released_lanes    <= release_bundle ? released_lanes_taken : released_lanes;
+            delivered_results <= delivered_results + {6'd0, delivered_count};
+        end
+    end
+
+    wire results_outstanding = released_lanes != delivered_results;
 
     // ========================================================================
     // Frame barrier
@@ -337,7 +588,7 @@ module hme_sequencer #(
     // The clear leaves one cycle ahead of the start bundle, so it reaches the
     // banks one edge before the bundle's first probe can.
     wire barrier_begin = stage_valid & stage_start & ~clear_request & ~barrier_go
-                       & front_reached & (outstanding == 10'd0);
+                       & front_reached & ~results_outstanding;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -390,23 +641,6 @@ module hme_sequencer #(
     end
 
     // ========================================================================
-    // Results outstanding
-    // ========================================================================
-
-    // Both outcomes are summed ahead, so the release only selects.
-    wire [9:0] outstanding_held  = outstanding - {6'd0, delivered_count};
-    wire [9:0] outstanding_taken = outstanding_held + {6'd0, stage_lane_count};
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            outstanding <= 10'd0;
-        else if (release_bundle)
-            outstanding <= outstanding_taken;
-        else
-            outstanding <= outstanding_held;
-    end
-
-    // ========================================================================
     // Counts and status
     // ========================================================================
 
@@ -426,6 +660,6 @@ module hme_sequencer #(
 
     assign recon_open = ~bist_running & (enable_applied | skid_valid | input_valid | stage_valid);
 
-    assign busy = skid_valid | input_valid | stage_valid | (outstanding != 10'd0) | clear_request | barrier_go;
+    assign busy = skid_valid | input_valid | stage_valid | results_outstanding | clear_request | barrier_go;
 
 endmodule

@@ -67,36 +67,47 @@ module hme_top (
     // ========================================================================
 
     wire core_reset_n;
+    wire core_gate_reset_n;
     wire ring_reset_core_n;
     wire ring_reset_n;
+    wire ring_gate_reset_n;
     wire core_reset_ring_n;
 
+    // The ready and valid outputs of each domain are gated by the last stage
+    // of its synchronizer, not by the test-mode bypass behind it, so that
+    // the reset pins have no path to an output in functional mode. The gate
+    // and the domain's logic change at the same edge there.
+
     hme_reset_sync u_core_reset_sync (
-        .clk       (core_clk),
-        .rst_in_n  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_n)
+        .clk        (core_clk),
+        .rst_in_n   (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (core_reset_n),
+        .rst_sync_n (core_gate_reset_n)
     );
 
     hme_reset_sync u_ring_reset_core_sync (
-        .clk       (core_clk),
-        .rst_in_n  (ring_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (ring_reset_core_n)
+        .clk        (core_clk),
+        .rst_in_n   (ring_rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (ring_reset_core_n),
+        .rst_sync_n ()
     );
 
     hme_reset_sync u_ring_reset_sync (
-        .clk       (ring_clk),
-        .rst_in_n  (ring_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (ring_reset_n)
+        .clk        (ring_clk),
+        .rst_in_n   (ring_rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (ring_reset_n),
+        .rst_sync_n (ring_gate_reset_n)
     );
 
     hme_reset_sync u_core_reset_ring_sync (
-        .clk       (ring_clk),
-        .rst_in_n  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_ring_n)
+        .clk        (ring_clk),
+        .rst_in_n   (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (core_reset_ring_n),
+        .rst_sync_n ()
     );
 
     // ========================================================================
@@ -118,7 +129,7 @@ module hme_top (
     wire [7:0]          released_cu;
     wire                recon_accepted;
     wire                dispatch_last;
-    wire [7:0]          dispatch_cu;
+    wire [7:0]          dispatch_cu_plus_one;
     wire                hash_busy;
     wire [7:0]          ins_valid;
     wire                ins_clear;
@@ -130,31 +141,32 @@ module hme_top (
     hme_hash_gen #(
         .TAG_BITS (TAG_BITS)
     ) u_hash_gen (
-        .clk            (core_clk),
-        .reset_n        (core_reset_n),
-        .test_mode      (test_mode),
-        .recon_valid    (recon_valid),
-        .recon_ready    (recon_ready),
-        .recon_data     (recon_data),
-        .recon_x        (recon_x),
-        .recon_y        (recon_y),
-        .recon_cu       (recon_cu),
-        .recon_last     (recon_last),
-        .recon_start    (recon_start),
-        .recon_open     (recon_open),
-        .clear_request  (clear_request),
-        .released_valid (released_valid),
-        .released_cu    (released_cu),
-        .recon_accepted (recon_accepted),
-        .dispatch_last  (dispatch_last),
-        .dispatch_cu    (dispatch_cu),
-        .busy           (hash_busy),
-        .ins_valid      (ins_valid),
-        .ins_clear      (ins_clear),
-        .ins_bucket     (ins_bucket),
-        .ins_tag        (ins_tag),
-        .ins_x          (ins_x),
-        .ins_y          (ins_y)
+        .clk                  (core_clk),
+        .reset_n              (core_reset_n),
+        .gate_reset_n         (core_gate_reset_n),
+        .test_mode            (test_mode),
+        .recon_valid          (recon_valid),
+        .recon_ready          (recon_ready),
+        .recon_data           (recon_data),
+        .recon_x              (recon_x),
+        .recon_y              (recon_y),
+        .recon_cu             (recon_cu),
+        .recon_last           (recon_last),
+        .recon_start          (recon_start),
+        .recon_open           (recon_open),
+        .clear_request        (clear_request),
+        .released_valid       (released_valid),
+        .released_cu          (released_cu),
+        .recon_accepted       (recon_accepted),
+        .dispatch_last        (dispatch_last),
+        .dispatch_cu_plus_one (dispatch_cu_plus_one),
+        .busy                 (hash_busy),
+        .ins_valid            (ins_valid),
+        .ins_clear            (ins_clear),
+        .ins_bucket           (ins_bucket),
+        .ins_tag              (ins_tag),
+        .ins_x                (ins_x),
+        .ins_y                (ins_y)
     );
 
     // ========================================================================
@@ -186,6 +198,8 @@ module hme_top (
     wire [7:0]               stage_tag;
     wire [31:0]              stage_bank_count;
     wire [23:0]              stage_lane_rank;
+    wire [63:0]              stage_lane_pointer;
+    wire [63:0]              write_pointer;
     wire [7:0]               queue_pop;
     wire [7:0]               result_delivered;
     wire [9:0]               cfg_tile_x0;
@@ -197,62 +211,65 @@ module hme_top (
     hme_sequencer #(
         .TAG_BITS (TAG_BITS)
     ) u_sequencer (
-        .clk                 (core_clk),
-        .reset_n             (core_reset_n),
-        .test_mode           (test_mode),
-        .probe_valid         (probe_valid),
-        .probe_ready         (probe_ready),
-        .probe_lane_valid    (probe_lane_valid),
-        .probe_hash          (probe_hash),
-        .probe_x             (probe_x),
-        .probe_y             (probe_y),
-        .probe_cu            (probe_cu),
-        .probe_cu_x          (probe_cu_x),
-        .probe_cu_y          (probe_cu_y),
-        .probe_cu_w          (probe_cu_w),
-        .probe_cu_h          (probe_cu_h),
-        .probe_pred_x        (probe_pred_x),
-        .probe_pred_y        (probe_pred_y),
-        .probe_start         (probe_start),
-        .probe_tag           (probe_tag),
-        .enable_applied      (status_enabled),
-        .enable_rise         (enable_rise),
-        .bist_running        (status_bist_running),
-        .shadow_tile_x0      (shadow_tile_x0),
-        .shadow_tile_x1      (shadow_tile_x1),
-        .shadow_tile_y0      (shadow_tile_y0),
-        .shadow_tile_y1      (shadow_tile_y1),
-        .shadow_sb128        (shadow_sb128),
-        .recon_open          (recon_open),
-        .busy                (sequencer_busy),
-        .accepted_lane_count (accepted_lane_count),
-        .delivered_count     (delivered_count),
-        .dispatch_last       (dispatch_last),
-        .dispatch_cu         (dispatch_cu),
-        .clear_request       (clear_request),
-        .released_valid      (released_valid),
-        .released_cu         (released_cu),
-        .release_bundle      (release_bundle),
-        .stage_lane_valid    (stage_lane_valid),
-        .stage_lane_hash     (stage_lane_hash),
-        .stage_lane_x        (stage_lane_x),
-        .stage_lane_y        (stage_lane_y),
-        .stage_cu_x          (stage_cu_x),
-        .stage_cu_y          (stage_cu_y),
-        .stage_cu_w          (stage_cu_w),
-        .stage_cu_h          (stage_cu_h),
-        .stage_pred_x        (stage_pred_x),
-        .stage_pred_y        (stage_pred_y),
-        .stage_tag           (stage_tag),
-        .stage_bank_count    (stage_bank_count),
-        .stage_lane_rank     (stage_lane_rank),
-        .queue_pop           (queue_pop),
-        .result_delivered    (result_delivered),
-        .cfg_tile_x0         (cfg_tile_x0),
-        .cfg_tile_x1         (cfg_tile_x1),
-        .cfg_tile_y0         (cfg_tile_y0),
-        .cfg_tile_y1         (cfg_tile_y1),
-        .cfg_sb128           (cfg_sb128)
+        .clk                  (core_clk),
+        .reset_n              (core_reset_n),
+        .gate_reset_n         (core_gate_reset_n),
+        .test_mode            (test_mode),
+        .probe_valid          (probe_valid),
+        .probe_ready          (probe_ready),
+        .probe_lane_valid     (probe_lane_valid),
+        .probe_hash           (probe_hash),
+        .probe_x              (probe_x),
+        .probe_y              (probe_y),
+        .probe_cu             (probe_cu),
+        .probe_cu_x           (probe_cu_x),
+        .probe_cu_y           (probe_cu_y),
+        .probe_cu_w           (probe_cu_w),
+        .probe_cu_h           (probe_cu_h),
+        .probe_pred_x         (probe_pred_x),
+        .probe_pred_y         (probe_pred_y),
+        .probe_start          (probe_start),
+        .probe_tag            (probe_tag),
+        .enable_applied       (status_enabled),
+        .enable_rise          (enable_rise),
+        .bist_running         (status_bist_running),
+        .shadow_tile_x0       (shadow_tile_x0),
+        .shadow_tile_x1       (shadow_tile_x1),
+        .shadow_tile_y0       (shadow_tile_y0),
+        .shadow_tile_y1       (shadow_tile_y1),
+        .shadow_sb128         (shadow_sb128),
+        .recon_open           (recon_open),
+        .busy                 (sequencer_busy),
+        .accepted_lane_count  (accepted_lane_count),
+        .delivered_count      (delivered_count),
+        .dispatch_last        (dispatch_last),
+        .dispatch_cu_plus_one (dispatch_cu_plus_one),
+        .clear_request        (clear_request),
+        .released_valid       (released_valid),
+        .released_cu          (released_cu),
+        .release_bundle       (release_bundle),
+        .stage_lane_valid     (stage_lane_valid),
+        .stage_lane_hash      (stage_lane_hash),
+        .stage_lane_x         (stage_lane_x),
+        .stage_lane_y         (stage_lane_y),
+        .stage_cu_x           (stage_cu_x),
+        .stage_cu_y           (stage_cu_y),
+        .stage_cu_w           (stage_cu_w),
+        .stage_cu_h           (stage_cu_h),
+        .stage_pred_x         (stage_pred_x),
+        .stage_pred_y         (stage_pred_y),
+        .stage_tag            (stage_tag),
+        .stage_bank_count     (stage_bank_count),
+        .stage_lane_rank      (stage_lane_rank),
+        .stage_lane_pointer   (stage_lane_pointer),
+        .write_pointer        (write_pointer),
+        .queue_pop            (queue_pop),
+        .result_delivered     (result_delivered),
+        .cfg_tile_x0          (cfg_tile_x0),
+        .cfg_tile_x1          (cfg_tile_x1),
+        .cfg_tile_y0          (cfg_tile_y0),
+        .cfg_tile_y1          (cfg_tile_y1),
+        .cfg_sb128            (cfg_sb128)
     );
 
     // ========================================================================
@@ -285,55 +302,58 @@ module hme_top (
     hme_probe_xbar #(
         .TAG_BITS (TAG_BITS)
     ) u_probe_xbar (
-        .clk               (core_clk),
-        .reset_n           (core_reset_n),
-        .test_mode         (test_mode),
-        .release_bundle    (release_bundle),
-        .stage_lane_valid  (stage_lane_valid),
-        .stage_lane_hash   (stage_lane_hash),
-        .stage_lane_x      (stage_lane_x),
-        .stage_lane_y      (stage_lane_y),
-        .stage_cu_x        (stage_cu_x),
-        .stage_cu_y        (stage_cu_y),
-        .stage_cu_w        (stage_cu_w),
-        .stage_cu_h        (stage_cu_h),
-        .stage_pred_x      (stage_pred_x),
-        .stage_pred_y      (stage_pred_y),
-        .stage_tag         (stage_tag),
-        .stage_bank_count  (stage_bank_count),
-        .stage_lane_rank   (stage_lane_rank),
-        .queue_pop         (queue_pop),
-        .result_delivered  (result_delivered),
-        .prb_valid         (prb_valid),
-        .prb_ready         (prb_ready),
-        .prb_bucket        (prb_bucket),
-        .prb_tag           (prb_tag),
-        .prb_x             (prb_x),
-        .prb_y             (prb_y),
-        .prb_cu_x          (prb_cu_x),
-        .prb_cu_y          (prb_cu_y),
-        .prb_cu_w          (prb_cu_w),
-        .prb_cu_h          (prb_cu_h),
-        .prb_pred_x        (prb_pred_x),
-        .prb_pred_y        (prb_pred_y),
-        .prb_id            (prb_id),
-        .prb_lane          (prb_lane),
-        .res_valid         (res_valid),
-        .res_ready         (res_ready),
-        .res_id            (res_id),
-        .res_lane          (res_lane),
-        .res_cand_valid    (res_cand_valid),
-        .res_mv_x          (res_mv_x),
-        .res_mv_y          (res_mv_y),
-        .res_cost          (res_cost),
-        .result_valid      (result_valid),
-        .result_ready      (result_ready),
-        .result_tag        (result_tag),
-        .result_lane       (result_lane),
-        .result_cand_valid (result_cand_valid),
-        .result_mv_x       (result_mv_x),
-        .result_mv_y       (result_mv_y),
-        .result_cost       (result_cost)
+        .clk                (core_clk),
+        .reset_n            (core_reset_n),
+        .gate_reset_n       (core_gate_reset_n),
+        .test_mode          (test_mode),
+        .release_bundle     (release_bundle),
+        .stage_lane_valid   (stage_lane_valid),
+        .stage_lane_hash    (stage_lane_hash),
+        .stage_lane_x       (stage_lane_x),
+        .stage_lane_y       (stage_lane_y),
+        .stage_cu_x         (stage_cu_x),
+        .stage_cu_y         (stage_cu_y),
+        .stage_cu_w         (stage_cu_w),
+        .stage_cu_h         (stage_cu_h),
+        .stage_pred_x       (stage_pred_x),
+        .stage_pred_y       (stage_pred_y),
+        .stage_tag          (stage_tag),
+        .stage_bank_count   (stage_bank_count),
+        .stage_lane_rank    (stage_lane_rank),
+        .stage_lane_pointer (stage_lane_pointer),
+        .write_pointer      (write_pointer),
+        .queue_pop          (queue_pop),
+        .result_delivered   (result_delivered),
+        .prb_valid          (prb_valid),
+        .prb_ready          (prb_ready),
+        .prb_bucket         (prb_bucket),
+        .prb_tag            (prb_tag),
+        .prb_x              (prb_x),
+        .prb_y              (prb_y),
+        .prb_cu_x           (prb_cu_x),
+        .prb_cu_y           (prb_cu_y),
+        .prb_cu_w           (prb_cu_w),
+        .prb_cu_h           (prb_cu_h),
+        .prb_pred_x         (prb_pred_x),
+        .prb_pred_y         (prb_pred_y),
+        .prb_id             (prb_id),
+        .prb_lane           (prb_lane),
+        .res_valid          (res_valid),
+        .res_ready          (res_ready),
+        .res_id             (res_id),
+        .res_lane           (res_lane),
+        .res_cand_valid     (res_cand_valid),
+        .res_mv_x           (res_mv_x),
+        .res_mv_y           (res_mv_y),
+        .res_cost           (res_cost),
+        .result_valid       (result_valid),
+        .result_ready       (result_ready),
+        .result_tag         (result_tag),
+        .result_lane        (result_lane),
+        .result_cand_valid  (result_cand_valid),
+        .result_mv_x        (result_mv_x),
+        .result_mv_y        (result_mv_y),
+        .result_cost        (result_cost)
     );
 
     // ========================================================================
@@ -409,6 +429,7 @@ module hme_top (
     hme_ring_node u_ring_node (
         .clk              (ring_clk),
         .reset_n          (ring_reset_n),
+        .gate_reset_n     (ring_gate_reset_n),
         .core_reset_n     (core_reset_ring_n),
         .ring_in_valid    (ring_in_valid),
         .ring_in_ready    (ring_in_ready),
@@ -462,7 +483,7 @@ module hme_top (
         .out_data  (ref_out_data)
     );
 
-    assign ref_out_valid = ref_stage2_valid & core_reset_n;
+    assign ref_out_valid = ref_stage2_valid & core_gate_reset_n;
 
     // ========================================================================
     // Banks

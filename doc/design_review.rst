@@ -162,3 +162,12 @@ kept there and in the README.
      - Both inputs stay closed from the BIST start until the table has been
        emptied. An enable written meanwhile takes effect then.
      - Message model; bench run ``bist``
+
+2 Open findings from the models
+===============================
+
+The message model (Hash Match Engine: Protocol Models) found four more
+deadlocks or visibility faults of the ordering rules as now written, all at
+a core reset or at an enable. The model passes only with the decisions that
+its record lists, and these decisions are not yet in the specification or
+in the RTL. They stay open, with their testbench cases still to be written.

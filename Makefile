@@ -12,7 +12,8 @@ TOP           := $(BUILD)/hme_top
 # Every RTL file but the macro's simulation model, which the macro's
 # Liberty view replaces in synthesis.
 RTL_FILES      = $(sort $(filter-out rtl/macro/%,$(wildcard rtl/*.v rtl/*/*.v)))
-BANK_RTL      ?= $(RTL_FILES)
+# The bank reads only its own files, so that edits of the top leave it alone.
+BANK_RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/hme_bank.json'))['files']))")
 TOP_RTL       ?= $(RTL_FILES)
 BANK_SDC      ?= constraints/hme_bank.func.sdc
 TOP_SDC       ?= constraints/hme_top.func.sdc
@@ -174,3 +175,18 @@ clean-top:
 	rm -rf $(TOP)
 
 include flow/top/rules.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence and checks
+# ----------------------------------------------------------------------------
+
+.PHONY: equivalence-bank print-lefs ci
+equivalence-bank: $(BANK)/final/hme_bank.v $(MACRO_LIB)
+	$(call prove_equal,hme_bank,$(BANK)/final/hme_bank.v,$(BUILD)/equivalence/hme_bank,$(SLOW_LIBS) $(MACRO_LIB),$(BANK_RTL))
+
+print-lefs:
+	@echo $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+
+ci:
+	bash scripts/ci.sh

@@ -15,3 +15,6 @@ top_place_1,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.
 top_place_2,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.178,-11.234,0.065,,,,,queue entries fixed beside their banks; broadcast trees of electrical repair too slow
 top_place_3,a2018bf + working tree (top netlist dc75cf141fbb),hme_top,dplace,-0.085,-0.766,0.067,0,,64097,10816.1,setup repair at placement; worst path core_rst_n to result_valid
 top_place_4,d306d69 (top netlist 74cd19a5b4d4),hme_top,dplace,-0.076,-0.675,0.063,0,,64329,10933.4,routed-bank views; repair closes reachable ends; worst core_rst_n to ref_out_valid; 1.3% of die above detailed-route fill
+bank_ir_1,116dfcc + working tree (bank power grid),hme_bank,final,0.020,0.000,0.010,0,0,27100,4846.6,failed: IR 1.42% VDD and 1.32% VSS (limit 0.6); row-end M5 pairs cleared columns 0 and 2; two straps left out by the grid builder beside regular straps; signoff setup 0.025 hold 0.009
+bank_ir_snap,116dfcc + working tree (bank power grid),hme_bank,droute,0.027,0.000,0.004,,0,,,trial not kept: 272 tree buffers moved onto strap pairs; skew at SS 23.8 to 30.8 ps; hold 4.3 ps at FF
+bank_ir_2,116dfcc + working tree (bank power grid),hme_bank,final,0.022,0.000,0.008,0,0,27043,4842.8,M5 pitch 2.7 per net and row-end pairs with 0.192 um clearance; IR 0.31% VDD and 0.31% VSS; signoff --only ir power grid routing slack passed (setup 0.027 hold 0.007)

@@ -61,6 +61,16 @@ foreach steps {6 7 8 9 10 11 12 13 14 15 16} {
 }
 lassign $best die_width core_width core_area tap_share
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+# The outline is frozen once the top is planned around it, so that a new
+# synthesis moves no pin or strap of the top.
+if {[info exists frozen_die_width]} {
+  set die_width $frozen_die_width
+  set core_width [expr {$die_width - $margin_left - $margin_right}]
+  set taps_per_row [expr {$core_width / $tap_distance + 2 * ($macro_columns + 1)}]
+  set tap_share [expr {$taps_per_row * $tap_area / $core_width / $row_height}]
+  set rows $frozen_rows
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
 

@@ -18,6 +18,10 @@ set width_step             10.8
 # Die to core: bottom (pin edge), top, left, right
 set core_margins           {1.08 0.54 0.54 0.54}
 set site                   asap7sc7p5t
+# Outline of the first synthesis (118.8 x 93.69 um), on which the top is
+# planned: eleven M7 strap pitches wide, 341 rows high.
+set frozen_die_width       118.8
+set frozen_rows            341
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -54,9 +58,16 @@ set tap_row_halo           1.08
 # ----------------------------------------------------------------------------
 set m5_width               0.12
 set m5_spacing             0.072
-set m5_pitch               5.4
+# Half the M6 pitch, so that a clock buffer midway between two pairs loses
+# about 1.2 mV on the rails rather than 2.4 mV
+set m5_pitch               2.7
 set m5_offset              0.3
 set m5_macro_pitch         2.16
+# A row-end strap pair stands two sites inside the end.
+set m5_end_inset           0.108
+# Gap from a row-end pair to a regular pair; at 0.144 um the grid builder
+# dropped the nearer strap, since their vias crowd each other.
+set m5_pair_clearance      0.192
 # The core straps stop this far from a macro, inside the row cut, so that
 # the rails of the rows next to it still meet them.
 set m5_macro_halo          0.54

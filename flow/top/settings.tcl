@@ -111,6 +111,18 @@ set result_lanes           8
 # ----------------------------------------------------------------------------
 set scan_enable            scan_en
 set gate_test_enable       test_mode
+# The stages of every level and reset synchronizer stay plain flip-flops,
+# outside the chains.
+set scan_kept_flops        {*_sync.stage1* *_sync.stage2*}
+# Chains 2b and 2b + 1 run through the two chains of bank b and then a
+# share of the core_clk flip-flops in the spine beside it. The last chain
+# holds the ring_clk flip-flops.
+set scan_core_clock        core_clk
+set scan_ring_clock        ring_clk
+set bank_chains            2
+set ring_chain             16
+set scan_stripe_width      2.4
+set scan_port_buffer       BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement guides
@@ -139,3 +151,76 @@ set queue_band_rows        8
 set placement_density      0.55
 set placement_seed         1
 set tie_separation         10.0
+
+# ----------------------------------------------------------------------------
+# Timing behind the tree
+# ----------------------------------------------------------------------------
+# The flow times one mode with the scan enable free, so that repair sees
+# the shift paths too. test_mode stays at 0: free, it joins the reset pins
+# through the synchronizer bypass to the ring outputs and their 4 ns
+# budget, which no functional path has.
+set test_pins              {scan_en}
+# The ports of the core chains count from the mean core clock arrival with
+# no outside delay, which is stricter than the functional bound on scan_in
+# (from time zero, ahead of the tree). Every core chain ends beside its
+# scan_out pin. The ring chain's ports keep their functional bounds.
+set scan_inputs            {}
+set scan_outputs           {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set scan_clock             core_clk
+set scan_port_delay        0
+set scan_output_bound      714
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The core clock climbs the middle channel to a root buffer in the lowest
+# spine row, which drives one trunk buffer amid each pair of bank columns,
+# and each of these drives the taps of its two columns. A tap stands at the
+# middle of its spine segment and takes every sink of the segment, the
+# clock pins of its two banks included.
+set core_clock             core_clk
+set ring_clock             ring_clk
+set bank_clock_pin         core_clk
+set trunk_buffer           BUFx16f_ASAP7_75t_L
+set ring_root_buffer       BUFx12_ASAP7_75t_L
+# The trees below the taps and gates, with the bank's cells and limits
+# (ps, slow corner)
+set cts_root_buffer        BUFx12_ASAP7_75t_L
+set cts_buffers            {BUFx12_ASAP7_75t_L}
+set cts_max_skew           30
+set cts_max_slew           60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Margins (ps) as in the bank
+set repair_setup_margin    10
+set repair_hold_margin     10
+# On the routed top the repair mends only the ends that miss hold on
+# extracted wires. Sign-off extracts with the same rules, and the bank's
+# flow read hold within 0.4 ps of it, so a small margin suffices; the 10 ps
+# of the earlier stages took 6,900 cells here.
+set eco_hold_margin        2
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Largest first, decap ahead of plain filler, in every flavour as in the
+# bank
+set fill_cells             {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The memory has no layout in the kit, so its cell stays empty inside the
+# bank's GDS.
+set gds_empty_cells        {fake.*}

@@ -1,0 +1,31 @@
+# ============================================================================
+# corners.tcl   Slow and fast corners with the bank's own views
+# ============================================================================
+
+# Each corner reads the bank's view of that corner, and the memory's
+# typical view serves both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set tag [string toupper $corner]
+    foreach lib [concat $::env(${tag}_LIBS) $::env(MEMORY_LIB) $::env(${tag}_BANK_LIB)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The scan outputs are free in the flow, but keep their functional bound,
+# which counts from the clock port and so takes in the tree's insertion.
+proc bound_scan_outputs {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_delay $::scan_output_bound -to [get_ports $::scan_outputs]
+  }
+}
+
+proc open_corner_stage {previous} {
+  read_corner_libraries
+  read_db $::results_dir/$previous.odb
+  read_constraints
+  bound_scan_outputs
+  set_design_context
+}

@@ -1,0 +1,83 @@
+# ============================================================================
+# eco.tcl   Hold repair on the routed and extracted top
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/corners.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set ::clock_tree_built 1
+open_corner_stage 5_2_route
+run_hook route_repair_settings required
+
+set block [ord::get_db_block]
+
+# Wires as routed, one extraction for both corners. The constraints are
+# read again on them, so that the port budgets count from the mean clock
+# arrival of the routed tree, as in sign-off.
+read_spef -corner slow $results_dir/5_2_route.spef
+read_spef -corner fast $results_dir/5_2_route.spef
+read_constraints
+bound_scan_outputs
+
+# Place and master of every cell before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+set added [cell_names]
+repair_timing -hold -hold_margin $eco_hold_margin
+set hold_cells [new_cells $added]
+source $::env(FLOW_DIR)/common/supplies.tcl
+detailed_placement
+check_placement -verbose
+
+# The wires of every net at a new, moved or resized cell are taken out, so
+# that the router joins their pins afresh.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $hold_cells] hold cells, [dict size $changed] nets routed again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports_dir/$stage.drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+run_hook detail_route_checks required
+
+set antennas [check_antennas -report_file $reports_dir/$stage.antenna.rpt]
+puts "antenna violations: $antennas"
+
+set fp [open $reports_dir/$stage.eco w]
+puts $fp [format "hold_cells        %6d" [llength $hold_cells]]
+puts $fp [format "nets_routed_again %6d" [dict size $changed]]
+close $fp
+
+# Extraction drops the router's patches, so the stage is saved first.
+save_stage
+report_extracted_timing
+report_worst_paths 20
+report_placement_figures
+report_hold_cells $hold_cells $reports_dir/$stage.hold_cells

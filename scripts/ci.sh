@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh   Checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-4}
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$OUT/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A verdict of the sign-off command passes only as PASS, OPEN or PARTIAL.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log.out" 2>&1
+    local status=$?
+    cat "$log.out"
+    grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.out" && [ $status -eq 0 ]
+}
+
+# Negative slack in the flow's final report fails unless signoff/pending
+# lists the level's slack.
+slack_listed() {
+    local level=$1 summary=$2
+    [ -s "$summary" ] || { echo "no summary $summary"; return 1; }
+    cat "$summary"
+    if awk '$1 ~ /^(wns_ps|hold_ps)$/ && $2 < 0 { bad = 1 } END { exit bad ? 0 : 1 }' "$summary"; then
+        grep -qE "^$level:slack" signoff/pending || { echo "negative slack not in signoff/pending"; return 1; }
+        echo "negative slack, listed in signoff/pending"
+    fi
+}
+
+# Negative run: the floorplan check must fail on a DEF with one macro flipped.
+flipped_macro_fails() {
+    local def=$1
+    shift
+    sed '0,/fakeregfile_128x64 + \(PLACED\|FIXED\|FIRM\)\(.*\) N ;/s//fakeregfile_128x64 + \1\2 FN ;/' \
+        "$def" > "$OUT/flipped.def"
+    grep -q "fakeregfile_128x64 + .* FN ;" "$OUT/flipped.def" || return 1
+    ! python3 scripts/check_floorplan.py bank "$OUT/flipped.def" "$@"
+}
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+step model_tests python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------------
+# Function at both levels
+# ----------------------------------------------------------------------------
+step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
+    --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
+step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \
+    --only lock,design,bench --out build/signoff/ci-hme_top-function
+
+# ----------------------------------------------------------------------------
+# Flow at full size
+# ----------------------------------------------------------------------------
+step flow_bank make route-bank views-bank gds-bank
+step flow_top make route-top gds-top
+step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
+step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
+
+BANK_DEF=build/hme_bank/3_3_dplace.def
+TOP_DEF=build/hme_top/3_3_dplace.def
+KIT_LEFS=$(make -s print-lefs 2>/dev/null)
+
+step early_bank signoff_step "$OUT/early_bank" signoff/hme_bank.toml -j "$JOBS" \
+    --early "$BANK_DEF" --out build/signoff/ci-hme_bank-early
+step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
+    --early "$TOP_DEF" --out build/signoff/ci-hme_top-early
+
+step floorplan_bank python3 scripts/check_floorplan.py bank "$BANK_DEF" $KIT_LEFS \
+    --settings flow/bank/settings.tcl
+step floorplan_bank_flipped flipped_macro_fails "$BANK_DEF" $KIT_LEFS
+step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS build/hme_bank/views/hme_bank.lef \
+    --settings flow/top/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist
+# ----------------------------------------------------------------------------
+step equivalence_bank make equivalence-bank
+
+echo
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -80,4 +80,4 @@ been run yet.
 ============
 
 The engine is not signed off. The open items are kept in
-``signoff/pending`` and ``tb/pending`` and summarized in the README.
+``signoff/pending`` and summarized in the README.

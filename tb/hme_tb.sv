@@ -55,8 +55,7 @@ module hme_tb;
   // Lane plans
   localparam int PLAN_BALANCED = 0;
   localparam int PLAN_RANDOM   = 1;
-  localparam int PLAN_ONE_BANK = 2;
-  localparam int PLAN_EACH     = 3;
+  localparam int PLAN_EACH     = 2;
 
   // ==========================================================================
   // Types
@@ -395,7 +394,6 @@ module hme_tb;
   // Settings: the ring's copy, the values the core shadow may hold, and the
   // candidate values of every barrier epoch
   tile_t ring_tile        = TILE_RESET;
-  bit    ring_enable      = 1'b0;
   tile_t shadow_set       [4];
   int    shadow_count     = 1;
   bit    transfer_tracked = 1'b0;
@@ -1047,9 +1045,12 @@ module hme_tb;
     quiet = !core_sync2 && !core_sync3;
     core_reset_edges = gated ? core_reset_edges + 1 : 0;
 
+    // Outputs mean nothing until the first reset has ended
     check_core_outputs(gated, quiet);
-    watch_results(gated);
-    watch_core_inputs();
+    if (!core_initial) begin
+      watch_results(gated);
+      watch_core_inputs();
+    end
     if (gated && core_sync3)
       core_reset_flush();
 
@@ -1086,7 +1087,6 @@ module hme_tb;
   int          ring_gap           = 0;
   int          ring_out_percent   = 100;
   int          ring_background    = 0;
-  bit          ring_drop_in_reset = 1'b0;
   bit          ring_out_seen      = 1'b0;
   logic [47:0] ring_out_held;
   int          ring_passed        = 0;
@@ -1096,7 +1096,6 @@ module hme_tb;
   bit ring_sync3       = 1'b0;
   bit ring_initial     = 1'b1;
   int ring_reset_edges = 0;
-  int ring_run_edges   = 0;
 
   function logic [31:0] ring_random32();
     ring_state = xorshift(ring_state);
@@ -1182,12 +1181,9 @@ module hme_tb;
     end
     ring_out_seen    = 1'b0;
     ring_tile        = TILE_RESET;
-    ring_enable      = 1'b0;
     transfer_tracked = 1'b0;
     if (!core_sync2)
       shadow_resolve(TILE_RESET);
-    if (ring_drop_in_reset)
-      ring_offering = 1'b0;
   endfunction
 
   function ring_entry_t background_packet();
@@ -1211,11 +1207,9 @@ module hme_tb;
   endfunction
 
   task drive_ring();
-    bit closed;
-    closed = ring_drop_in_reset && !ring_sync2;
     if (ring_background > 0 && ring_send_queue.size() < 2 && ring_chance(ring_background))
       ring_send_queue.push_back(background_packet());
-    if (!ring_offering && !closed && ring_send_queue.size() > 0 && !ring_chance(ring_gap)) begin
+    if (!ring_offering && ring_send_queue.size() > 0 && !ring_chance(ring_gap)) begin
       ring_current  = ring_send_queue.pop_front();
       ring_offering = 1'b1;
     end
@@ -1233,19 +1227,16 @@ module hme_tb;
     ring_reset_edges = gated ? ring_reset_edges + 1 : 0;
 
     check_ring_outputs(gated, quiet);
-    watch_ring(gated);
+    if (!ring_initial)
+      watch_ring(gated);
     if (gated && ring_sync3)
       ring_reset_flush();
 
     ring_sync3 = ring_sync2;
     ring_sync2 = ring_sync1;
     ring_sync1 = ring_rst_n;
-    if (ring_sync2) begin
-      ring_run_edges++;
+    if (ring_sync2)
       ring_initial = 1'b0;
-    end else begin
-      ring_run_edges = 0;
-    end
 
     drive_ring();
   end
@@ -1342,7 +1333,6 @@ module hme_tb;
   // Settings and enable writes, followed in the model
   function void settings_applied(input logic [7:0] address, input logic [31:0] data);
     case (address)
-      REG_CTRL:   ring_enable = data[0];
       REG_TILE_X: begin
         ring_tile.x0 = data[9:0];
         ring_tile.x1 = data[25:16];
@@ -2368,7 +2358,6 @@ module hme_tb;
   // Settings writes against busy transfers and frame barriers
   task automatic run_settings();
     tile_t       tile_a;
-    tile_t       tile_c;
     tile_t       tile_d;
     logic [31:0] value;
     logic [1:0]  status;
@@ -2376,6 +2365,7 @@ module hme_tb;
     int          first_id;
     int          second_id;
     int          third_id;
+    bit          lost;
     start_up();
 
     // Registers after reset
@@ -2392,7 +2382,6 @@ module hme_tb;
     for (int i = 0; i < 3; i++) begin
       logic [7:0]  address;
       logic [31:0] data;
-      bit          lost;
       address = (i == 0) ? 8'h0B : (i == 1) ? 8'h3F : 8'hFF;
       ring_request(1'b0, address, 32'd0, status, data, lost);
       if (lost || status != 2'd2 || data !== 32'd0)
@@ -2409,8 +2398,6 @@ module hme_tb;
     tile_a       = TILE_RESET;
     tile_a.x0    = 10'd4;
     tile_a.y0    = 10'd2;
-    tile_c       = tile_a;
-    tile_c.sb128 = 1'b1;
     tile_d       = TILE_RESET;
     tile_d.x0    = 10'd8;
 
@@ -2467,6 +2454,21 @@ module hme_tb;
     begin_frame(0, 96);
     run_traffic(cu, 30, 4, 2, 2, 2, PLAN_RANDOM, 80, 70);
     wait_drained(2000, "frame after refused writes");
+
+    // A snapshot while the last one is busy is refused
+    first_id  = ring_post(1'b1, REG_SNAP, 32'd1);
+    second_id = ring_post(1'b1, REG_SNAP, 32'd1);
+    ring_wait(first_id, status, value, lost);
+    if (lost)
+      fail("snapshot request lost");
+    else
+      check_write_response(REG_SNAP, 32'd1, 0, status, value);
+    ring_wait(second_id, status, value, lost);
+    if (lost)
+      fail("second snapshot request lost");
+    else
+      check_write_response(REG_SNAP, 32'd1, 1, status, value);
+    wait_status(ST_SNAP_BUSY, 1'b0, 40, "snapshot");
   endtask
 
   // Resets at random phases with valid held high, alone and together

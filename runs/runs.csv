@@ -18,3 +18,6 @@ top_place_4,d306d69 (top netlist 74cd19a5b4d4),hme_top,dplace,-0.076,-0.675,0.06
 bank_ir_1,116dfcc + working tree (bank power grid),hme_bank,final,0.020,0.000,0.010,0,0,27100,4846.6,failed: IR 1.42% VDD and 1.32% VSS (limit 0.6); row-end M5 pairs cleared columns 0 and 2; two straps left out by the grid builder beside regular straps; signoff setup 0.025 hold 0.009
 bank_ir_snap,116dfcc + working tree (bank power grid),hme_bank,droute,0.027,0.000,0.004,,0,,,trial not kept: 272 tree buffers moved onto strap pairs; skew at SS 23.8 to 30.8 ps; hold 4.3 ps at FF
 bank_ir_2,116dfcc + working tree (bank power grid),hme_bank,final,0.022,0.000,0.008,0,0,27043,4842.8,M5 pitch 2.7 per net and row-end pairs with 0.192 um clearance; IR 0.31% VDD and 0.31% VSS; signoff --only ir power grid routing slack passed (setup 0.027 hold 0.007)
+top_route_1,116dfcc + working tree (top netlist 58ddab58ed70),hme_top,final,-0.043,-1.041,-0.004,0,0,68715,11355.6,first route to GDS; spine trunk and taps; signoff timing: scan_out -43 ps in func (latency counted); ICG test enables 0.45 ns slew; port hold -3.7 ps at FF; clocks passed
+top_route_2,116dfcc + working tree (top netlist 58ddab58ed70),hme_top,final,-0.045,-1.167,-0.002,0,0,75263,12035.8,scan_out bound kept in the flow; test_mode net repaired; ECO reads constraints on extracted wires; signoff layout passed; timing open on result_ready and reset ports; flat skew 65 ps SS
+top_route_rtl,0e9c20a RTL (top netlist 4e0c6e671edd),hme_top,final,-0.017,-0.303,0.010,0,0,77488,12530.2,flow rerun unchanged on the new top RTL in a separate build folder; flow figures only; flat figures invalid (bank netlist newer than its parasitics)

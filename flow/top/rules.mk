@@ -147,6 +147,8 @@ $(TOP)/reports/6_3_flat.clock: level_env = DESIGN=hme_top SDC_FILE='$(CURDIR)/$(
     BANK_SPEF_FAST='$(CURDIR)/$(ROUTED_VIEWS)/hme_bank_ff.spef'
 $(TOP)/reports/6_3_flat.clock: $(TOP)/6_2_final.odb $(TOP)/bank_routed.stamp flow/top/flat_clock.tcl \
                                flow/top/settings.tcl $(TOP_SDC)
+	@if [ $(BANK)/final/hme_bank.v -nt $(ROUTED_VIEWS)/hme_bank_ss.spef ]; then \
+	  echo "the bank's parasitics are older than its netlist (views-bank)"; exit 1; fi
 	$(call layout,flow/top/flat_clock.tcl,$(TOP),6_3_flat)
 
 # Picture of the placed top, drawn by OpenROAD from the DEF

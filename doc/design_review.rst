@@ -41,7 +41,8 @@ kept there and in the README.
        of the CU numbers the first bundle after reset waits forever.
      - High
      - After a core reset or enable the front is unknown. The first bundle
-       is released at once and loads the front.
+       is released at once and loads the front (enable superseded, see
+       section 2).
      - Message model; bench run ``core_reset``
    * - DR-03
      - A reset of one domain alone flips a toggle and fires a BIST start or
@@ -134,7 +135,8 @@ kept there and in the README.
        behind it.
      - High
      - A recon start block of CU k passes once a bundle of CU k or later has
-       been released since the last reset or enable.
+       been released since the last reset or enable (extended, and enable
+       superseded, see section 2).
      - Message model; bench run ``core_reset``
    * - DR-16
      - A core reset during a settings transfer blocks all later writes. The
@@ -163,11 +165,65 @@ kept there and in the README.
        emptied. An enable written meanwhile takes effect then.
      - Message model; bench run ``bist``
 
-2 Open findings from the models
-===============================
+2 Findings of the models
+========================
 
-The message model (Hash Match Engine: Protocol Models) found four more
-deadlocks or visibility faults of the ordering rules as now written, all at
-a core reset or at an enable. The model passes only with the decisions that
-its record lists, and these decisions are not yet in the specification or
-in the RTL. They stay open, with their testbench cases still to be written.
+The message model (Hash Match Engine: Ordering Models, section 5) found four
+more faults of the ordering rules, all at a core reset or an enable. Each is
+listed in the following table with the decision of that document's section 6
+that fixes it. The decisions are stated in the specification (Hash Match
+Engine: Specification, sections 4.1, 4.3 and 4.4) and the interface document
+(Hash Match Engine: Interface, sections 2.2, 4.2 and 4.3), and the sequencer
+and hash generator implement them. The message model passes with them. Each
+finding has a case of its own in a bench run, and the status of each run is
+kept in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``FAULT_FRONT_WAITS_BUNDLE``
+     - After a core reset the last block of CU 1 is dispatched before the
+       bundle of CU 1 is released. The bundle loads the front with 0, behind
+       that block, and the start bundle of CU 2 waits forever.
+     - High
+     - The front becomes known at the first last block dispatched after a
+       core reset or at the first bundle released, whichever comes first
+       (decision 1). Only a start bundle loads a known front.
+     - Message model; bench run ``core_reset`` (core reset, then the last
+       block of a CU before any bundle, then a frame change)
+   * - ``FAULT_START_WAITS_RELEASE``
+     - A core reset discards the start bundle of CU 2. The bundle of CU 3
+       waits for the front to reach 2, and the start block of CU 2 waits for
+       a released bundle. Deadlock.
+     - High
+     - A start block of CU k also passes once the bundle that waits for
+       release is later than the start bundle of CU k (decision 2). The
+       sequencer keeps one limit register for both cases.
+     - Message model; bench run ``core_reset`` (core reset while a start
+       bundle is held, then its start block and the next bundle)
+   * - ``FAULT_NO_BLOCK_CLEAR``
+     - A core reset at a frame change discards the old frame's held bundle.
+       A block of the old frame is inserted after the new frame's clear, and
+       a later bundle of the new frame matches it.
+     - High
+     - A start block that finds blocks dispatched since the last clear or
+       core reset dispatches a clear ahead of itself (decision 3). The hash
+       generator keeps one flag for this. The first bundle released with the
+       front unknown has no visibility guarantee (decision 7).
+     - Message model; bench run ``core_reset`` (core reset at a frame
+       change with the old frame's last CU in reconstruction)
+   * - ``FAULT_ENABLE_FORGETS``
+     - Enable sets the front unknown. A bundle waits through a disable while
+       the last block of its own CU is dispatched, and on enable it loads the
+       front behind that block. The next start bundle waits forever.
+     - High
+     - Enable changes neither the front nor the record of released bundles
+       (decision 4). CU numbers run on across a disable, BIST and enable.
+     - Message model; bench run ``bist`` (disable while bundles wait, their
+       blocks taken before the enable, then a frame change)

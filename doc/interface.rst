@@ -65,7 +65,10 @@ Port               Dir   Width Function
 ================== ===== ===== ================================================
 
 Blocks arrive in CU order. Every CU has exactly one block with
-``recon_last`` set, and it is the CU's last block.
+``recon_last`` set, and it is the CU's last block. The blocks of a CU must be
+offered only after every bundle of that CU has been accepted. A CU is in
+flight from the acceptance of its first bundle to the acceptance of its last
+block, and at most 127 CUs may be in flight.
 
 2.3 Probe bundles
 -----------------
@@ -229,8 +232,8 @@ and starts one transfer of all four to the core. While a transfer is in
 flight (``transfer_busy``) a further write to any of these four is refused
 with status 1 and changes nothing. The core applies ``enable`` as soon as the
 transfer arrives. It holds the valid-region settings in a shadow, which it
-applies at the next frame barrier, or at the release of the next bundle while
-the front is unknown.
+applies at the next frame barrier, or when the front becomes known after a
+core reset (section 4.2).
 
 A BIST start or a snapshot while ``core_in_reset`` is 1, or a snapshot while
 ``snap_busy`` is 1, is refused with status 1.
@@ -252,7 +255,7 @@ bank                           bank's result lane.
 Results of different banks     Order across lanes is free.
 Insert and the frame clear     Every insert of the old frame is dispatched
                                before the clear, every insert of the new frame
-                               after it.
+                               after it. After a core reset, see section 4.2.
 BIST start against traffic     Refused (``bist_refused``) unless the engine is
                                disabled and idle. Results are unchanged.
 Enable written during BIST     Stored, and applied when BIST has ended.
@@ -281,13 +284,29 @@ CU numbers run on across frames. The first bundle of a frame carries
 front has reached ``k-1`` and every result of earlier bundles has been
 delivered, dispatches the clear to all banks, applies the settings shadow,
 loads the front with ``k-1`` and releases the bundle. A recon block with
-``recon_start`` of CU ``k`` is held at the recon input until a bundle of CU
-``k`` or later has been released since the last core reset or enable.
+``recon_start`` of CU ``k`` (the start block) is held at the recon input until
+a bundle of CU ``k`` or later has been released since the last core reset, or
+until the bundle that waits for release is later than the start bundle of CU
+``k``. When the start block may pass and any block has been dispatched since
+the last clear or core reset, a clear is dispatched ahead of the start block.
+In normal operation the start bundle's clear comes between, so no such clear
+is sent.
 
-After a core reset, and after the engine is enabled, the front is unknown.
-The first bundle is then released at once (after the clear, if it carries the
-start flag), loads the front with its CU number less one, and applies the
-settings shadow.
+After a core reset the front is unknown. It becomes known at the first block
+with ``recon_last`` dispatched after the reset or at the first bundle
+released, whichever comes first, and the settings shadow is applied then. A
+bundle that finds the front unknown is released at once (after the clear, if
+it carries the start flag) and loads the front with its CU number less one.
+Once the front is known, only a start bundle loads it.
+
+The first bundle released with the front unknown has no visibility guarantee.
+It may miss inserts of the CU before it, and at a frame change it may match
+entries of the old frame. Every later bundle follows section 4.1, and until
+the next frame start it sees only inserts made since the reset. The order of
+inserts and clear in section 4 holds for every clear whose start bundle is
+released against a known front. After a core reset, blocks of the old frame
+can follow the first clear, and the start block's own clear removes them
+before the first insert of the new frame.
 
 4.3 Enable and idle
 -------------------
@@ -297,7 +316,10 @@ until every accepted bundle has been released, and then closes. Every accepted
 probe returns its result and every accepted block reaches the macros. The
 ``idle`` status is then set. A recon block with ``recon_start`` that is held at
 the recon input does not prevent ``idle``. It is inserted after the next frame
-clear. Setting ``enable`` opens both inputs unless BIST is running.
+clear. Setting ``enable`` opens both inputs unless BIST is running, and
+changes neither the front nor the record of released bundles. CU numbers run
+on across a disable, BIST and the next enable, so a stream that starts again
+at another CU number needs a core reset first.
 
 A BIST start is accepted only while ``idle`` is 1 in the core, and otherwise
 refused. BIST runs March C- on all 64 macros, takes at most 4,096 core cycles
@@ -315,10 +337,10 @@ reset is discarded by the reset. The minimum reset length is 80 ns (8 ring
 cycles, 112 core cycles).
 
 A core reset alone empties the table, clears every queue, pipeline and
-counter, and sets the front unknown. The ring keeps its registers. The ring
-node abandons a transfer or snapshot in flight, and when the core leaves
-reset it sends the settings and enable again and restarts a requested
-snapshot.
+counter, forgets the bundles released and sets the front unknown. The ring
+keeps its registers. The ring node abandons a transfer or snapshot in flight,
+and when the core leaves reset it sends the settings and enable again and
+restarts a requested snapshot.
 
 A ring reset alone clears the ring node's registers and its side of every
 crossing. The core keeps its settings, enable and table, and sees no BIST

@@ -210,7 +210,7 @@ counterexamples in the following table.
        11 steps. Other traces deadlock.
      - Core reset in mid-traffic, then a bundle in the first cycle after
        reset, at several CU numbers.
-   * - ``FAULT_NO_BLOCK_CLEAR`` (new)
+   * - ``FAULT_NO_BLOCK_CLEAR`` (decision 3)
      - A core reset discards the held bundle of CU 1 and A's block of CU 0.
        After the reset A's block of CU 1 arrives, B's start bundle (CU 2) is
        released with the front unknown and clears, and A's block is
@@ -219,7 +219,7 @@ counterexamples in the following table.
      - Core reset at a frame change with the old frame's last CU still in
        reconstruction. The second bundle of the new frame may not match an
        old block.
-   * - ``FAULT_ENABLE_FORGETS`` (new)
+   * - ``FAULT_ENABLE_FORGETS`` (decision 4)
      - Enable sets the front unknown. After a core reset the bundle of CU 1
        waits, ``enable`` is cleared, the last block of CU 1 is dispatched
        (front 1) and ``enable`` is set. The bundle is released at once and
@@ -227,14 +227,14 @@ counterexamples in the following table.
        start bundle of CU 2 waits for 1 forever. Deadlock, 19 steps.
      - Disable while a bundle waits, its blocks and the next CU's blocks
        arrive before the enable, then a frame change must go through.
-   * - ``FAULT_FRONT_WAITS_BUNDLE`` (new)
+   * - ``FAULT_FRONT_WAITS_BUNDLE`` (decision 1)
      - The front stays unknown until the first bundle. After a core reset
        the last block of CU 1 is dispatched before the bundle of CU 1 is
        released. The bundle then loads the front with 0, and the start
        bundle of CU 2 waits forever. Deadlock, 17 steps.
      - Core reset, then the last block of a CU before any bundle, then a
        frame change.
-   * - ``FAULT_START_WAITS_RELEASE`` (new)
+   * - ``FAULT_START_WAITS_RELEASE`` (decision 2)
      - A start block passes only on a released bundle. A core reset
        discards the start bundle of CU 2. The bundle of CU 3 waits for the
        front to reach 2, and the start block of CU 2 waits for a released
@@ -298,7 +298,9 @@ The bank cycle model gives the counterexamples in the following table.
 
 The specification left the following points open or stated them in a way
 that the models found to fail. Each was decided as below and is kept in the
-models.
+models. The specification (sections 4.1, 4.3 and 4.4) and the interface
+document (sections 2.2, 4.2 and 4.3) state the decisions, and the sequencer
+and hash generator implement items 1 to 4.
 
 1. The front becomes known at the first last block dispatched after a core
    reset, or at the first bundle released, whichever comes first. A bundle

@@ -127,10 +127,20 @@ Every recon block carries its CU number (8 bits, modulo 256), a last-block
 flag and a start flag. The reconstruction front is the newest CU whose last
 block has been dispatched to the banks. A bundle of CU ``k`` is released to
 the crossbar when the front has reached ``k-1``, which is tested as
-``(front - k + 1) mod 256 < 128``. At most 127 CUs may be in flight between
-the recon and probe inputs. The front is unknown after a core reset and after
-the engine is enabled. The first bundle is then released at once and loads
-the front with its CU number less one.
+``(front - k + 1) mod 256 < 128``.
+
+Reconstruction follows mode decision, so the blocks of a CU must be offered
+only after every bundle of that CU has been accepted. A CU is in flight from
+the acceptance of its first bundle to the acceptance of its last block, and at
+most 127 CUs may be in flight.
+
+The front is unknown after a core reset. It becomes known at the first last
+block dispatched after the reset or at the first bundle released, whichever
+comes first, and that block or bundle also applies the settings shadow. A
+bundle that finds the front unknown is released at once and loads the front
+with its CU number less one. Once the front is known, only a start bundle
+loads it (section 4.3). Enabling the engine changes neither the front nor the
+record of released bundles (section 4.4).
 
 A probe observes a prefix of its bank's insert stream, which holds at least
 every insert of CUs before its own. Any later insert is a position that the
@@ -140,6 +150,12 @@ probe sees every insert that reached the bank at least one cycle earlier,
 with its eviction. The release path is at least one cycle longer than the
 insert path, so the probe of CU ``k`` reaches its bank after the last insert
 of CU ``k-1``.
+
+The first bundle released with the front unknown, which happens only after a
+core reset, has no visibility guarantee. It may miss inserts of the CU before
+it, and at a frame change it may match entries of the old frame. Every later
+bundle follows the rule above, and until the next frame start it sees only
+inserts made since the reset.
 
 4.2 Forwarding
 --------------
@@ -161,11 +177,27 @@ the bundle with ``probe_start`` of CU ``k`` reaches the sequencer, the
 sequencer waits until the front has reached ``k-1`` (or is unknown) and every
 result of earlier bundles has been delivered. It then dispatches the clear to
 every bank in the insert slot, applies the settings shadow, loads the front
-with ``k-1`` and releases the bundle. The recon block with ``recon_start`` of
-CU ``k`` waits at the recon input until a bundle of CU ``k`` or later has been
-released since the last reset or enable, which the start bundle is. The same
-rule lets a start block pass after a core reset once traffic has resumed with
-a later CU.
+with ``k-1`` and releases the bundle.
+
+The recon block with ``recon_start`` of CU ``k`` (the start block) waits at
+the recon input until a bundle of CU ``k`` or later has been released since
+the last core reset, or until the bundle that waits for release is later than
+the start bundle of CU ``k``. In normal operation the start bundle itself lets
+the start block pass. The second case lets traffic resume when a core reset
+has discarded the start bundle.
+
+When the start block may pass and a block has been dispatched since the last
+clear or core reset, the start block dispatches a clear of its own ahead of
+its insert. In normal operation the start bundle's clear lies between the old
+frame's blocks and the start block, so this clear is not sent. After a core
+reset it removes blocks of the old frame that reached the table after the
+first clear.
+
+Every insert of the old frame precedes the clear and every insert of the new
+frame follows it, for every clear whose start bundle is released against a
+known front. After a core reset, blocks of the old frame can follow the first
+clear, and the start block's own clear removes them before the first insert
+of the new frame.
 
 4.4 Enable, idle and BIST
 -------------------------
@@ -174,11 +206,17 @@ Clearing ``enable`` closes the probe input at once and the recon input once
 every accepted bundle is released, so that a bundle held for its front can
 still be released. When every accepted probe has delivered its result and
 every accepted block other than a held start block has been dispatched, the
-core sets ``idle``. Setting ``enable`` opens both inputs, with the front
-unknown. A BIST start is accepted only while the core is idle. The inputs stay
-closed from the start until BIST has emptied the table, and an ``enable``
-written meanwhile is applied then. A start at any other time is refused and
-sets ``bist_refused``.
+core sets ``idle``. Setting ``enable`` opens both inputs and changes neither
+the front nor the record of released bundles. CU numbers therefore run on
+across a disable, BIST and the next enable as they do across frames, and a
+stream that starts again at another CU number needs a core reset first.
+
+A BIST start is accepted only while the core is idle. The inputs stay closed
+from the start until BIST has emptied the table, and an ``enable`` written
+meanwhile is applied then. A start at any other time is refused and sets
+``bist_refused``. A frame that continues after BIST has lost the entries of
+its earlier CUs. A start block held at the recon input is kept through BIST
+and inserted after it.
 
 BIST runs March C- on every macro, with the elements {up w0; up r0 w1; up r1
 w0; down r0 w1; down r1 w0; up r0} over all 128 words with all-0 and all-1
@@ -353,9 +391,10 @@ edge. The spine is divided into four segments, one under each bank column,
 each holding the probe queues and result slices of its two banks. The hash
 generator, sequencer and crossbar centre sit in the middle of the spine,
 under the recon pins (north) and the probe pins (south). The ring node sits at
-the west end beside the ring and test pins. The reference-bus stages sit at
-one third and two thirds of the die width, so the three wire segments are
-equal. Top-level signals cross the banks on M7 only.
+the west end beside the ring and test pins. The first reference-bus stage sits
+at 28% of the die width and the second at two thirds. The input segment is
+the shortest because its capture flops are clocked about 70 ps ahead of the
+mean clock arrival from which the port budget counts. Top-level signals cross the banks on M7 only.
 
 The bank's port budget is 0.45 ns outside the bank, for each port, since
 every bank port is registered. That leaves 0.714 - 0.45 - 0.021 = 0.243 ns

@@ -30,7 +30,6 @@ module hme_core_control (
     output reg         status_bist_pass,
     output reg         status_bist_refused,
 
-    output reg         enable_rise,
     output reg  [9:0]  shadow_tile_x0,
     output reg  [9:0]  shadow_tile_x1,
     output reg  [9:0]  shadow_tile_y0,
@@ -206,12 +205,10 @@ module hme_core_control (
     always @(posedge clk) begin
         if (!reset_n) begin
             status_enabled <= 1'b0;
-            enable_rise    <= 1'b0;
             busy_history   <= 4'hF;
             status_idle    <= 1'b0;
         end else begin
             status_enabled <= enabled_next;
-            enable_rise    <= enabled_next & ~status_enabled;
             busy_history   <= {busy_history[2:0], engine_busy};
             status_idle    <= ~enabled_next & ~bist_running_next & quiet;
         end

@@ -21,8 +21,8 @@ module hme_hash_gen #(
 
     input  wire                recon_open,
     input  wire                clear_request,
-    input  wire                released_valid,
-    input  wire [7:0]          released_cu,
+    input  wire                start_allowed_valid,
+    input  wire [7:0]          start_allowed_cu,
 
     output reg                 recon_accepted,
     output wire                dispatch_last,
@@ -98,12 +98,20 @@ module hme_hash_gen #(
     wire [8:0]            input_x     = input_block[520:512];
     wire [511:0]          input_data  = input_block[511:0];
 
-    // A start block waits for a bundle of its CU or later to be released.
-    wire [7:0] released_distance = released_cu - input_cu;
-    wire       start_permitted   = released_valid & ~released_distance[7];
-    wire       input_held        = input_start & ~start_permitted;
-    wire       input_advance     = input_valid & ~clear_request & ~input_held;
-    wire       input_take        = ~input_valid | input_advance;
+    // A start block waits for the sequencer's limit to reach its CU.
+    wire [7:0] allowed_distance = start_allowed_cu - input_cu;
+    wire       start_permitted  = start_allowed_valid & ~allowed_distance[7];
+    wire       start_waiting    = input_start & ~start_permitted;
+
+    // A start block that finds inserts dispatched since the last clear sends
+    // a clear of its own first. After a core reset these can be blocks of the
+    // old frame that followed the only clear. The start bundle's clear comes
+    // between them in normal operation, so this clear is then never sent.
+    reg        table_used;
+    wire       start_clear   = input_valid & input_start & start_permitted & table_used;
+    wire       input_held    = input_start & (~start_permitted | table_used);
+    wire       input_advance = input_valid & ~clear_request & ~input_held;
+    wire       input_take    = ~input_valid | input_advance;
 
     // Nothing is taken behind a start block, so a held one never traps a later block in the skid.
     wire recon_allowed = recon_open & ~skid_valid & ~(input_valid & input_start);
@@ -197,9 +205,18 @@ module hme_hash_gen #(
             crc_valid <= 1'b0;
             crc_clear <= 1'b0;
         end else begin
-            crc_valid <= clear_request | input_advance;
-            crc_clear <= clear_request;
+            crc_valid <= clear_request | start_clear | input_advance;
+            crc_clear <= clear_request | start_clear;
         end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            table_used <= 1'b0;
+        else if (clear_request | start_clear)
+            table_used <= 1'b0;
+        else if (input_advance)
+            table_used <= 1'b1;
     end
 
     wire crc_clk;
@@ -271,6 +288,6 @@ module hme_hash_gen #(
     assign dispatch_last        = crc_insert & crc_last;
     assign dispatch_cu_plus_one = crc_cu_plus_one;
 
-    assign busy = skid_valid | (input_valid & ~input_held) | crc_valid | (|ins_valid) | ins_clear;
+    assign busy = skid_valid | (input_valid & ~start_waiting) | crc_valid | (|ins_valid) | ins_clear;
 
 endmodule

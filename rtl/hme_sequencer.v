@@ -28,7 +28,6 @@ module hme_sequencer #(
     input  wire [7:0]                probe_tag,
 
     input  wire                      enable_applied,
-    input  wire                      enable_rise,
     input  wire                      bist_running,
     input  wire [9:0]                shadow_tile_x0,
     input  wire [9:0]                shadow_tile_x1,
@@ -43,8 +42,8 @@ module hme_sequencer #(
     input  wire                      dispatch_last,
     input  wire [7:0]                dispatch_cu_plus_one,
     output reg                       clear_request,
-    output reg                       released_valid,
-    output reg  [7:0]                released_cu,
+    output reg                       start_allowed_valid,
+    output reg  [7:0]                start_allowed_cu,
 
     output wire                      release_bundle,
     output wire [7:0]                stage_lane_valid,
@@ -449,7 +448,7 @@ module hme_sequencer #(
 
     wire [7:0]  input_cu         = input_bundle[152 + 8*HASH_BITS +: 8];
     wire        front_load       = release_bundle & new_front;
-    wire        front_known_next = ~enable_rise & (front_known | front_load);
+    wire        front_known_next = front_known | front_load | dispatch_last;
     reg  [7:0]  front_ahead_next;
 
     // The front is held plus one. A last block dispatched at the same edge
@@ -477,9 +476,8 @@ module hme_sequencer #(
     wire input_ahead_held     = dispatch_last ? dispatch_to_input : front_to_input;
     wire stage_ahead_held     = dispatch_last ? dispatch_to_stage : front_to_stage;
 
-    (* keep *) wire reached_released = (enable_rise | ~(front_known | new_front))
-                                     | ~(input_valid ? input_ahead_released : stage_ahead_released);
-    (* keep *) wire reached_held     = (enable_rise | ~front_known)
+    (* keep *) wire reached_released = ~(input_valid ? input_ahead_released : stage_ahead_released);
+    (* keep *) wire reached_held     = ~(front_known | dispatch_last)
                                      | ~((input_valid & ~stage_valid) ? input_ahead_held : stage_ahead_held);
 
     // Free entries and lane counts are thermometers (bit k set for at least
@@ -601,28 +599,38 @@ module hme_sequencer #(
     end
 
     // ========================================================================
-    // Released CU
+    // Start block limit
     // ========================================================================
 
+    // A start block may pass up to the CU of the newest bundle released or
+    // held in the stage, and only below the CU of a held start bundle. The
+    // held bundle lets traffic resume when a core reset has lost the start
+    // bundle. The limit lags the stage by one cycle, which only delays a
+    // start block.
     always @(posedge clk) begin
         if (!reset_n)
-            released_valid <= 1'b0;
-        else if (enable_rise)
-            released_valid <= 1'b0;
-        else if (release_bundle)
-            released_valid <= 1'b1;
+            start_allowed_valid <= 1'b0;
+        else if (stage_valid)
+            start_allowed_valid <= 1'b1;
     end
+
+    // A kept net, so that the release selects last
+    (* keep *) wire [7:0] held_limit = stage_start ? stage_cu - 8'd1 : stage_cu;
 
     always @(posedge clk) begin
         if (!reset_n)
-            released_cu <= 8'd0;
-        else if (release_bundle)
-            released_cu <= stage_cu;
+            start_allowed_cu <= 8'd0;
+        else if (stage_valid)
+            start_allowed_cu <= release_bundle ? stage_cu : held_limit;
     end
 
     // ========================================================================
     // Settings shadow
     // ========================================================================
+
+    // The shadow is applied whenever the front is loaded, which after a core
+    // reset can be a last block dispatched before any bundle is released.
+    wire settings_apply = front_load | (dispatch_last & ~front_known);
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -631,7 +639,7 @@ module hme_sequencer #(
             cfg_tile_y0 <= 10'd0;
             cfg_tile_y1 <= 10'd512;
             cfg_sb128   <= 1'b0;
-        end else if (release_bundle & new_front) begin
+        end else if (settings_apply) begin
             cfg_tile_x0 <= shadow_tile_x0;
             cfg_tile_x1 <= shadow_tile_x1;
             cfg_tile_y0 <= shadow_tile_y0;

@@ -125,8 +125,8 @@ module hme_top (
 
     wire                recon_open;
     wire                clear_request;
-    wire                released_valid;
-    wire [7:0]          released_cu;
+    wire                start_allowed_valid;
+    wire [7:0]          start_allowed_cu;
     wire                recon_accepted;
     wire                dispatch_last;
     wire [7:0]          dispatch_cu_plus_one;
@@ -155,8 +155,8 @@ module hme_top (
         .recon_start          (recon_start),
         .recon_open           (recon_open),
         .clear_request        (clear_request),
-        .released_valid       (released_valid),
-        .released_cu          (released_cu),
+        .start_allowed_valid  (start_allowed_valid),
+        .start_allowed_cu     (start_allowed_cu),
         .recon_accepted       (recon_accepted),
         .dispatch_last        (dispatch_last),
         .dispatch_cu_plus_one (dispatch_cu_plus_one),
@@ -175,7 +175,6 @@ module hme_top (
 
     wire                     status_enabled;
     wire                     status_bist_running;
-    wire                     enable_rise;
     wire [9:0]               shadow_tile_x0;
     wire [9:0]               shadow_tile_x1;
     wire [9:0]               shadow_tile_y0;
@@ -231,7 +230,6 @@ module hme_top (
         .probe_start          (probe_start),
         .probe_tag            (probe_tag),
         .enable_applied       (status_enabled),
-        .enable_rise          (enable_rise),
         .bist_running         (status_bist_running),
         .shadow_tile_x0       (shadow_tile_x0),
         .shadow_tile_x1       (shadow_tile_x1),
@@ -245,8 +243,8 @@ module hme_top (
         .dispatch_last        (dispatch_last),
         .dispatch_cu_plus_one (dispatch_cu_plus_one),
         .clear_request        (clear_request),
-        .released_valid       (released_valid),
-        .released_cu          (released_cu),
+        .start_allowed_valid  (start_allowed_valid),
+        .start_allowed_cu     (start_allowed_cu),
         .release_bundle       (release_bundle),
         .stage_lane_valid     (stage_lane_valid),
         .stage_lane_hash      (stage_lane_hash),
@@ -407,7 +405,6 @@ module hme_top (
         .status_bist_done    (status_bist_done),
         .status_bist_pass    (status_bist_pass),
         .status_bist_refused (status_bist_refused),
-        .enable_rise         (enable_rise),
         .shadow_tile_x0      (shadow_tile_x0),
         .shadow_tile_x1      (shadow_tile_x1),
         .shadow_tile_y0      (shadow_tile_y0),

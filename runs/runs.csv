@@ -21,3 +21,6 @@ bank_ir_2,116dfcc + working tree (bank power grid),hme_bank,final,0.022,0.000,0.
 top_route_1,116dfcc + working tree (top netlist 58ddab58ed70),hme_top,final,-0.043,-1.041,-0.004,0,0,68715,11355.6,first route to GDS; spine trunk and taps; signoff timing: scan_out -43 ps in func (latency counted); ICG test enables 0.45 ns slew; port hold -3.7 ps at FF; clocks passed
 top_route_2,116dfcc + working tree (top netlist 58ddab58ed70),hme_top,final,-0.045,-1.167,-0.002,0,0,75263,12035.8,scan_out bound kept in the flow; test_mode net repaired; ECO reads constraints on extracted wires; signoff layout passed; timing open on result_ready and reset ports; flat skew 65 ps SS
 top_route_rtl,0e9c20a RTL (top netlist 4e0c6e671edd),hme_top,final,-0.017,-0.303,0.010,0,0,77488,12530.2,flow rerun unchanged on the new top RTL in a separate build folder; flow figures only; flat figures invalid (bank netlist newer than its parasitics)
+flat_views,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),hme_top,flat,,,,,,,,failed: bank views' SPEF (ea93ea905a7a) is from an earlier bank layout; 740 of its nets not in the bank netlist; refused before timing
+flat_figures,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),hme_top,flat,0.004,0.000,0.005,,,300508,,flat with the bank's final SPEF; func and shift at SS and FF; register WNS +24.0 ps SS; hold FF +4.8 ps on a bank-to-top path; skew 67.4 ps SS (limit 120); 38.0 ps in a bank (limit 60)
+layout_figures,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),all,final,,,,,,300508,,SLVT 8.3% bank and 15.8% top and 10.3% overall; placed bank 64.0%; six channels of 10.80 um; 300572 cells and macros with 64 macros; 21676 taps and 385411 fill counted apart

@@ -86,6 +86,42 @@ proc clock_arrival {pin scene} {
   return {}
 }
 
+# Count, spread and mean of the arrivals at a set of clock pins in one
+# scene, and the largest offset of the port registers among them from the
+# mean (empty when there are none). A pin that no clock reaches is left out.
+proc clock_arrival_figures {pins scene {port_pins {}}} {
+  set ports {}
+  foreach name $port_pins {
+    dict set ports $name 1
+  }
+  set mids {}
+  set earlies {}
+  set lates {}
+  set port_mids {}
+  foreach pin $pins {
+    lassign [clock_arrival $pin $scene] early late
+    if {$early eq ""} {
+      continue
+    }
+    set mid [expr {($early + $late) / 2}]
+    lappend mids $mid
+    lappend earlies $early
+    lappend lates $late
+    if {[dict exists $ports [get_full_name $pin]]} {
+      lappend port_mids $mid
+    }
+  }
+  if {![llength $mids]} {
+    error "no clock arrival at any of [llength $pins] clock pins in scene $scene"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  set low [tcl::mathfunc::min {*}$mids]
+  set high [tcl::mathfunc::max {*}$mids]
+  set port_offset [expr {[llength $port_mids] ? [tcl::mathfunc::max {*}[lmap mid $port_mids {expr {abs($mid - $mean)}}]] : ""}]
+  return [dict create count [llength $mids] low $low mean $mean high $high skew [expr {$high - $low}] \
+    derated [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}] port_offset $port_offset]
+}
+
 # Clock pins of the flip-flops, without clock gates and macros
 proc flop_clock_pins {} {
   set blocks {}
@@ -139,30 +175,12 @@ proc report_clock_figures {macros} {
     port_off_ps]
   set means {}
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    set mids {}
-    set port_mids {}
-    set earlies {}
-    set lates {}
-    foreach pin $flops {
-      lassign [clock_arrival $pin $scene] early late
-      if {$early eq ""} {
-        continue
-      }
-      set mid [expr {($early + $late) / 2}]
-      lappend mids $mid
-      lappend earlies $early
-      lappend lates $late
-      if {[get_full_name $pin] in $port_flops} {
-        lappend port_mids $mid
-      }
+    set figures [clock_arrival_figures $flops $scene $port_flops]
+    dict with figures {
+      dict set means $scene $mean
+      puts $fp [format "%-8s %6d %9.1f %9.1f %9.1f %8.1f %11.1f %12.1f" $scene $count $low $mean $high \
+        $skew $derated $port_offset]
     }
-    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-    dict set means $scene $mean
-    set low [tcl::mathfunc::min {*}$mids]
-    set high [tcl::mathfunc::max {*}$mids]
-    set port_offset [tcl::mathfunc::max {*}[lmap mid $port_mids {expr {abs($mid - $mean)}}]]
-    puts $fp [format "%-8s %6d %9.1f %9.1f %9.1f %8.1f %11.1f %12.1f" $scene [llength $mids] $low $mean $high \
-      [expr {$high - $low}] [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}] $port_offset]
   }
   puts $fp ""
   puts $fp [format "%-44s %-6s %-8s %10s %8s" macro pin corner arrival_ps lead_ps]

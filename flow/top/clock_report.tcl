@@ -44,33 +44,17 @@ proc report_top_clock_figures {clocks banks bank_report} {
   foreach clock $clocks {
     set pins [clock_flop_pins $clock]
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
-      set mids {}
-      set earlies {}
-      set lates {}
-      set port_mids {}
-      foreach pin $pins {
-        lassign [clock_arrival $pin $scene] early late
-        if {$early eq ""} {
-          continue
+      set figures [clock_arrival_figures $pins $scene $port_flops]
+      dict with figures {
+        if {$port_offset eq ""} {
+          set port_offset 0
         }
-        set mid [expr {($early + $late) / 2}]
-        lappend mids $mid
-        lappend earlies $early
-        lappend lates $late
-        if {[get_full_name $pin] in $port_flops} {
-          lappend port_mids $mid
+        if {$clock eq [lindex $clocks 0]} {
+          dict set core_range $scene [list $low $mean $high]
         }
+        puts $fp [format "%-9s %-7s %6d %9.1f %9.1f %9.1f %8.1f %11.1f %12.1f" $clock $scene $count $low $mean \
+          $high $skew $derated $port_offset]
       }
-      set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-      set low [tcl::mathfunc::min {*}$mids]
-      set high [tcl::mathfunc::max {*}$mids]
-      set port_offset [expr {[llength $port_mids] ? [tcl::mathfunc::max {*}[lmap mid $port_mids {expr {abs($mid - $mean)}}]] : 0}]
-      if {$clock eq [lindex $clocks 0]} {
-        dict set core_range $scene [list $low $mean $high]
-      }
-      puts $fp [format "%-9s %-7s %6d %9.1f %9.1f %9.1f %8.1f %11.1f %12.1f" $clock $scene [llength $mids] $low $mean \
-        $high [expr {$high - $low}] [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}] \
-        $port_offset]
     }
   }
 

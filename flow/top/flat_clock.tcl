@@ -1,90 +1,178 @@
 # ============================================================================
-# flat_clock.tcl   Flat clock skew and slack across top and banks
+# flat_clock.tcl   Flat slack and clock skew across top and banks
 # ============================================================================
 
-# The final netlists of both levels are linked into one design, each bank
-# with its own extracted wires at each corner, so that the clock is traced
-# from the top's port to every flip-flop inside the banks.
+# Both final netlists are linked into one design, and each bank copy reads
+# the bank's extracted wires, so that the clock is traced from the top's
+# port to every flip-flop inside the banks. A session holds one corner and
+# one mode, because with two corners loaded the timer mixes their clock
+# latencies.
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
-source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MEMORY_LIB)] {
-    read_liberty -corner $corner $lib
-  }
-}
+set corner $::env(CORNER)
+set mode   $::env(MODE)
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+read_libraries $corner
 read_verilog $::env(BANK_NETLIST)
-read_verilog $results_dir/final/$::env(DESIGN).v
+read_verilog $::env(TOP_NETLIST)
 link_design $::env(DESIGN)
 
-read_spef -corner slow $results_dir/6_2_final.spef
-read_spef -corner fast $results_dir/6_2_final.spef
+read_spef $::env(TOP_SPEF)
 set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
-foreach bank $banks {
-  read_spef -corner slow -path $bank $::env(BANK_SPEF_SLOW)
-  read_spef -corner fast -path $bank $::env(BANK_SPEF_FAST)
+if {[llength $banks] != 8} {
+  error "[llength $banks] bank instances found, 8 expected"
 }
+foreach bank $banks {
+  read_spef -path $bank $::env(BANK_SPEF)
+}
+
+# A loaded net that no file describes would be timed without wires, so
+# every driver with a load must be annotated. Outputs that drive nothing
+# (unused carry outputs of adders, mostly) have no wires to annotate.
+set fp [open $reports_dir/$stage.annotation w]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts $fp $annotation
+if {![regexp {(\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {(\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "parasitic annotation report not understood, see $reports_dir/$stage.annotation"
+}
+set loaded {}
+set listed 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {[string match "*partially unannotated*" $name]} {
+    break
+  }
+  if {$name eq ""} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "unannotated driver $name not found in the design"
+  }
+  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+    lappend loaded $name
+  }
+}
+if {$listed != $unannotated} {
+  error "$unannotated unannotated drivers counted, $listed listed"
+}
+puts $fp [format "loaded unannotated drivers %d, partly annotated %d, unloaded %d" \
+  [llength $loaded] $partial [expr {$unannotated - [llength $loaded]}]]
+close $fp
+if {[llength $loaded] || $partial} {
+  error "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 2]) and $partial partly annotated"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set scene [lindex [lmap item [sta::scenes] {$item name}] 0]
 
 # ----------------------------------------------------------------------------
-# Clock arrivals of the core clock's flip-flops, by level
+# Slack
 # ----------------------------------------------------------------------------
-set pins {}
+# Paths between registers (flip-flops, clock gates and macros) are counted
+# apart from those that start or end at a port, whose budgets the top's own
+# sign-off judges.
+set register_paths [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+
+proc register_slack {kind} {
+  set ends [find_timing_paths -path_delay $kind {*}$::register_paths -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no $kind path between registers"
+  }
+  tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]
+}
+
+proc register_negative_slack {kind} {
+  set total 0.0
+  foreach end [find_timing_paths -path_delay $kind {*}$::register_paths -slack_max 0 \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  return $total
+}
+
+set figures [list \
+  wns_ps               [worst_slack -max] \
+  tns_ps               [total_negative_slack -max] \
+  hold_ps              [worst_slack -min] \
+  hold_tns_ps          [total_negative_slack -min] \
+  register_wns_ps      [register_slack max] \
+  register_tns_ps      [register_negative_slack max] \
+  register_hold_ps     [register_slack min] \
+  register_hold_tns_ps [register_negative_slack min]]
+
+# ----------------------------------------------------------------------------
+# Clock arrivals of the core clock's flip-flops
+# ----------------------------------------------------------------------------
+set groups {}
 foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]] || [string match fakeregfile* [get_property $cell ref_name]]} {
+  set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell_name] || [string match fakeregfile* $cell_name]} {
     continue
   }
-  lappend pins $pin
+  set level top
+  regexp {^(u_bank\d+)/} [get_full_name $pin] -> level
+  dict lappend groups $level $pin
+  dict lappend groups all $pin
+  if {$level ne "top"} {
+    dict lappend groups banks $pin
+  }
 }
 
 set fp [open $reports_dir/$stage.clock w]
-puts $fp [format "%-7s %-6s %7s %9s %9s %9s %8s" corner level flops min_ps mean_ps max_ps skew_ps]
-foreach scene {slow fast} {
-  array unset mids
-  foreach pin $pins {
-    lassign [clock_arrival $pin $scene] early late
-    if {$early eq ""} {
-      continue
+puts $fp [format "%-8s %7s %9s %9s %9s %8s %11s" group flops min_ps mean_ps max_ps skew_ps derated_ps]
+set bank_skew 0.0
+set bank_worst ""
+foreach group [concat top $banks banks all] {
+  if {![dict exists $groups $group]} {
+    error "no $core_clock flip-flop in $group"
+  }
+  set arrivals [clock_arrival_figures [dict get $groups $group] $scene]
+  dict with arrivals {
+    puts $fp [format "%-8s %7d %9.1f %9.1f %9.1f %8.1f %11.1f" $group $count $low $mean $high $skew $derated]
+    if {$group in $banks && $skew > $bank_skew} {
+      set bank_skew $skew
+      set bank_worst $group
     }
-    set level [expr {[string match u_bank* [get_full_name $pin]] ? "banks" : "top"}]
-    lappend mids($level) [expr {($early + $late) / 2}]
-    lappend mids(all) [expr {($early + $late) / 2}]
+    switch $group {
+      top     {lappend figures top_flops $count top_skew_ps $skew}
+      banks   {lappend figures bank_flops $count}
+      all     {lappend figures flops $count skew_ps $skew derated_skew_ps $derated}
+    }
   }
-  foreach level {top banks all} {
-    set values $mids($level)
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    puts $fp [format "%-7s %-6s %7d %9.1f %9.1f %9.1f %8.1f" $scene $level [llength $values] $low \
-      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+}
+close $fp
+lappend figures bank_skew_ps $bank_skew worst_skew_bank $bank_worst
+
+set fp [open $reports_dir/$stage.summary w]
+puts $fp [format "%-22s %s" mode $mode]
+puts $fp [format "%-22s %s" corner $corner]
+foreach {key value} $figures {
+  if {[string match *_ps $key]} {
+    set value [format %.1f $value]
   }
+  puts $fp [format "%-22s %s" $key $value]
 }
 close $fp
 
 # ----------------------------------------------------------------------------
-# Flat slack
+# Paths
 # ----------------------------------------------------------------------------
-# The port budgets count from the mean arrival of every register here,
-# the banks' too, which lies some 15 ps ahead of the top's own. Paths
-# between registers are listed apart, since ports are judged at the top.
-proc worst_register_slack {kind scene} {
-  set ends [find_timing_paths -path_delay $kind -scenes $scene -from [all_registers -clock_pins] \
-              -to [all_registers -data_pins] -group_path_count 1 -endpoint_path_count 1]
-  tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]
-}
-set fp [open $reports_dir/$stage.summary w]
-foreach scene {slow fast} {
-  puts $fp [format "wns_ps_%s %.1f" $scene [worst_slack -max -scene $scene]]
-  puts $fp [format "hold_ps_%s %.1f" $scene [worst_slack -min -scene $scene]]
-  puts $fp [format "register_wns_ps_%s %.1f" $scene [worst_register_slack max $scene]]
-  puts $fp [format "register_hold_ps_%s %.1f" $scene [worst_register_slack min $scene]]
-}
-close $fp
-set registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
-report_checks -path_delay min -scene fast {*}$registers -group_path_count 10 -digits 1 > $reports_dir/$stage.timing.rpt
-report_checks -path_delay max -scene slow {*}$registers -group_path_count 10 -digits 1 >> $reports_dir/$stage.timing.rpt
+report_worst_paths 20
+set file $reports_dir/$stage.timing.rpt
+report_checks -path_delay max -group_path_count 1 -digits 1 > $file
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $file
+report_checks -path_delay max {*}$register_paths -group_path_count 1 -digits 1 >> $file
+report_checks -path_delay min {*}$register_paths -group_path_count 1 -digits 1 >> $file

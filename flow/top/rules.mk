@@ -136,20 +136,113 @@ $(TOP)/final/hme_top.gds: $(TOP)/6_2_final.odb $(TOP)/bank_routed.stamp flow/top
 route-top: $(TOP)/final/hme_top.def $(TOP)/6_2_final.png
 gds-top: $(TOP)/final/hme_top.gds
 
-# Flat clock skew and slack, the banks read from their own netlist and
-# extracted wires
-.PHONY: flat-top
-flat-top: $(TOP)/reports/6_3_flat.clock
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both final netlists are timed as one design in each mode at each corner,
+# one session apiece, with every bank copy on the bank's own parasitics.
+# Each SPEF is first checked against the netlist that it annotates, since a
+# file from another run of the bank would leave its new nets without wires.
+FLAT            = $(BUILD)/flat
+FLAT_MODES      = func shift
+FLAT_CORNERS    = slow fast
+FLAT_STAGES     = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat_$(mode)_$(corner)))
+FLAT_SUMMARIES  = $(foreach stage,$(FLAT_STAGES),$(FLAT)/reports/$(stage).summary)
+TOP_NETLIST     = $(TOP)/final/hme_top.v
+TOP_SPEF        = $(TOP)/6_2_final.spef
+BANK_NETLIST    = $(BANK)/final/hme_bank.v
+BANK_SPEF_SLOW ?= $(ROUTED_VIEWS)/hme_bank_ss.spef
+BANK_SPEF_FAST ?= $(ROUTED_VIEWS)/hme_bank_ff.spef
+bank_spef_slow  = $(BANK_SPEF_SLOW)
+bank_spef_fast  = $(BANK_SPEF_FAST)
 
-$(TOP)/reports/6_3_flat.clock: level_env = DESIGN=hme_top SDC_FILE='$(CURDIR)/$(TOP_SDC)' \
-    MEMORY_LIB='$(CURDIR)/$(MACRO_LIB)' BANK_NETLIST='$(CURDIR)/$(BANK)/final/hme_bank.v' \
-    BANK_SPEF_SLOW='$(CURDIR)/$(ROUTED_VIEWS)/hme_bank_ss.spef' \
-    BANK_SPEF_FAST='$(CURDIR)/$(ROUTED_VIEWS)/hme_bank_ff.spef'
-$(TOP)/reports/6_3_flat.clock: $(TOP)/6_2_final.odb $(TOP)/bank_routed.stamp flow/top/flat_clock.tcl \
-                               flow/top/settings.tcl $(TOP_SDC)
-	@if [ $(BANK)/final/hme_bank.v -nt $(ROUTED_VIEWS)/hme_bank_ss.spef ]; then \
-	  echo "the bank's parasitics are older than its netlist (views-bank)"; exit 1; fi
-	$(call layout,flow/top/flat_clock.tcl,$(TOP),6_3_flat)
+.PHONY: flat-top flat-negative
+flat-top: $(FLAT_SUMMARIES)
+	python3 scripts/flat_summary.py --output $(FLAT)/flat_timing.summary $(FLAT_SUMMARIES)
+
+# Content of the final files of both levels, rewritten only when it
+# changes. They are read as they stand and never rebuilt from here, which is
+# the levels' own targets (route-top, route-bank, views-bank).
+.PRECIOUS: $(FLAT)/inputs_%.stamp $(FLAT)/reports/spef_%.match
+$(FLAT)/inputs_%.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_NETLIST) $(TOP_SPEF) $(BANK_NETLIST) $(bank_spef_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLAT)/reports/spef_%.match: $(FLAT)/inputs_%.stamp scripts/spef_match.py
+	@mkdir -p $(@D)
+	@echo "parasitics against netlists: $*"
+	@{ python3 scripts/spef_match.py $(TOP_NETLIST) $(TOP_SPEF) && \
+	   python3 scripts/spef_match.py $(BANK_NETLIST) $(bank_spef_$*); } > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# $(call flat_session,MODE,CORNER)
+define flat_session
+$(FLAT)/reports/flat_$(1)_$(2).summary: level_env = DESIGN=hme_top MODE=$(1) CORNER=$(2) \
+    SDC_FILE='$(CURDIR)/constraints/hme_top.$(1).sdc' \
+    TOP_NETLIST='$(CURDIR)/$(TOP_NETLIST)' TOP_SPEF='$(CURDIR)/$(TOP_SPEF)' \
+    BANK_NETLIST='$(CURDIR)/$(BANK_NETLIST)' BANK_SPEF='$(CURDIR)/$(bank_spef_$(2))'
+$(FLAT)/reports/flat_$(1)_$(2).summary: flow/top/flat_clock.tcl flow/common/stage.tcl flow/common/report.tcl \
+    flow/top/settings.tcl constraints/hme_top.$(1).sdc $(MACRO_LIB) $(FLAT)/reports/spef_$(2).match
+	$$(call layout,flow/top/flat_clock.tcl,$(FLAT),flat_$(1)_$(2))
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# Each check must fail on a bad input: a bank SPEF with one net renamed, a
+# session whose bank SPEF lacks one net, and a summary with too much skew.
+FLAT_NEGATIVE   = $(FLAT)/negative
+flat-negative: $(FLAT)/reports/flat_func_slow.summary
+	@mkdir -p $(FLAT_NEGATIVE)
+	sed '0,/^\*1 \(\S*\)$$/s//*1 \1_renamed/' $(BANK_SPEF_SLOW) > $(FLAT_NEGATIVE)/renamed.spef
+	! python3 scripts/spef_match.py $(BANK_NETLIST) $(FLAT_NEGATIVE)/renamed.spef > $(FLAT_NEGATIVE)/renamed.txt
+	grep -E "^FAIL  spef_nets_in_netlist .*_renamed" $(FLAT_NEGATIVE)/renamed.txt
+	awk '/^\*D_NET \*1 /{skip = 1} !skip; /^\*END/{skip = 0}' $(BANK_SPEF_SLOW) > $(FLAT_NEGATIVE)/missing.spef
+	! $(MAKE) --no-print-directory flat-session-missing
+	grep "loaded drivers without parasitics" $(FLAT_NEGATIVE)/logs/flat_missing.log
+	sed 's/^skew_ps .*/skew_ps                130.0/' $(FLAT)/reports/flat_func_slow.summary \
+	  > $(FLAT_NEGATIVE)/skew.summary
+	! python3 scripts/flat_summary.py --output $(FLAT_NEGATIVE)/skew.table $(FLAT_NEGATIVE)/skew.summary
+	grep -E "^FAIL  skew func SS" $(FLAT_NEGATIVE)/skew.table
+	@echo "flat-negative: every check failed on its bad input"
+
+.PHONY: flat-session-missing
+flat-session-missing: level_env = DESIGN=hme_top MODE=func CORNER=slow \
+    SDC_FILE='$(CURDIR)/constraints/hme_top.func.sdc' \
+    TOP_NETLIST='$(CURDIR)/$(TOP_NETLIST)' TOP_SPEF='$(CURDIR)/$(TOP_SPEF)' \
+    BANK_NETLIST='$(CURDIR)/$(BANK_NETLIST)' BANK_SPEF='$(CURDIR)/$(FLAT_NEGATIVE)/missing.spef'
+flat-session-missing:
+	$(call layout,flow/top/flat_clock.tcl,$(FLAT_NEGATIVE),flat_missing)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+# SLVT share, bank utilization, channel widths and instance count, read
+# from the DEFs of both levels as they stand
+FIGURES         = $(BUILD)/figures
+FIGURE_LEFS     = $(CELL_LEFS) $(MACRO_LEF) $(BANK_LEF)
+figure_inputs   = --bank-placed $(BANK)/3_3_dplace.def --bank $(BANK)/final/hme_bank.def --top $(1)
+
+.PHONY: figures figures-negative
+figures:
+	@mkdir -p $(FIGURES)
+	python3 scripts/figures.py $(call figure_inputs,$(TOP)/final/hme_top.def) \
+	  --output $(FIGURES)/figures.txt $(FIGURE_LEFS)
+
+# The check must fail on a top whose bank 1 is moved 9.2 um east, which
+# leaves a 20 um channel, and on a DEF that ends early.
+FIGURES_NEGATIVE = $(FIGURES)/negative
+figures-negative:
+	@mkdir -p $(FIGURES_NEGATIVE)
+	awk '$$2 == "u_bank1" && $$3 == "hme_bank" { $$7 += 9200 } 1' $(TOP)/final/hme_top.def \
+	  > $(FIGURES_NEGATIVE)/moved.def
+	! python3 scripts/figures.py $(call figure_inputs,$(FIGURES_NEGATIVE)/moved.def) \
+	  --output $(FIGURES_NEGATIVE)/moved.txt $(FIGURE_LEFS)
+	grep -E "^Channel width +u_bank0-u_bank1 +20.00 um .*FAIL" $(FIGURES_NEGATIVE)/moved.txt
+	head -c 5000000 $(TOP)/final/hme_top.def > $(FIGURES_NEGATIVE)/truncated.def
+	! python3 scripts/figures.py $(call figure_inputs,$(FIGURES_NEGATIVE)/truncated.def) \
+	  --output $(FIGURES_NEGATIVE)/truncated.txt $(FIGURE_LEFS)
+	grep -E "^Inputs read .*FAIL" $(FIGURES_NEGATIVE)/truncated.txt
+	@echo "figures-negative: the check failed on both bad inputs"
 
 # Picture of the placed top, drawn by OpenROAD from the DEF
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl

@@ -111,8 +111,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Scan data
 # ----------------------------------------------------------------------------
 # Scan inputs and outputs carry no data in functional mode. Their paths are
-# bounded to one period, to keep the wires short, and hold is not checked.
+# bounded to one period from the launching register, to keep the wires
+# short, and hold is not checked. The scan outputs sit at the west end of
+# the south edge, a bank's height from the nearest core flop, so a bound that
+# also held the tree's insertion of some 500 ps would leave that run no time.
+# Their budget proper is timed in shift mode.
 set_max_delay 714 -from [get_ports scan_in]
-set_max_delay 714 -to [get_ports scan_out]
+set_max_delay 714 -ignore_clock_latency -to [get_ports scan_out]
 set_false_path -hold -from [get_ports scan_in]
 set_false_path -hold -to [get_ports scan_out]

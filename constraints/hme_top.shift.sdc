@@ -73,6 +73,14 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Both resets are held deasserted through the shift, and the synchronizer
+# bypass passes them on only as levels. Their delay stays bounded by the
+# port budget above, and hold is not checked on them.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------------
 # Crossings between the core and ring clocks
 # ----------------------------------------------------------------------------
 # No chain crosses between the clocks; functional paths between them end at

@@ -86,10 +86,8 @@ puts $fp [format "%-14s %5s %9s %9s  %s" stage bit x_um y_um instance]
 # ----------------------------------------------------------------------------
 # Bit k of each stage stands at the height of ref_in_data[k], which the
 # output pin shares, so the bus runs straight from west to east.
-set number 0
-foreach name $reference_stages {
-  incr number
-  set centre [expr {$die_width * $number / ([llength $reference_stages] + 1)}]
+foreach name $reference_stages fraction $reference_fractions {
+  set centre [expr {$die_width * $fraction}]
   set flops {}
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]

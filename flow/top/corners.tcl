@@ -15,10 +15,10 @@ proc read_corner_libraries {} {
 }
 
 # The scan outputs are free in the flow, but keep their functional bound,
-# which counts from the clock port and so takes in the tree's insertion.
+# which counts from the launching register.
 proc bound_scan_outputs {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_max_delay $::scan_output_bound -to [get_ports $::scan_outputs]
+    set_max_delay $::scan_output_bound -ignore_clock_latency -to [get_ports $::scan_outputs]
   }
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl   Hold repair on the routed and extracted top
+# eco.tcl   Setup and hold repair on the routed top
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/stage.tcl
@@ -29,6 +29,18 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Setup is mended by sizing alone, before the incremental route starts, so
+# that the repair reads the extracted wires. Once the route starts it reads
+# the global route's estimates, on which these ends met timing.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+
 global_route -start_incremental
 set added [cell_names]
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -59,7 +71,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $hold_cells] hold cells, [dict size $changed] nets routed again"
+puts "eco: $resized cells resized for setup, [llength $hold_cells] hold cells, [dict size $changed] nets routed again"
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -71,6 +83,7 @@ set antennas [check_antennas -report_file $reports_dir/$stage.antenna.rpt]
 puts "antenna violations: $antennas"
 
 set fp [open $reports_dir/$stage.eco w]
+puts $fp [format "setup_resized     %6d" $resized]
 puts $fp [format "hold_cells        %6d" [llength $hold_cells]]
 puts $fp [format "nets_routed_again %6d" [dict size $changed]]
 close $fp

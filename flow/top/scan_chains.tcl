@@ -62,10 +62,8 @@ if {[dict size $bank_length] != $bank_chains} {
 set banks [expr {2 * $bank_columns}]
 set chain_count [expr {$banks * $bank_chains}]
 
-# Every chain ends at a flop beside the scan outputs. The functional bound
-# on scan_out counts from the clock port, tree included, so the long run
-# back from the east columns must lie between two flops, where the clock
-# latencies cancel, and not behind the last one.
+# Every chain ends at a flop beside the scan outputs, so the long run back
+# from the east columns lies between two flops and not behind the last one.
 set out_xs {}
 set out_ys {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

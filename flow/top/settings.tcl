@@ -127,10 +127,13 @@ set scan_port_buffer       BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Placement guides
 # ----------------------------------------------------------------------------
-# The two reference-bus stages stand at one third and two thirds of the die
-# width, so the three wire runs are equal. Each stage is a block of
-# flip-flops, bit by bit at the height of its pins.
+# The first reference-bus stage stands at 28% of the die width and the
+# second at two thirds. The input run is the shortest, since its capture
+# flops are clocked some 70 ps ahead of the mean arrival that the port
+# budget counts from. Each stage is a block of flip-flops, bit by bit at the
+# height of its pins.
 set reference_stages       {u_ref_stage1 u_ref_stage2}
+set reference_fractions    {0.28 0.667}
 set reference_slots        4
 set reference_slot_pitch   2.16
 # Each bank's probe queue stands in the spine rows next to the bank, under
@@ -200,11 +203,14 @@ set cts_max_slew           60
 # Margins (ps) as in the bank
 set repair_setup_margin    10
 set repair_hold_margin     10
-# On the routed top the repair mends only the ends that miss hold on
-# extracted wires. Sign-off extracts with the same rules, and the bank's
+# On the routed top the repair mends only the ends that miss setup or hold
+# on extracted wires. Sign-off extracts with the same rules, and the bank's
 # flow read hold within 0.4 ps of it, so a small margin suffices; the 10 ps
 # of the earlier stages took 6,900 cells here.
 set eco_hold_margin        2
+# Setup sizing aims 20 ps above zero, since the hold cells' new wires moved
+# the ports' paths by up to 10 ps either way.
+set eco_setup_margin       20
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -56,3 +56,24 @@ define prove_equal
 	@bash tools/equivalence.sh $(1) $(2) $(3) $(4) -- $(5) \
 	  || { tail -20 $(3)/eqcheck.log 2>/dev/null; tail -5 $(3)/ref.log 2>/dev/null; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Simulation: poppy
+# ----------------------------------------------------------------------------
+SIM               = poppy sim
+SIM_THREADS      ?= 4
+
+# Netlists run in four states from X with the kit's cell models, whose
+# specify blocks are left out. A file list (.f) is read with -f. The run
+# time goes to the end of the log, and a failed run's log is kept as .failed.
+# $(call simulate,TOPS,FILES,DEFINES,ARGUMENTS,LOG)
+define simulate
+	@mkdir -p $(dir $(5))
+	@echo "simulation: $(1) $(4)"
+	@start=$$(date +%s); \
+	$(SIM) $(foreach top,$(1),--top $(top)) -nospecify --threads $(SIM_THREADS) \
+	  $(foreach file,$(2),$(if $(filter %.f,$(file)),-f $(file),$(file))) \
+	  $(addprefix +define+,$(3)) $(4) > $(5) 2>&1; status=$$?; \
+	echo "elapsed $$(($$(date +%s) - start)) s" >> $(5); \
+	if [ $$status -ne 0 ]; then mv $(5) $(5).failed; tail -20 $(5).failed; exit 1; fi
+endef

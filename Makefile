@@ -176,6 +176,7 @@ clean-top:
 
 include flow/top/rules.mk
 include model/model.mk
+include tb/gate/gate.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and checks

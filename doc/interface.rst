@@ -39,10 +39,13 @@ Port             Dir   Width Function
 ``test_mode``    in    1     Test mode: clock gates open, reset synchronizers
                              bypassed
 ``scan_in``      in    17    Scan chain inputs; chain 16 is on ``ring_clk``
-``scan_out``     out   17    Scan chain outputs (0 in functional mode)
+``scan_out``     out   17    Scan chain outputs
 ================ ===== ===== ==================================================
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0.
+In functional mode ``scan_en`` and ``test_mode`` must be 0. The RTL ties
+``scan_out`` to 0, but once the chains are stitched each output follows the
+last flop of its chain, so it is unknown after reset and toggles in
+functional mode. It must be ignored outside scan shift.
 
 2.2 Reconstructed blocks
 ------------------------

@@ -37,12 +37,31 @@ between two bounds:
 - the upper bound holds every block accepted before the result first shows
   valid, and no block of the next frame.
 
-A bundle released with the front unknown (the first one after a core reset or
-an enable) has the last clear as its lower bound. The clear of a frame stands
-just before the frame's first block. A result must equal the ranking of one
-table state between the bounds under the settings of its barrier. Where a
-settings transfer can meet the barrier, either value is allowed, but every
-result after one barrier must fit the same value.
+The clear of a frame stands just before the frame's first block. This also
+holds after a core reset, because the start block's own clear removes blocks
+of the old frame that followed the first clear. A result must equal the
+ranking of one table state between the bounds under the settings of its
+barrier. Where a settings transfer can meet the barrier, either value is
+allowed, but every result after one barrier must fit the same value.
+
+After a core reset the front becomes known at the first last block
+dispatched or at the first bundle released. The first bundle after a core
+reset is taken as released with the front known when a last block other than
+a start block was accepted at least 8 cycles before it, which covers the
+dispatch latency, and as released with the front unknown otherwise. A bundle
+released with the front unknown has no visibility guarantee. It may see any
+run of consecutive inserts made since the reset, of its own frame or of the
+frame before, so a clear inside its window is allowed for. Every later
+bundle has the bounds above, with the reset as the oldest floor. Setting
+``enable`` changes nothing in the model.
+
+The bench offers the blocks of a CU only after every bundle of that CU has
+been accepted, and a run fails when a bundle is accepted after a block of
+its own CU. The runs ``workload``, ``latency``, ``virus`` and ``random`` let
+reconstruction run ahead of the bundles instead, which keeps the front ahead
+of the probes, and ``forward`` and ``filter`` place inserts and probes
+freely. None of these six has a core reset. One case of ``core_reset``
+offers a bundle after its CU's last block on purpose.
 
 The checks made on every result, and on the other outputs, are listed in the
 following table.
@@ -67,8 +86,7 @@ Candidates                       Vectors and costs of one allowed table state
 ``ring_out_*``                   Passing requests with ``hops`` less one,
                                  responses unchanged, own responses in
                                  arrival order, held until taken
-``scan_out``                     0
-All outputs                      No unknown value after the first reset, data
+All outputs but ``scan_out``     No unknown value after the first reset, data
                                  fields checked only while their valid is 1
 ``PROBES``, ``INSERTS``,         Equal to the bench's counts since the last
 ``RESULTS``                      core reset, read after a snapshot at the end
@@ -117,20 +135,20 @@ cover and the figure each one measured at 0.714 ns.
      - DR-01, DR-13
      - 1,858 cycles
    * - ``core_reset``
-     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, and a reset after a start bundle's clear and before its first block
-     - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, and the enable back without a write
-     - DR-02, DR-15
-     - 3,329 cycles
+     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, and the three reset cases of section 2.1
+     - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, and the results of section 2.1
+     - DR-02, DR-15, model findings
+     - 4,114 cycles, 8 resets
    * - ``ring_reset``
      - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset
      - DR-03, DR-16
      - 9,380 cycles, 7 phases
    * - ``bist``
-     - A BIST start under traffic, a disable while a bundle waits for its front, and BIST after disable with valid held on both inputs and an enable written during BIST
-     - Refused and flagged with results unchanged, idle reached, inputs closed through BIST, a pass, an empty table after it, and the enable applied only after BIST
-     - DR-04, DR-14, DR-18
-     - BIST done within 1,625 cycles
+     - A BIST start under traffic, a disable while a bundle waits for its front, BIST after disable with valid held on both inputs and an enable written during BIST, and the disable case of section 2.1
+     - Refused and flagged with results unchanged, idle reached, inputs closed through BIST, a pass, an empty table after it, the enable applied only after BIST, and the results of section 2.1
+     - DR-04, DR-14, DR-18, model findings
+     - BIST done within 1,625 cycles, 4,648 cycles
    * - ``settings``
      - Register reads and writes, back-to-back writes, writes near frame starts, two snapshots back to back
      - Reset values, status 2 for unlisted and read-only registers, status 1 while busy with nothing changed, and new bounds applied at the next barrier
@@ -140,21 +158,97 @@ cover and the figure each one measured at 0.714 ns.
      - Core, ring and both resets of 80 ns at random phases during random traffic with every valid held high
      - Readies 0 and nothing accepted in reset, and the held transfers taken after reset
      - DR-06, DR-12, DR-17
-     - 3,165 cycles
+     - 3,179 cycles
    * - ``forward``
-     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles
-     - Every result, with six of eight lanes on one bank backed up behind the stalled lane
+     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles, then a new frame that puts 0 to 14 entries into the full bucket of each bank
+     - Every result, with six of eight lanes on one bank backed up behind the stalled lane, and no old entry seen in the ways above the new frame's entries
      - DR-07
-     - 1,466 cycles
+     - 1,536 cycles
    * - ``filter``
      - The 120 cases of ``tests/cases/filter_cases.hex`` through the engine, one frame for each run of equal settings
      - The bench's functions against both case files, and each case's keep and cost in the engine's result
      - DR-08
      - 16,035 cycles, 120 cases
 
-All twelve runs pass at the default seed and at seeds 2 to 5. They take
-2.4 s of run time in Verilator together. They also pass in the four-state
-simulator, and five of them from a random initial state of the design.
+All twelve runs pass at the default seed and at seeds 2 to 5. The sign-off
+bench check counts 5.3 s of simulation for the twelve together, against a
+limit of 40 s. All twelve also pass in the four-state simulator at the
+default seed, and ``core_reset``, ``bist``, ``frame``, ``reset_phase`` and
+``forward`` pass from a random initial state of the design.
+
+2.1 Ordering cases
+------------------
+
+The message model (Hash Match Engine: Ordering Models, section 5) found four
+faults of the ordering rules at a core reset or an enable. Each has a case of
+its own, which leaves the engine drained before it starts. The cases are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - Finding
+     - Run
+     - Case
+     - Checked
+   * - ``FAULT_NO_BLOCK_CLEAR``
+     - ``core_reset``
+     - Core reset while the old frame's last CU (4x4) is in reconstruction.
+       The new frame's start bundle goes first after the reset, and the old
+       CU's remaining ten blocks, all of one content, follow 12 cycles later.
+     - The new frame's second bundle probes that content and must find none
+       of the old blocks.
+   * - ``FAULT_FRONT_WAITS_BUNDLE``
+     - ``core_reset``
+     - Core reset in mid-CU. The CU's last blocks come first after the
+       reset, then a late bundle of the same CU, then a frame change.
+     - The frame change completes, and the late bundle is ordered.
+   * - ``FAULT_START_WAITS_RELEASE``
+     - ``core_reset``
+     - Core reset while the next frame's start bundle waits for the old
+       frame's last CU. After the reset the old CU ends first, then the
+       start block arrives, then the bundle of the CU after it.
+     - The start block passes, traffic completes, and the bundle finds none
+       of the old CU's blocks.
+   * - ``FAULT_ENABLE_FORGETS``
+     - ``bist``
+     - One result lane is stalled until a bundle with seven lanes on that
+       bank is held for queue room. Two more bundles wait behind it, the
+       engine is disabled, their blocks are taken, and the engine is enabled
+       again. A new frame starts before the lane is released.
+     - Blocks taken while disabled, ``idle`` 0 while bundles wait, the frame
+       change completes, and ``idle`` is set after a final disable.
+
+A deadlock shows as traffic that does not drain within 3,000 cycles. Each
+case was run on the sequencer and hash generator as they were before the
+decided rules were implemented, and on four copies of the present RTL with
+one fault put back in each. The failures are listed in the following table.
+All cases pass on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - RTL before the decided rules
+     - Present RTL with only this fault put back
+   * - Reset at a frame change
+     - Old entries in the second bundle's result (``valid=1111`` where
+       ``valid=0000`` is expected), 8 errors
+     - The same 8 errors, and the held start bundle case also finds old
+       entries
+   * - Last block before any bundle
+     - Frame change does not drain (21 probes outstanding)
+     - Frame change does not drain, and the held start bundle case finds old
+       entries, because its bundle is released with the front unknown
+   * - Held start bundle
+     - Old entries in the bundle's result, 6 errors, since that RTL releases
+       the bundle with the front unknown and has no start block clear
+     - Traffic does not drain (20 probes outstanding)
+   * - Disable with bundles waiting
+     - Frame change does not drain, ``idle`` never set
+     - Frame change does not drain, ``idle`` never set
 
 3 Readings of the specification
 ===============================
@@ -170,15 +264,13 @@ The bench reads the specification as follows where it leaves a choice.
   The refusal is read from ``bist_refused``.
 - A write to a read-only register answers with the write data, as every write
   response does.
-- Whether an enable written while the engine is already enabled makes the
-  front unknown is left open. The bench sends no bundle between such a write
-  and the next start bundle, so both readings give the same results.
 - A data output may be unknown while its valid is 0, and the bench does not
   judge outputs before the first reset has ended.
 - A start block of CU ``k`` passes once any bundle of CU ``k`` or later has
-  been released. The bench therefore never gives a frame's first CU the number
-  of a CU that was probed in the frame before. If it does, the start block can
-  pass ahead of the new clear and be emptied by it.
+  been released, or once a later bundle waits. The bench therefore never
+  gives a frame's first CU the number of a CU that was probed in the frame
+  before. If it does, the start block can pass ahead of the new clear and be
+  emptied by it.
 
 4 Not covered
 =============
@@ -197,3 +289,38 @@ The following items are not tested by the bench.
 - Counter wrap at 2^32, and frames wider than the walk of the runs.
 - A spurious settings transfer after a ring reset while the engine is
   disabled, which the settings written before re-enable would hide.
+- The sustained rates with the blocks of each CU offered after its bundles,
+  as the interface requires. Under that order the ``workload`` run reaches
+  4.0 probes and 0.5 inserts per cycle, because the bundles of the next CU
+  wait for the last block of this one, so its figures of 8 and 1 rest on
+  reconstruction running ahead of the bundles.
+- The bank's BIST sequence beyond its result. The core waits for the done of
+  all eight banks, and no macro fault can be injected, so a bank that skips
+  words or finishes early is not seen at the ports (section 5).
+
+5 Mutants
+=========
+
+The bank's mutant check draws its mutants in ``dut.u_bank0`` only. Its result
+with this bench is listed in the following table.
+
+=========== ========= ========= =============================================
+Draw        Caught    Required  Survivors
+=========== ========= ========= =============================================
+All         30 of 30  26        None
+Control     16 of 20  14        BIST last word of a descending element,
+                                next address at an element change, done
+                                held, and finish
+=========== ========= ========= =============================================
+
+The way-valid mutant (way 13 always valid) survived before the new frame at
+the end of the ``forward`` run was added. Every bank's bucket then holds 21
+entries, and the new frame gives bank ``b`` only ``2b`` entries, so each way
+from ``2b`` up still holds an old matching entry that ranks first if it is
+taken as valid. The run now catches the mutant.
+
+The four BIST mutants each change only when bank 0 finishes its March C- or
+how long its done stays high. The core starts BIST in all banks at one edge
+and reports the end when the last bank is done, and the final memory
+contents are the same, so no port shows the change. They need a bench at the
+bank's own ports or a macro model that can inject a fault.

@@ -386,10 +386,19 @@ module hme_tb;
   int          frame_clear   [FRAME_SIZE];
   int          table_floor   = 0;
 
-  // Reconstruction front, in unwrapped CU numbers
+  // Reconstruction front, in unwrapped CU numbers. After a core reset the
+  // front becomes known at the first last block dispatched or at the first
+  // bundle released, whichever comes first.
+  localparam int DISPATCH_MARGIN = 8;
+
   int front_cu              = -1000000;
   bit front_unknown_pending = 1'b1;
-  bit enable_transfer_open  = 1'b0;
+  int front_block_cycle     = -1;
+
+  // Blocks of a CU follow its bundles, except in runs and cases that say so
+  bit recon_may_lead = 1'b0;
+  bit cu_may_lead     [CU_SIZE];
+  int cu_blocks_taken [CU_SIZE];
 
   // Settings: the ring's copy, the values the core shadow may hold, and the
   // candidate values of every barrier epoch
@@ -416,6 +425,9 @@ module hme_tb;
   int            lane_lower [8];
   int            lane_upper [8];
   int            lane_first [8];
+
+  // Results taken for each bundle tag since the tag was last issued
+  int tag_results [256];
 
   // Counters since the last core reset
   int unsigned count_probes  = 0;
@@ -450,8 +462,13 @@ module hme_tb;
       fifo_tail[b] = 0;
       lane_seen[b] = 1'b0;
     end
-    for (int c = 0; c < CU_SIZE; c++)
-      cu_end[c] = -1;
+    for (int c = 0; c < CU_SIZE; c++) begin
+      cu_end[c]          = -1;
+      cu_may_lead[c]     = 1'b0;
+      cu_blocks_taken[c] = 0;
+    end
+    for (int t = 0; t < 256; t++)
+      tag_results[t] = 0;
     for (int f = 0; f < FRAME_SIZE; f++)
       frame_clear[f] = -1;
     shadow_set[0]   = TILE_RESET;
@@ -543,8 +560,14 @@ module hme_tb;
     stream_prev[index] = bucket_newest[bank][bucket];
     bucket_newest[bank][bucket] = index;
     cu_end[cu] = index + 1;
+    cu_blocks_taken[cu]++;
     if (item.last && cu > front_cu)
       front_cu = cu;
+
+    // A start block may be held at the input, so only other last blocks
+    // are sure to be dispatched within the margin
+    if (front_unknown_pending && item.last && !item.start && front_block_cycle < 0)
+      front_block_cycle = core_cycle;
     stream_count++;
     count_inserts++;
     if (core_cycle >= measure_start && core_cycle < measure_end)
@@ -552,18 +575,21 @@ module hme_tb;
   endfunction
 
   function void record_bundle(input bundle_item_t item);
+    bit            first;
     bit            unknown;
     probe_record_t record;
     int            bank;
     int            slot;
-    unknown = front_unknown_pending || enable_transfer_open;
-    if (unknown) begin
-      front_unknown_pending = 1'b0;
-      if (int'(item.cu) - 1 > front_cu)
-        front_cu = int'(item.cu) - 1;
-    end
-    if (item.start || unknown)
+    first   = front_unknown_pending;
+    unknown = first && !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
+    if (unknown && int'(item.cu) - 1 > front_cu)
+      front_cu = int'(item.cu) - 1;
+    front_unknown_pending = 1'b0;
+    if (item.start || first)
       open_epoch();
+    if (!recon_may_lead && !cu_may_lead[int'(item.cu)] && cu_blocks_taken[int'(item.cu)] > 0)
+      fail($sformatf("bundle of CU %0d accepted after %0d of its blocks, against the bench's own order",
+                     int'(item.cu), cu_blocks_taken[int'(item.cu)]));
     for (int lane = 0; lane < 8; lane++) begin
       if (item.lane_valid[lane]) begin
         record.hash          = item.hash[32*lane +: 32];
@@ -637,9 +663,10 @@ module hme_tb;
     end
   endfunction
 
-  // Result of the table state that leaves out the first newest entries
+  // Result of the table state that leaves out the first newest entries and
+  // holds at most the given number after them
   function result_t state_result(input probe_record_t record, input tile_t tile,
-                                 input int newest_skipped);
+                                 input int newest_skipped, input int held);
     int cost_list [0:WAYS-1];
     int vx_list   [0:WAYS-1];
     int vy_list   [0:WAYS-1];
@@ -648,7 +675,7 @@ module hme_tb;
     int vx;
     int vy;
     found = 0;
-    for (int w = newest_skipped; w < scan_count && w < newest_skipped + WAYS; w++) begin
+    for (int w = newest_skipped; w < scan_count && w < newest_skipped + held; w++) begin
       entry = scan_list[w];
       if (stream_hash[entry][10 +: TAG_BITS] == record.hash[10 +: TAG_BITS]) begin
         vx = int'(stream_x[entry]) - int'(record.lane_x);
@@ -682,10 +709,15 @@ module hme_tb;
     frame = int'(record.frame);
     upper = stream_count;
     floor = table_floor;
-    if (frame_clear[frame] < 0)
-      floor = stream_count;
-    else if (frame_clear[frame] > floor)
-      floor = frame_clear[frame];
+
+    // A bundle released with the front unknown may also see blocks of the
+    // old frame that followed the clear after a core reset
+    if (!record.unknown_front) begin
+      if (frame_clear[frame] < 0)
+        floor = stream_count;
+      else if (frame_clear[frame] > floor)
+        floor = frame_clear[frame];
+    end
     next_clear = frame_clear[frame + 1];
     if (next_clear >= 0 && next_clear < upper)
       upper = next_clear;
@@ -752,21 +784,23 @@ module hme_tb;
                                     seen.result.cost[k] != 0))
         fail($sformatf("lane %0d candidate %0d is invalid but its fields are not 0", bank, k));
 
-    // Any prefix between the bounds, under any candidate settings
+    // Any prefix between the bounds, under any candidate settings. A bundle
+    // released with the front unknown may also meet a clear inside the
+    // window, so it may see any run of consecutive inserts in it.
     scan_bucket(bank, int'(record.hash[9:3]), lane_floor[bank], lane_lower[bank], lane_upper[bank]);
     matched = 0;
     for (which = 0; which < epoch_count[int'(record.epoch)]; which++) begin
-      for (int skipped = 0; skipped <= scan_recent; skipped++) begin
-        expected = state_result(record, epoch_tile[int'(record.epoch)][which], skipped);
-        if (expected == seen.result) begin
-          matched = matched | (1 << which);
-          break;
+      for (int skipped = 0; skipped <= scan_recent && !matched[which]; skipped++) begin
+        for (int held = record.unknown_front ? 0 : WAYS; held <= WAYS && !matched[which]; held++) begin
+          expected = state_result(record, epoch_tile[int'(record.epoch)][which], skipped, held);
+          if (expected == seen.result)
+            matched = matched | (1 << which);
         end
       end
     end
     if (matched == 0) begin
-      expected     = state_result(record, epoch_tile[int'(record.epoch)][0], 0);
-      expected_low = state_result(record, epoch_tile[int'(record.epoch)][0], scan_recent);
+      expected     = state_result(record, epoch_tile[int'(record.epoch)][0], 0, WAYS);
+      expected_low = state_result(record, epoch_tile[int'(record.epoch)][0], scan_recent, WAYS);
       fail($sformatf("lane %0d result %s matches no allowed table state; %s; inserts %0d to %0d (floor %0d), expected %s with all of them or %s with the fewest",
                      bank, result_text(seen.result), record_text(record), lane_lower[bank],
                      lane_upper[bank], lane_floor[bank], result_text(expected), result_text(expected_low)));
@@ -825,6 +859,7 @@ module hme_tb;
           if (fifo_head[bank] != fifo_tail[bank]) begin
             record = probe_fifo[bank][fifo_head[bank] % FIFO_SIZE];
             evaluate_result(bank, record, lane_held[bank]);
+            tag_results[int'(record.tag)]++;
             latency = lane_first[bank] - int'(record.accept_cycle);
             if (latency_tracking) begin
               latency_count++;
@@ -912,11 +947,9 @@ module hme_tb;
     // Unknown values once the first reset has ended
     if (!core_initial) begin
       if ($isunknown(recon_ready) || $isunknown(probe_ready) || $isunknown(result_valid) ||
-          $isunknown(ref_out_valid) || $isunknown(scan_out))
+          $isunknown(ref_out_valid))
         fail($sformatf("unknown core output: recon_ready %b probe_ready %b result_valid %b ref_out_valid %b",
                        recon_ready, probe_ready, result_valid, ref_out_valid));
-      if (scan_out !== 17'd0)
-        fail($sformatf("scan_out is %h in functional mode", scan_out));
       for (int bank = 0; bank < 8; bank++)
         if (result_valid[bank] === 1'b1 && $isunknown(lane_payload(bank)))
           fail($sformatf("unknown field in the result of lane %0d", bank));
@@ -964,6 +997,7 @@ module hme_tb;
     table_floor           = stream_count;
     front_cu              = -1000000;
     front_unknown_pending = 1'b1;
+    front_block_cycle     = -1;
     count_probes          = 0;
     count_inserts         = 0;
     count_results         = 0;
@@ -975,12 +1009,27 @@ module hme_tb;
     core_resets++;
   endfunction
 
+  function bit bundle_waiting(input int cu);
+    if (probe_offering && int'(probe_current.cu) == cu)
+      return 1'b1;
+    foreach (bundle_queue[i])
+      if (int'(bundle_queue[i].cu) == cu)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function bit recon_may_go();
+    int cu;
+    cu = int'(recon_queue[0].cu);
+    return recon_may_lead || cu_may_lead[cu] || !bundle_waiting(cu);
+  endfunction
+
   task drive_core();
     bit         closed;
     logic [7:0] ready_next;
     closed = drop_in_reset && !core_sync2;
 
-    if (!recon_offering && !recon_hold && !closed && recon_queue.size() > 0 &&
+    if (!recon_offering && !recon_hold && !closed && recon_queue.size() > 0 && recon_may_go() &&
         !core_chance(recon_gap)) begin
       recon_current  = recon_queue.pop_front();
       recon_offering = 1'b1;
@@ -1344,10 +1393,6 @@ module hme_tb;
       REG_SB:     ring_tile.sb128 = data[0];
       default: ;
     endcase
-    if (address == REG_CTRL && data[0]) begin
-      front_unknown_pending = 1'b1;
-      enable_transfer_open  = 1'b1;
-    end
     shadow_add(ring_tile);
     transfer_tracked = 1'b1;
   endfunction
@@ -1384,8 +1429,7 @@ module hme_tb;
       fail("settings transfer still busy after 100 status reads");
     end else if (transfer_tracked) begin
       shadow_resolve(ring_tile);
-      transfer_tracked     = 1'b0;
-      enable_transfer_open = 1'b0;
+      transfer_tracked = 1'b0;
     end
   endtask
 
@@ -1607,6 +1651,7 @@ module hme_tb;
     item.pred_y     = 10'(random_signed(pred_range));
     item.start      = cu_first_of[cu] && cu_bundles[cu] == 0;
     item.tag        = gen_tag[7:0];
+    tag_results[gen_tag % 256] = 0;
     gen_tag++;
     return item;
   endfunction
@@ -1616,6 +1661,14 @@ module hme_tb;
     item.hash[32*lane +: 32] = hash;
     item.x[9*lane +: 9]     = 9'(int'(item.cu_x) + test_below(int'(item.cu_w)));
     item.y[9*lane +: 9]     = 9'(int'(item.cu_y) + test_below(int'(item.cu_h)));
+  endfunction
+
+  function void set_lane_at(inout bundle_item_t item, input int lane, input logic [31:0] hash,
+                            input int x, input int y);
+    item.lane_valid[lane]    = 1'b1;
+    item.hash[32*lane +: 32] = hash;
+    item.x[9*lane +: 9]      = x[8:0];
+    item.y[9*lane +: 9]      = y[8:0];
   endfunction
 
   function void push_bundle(input bundle_item_t item);
@@ -1716,10 +1769,20 @@ module hme_tb;
                      recon_queue.size(), bundle_queue.size(), outstanding));
   endtask
 
-  // Recon runs lead CUs ahead of the bundles
+  // Recon runs lead CUs ahead of the bundles where it may, and otherwise
+  // follows each CU's bundles
   task automatic run_traffic(input int first_cu, input int cus, input int lead, input int w, input int h,
                              input int bundles, input int plan, input int valid_percent,
                              input int hit_percent);
+    if (!recon_may_lead) begin
+      for (int i = 0; i < cus; i++) begin
+        place_cu(first_cu + i, w, h);
+        push_bundles(first_cu + i, bundles, plan, valid_percent, hit_percent);
+        push_recon_cu(first_cu + i, hit_percent);
+        throttle();
+      end
+      return;
+    end
     for (int i = 0; i < cus + lead; i++) begin
       if (i < cus) begin
         place_cu(first_cu + i, w, h);
@@ -2014,6 +2077,178 @@ module hme_tb;
     wait_drained(3000, "frame C");
   endtask
 
+  // ==========================================================================
+  // Core reset cases of the ordering model
+  // ==========================================================================
+
+  // Blocks of an old CU that a probe from the corner of a later CU would
+  // keep, or the case proves nothing
+  function void check_visible(input int cu, input int probe_cu, input int first, input int count);
+    int w;
+    int kept;
+    w    = int'(cu_w_of[cu]);
+    kept = 0;
+    for (int i = first; i < first + count; i++)
+      if (region_keep(TILE_RESET, int'(cu_x_of[probe_cu]), int'(cu_y_of[probe_cu]), int'(cu_w_of[probe_cu]),
+                      int'(cu_h_of[probe_cu]), int'(cu_x_of[cu]) + i % w - int'(cu_x_of[probe_cu]),
+                      int'(cu_y_of[cu]) + i / w - int'(cu_y_of[probe_cu])))
+        kept++;
+    if (kept == 0)
+      fail($sformatf("case setup: no block of CU %0d passes the filter for a probe of CU %0d", cu, probe_cu));
+  endfunction
+
+  function void push_pattern_part(input int cu, input int pattern, input int first, input int count);
+    int w;
+    w = int'(cu_w_of[cu]);
+    for (int i = first; i < first + count; i++)
+      push_recon_block(cu, int'(cu_x_of[cu]) + i % w, int'(cu_y_of[cu]) + i / w, pattern_data[pattern],
+                       pattern_hash[pattern], i == w * int'(cu_h_of[cu]) - 1, i == 0);
+  endfunction
+
+  // A bundle whose first lanes probe one pattern from the CU's corner
+  function void push_pattern_bundle(input int cu, input int pattern, input int lanes);
+    bundle_item_t item;
+    item = new_bundle(cu);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane < lanes)
+        set_lane_at(item, lane, pattern_hash[pattern], int'(cu_x_of[cu]), int'(cu_y_of[cu]));
+      else
+        set_lane(item, lane, lane_hash(lane, 60));
+    end
+    push_bundle(item);
+  endfunction
+
+  task automatic wait_taken(input int count, input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (recon_taken < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (recon_taken < count)
+      fail($sformatf("%s: %0d of %0d blocks taken in %0d cycles", where, recon_taken, count, limit));
+  endtask
+
+  // A case that left traffic stuck has failed already. A core reset clears
+  // the engine so that the next case starts from an idle one.
+  task automatic clear_stuck(input string where);
+    if (!traffic_busy())
+      return;
+    $display("Note: traffic stuck after %s, cleared by a core reset", where);
+    recon_queue.delete();
+    bundle_queue.delete();
+    recon_hold  = 1'b0;
+    probe_hold  = 1'b0;
+    ready_block = 8'h00;
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+    wait_core_running();
+    wait_cycles(4);
+  endtask
+
+  // Core reset while the old frame's last CU is in reconstruction. The new
+  // start bundle clears at once, the rest of the old CU follows that clear,
+  // and the start block must clear again before the new frame's blocks.
+  task automatic reset_at_frame_change(inout int cu);
+    int last_cu;
+    int pattern;
+    begin_frame(0, 0);
+    run_traffic(cu, 6, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    last_cu = cu + 6;
+    pattern = bank_patterns[5][2];
+    set_geometry(last_cu, 0, 8, 4, 4);
+    push_bundles(last_cu, 1, PLAN_RANDOM, 80, 60);
+    push_recon_part(last_cu, 0, 6, 0);
+    wait_accepted(2000, "old frame before the core reset");
+    wait_cycles(10);
+    reset_point();
+    recon_hold = 1'b1;
+    pulse_core_reset(RESET_MIN);
+
+    // The start bundle goes first, the rest of the old CU a few cycles later
+    begin_frame(0, 32);
+    set_geometry(last_cu + 1, 0, 32, 2, 2);
+    set_geometry(last_cu + 2, 2, 32, 2, 2);
+    check_visible(last_cu, last_cu + 2, 6, 10);
+    push_pattern_bundle(last_cu + 1, pattern, 4);
+    push_pattern_part(last_cu, pattern, 6, 10);
+    push_recon_cu(last_cu + 1, 0);
+    push_pattern_bundle(last_cu + 2, pattern, 6);
+    push_recon_cu(last_cu + 2, 0);
+    wait_core_running();
+    wait_cycles(12);
+    recon_hold = 1'b0;
+    run_traffic(last_cu + 3, 8, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    wait_drained(3000, "new frame after a core reset at the frame change");
+    cu = last_cu + 11;
+  endtask
+
+  // Core reset, then the last block of a CU before any bundle. A late
+  // bundle of that CU must not pull the front back behind it.
+  task automatic reset_block_before_bundle(inout int cu);
+    int late_cu;
+    int count;
+    begin_frame(0, 0);
+    run_traffic(cu, 4, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    late_cu = cu + 4;
+    place_cu(late_cu, 2, 2);
+    push_bundles(late_cu, 1, PLAN_RANDOM, 80, 60);
+    push_recon_part(late_cu, 0, 2, 60);
+    wait_accepted(2000, "CU before the core reset");
+    wait_cycles(10);
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    count = recon_taken + 2;
+    push_recon_part(late_cu, 2, 2, 60);
+    wait_core_running();
+    wait_taken(count, 200, "last block after the core reset");
+    wait_cycles(2 * DISPATCH_MARGIN);
+    cu_may_lead[late_cu] = 1'b1;
+    push_bundles(late_cu, 1, PLAN_RANDOM, 80, 60);
+    begin_frame(0, 16);
+    run_traffic(late_cu + 1, 8, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    wait_drained(3000, "frame change after a last block before any bundle");
+    cu = late_cu + 9;
+  endtask
+
+  // Core reset while a start bundle is held. After the reset the old CU
+  // ends first, so the front is known, then the start block waits and the
+  // next bundle waits for the start block's CU.
+  task automatic reset_held_start_bundle(inout int cu);
+    int old_cu;
+    int pattern;
+    int count;
+    begin_frame(0, 0);
+    run_traffic(cu, 4, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    old_cu  = cu + 4;
+    pattern = bank_patterns[2][3];
+    set_geometry(old_cu, 0, 8, 2, 2);
+    push_bundles(old_cu, 1, PLAN_RANDOM, 80, 60);
+    push_recon_part(old_cu, 0, 2, 0);
+    begin_frame(0, 32);
+    set_geometry(old_cu + 1, 0, 32, 2, 2);
+    push_bundles(old_cu + 1, 1, PLAN_RANDOM, 80, 60);
+    wait_accepted(2000, "start bundle held before the core reset");
+    wait_cycles(10);
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    count = recon_taken + 2;
+    push_pattern_part(old_cu, pattern, 2, 2);
+    push_recon_cu(old_cu + 1, 0);
+    wait_core_running();
+    wait_taken(count, 200, "old CU after the core reset");
+    wait_cycles(2 * DISPATCH_MARGIN);
+    set_geometry(old_cu + 2, 2, 32, 2, 2);
+    check_visible(old_cu, old_cu + 2, 2, 2);
+    push_pattern_bundle(old_cu + 2, pattern, 6);
+    push_recon_cu(old_cu + 2, 0);
+    run_traffic(old_cu + 3, 8, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    wait_drained(3000, "traffic after a core reset that lost the start bundle");
+    cu = old_cu + 11;
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -2054,7 +2289,8 @@ module hme_tb;
         pulse_core_reset(RESET_MIN + real'(test_below(40)));
       end
 
-      // A bundle and a block wait for the first cycle after the reset
+      // A bundle waits for the first cycle after the reset, its blocks
+      // right behind it
       cu = first_cu[round];
       place_cu(cu, 2, 2);
       push_recon_cu(cu, 60);
@@ -2084,6 +2320,16 @@ module hme_tb;
     push_bundles(start_cu + 2, 2, PLAN_RANDOM, 100, 80);
     run_traffic(start_cu + 3, 12, 2, 2, 2, 2, PLAN_RANDOM, 80, 60);
     wait_drained(3000, "traffic resumed mid-frame");
+
+    // Ordering cases of the model, each from a drained engine
+    cu           = start_cu + 15;
+    walk_columns = 2;
+    reset_at_frame_change(cu);
+    clear_stuck("the reset at a frame change");
+    reset_block_before_bundle(cu);
+    clear_stuck("the last block before any bundle");
+    reset_held_start_bundle(cu);
+    clear_stuck("the held start bundle");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the
@@ -2240,14 +2486,84 @@ module hme_tb;
     wait_status(ST_CORE_RESET, 1'b0, 20, "core reset seen ending by the ring");
     wait_status(ST_BUSY, 1'b0, 60, "transfer after the core reset");
     wait_status(ST_ENABLED, 1'b1, 20, "enable resent after the core reset");
-    transfer_tracked     = 1'b0;
-    enable_transfer_open = 1'b0;
+    transfer_tracked = 1'b0;
     shadow_resolve(ring_tile);
     settings_write(REG_TILE_Y, tile_y_word(TILE_RESET), 0, status);
     wait_transfer_done();
     begin_frame(0, 0);
     run_traffic(cu, 16, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
     wait_drained(2000, "frame after the core reset");
+  endtask
+
+  // Disable while bundles wait for queue room, with their blocks taken
+  // before the enable, then a frame change behind them
+  task automatic disable_with_held_bundles(input int first_cu);
+    bundle_item_t item;
+    logic [31:0]  value;
+    int           stalled;
+    int           spare;
+    int           cu;
+    int           held_tag;
+    int           taken;
+    stalled = 3;
+    spare   = 6;
+    ready_block[stalled] = 1'b1;
+
+    // Seven lanes on the stalled bank and one elsewhere, whose result shows
+    // when the bundle was released, until one is held back
+    cu       = first_cu;
+    held_tag = -1;
+    for (int i = 0; i < 12 && held_tag < 0; i++) begin
+      place_cu(cu, 1, 1);
+      item = new_bundle(cu);
+      for (int lane = 0; lane < 7; lane++)
+        set_lane(item, lane, lane_hash(stalled, 60));
+      set_lane(item, 7, lane_hash(spare, 60));
+      push_bundle(item);
+      push_recon_cu(cu, 60);
+      wait_accepted(500, "bundles for the stalled bank");
+      wait_cycles(40);
+      if (tag_results[int'(item.tag)] == 0)
+        held_tag = int'(item.tag);
+      cu++;
+    end
+    if (held_tag < 0)
+      fail("case setup: the stalled result lane never held a bundle back");
+
+    // Two more bundles wait behind it, their blocks held at the port
+    recon_hold = 1'b1;
+    taken      = bundles_taken;
+    for (int i = 0; i < 2; i++) begin
+      place_cu(cu + i, 1, 1);
+      push_bundles(cu + i, 1, PLAN_EACH, 25, 60);
+      push_recon_cu(cu + i, 60);
+    end
+    wait_cycles(20);
+    if (bundles_taken != taken + 2)
+      fail($sformatf("case setup: %0d of 2 bundles taken behind the held one", bundles_taken - taken));
+
+    // Their blocks are taken while disabled, as the bundles still wait
+    set_enable(1'b0);
+    taken      = recon_taken;
+    recon_hold = 1'b0;
+    wait_cycles(60);
+    if (recon_taken != taken + 2)
+      fail($sformatf("%0d of 2 blocks taken while disabled with bundles waiting", recon_taken - taken));
+    read_status(value);
+    if (value[ST_IDLE] !== 1'b0 || value[ST_ENABLED] !== 1'b0)
+      fail($sformatf("STATUS %03h while disabled with bundles waiting, not idle expected", value[8:0]));
+    if (held_tag >= 0 && tag_results[held_tag] != 0)
+      fail("the held bundle was answered while its lane was stalled");
+    set_enable(1'b1);
+
+    // A new frame starts, and the held bundles are released later
+    begin_frame(0, 48);
+    run_traffic(cu + 2, 10, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    wait_cycles(30);
+    ready_block[stalled] = 1'b0;
+    wait_drained(3000, "frame change after a disable with bundles waiting");
+    set_enable(1'b0);
+    wait_status(ST_IDLE, 1'b1, 100, "idle after the waiting bundles drained");
   endtask
 
   // BIST refused under traffic, disable with a held bundle, BIST after
@@ -2353,6 +2669,7 @@ module hme_tb;
     push_recon_part(92, 2, 2, 60);
     run_traffic(93, 30, 4, 2, 2, 2, PLAN_RANDOM, 80, 90);
     wait_drained(2000, "traffic after BIST");
+    disable_with_held_bundles(123);
   endtask
 
   // Settings writes against busy transfers and frame barriers
@@ -2539,6 +2856,7 @@ module hme_tb;
     int           pattern;
     int           spacing;
     int           probe_cu;
+    int           count;
     logic [511:0] data;
     logic [31:0]  hash;
     start_up();
@@ -2600,6 +2918,29 @@ module hme_tb;
       wait_drained(1000, $sformatf("forward round %0d", round));
       cu = cu + 4;
     end
+
+    // A new frame refills bank b's bucket with 2b entries, so the old
+    // entries in the ways above stay in the macro and must not be seen
+    begin_frame(0, 0);
+    set_geometry(cu, 0, 0, 8, 8);
+    push_empty_start(cu);
+    count = 0;
+    for (int b = 1; b < 8; b++) begin
+      pattern = bank_patterns[b][1 + b % 7];
+      for (int j = 0; j < 2 * b; j++) begin
+        push_recon_block(cu, 100 + j, 4 + b, pattern_data[pattern], pattern_hash[pattern],
+                         count == 55, count == 0);
+        count++;
+      end
+    end
+    set_geometry(cu + 1, 40, 40, 1, 1);
+    item        = new_bundle(cu + 1);
+    item.pred_x = 10'(-40);
+    item.pred_y = 10'(-36);
+    for (int b = 0; b < 8; b++)
+      set_lane(item, b, pattern_hash[bank_patterns[b][1 + b % 7]]);
+    push_bundle(item);
+    wait_drained(1000, "old ways after a frame change");
   endtask
 
   // Directed filter cases and the reference functions against their files
@@ -2731,6 +3072,10 @@ module hme_tb;
     make_patterns();
     self_check_crc();
     $display("Test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    // Throughput runs keep the front ahead by letting reconstruction lead,
+    // and the forwarding and filter runs place inserts and probes freely
+    recon_may_lead = test_name inside {"workload", "latency", "virus", "random", "forward", "filter"};
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();

@@ -98,14 +98,15 @@ kept there and in the README.
      - High
      - The top's M7 straps cross each bank at a fixed pitch and offset, and
        the bank's sign-off feeds its grid at those landing points.
-     - Bank and top IR runs (not yet run)
+     - Bank IR runs ``hme_bank-ir2`` and ``hme_bank-full`` (0.31% on each
+       rail); the top's IR run is open
    * - DR-11
      - Hold buffers at the 1,152 macro inputs are missing from the size and
        strip budgets.
      - Medium
      - Macro clock pins on an early branch, about 50 ps ahead of the
        flip-flops. Remaining hold buffers are counted.
-     - Bank clock tree run (not yet run)
+     - Bank clock tree run ``bank_cts_1``
    * - DR-12
      - The minimum reset length was given two ways.
      - Low

@@ -97,6 +97,13 @@ step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS b
     --settings flow/top/settings.tcl
 
 # ----------------------------------------------------------------------------
+# Own checks on the final netlists and layouts
+# ----------------------------------------------------------------------------
+step gate_checks make scan-flush reset-x bist-gate
+step flat_timing make flat-top
+step figures make figures
+
+# ----------------------------------------------------------------------------
 # Equivalence of the last netlist
 # ----------------------------------------------------------------------------
 step equivalence_bank make equivalence-bank

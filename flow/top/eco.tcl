@@ -45,6 +45,31 @@ global_route -start_incremental
 set added [cell_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 set hold_cells [new_cells $added]
+
+# Timing repair removes a port buffer now and then. Each input port whose
+# net reaches logic directly gets one back beside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in [list $core_clock $ring_clock]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $input_port_buffer \
+    -buffer_name port_buffer_$name -net_name port_net_$name \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lappend port_buffers [$bterm getName]
+}
+puts "eco: port buffers restored on [llength $port_buffers] inputs: $port_buffers"
 source $::env(FLOW_DIR)/common/supplies.tcl
 detailed_placement
 check_placement -verbose

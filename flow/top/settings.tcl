@@ -208,6 +208,7 @@ set repair_hold_margin     10
 # flow read hold within 0.4 ps of it, so a small margin suffices; the 10 ps
 # of the earlier stages took 6,900 cells here.
 set eco_hold_margin        2
+set input_port_buffer      BUFx4_ASAP7_75t_R
 # Setup sizing aims 20 ps above zero, since the hold cells' new wires moved
 # the ports' paths by up to 10 ps either way.
 set eco_setup_margin       20

@@ -24,3 +24,9 @@ top_route_rtl,0e9c20a RTL (top netlist 4e0c6e671edd),hme_top,final,-0.017,-0.303
 flat_views,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),hme_top,flat,,,,,,,,failed: bank views' SPEF (ea93ea905a7a) is from an earlier bank layout; 740 of its nets not in the bank netlist; refused before timing
 flat_figures,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),hme_top,flat,0.004,0.000,0.005,,,300508,,flat with the bank's final SPEF; func and shift at SS and FF; register WNS +24.0 ps SS; hold FF +4.8 ps on a bank-to-top path; skew 67.4 ps SS (limit 120); 38.0 ps in a bank (limit 60)
 layout_figures,f0afa9f + working tree (top netlist ea91b4d075f6; bank netlist 0e93a1120432),all,final,,,,,,300508,,SLVT 8.3% bank and 15.8% top and 10.3% overall; placed bank 64.0%; six channels of 10.80 um; 300572 cells and macros with 64 macros; 21676 taps and 385411 fill counted apart
+hme_bank-full,f0afa9f + bank views rebuilt (bank netlist 0e93a1120432),hme_bank,signoff,0.029,0.000,0.006,,0,22695,4915.9,whole sign-off run; every layout and timing group passed (IR 0.31% per rail; DRC and LVS pass); bench coverage mutants gatesim failed on a testbench then being edited; rerun as hme_bank-function
+hme_bank-function,c782fdb,hme_bank,signoff,,,,,,22695,,lock design bench coverage mutants gatesim on the committed testbench
+top_route_3,9c234c1 (RTL 4dd7f2c; top netlist of build t2),hme_top,final,0.020,0.000,0.009,5,0,75783,12374.9,first reference stage at 28% of the die; ECO sizes for setup on extracted wires; scan_out bound from the launching register; port buffer restored on ring_in_valid; placed WNS +11.1 ps
+hme_top-full,479dc96,hme_top,signoff,,,,,,75783,,whole run stopped in DRC after the rest reported; slack passed every item; failed port_buffers (ring_in_valid); structure and crossings unlisted; gatesim power ir on the scan_out check of the testbench
+hme_top-xing,2547408 working tree,hme_top,signoff,,,,,,,,structure and crossings pass with the crossing entries and unread hash bits listed
+gate_checks_1,4c1915d,all,final,,,,,,,,scan flush of 2 + 17 chains pass; four-state reset pass; BIST on the final netlist pass; virus power ratio 1.173 (limit 1.4)

@@ -47,7 +47,7 @@ set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {recon_valid recon_data recon_x recon_y recon_cu recon_last recon_start
                             probe_valid probe_lane_valid probe_hash probe_x probe_y probe_cu probe_cu_x
                             probe_cu_y probe_cu_w probe_cu_h probe_pred_x probe_pred_y probe_start probe_tag
-                            result_ready ref_in_valid ref_in_data core_rst_n scan_en test_mode
+                            result_ready ref_in_valid ref_in_data scan_en test_mode
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
                             scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
@@ -65,7 +65,7 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # Ports on the ring clock
 # ----------------------------------------------------------------------------
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data ring_out_ready ring_rst_n scan_in[16]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data ring_out_ready scan_in[16]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data scan_out[16]}]
 set_input_delay  {*}$ring_outside -max 2000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
@@ -75,9 +75,10 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets are held deasserted through the shift, and the synchronizer
-# bypass passes them on only as levels. Their delay stays bounded by the
-# port budget above, and hold is not checked on them.
+# Both resets are asynchronous and held deasserted through the shift, and
+# the synchronizer bypass passes them on only as levels. Their delay is
+# bounded to the ports' 2.0 ns share, and hold is not checked on them.
+set_max_delay 2000 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -59,7 +59,8 @@ reset of one domain alone is allowed at any time and its effect on the other
 domain is given in the interface (Hash Match Engine: Interface, section 5).
 In functional mode ``scan_en`` and ``test_mode`` must be 0. In shift both
 are 1 and both clocks run at 200 MHz. There are 17 scan chains, and chain 16
-is on ``ring_clk``.
+is on ``ring_clk``. Each ``scan_out`` follows the last flop of its chain, so
+it toggles in functional mode and must be ignored there.
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,

@@ -30,3 +30,5 @@ top_route_3,9c234c1 (RTL 4dd7f2c; top netlist of build t2),hme_top,final,0.020,0
 hme_top-full,479dc96,hme_top,signoff,,,,,,75783,,whole run stopped in DRC after the rest reported; slack passed every item; failed port_buffers (ring_in_valid); structure and crossings unlisted; gatesim power ir on the scan_out check of the testbench
 hme_top-xing,2547408 working tree,hme_top,signoff,,,,,,,,structure and crossings pass with the crossing entries and unread hash bits listed
 gate_checks_1,4c1915d,all,final,,,,,,,,scan flush of 2 + 17 chains pass; four-state reset pass; BIST on the final netlist pass; virus power ratio 1.173 (limit 1.4)
+hme_bank-full2,25bb07d,hme_bank,signoff,0.029,0.000,0.006,,0,22695,4915.9,SIGNOFF PASS hme_bank: 28 passed; IR 0.31% per rail; mutants 30/30 and 16/20; record within 2%
+hme_top-full2,9c234c1,hme_top,signoff,0.0085,0.000,0.0043,,,75783,12374.9,setup +8.5 ps SS and hold +4.3 ps FF; IR 5.46% VDD and 5.43% VSS (limit 1.8); constrained failed on the reset ports of the shift SDC (mended in 2e747c3); mutants tool fault; see hme_top_signoff_1

@@ -26,7 +26,8 @@ The top's run ended as follows::
    OPEN  mutants      the bench does not build: %Error-BLKANDNBLK ... mutated.v
    FAIL  ir           drop/VDD: 5.4566 % (at most 1.8), 38.2 mV at u_bank5 (195.48, 54.993)
                       drop/VSS: 5.4334 % (at most 1.8), 38 mV at u_bank6 (325.08, 55.377)
-   VERDICT
+   FAIL  constrained  port_hold: core_rst_n, ring_rst_n (shift SDC, mended in 2e747c3)
+   drc                still running after 95 minutes, no result
 
 The worst setup slack at SS is +8.5 ps and the worst hold at FF +4.3 ps, in
 both modes. The flow read +20.4 and +8.9 ps on its own extraction. Every
@@ -58,5 +59,7 @@ commit 25bb07d.
 4 Not run
 =========
 
-The top's mutants cannot run (see ``signoff/pending``). No whole run was
-made after the last constraint change.
+The top's DRC had not ended when this record was written, so the run has no
+verdict line and the top's GDS has not been judged by the kit's rules. The
+top's mutants cannot run (see ``signoff/pending``). No whole run was made
+after the last constraint change.

@@ -4,15 +4,15 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import pathlib
 import re
 import sys
 
+from gate_common import ELAPSED_LINE, digest
+
 STATUS_LINE = re.compile(r"^RING status ([0-9a-fA-F]{3}) at core cycle (\d+)$")
 BIST_WRITE_LINE = re.compile(r"^RING bist_write status (\d) at core cycle (\d+)$")
 BIST_TIME_LINE = re.compile(r"^BIST finished within (\d+) core cycles of its start$")
-ELAPSED_LINE = re.compile(r"^elapsed (\d+) s$")
 
 # STATUS bits
 ENABLED = 1 << 1
@@ -20,13 +20,6 @@ RUNNING = 1 << 2
 DONE = 1 << 3
 PASSED = 1 << 4
 REFUSED = 1 << 5
-
-
-def digest(path):
-    try:
-        return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()[:16]
-    except OSError:
-        return "unreadable"
 
 
 def bist_findings(statuses, bist_lines):

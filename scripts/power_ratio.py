@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+from gate_common import CheckError, ELAPSED_LINE
+
 RATIO_MIN = 1.4
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 NUMBER = r"([-+0-9.eE]+)"
@@ -15,11 +17,6 @@ GROUP_LINE = re.compile(rf"^(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+
 WINDOW_START = re.compile(r"^WINDOW start ([\d.]+) ns core cycle (\d+)$")
 WINDOW_END = re.compile(r"^WINDOW end ([\d.]+) ns core cycle (\d+)$")
 WINDOW_TRAFFIC = re.compile(r"^WINDOW traffic lanes (\d+) blocks (\d+) reference_beats (\d+) results (\d+)$")
-ELAPSED_LINE = re.compile(r"^elapsed (\d+) s$")
-
-
-class CheckError(Exception):
-    pass
 
 
 def power_groups(path):

@@ -4,10 +4,11 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import pathlib
 import re
 import sys
+
+from gate_common import CheckError, ELAPSED_LINE, digest
 
 CORE_PERIOD = 0.714
 RING_PERIOD = 10.0
@@ -17,18 +18,6 @@ RESET_LINE = re.compile(r"^RESET level (\S+) reset_ns ([\d.]+) release_ns ([\d.]
 OUTPUT_LINE = re.compile(r"^OUTPUT (\S+) class (control|other) domain (core|ring) "
                          r"resolved_ns (-?[\d.]+) edges (-?\d+) last_unknown_ns (-?[\d.]+) "
                          r"at_release (\S+) at_end (\S+)$")
-ELAPSED_LINE = re.compile(r"^elapsed (\d+) s$")
-
-
-class CheckError(Exception):
-    pass
-
-
-def digest(path):
-    try:
-        return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()[:16]
-    except OSError:
-        return "unreadable"
 
 
 def read_log(path):

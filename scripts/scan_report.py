@@ -4,30 +4,19 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import collections
 import pathlib
 import re
 import sys
+
+from gate_common import CheckError, ELAPSED_LINE, digest
 
 MIN_COMPARED = 1000
 
 CHAIN_LINE = re.compile(r"^CHAIN (\d+) length (\d+|none) inverting (yes|no|none) "
                         r"compared (\d+) mismatches (\d+)$")
 LEVEL_LINE = re.compile(r"^SCAN level (\S+) cycles (\d+) chains (\d+)$")
-ELAPSED_LINE = re.compile(r"^elapsed (\d+) s$")
 TOP_HEADER = re.compile(r"^#\s+(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(yes|no)$")
-
-
-class CheckError(Exception):
-    pass
-
-
-def digest(path):
-    try:
-        return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()[:16]
-    except OSError:
-        return "unreadable"
 
 
 def yes_no(flag):

@@ -68,6 +68,7 @@ Total cells      193.2      164.7      1.173
 The ratio misses 1.4. Flop internal power and clock power are 74% of the
 total and barely differ, because the sustained workload already runs every
 bank at full rate. The virus adds hits in all ways and a reference bus that
-toggles every cycle instead of about half the cycles. The dumps come from
-the top netlist before the port buffer of run top_route_3, which changes
-one buffer.
+toggles every cycle instead of about half the cycles. The virus dump comes
+from the top netlist before the port buffer of run top_route_3, which
+changes one buffer. The workload was run again on the final netlist and
+gave the same figures to the last digit shown.

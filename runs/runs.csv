@@ -32,3 +32,6 @@ hme_top-xing,2547408 working tree,hme_top,signoff,,,,,,,,structure and crossings
 gate_checks_1,4c1915d,all,final,,,,,,,,scan flush of 2 + 17 chains pass; four-state reset pass; BIST on the final netlist pass; virus power ratio 1.173 (limit 1.4)
 hme_bank-full2,25bb07d,hme_bank,signoff,0.029,0.000,0.006,,0,22695,4915.9,SIGNOFF PASS hme_bank: 28 passed; IR 0.31% per rail; mutants 30/30 and 16/20; record within 2%
 hme_top-full2,9c234c1,hme_top,signoff,0.0085,0.000,0.0043,,,75783,12374.9,setup +8.5 ps SS and hold +4.3 ps FF; IR 5.46% VDD and 5.43% VSS (limit 1.8); constrained failed on the reset ports of the shift SDC (mended in 2e747c3); mutants tool fault; see hme_top_signoff_1
+hme_top-bench,c782fdb working tree,hme_top,signoff,,,,,,,,lock design bench pass on the ordering RTL and the new testbench; probe_rate 8.0000 insert_rate 1.0000 idle_latency 15 random_probe_rate 6.3378
+hme_top-mutants2,f0afa9f,hme_top,signoff,,,,,,,,mutants open with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool fault kept as a pending row
+chk-top-early2,2e747c3 working tree,hme_top,early,,,,,,,,early check on the placed top with reset ports bounded by max delay in shift; constrained passes (19 of 19)

@@ -408,8 +408,18 @@ A bank has M1 rails, M5 straps over the cells and over each macro's M4 supply
 pins, and M6 straps that are its supply pins. The top has M7 straps that land
 on the banks' M6, and wide M8 and M9 straps. Bumps at 50 um pitch, alternating
 VDD and VSS, over the whole outline are the top's supply sources. The bumps stand in
-10 columns and 5 rows, and the nets alternate from column to column, so that
-every bump lies on an M9 strap of its own net.
+11 columns and 5 rows centred on the die, and the nets alternate along both
+rows and columns, so that every bump has bumps of the other net on four
+sides. M8 and M9 carry no signals and are drawn as dense as the rules allow:
+straps 2.0 um wide (the widest) at the 1.0 um spacing of wide wires, a VDD
+and a VSS strap every 6.0 um. A bump's pad, 16 um across, then covers two or
+three M9 straps of its net and feeds each of them.
+
+The top's share of the drop is set by the sideways run from the bumps
+through M8 and M9, whose sheet resistance is about 0.4 ohm a square. With
+bump columns of one net 100 um apart and 1.6 um straps every 10.8 um (M8) and
+20 um (M9), the drop was 5.5% (run hme_top-full2). Alternating both ways halves the run in x,
+and the dense straps give each net a third of both layers.
 
 The top's M7 straps cross each bank at a pitch of 10.8 um per net, with VDD
 at x = 2.7 + 10.8k um and VSS at x = 8.1 + 10.8k um in the bank's own frame,

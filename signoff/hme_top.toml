@@ -133,66 +133,655 @@ reason = "with WAYS = 16 the 14-bit tag takes hash bits 10 to 23, and bits 24 to
 [power]
 mode     = "func"
 workload = "test=virus"
+# Each bank counts its own sign-off figure at the virus (run hme_bank-full2),
+# so that the top's drop carries the banks' current also where that run's
+# folder is absent.
+macro_mw.hme_bank = 38.37
 
 # ----------------------------------------------------------------------------
 # Power sources of the top
 # ----------------------------------------------------------------------------
-# The package bumps feed the grid on M9 (layer, x and y in um): 50 bumps at
-# 50 um in 10 columns and 5 rows centred on the die, the columns VDD and
-# VSS in turn, each bump fed at five points along its strap over its 16 um
-# pad, one bump a line. They follow the power grid stage's bump list and
-# are listed again when the grid changes.
+# The package bumps feed the grid on M9 (layer, x and y in um): 55 bumps at
+# 50 um in 11 columns and 5 rows centred on the die, VDD and VSS alternating
+# along rows and columns. Each bump is fed at five points along every M9
+# strap of its net under its 16 um pad. The lists are the power grid stage's
+# report 2_4_pdn.sources.toml, copied here whenever the grid changes.
 sources.VDD = [
-  ["M9", 35.280, 22.140], ["M9", 35.280, 26.140], ["M9", 35.280, 30.140], ["M9", 35.280, 34.140], ["M9", 35.280, 38.140],
-  ["M9", 35.280, 72.140], ["M9", 35.280, 76.140], ["M9", 35.280, 80.140], ["M9", 35.280, 84.140], ["M9", 35.280, 88.140],
-  ["M9", 35.280, 122.140], ["M9", 35.280, 126.140], ["M9", 35.280, 130.140], ["M9", 35.280, 134.140], ["M9", 35.280, 138.140],
-  ["M9", 35.280, 172.140], ["M9", 35.280, 176.140], ["M9", 35.280, 180.140], ["M9", 35.280, 184.140], ["M9", 35.280, 188.140],
-  ["M9", 35.280, 222.140], ["M9", 35.280, 226.140], ["M9", 35.280, 230.140], ["M9", 35.280, 234.140], ["M9", 35.280, 238.140],
-  ["M9", 135.280, 22.140], ["M9", 135.280, 26.140], ["M9", 135.280, 30.140], ["M9", 135.280, 34.140], ["M9", 135.280, 38.140],
-  ["M9", 135.280, 72.140], ["M9", 135.280, 76.140], ["M9", 135.280, 80.140], ["M9", 135.280, 84.140], ["M9", 135.280, 88.140],
-  ["M9", 135.280, 122.140], ["M9", 135.280, 126.140], ["M9", 135.280, 130.140], ["M9", 135.280, 134.140], ["M9", 135.280, 138.140],
-  ["M9", 135.280, 172.140], ["M9", 135.280, 176.140], ["M9", 135.280, 180.140], ["M9", 135.280, 184.140], ["M9", 135.280, 188.140],
-  ["M9", 135.280, 222.140], ["M9", 135.280, 226.140], ["M9", 135.280, 230.140], ["M9", 135.280, 234.140], ["M9", 135.280, 238.140],
-  ["M9", 235.280, 22.140], ["M9", 235.280, 26.140], ["M9", 235.280, 30.140], ["M9", 235.280, 34.140], ["M9", 235.280, 38.140],
-  ["M9", 235.280, 72.140], ["M9", 235.280, 76.140], ["M9", 235.280, 80.140], ["M9", 235.280, 84.140], ["M9", 235.280, 88.140],
-  ["M9", 235.280, 122.140], ["M9", 235.280, 126.140], ["M9", 235.280, 130.140], ["M9", 235.280, 134.140], ["M9", 235.280, 138.140],
-  ["M9", 235.280, 172.140], ["M9", 235.280, 176.140], ["M9", 235.280, 180.140], ["M9", 235.280, 184.140], ["M9", 235.280, 188.140],
-  ["M9", 235.280, 222.140], ["M9", 235.280, 226.140], ["M9", 235.280, 230.140], ["M9", 235.280, 234.140], ["M9", 235.280, 238.140],
-  ["M9", 335.280, 22.140], ["M9", 335.280, 26.140], ["M9", 335.280, 30.140], ["M9", 335.280, 34.140], ["M9", 335.280, 38.140],
-  ["M9", 335.280, 72.140], ["M9", 335.280, 76.140], ["M9", 335.280, 80.140], ["M9", 335.280, 84.140], ["M9", 335.280, 88.140],
-  ["M9", 335.280, 122.140], ["M9", 335.280, 126.140], ["M9", 335.280, 130.140], ["M9", 335.280, 134.140], ["M9", 335.280, 138.140],
-  ["M9", 335.280, 172.140], ["M9", 335.280, 176.140], ["M9", 335.280, 180.140], ["M9", 335.280, 184.140], ["M9", 335.280, 188.140],
-  ["M9", 335.280, 222.140], ["M9", 335.280, 226.140], ["M9", 335.280, 230.140], ["M9", 335.280, 234.140], ["M9", 335.280, 238.140],
-  ["M9", 435.280, 22.140], ["M9", 435.280, 26.140], ["M9", 435.280, 30.140], ["M9", 435.280, 34.140], ["M9", 435.280, 38.140],
-  ["M9", 435.280, 72.140], ["M9", 435.280, 76.140], ["M9", 435.280, 80.140], ["M9", 435.280, 84.140], ["M9", 435.280, 88.140],
-  ["M9", 435.280, 122.140], ["M9", 435.280, 126.140], ["M9", 435.280, 130.140], ["M9", 435.280, 134.140], ["M9", 435.280, 138.140],
-  ["M9", 435.280, 172.140], ["M9", 435.280, 176.140], ["M9", 435.280, 180.140], ["M9", 435.280, 184.140], ["M9", 435.280, 188.140],
-  ["M9", 435.280, 222.140], ["M9", 435.280, 226.140], ["M9", 435.280, 230.140], ["M9", 435.280, 234.140], ["M9", 435.280, 238.140],
+  ["M9", 10.280, 22.140],
+  ["M9", 10.280, 26.140],
+  ["M9", 10.280, 30.140],
+  ["M9", 10.280, 34.140],
+  ["M9", 10.280, 38.140],
+  ["M9", 16.280, 22.140],
+  ["M9", 16.280, 26.140],
+  ["M9", 16.280, 30.140],
+  ["M9", 16.280, 34.140],
+  ["M9", 16.280, 38.140],
+  ["M9", 10.280, 122.140],
+  ["M9", 10.280, 126.140],
+  ["M9", 10.280, 130.140],
+  ["M9", 10.280, 134.140],
+  ["M9", 10.280, 138.140],
+  ["M9", 16.280, 122.140],
+  ["M9", 16.280, 126.140],
+  ["M9", 16.280, 130.140],
+  ["M9", 16.280, 134.140],
+  ["M9", 16.280, 138.140],
+  ["M9", 10.280, 222.140],
+  ["M9", 10.280, 226.140],
+  ["M9", 10.280, 230.140],
+  ["M9", 10.280, 234.140],
+  ["M9", 10.280, 238.140],
+  ["M9", 16.280, 222.140],
+  ["M9", 16.280, 226.140],
+  ["M9", 16.280, 230.140],
+  ["M9", 16.280, 234.140],
+  ["M9", 16.280, 238.140],
+  ["M9", 58.280, 72.140],
+  ["M9", 58.280, 76.140],
+  ["M9", 58.280, 80.140],
+  ["M9", 58.280, 84.140],
+  ["M9", 58.280, 88.140],
+  ["M9", 64.280, 72.140],
+  ["M9", 64.280, 76.140],
+  ["M9", 64.280, 80.140],
+  ["M9", 64.280, 84.140],
+  ["M9", 64.280, 88.140],
+  ["M9", 58.280, 172.140],
+  ["M9", 58.280, 176.140],
+  ["M9", 58.280, 180.140],
+  ["M9", 58.280, 184.140],
+  ["M9", 58.280, 188.140],
+  ["M9", 64.280, 172.140],
+  ["M9", 64.280, 176.140],
+  ["M9", 64.280, 180.140],
+  ["M9", 64.280, 184.140],
+  ["M9", 64.280, 188.140],
+  ["M9", 106.280, 22.140],
+  ["M9", 106.280, 26.140],
+  ["M9", 106.280, 30.140],
+  ["M9", 106.280, 34.140],
+  ["M9", 106.280, 38.140],
+  ["M9", 112.280, 22.140],
+  ["M9", 112.280, 26.140],
+  ["M9", 112.280, 30.140],
+  ["M9", 112.280, 34.140],
+  ["M9", 112.280, 38.140],
+  ["M9", 106.280, 122.140],
+  ["M9", 106.280, 126.140],
+  ["M9", 106.280, 130.140],
+  ["M9", 106.280, 134.140],
+  ["M9", 106.280, 138.140],
+  ["M9", 112.280, 122.140],
+  ["M9", 112.280, 126.140],
+  ["M9", 112.280, 130.140],
+  ["M9", 112.280, 134.140],
+  ["M9", 112.280, 138.140],
+  ["M9", 106.280, 222.140],
+  ["M9", 106.280, 226.140],
+  ["M9", 106.280, 230.140],
+  ["M9", 106.280, 234.140],
+  ["M9", 106.280, 238.140],
+  ["M9", 112.280, 222.140],
+  ["M9", 112.280, 226.140],
+  ["M9", 112.280, 230.140],
+  ["M9", 112.280, 234.140],
+  ["M9", 112.280, 238.140],
+  ["M9", 154.280, 72.140],
+  ["M9", 154.280, 76.140],
+  ["M9", 154.280, 80.140],
+  ["M9", 154.280, 84.140],
+  ["M9", 154.280, 88.140],
+  ["M9", 160.280, 72.140],
+  ["M9", 160.280, 76.140],
+  ["M9", 160.280, 80.140],
+  ["M9", 160.280, 84.140],
+  ["M9", 160.280, 88.140],
+  ["M9", 166.280, 72.140],
+  ["M9", 166.280, 76.140],
+  ["M9", 166.280, 80.140],
+  ["M9", 166.280, 84.140],
+  ["M9", 166.280, 88.140],
+  ["M9", 154.280, 172.140],
+  ["M9", 154.280, 176.140],
+  ["M9", 154.280, 180.140],
+  ["M9", 154.280, 184.140],
+  ["M9", 154.280, 188.140],
+  ["M9", 160.280, 172.140],
+  ["M9", 160.280, 176.140],
+  ["M9", 160.280, 180.140],
+  ["M9", 160.280, 184.140],
+  ["M9", 160.280, 188.140],
+  ["M9", 166.280, 172.140],
+  ["M9", 166.280, 176.140],
+  ["M9", 166.280, 180.140],
+  ["M9", 166.280, 184.140],
+  ["M9", 166.280, 188.140],
+  ["M9", 208.280, 22.140],
+  ["M9", 208.280, 26.140],
+  ["M9", 208.280, 30.140],
+  ["M9", 208.280, 34.140],
+  ["M9", 208.280, 38.140],
+  ["M9", 214.280, 22.140],
+  ["M9", 214.280, 26.140],
+  ["M9", 214.280, 30.140],
+  ["M9", 214.280, 34.140],
+  ["M9", 214.280, 38.140],
+  ["M9", 208.280, 122.140],
+  ["M9", 208.280, 126.140],
+  ["M9", 208.280, 130.140],
+  ["M9", 208.280, 134.140],
+  ["M9", 208.280, 138.140],
+  ["M9", 214.280, 122.140],
+  ["M9", 214.280, 126.140],
+  ["M9", 214.280, 130.140],
+  ["M9", 214.280, 134.140],
+  ["M9", 214.280, 138.140],
+  ["M9", 208.280, 222.140],
+  ["M9", 208.280, 226.140],
+  ["M9", 208.280, 230.140],
+  ["M9", 208.280, 234.140],
+  ["M9", 208.280, 238.140],
+  ["M9", 214.280, 222.140],
+  ["M9", 214.280, 226.140],
+  ["M9", 214.280, 230.140],
+  ["M9", 214.280, 234.140],
+  ["M9", 214.280, 238.140],
+  ["M9", 256.280, 72.140],
+  ["M9", 256.280, 76.140],
+  ["M9", 256.280, 80.140],
+  ["M9", 256.280, 84.140],
+  ["M9", 256.280, 88.140],
+  ["M9", 262.280, 72.140],
+  ["M9", 262.280, 76.140],
+  ["M9", 262.280, 80.140],
+  ["M9", 262.280, 84.140],
+  ["M9", 262.280, 88.140],
+  ["M9", 256.280, 172.140],
+  ["M9", 256.280, 176.140],
+  ["M9", 256.280, 180.140],
+  ["M9", 256.280, 184.140],
+  ["M9", 256.280, 188.140],
+  ["M9", 262.280, 172.140],
+  ["M9", 262.280, 176.140],
+  ["M9", 262.280, 180.140],
+  ["M9", 262.280, 184.140],
+  ["M9", 262.280, 188.140],
+  ["M9", 304.280, 22.140],
+  ["M9", 304.280, 26.140],
+  ["M9", 304.280, 30.140],
+  ["M9", 304.280, 34.140],
+  ["M9", 304.280, 38.140],
+  ["M9", 310.280, 22.140],
+  ["M9", 310.280, 26.140],
+  ["M9", 310.280, 30.140],
+  ["M9", 310.280, 34.140],
+  ["M9", 310.280, 38.140],
+  ["M9", 316.280, 22.140],
+  ["M9", 316.280, 26.140],
+  ["M9", 316.280, 30.140],
+  ["M9", 316.280, 34.140],
+  ["M9", 316.280, 38.140],
+  ["M9", 304.280, 122.140],
+  ["M9", 304.280, 126.140],
+  ["M9", 304.280, 130.140],
+  ["M9", 304.280, 134.140],
+  ["M9", 304.280, 138.140],
+  ["M9", 310.280, 122.140],
+  ["M9", 310.280, 126.140],
+  ["M9", 310.280, 130.140],
+  ["M9", 310.280, 134.140],
+  ["M9", 310.280, 138.140],
+  ["M9", 316.280, 122.140],
+  ["M9", 316.280, 126.140],
+  ["M9", 316.280, 130.140],
+  ["M9", 316.280, 134.140],
+  ["M9", 316.280, 138.140],
+  ["M9", 304.280, 222.140],
+  ["M9", 304.280, 226.140],
+  ["M9", 304.280, 230.140],
+  ["M9", 304.280, 234.140],
+  ["M9", 304.280, 238.140],
+  ["M9", 310.280, 222.140],
+  ["M9", 310.280, 226.140],
+  ["M9", 310.280, 230.140],
+  ["M9", 310.280, 234.140],
+  ["M9", 310.280, 238.140],
+  ["M9", 316.280, 222.140],
+  ["M9", 316.280, 226.140],
+  ["M9", 316.280, 230.140],
+  ["M9", 316.280, 234.140],
+  ["M9", 316.280, 238.140],
+  ["M9", 358.280, 72.140],
+  ["M9", 358.280, 76.140],
+  ["M9", 358.280, 80.140],
+  ["M9", 358.280, 84.140],
+  ["M9", 358.280, 88.140],
+  ["M9", 364.280, 72.140],
+  ["M9", 364.280, 76.140],
+  ["M9", 364.280, 80.140],
+  ["M9", 364.280, 84.140],
+  ["M9", 364.280, 88.140],
+  ["M9", 358.280, 172.140],
+  ["M9", 358.280, 176.140],
+  ["M9", 358.280, 180.140],
+  ["M9", 358.280, 184.140],
+  ["M9", 358.280, 188.140],
+  ["M9", 364.280, 172.140],
+  ["M9", 364.280, 176.140],
+  ["M9", 364.280, 180.140],
+  ["M9", 364.280, 184.140],
+  ["M9", 364.280, 188.140],
+  ["M9", 406.280, 22.140],
+  ["M9", 406.280, 26.140],
+  ["M9", 406.280, 30.140],
+  ["M9", 406.280, 34.140],
+  ["M9", 406.280, 38.140],
+  ["M9", 412.280, 22.140],
+  ["M9", 412.280, 26.140],
+  ["M9", 412.280, 30.140],
+  ["M9", 412.280, 34.140],
+  ["M9", 412.280, 38.140],
+  ["M9", 406.280, 122.140],
+  ["M9", 406.280, 126.140],
+  ["M9", 406.280, 130.140],
+  ["M9", 406.280, 134.140],
+  ["M9", 406.280, 138.140],
+  ["M9", 412.280, 122.140],
+  ["M9", 412.280, 126.140],
+  ["M9", 412.280, 130.140],
+  ["M9", 412.280, 134.140],
+  ["M9", 412.280, 138.140],
+  ["M9", 406.280, 222.140],
+  ["M9", 406.280, 226.140],
+  ["M9", 406.280, 230.140],
+  ["M9", 406.280, 234.140],
+  ["M9", 406.280, 238.140],
+  ["M9", 412.280, 222.140],
+  ["M9", 412.280, 226.140],
+  ["M9", 412.280, 230.140],
+  ["M9", 412.280, 234.140],
+  ["M9", 412.280, 238.140],
+  ["M9", 454.280, 72.140],
+  ["M9", 454.280, 76.140],
+  ["M9", 454.280, 80.140],
+  ["M9", 454.280, 84.140],
+  ["M9", 454.280, 88.140],
+  ["M9", 460.280, 72.140],
+  ["M9", 460.280, 76.140],
+  ["M9", 460.280, 80.140],
+  ["M9", 460.280, 84.140],
+  ["M9", 460.280, 88.140],
+  ["M9", 466.280, 72.140],
+  ["M9", 466.280, 76.140],
+  ["M9", 466.280, 80.140],
+  ["M9", 466.280, 84.140],
+  ["M9", 466.280, 88.140],
+  ["M9", 454.280, 172.140],
+  ["M9", 454.280, 176.140],
+  ["M9", 454.280, 180.140],
+  ["M9", 454.280, 184.140],
+  ["M9", 454.280, 188.140],
+  ["M9", 460.280, 172.140],
+  ["M9", 460.280, 176.140],
+  ["M9", 460.280, 180.140],
+  ["M9", 460.280, 184.140],
+  ["M9", 460.280, 188.140],
+  ["M9", 466.280, 172.140],
+  ["M9", 466.280, 176.140],
+  ["M9", 466.280, 180.140],
+  ["M9", 466.280, 184.140],
+  ["M9", 466.280, 188.140],
+  ["M9", 508.280, 22.140],
+  ["M9", 508.280, 26.140],
+  ["M9", 508.280, 30.140],
+  ["M9", 508.280, 34.140],
+  ["M9", 508.280, 38.140],
+  ["M9", 508.280, 122.140],
+  ["M9", 508.280, 126.140],
+  ["M9", 508.280, 130.140],
+  ["M9", 508.280, 134.140],
+  ["M9", 508.280, 138.140],
+  ["M9", 508.280, 222.140],
+  ["M9", 508.280, 226.140],
+  ["M9", 508.280, 230.140],
+  ["M9", 508.280, 234.140],
+  ["M9", 508.280, 238.140]
 ]
 sources.VSS = [
-  ["M9", 85.280, 22.140], ["M9", 85.280, 26.140], ["M9", 85.280, 30.140], ["M9", 85.280, 34.140], ["M9", 85.280, 38.140],
-  ["M9", 85.280, 72.140], ["M9", 85.280, 76.140], ["M9", 85.280, 80.140], ["M9", 85.280, 84.140], ["M9", 85.280, 88.140],
-  ["M9", 85.280, 122.140], ["M9", 85.280, 126.140], ["M9", 85.280, 130.140], ["M9", 85.280, 134.140], ["M9", 85.280, 138.140],
-  ["M9", 85.280, 172.140], ["M9", 85.280, 176.140], ["M9", 85.280, 180.140], ["M9", 85.280, 184.140], ["M9", 85.280, 188.140],
-  ["M9", 85.280, 222.140], ["M9", 85.280, 226.140], ["M9", 85.280, 230.140], ["M9", 85.280, 234.140], ["M9", 85.280, 238.140],
-  ["M9", 185.280, 22.140], ["M9", 185.280, 26.140], ["M9", 185.280, 30.140], ["M9", 185.280, 34.140], ["M9", 185.280, 38.140],
-  ["M9", 185.280, 72.140], ["M9", 185.280, 76.140], ["M9", 185.280, 80.140], ["M9", 185.280, 84.140], ["M9", 185.280, 88.140],
-  ["M9", 185.280, 122.140], ["M9", 185.280, 126.140], ["M9", 185.280, 130.140], ["M9", 185.280, 134.140], ["M9", 185.280, 138.140],
-  ["M9", 185.280, 172.140], ["M9", 185.280, 176.140], ["M9", 185.280, 180.140], ["M9", 185.280, 184.140], ["M9", 185.280, 188.140],
-  ["M9", 185.280, 222.140], ["M9", 185.280, 226.140], ["M9", 185.280, 230.140], ["M9", 185.280, 234.140], ["M9", 185.280, 238.140],
-  ["M9", 285.280, 22.140], ["M9", 285.280, 26.140], ["M9", 285.280, 30.140], ["M9", 285.280, 34.140], ["M9", 285.280, 38.140],
-  ["M9", 285.280, 72.140], ["M9", 285.280, 76.140], ["M9", 285.280, 80.140], ["M9", 285.280, 84.140], ["M9", 285.280, 88.140],
-  ["M9", 285.280, 122.140], ["M9", 285.280, 126.140], ["M9", 285.280, 130.140], ["M9", 285.280, 134.140], ["M9", 285.280, 138.140],
-  ["M9", 285.280, 172.140], ["M9", 285.280, 176.140], ["M9", 285.280, 180.140], ["M9", 285.280, 184.140], ["M9", 285.280, 188.140],
-  ["M9", 285.280, 222.140], ["M9", 285.280, 226.140], ["M9", 285.280, 230.140], ["M9", 285.280, 234.140], ["M9", 285.280, 238.140],
-  ["M9", 385.280, 22.140], ["M9", 385.280, 26.140], ["M9", 385.280, 30.140], ["M9", 385.280, 34.140], ["M9", 385.280, 38.140],
-  ["M9", 385.280, 72.140], ["M9", 385.280, 76.140], ["M9", 385.280, 80.140], ["M9", 385.280, 84.140], ["M9", 385.280, 88.140],
-  ["M9", 385.280, 122.140], ["M9", 385.280, 126.140], ["M9", 385.280, 130.140], ["M9", 385.280, 134.140], ["M9", 385.280, 138.140],
-  ["M9", 385.280, 172.140], ["M9", 385.280, 176.140], ["M9", 385.280, 180.140], ["M9", 385.280, 184.140], ["M9", 385.280, 188.140],
-  ["M9", 385.280, 222.140], ["M9", 385.280, 226.140], ["M9", 385.280, 230.140], ["M9", 385.280, 234.140], ["M9", 385.280, 238.140],
-  ["M9", 485.280, 22.140], ["M9", 485.280, 26.140], ["M9", 485.280, 30.140], ["M9", 485.280, 34.140], ["M9", 485.280, 38.140],
-  ["M9", 485.280, 72.140], ["M9", 485.280, 76.140], ["M9", 485.280, 80.140], ["M9", 485.280, 84.140], ["M9", 485.280, 88.140],
-  ["M9", 485.280, 122.140], ["M9", 485.280, 126.140], ["M9", 485.280, 130.140], ["M9", 485.280, 134.140], ["M9", 485.280, 138.140],
-  ["M9", 485.280, 172.140], ["M9", 485.280, 176.140], ["M9", 485.280, 180.140], ["M9", 485.280, 184.140], ["M9", 485.280, 188.140],
-  ["M9", 485.280, 222.140], ["M9", 485.280, 226.140], ["M9", 485.280, 230.140], ["M9", 485.280, 234.140], ["M9", 485.280, 238.140],
+  ["M9", 13.280, 72.140],
+  ["M9", 13.280, 76.140],
+  ["M9", 13.280, 80.140],
+  ["M9", 13.280, 84.140],
+  ["M9", 13.280, 88.140],
+  ["M9", 13.280, 172.140],
+  ["M9", 13.280, 176.140],
+  ["M9", 13.280, 180.140],
+  ["M9", 13.280, 184.140],
+  ["M9", 13.280, 188.140],
+  ["M9", 55.280, 22.140],
+  ["M9", 55.280, 26.140],
+  ["M9", 55.280, 30.140],
+  ["M9", 55.280, 34.140],
+  ["M9", 55.280, 38.140],
+  ["M9", 61.280, 22.140],
+  ["M9", 61.280, 26.140],
+  ["M9", 61.280, 30.140],
+  ["M9", 61.280, 34.140],
+  ["M9", 61.280, 38.140],
+  ["M9", 67.280, 22.140],
+  ["M9", 67.280, 26.140],
+  ["M9", 67.280, 30.140],
+  ["M9", 67.280, 34.140],
+  ["M9", 67.280, 38.140],
+  ["M9", 55.280, 122.140],
+  ["M9", 55.280, 126.140],
+  ["M9", 55.280, 130.140],
+  ["M9", 55.280, 134.140],
+  ["M9", 55.280, 138.140],
+  ["M9", 61.280, 122.140],
+  ["M9", 61.280, 126.140],
+  ["M9", 61.280, 130.140],
+  ["M9", 61.280, 134.140],
+  ["M9", 61.280, 138.140],
+  ["M9", 67.280, 122.140],
+  ["M9", 67.280, 126.140],
+  ["M9", 67.280, 130.140],
+  ["M9", 67.280, 134.140],
+  ["M9", 67.280, 138.140],
+  ["M9", 55.280, 222.140],
+  ["M9", 55.280, 226.140],
+  ["M9", 55.280, 230.140],
+  ["M9", 55.280, 234.140],
+  ["M9", 55.280, 238.140],
+  ["M9", 61.280, 222.140],
+  ["M9", 61.280, 226.140],
+  ["M9", 61.280, 230.140],
+  ["M9", 61.280, 234.140],
+  ["M9", 61.280, 238.140],
+  ["M9", 67.280, 222.140],
+  ["M9", 67.280, 226.140],
+  ["M9", 67.280, 230.140],
+  ["M9", 67.280, 234.140],
+  ["M9", 67.280, 238.140],
+  ["M9", 103.280, 72.140],
+  ["M9", 103.280, 76.140],
+  ["M9", 103.280, 80.140],
+  ["M9", 103.280, 84.140],
+  ["M9", 103.280, 88.140],
+  ["M9", 109.280, 72.140],
+  ["M9", 109.280, 76.140],
+  ["M9", 109.280, 80.140],
+  ["M9", 109.280, 84.140],
+  ["M9", 109.280, 88.140],
+  ["M9", 115.280, 72.140],
+  ["M9", 115.280, 76.140],
+  ["M9", 115.280, 80.140],
+  ["M9", 115.280, 84.140],
+  ["M9", 115.280, 88.140],
+  ["M9", 103.280, 172.140],
+  ["M9", 103.280, 176.140],
+  ["M9", 103.280, 180.140],
+  ["M9", 103.280, 184.140],
+  ["M9", 103.280, 188.140],
+  ["M9", 109.280, 172.140],
+  ["M9", 109.280, 176.140],
+  ["M9", 109.280, 180.140],
+  ["M9", 109.280, 184.140],
+  ["M9", 109.280, 188.140],
+  ["M9", 115.280, 172.140],
+  ["M9", 115.280, 176.140],
+  ["M9", 115.280, 180.140],
+  ["M9", 115.280, 184.140],
+  ["M9", 115.280, 188.140],
+  ["M9", 157.280, 22.140],
+  ["M9", 157.280, 26.140],
+  ["M9", 157.280, 30.140],
+  ["M9", 157.280, 34.140],
+  ["M9", 157.280, 38.140],
+  ["M9", 163.280, 22.140],
+  ["M9", 163.280, 26.140],
+  ["M9", 163.280, 30.140],
+  ["M9", 163.280, 34.140],
+  ["M9", 163.280, 38.140],
+  ["M9", 157.280, 122.140],
+  ["M9", 157.280, 126.140],
+  ["M9", 157.280, 130.140],
+  ["M9", 157.280, 134.140],
+  ["M9", 157.280, 138.140],
+  ["M9", 163.280, 122.140],
+  ["M9", 163.280, 126.140],
+  ["M9", 163.280, 130.140],
+  ["M9", 163.280, 134.140],
+  ["M9", 163.280, 138.140],
+  ["M9", 157.280, 222.140],
+  ["M9", 157.280, 226.140],
+  ["M9", 157.280, 230.140],
+  ["M9", 157.280, 234.140],
+  ["M9", 157.280, 238.140],
+  ["M9", 163.280, 222.140],
+  ["M9", 163.280, 226.140],
+  ["M9", 163.280, 230.140],
+  ["M9", 163.280, 234.140],
+  ["M9", 163.280, 238.140],
+  ["M9", 205.280, 72.140],
+  ["M9", 205.280, 76.140],
+  ["M9", 205.280, 80.140],
+  ["M9", 205.280, 84.140],
+  ["M9", 205.280, 88.140],
+  ["M9", 211.280, 72.140],
+  ["M9", 211.280, 76.140],
+  ["M9", 211.280, 80.140],
+  ["M9", 211.280, 84.140],
+  ["M9", 211.280, 88.140],
+  ["M9", 217.280, 72.140],
+  ["M9", 217.280, 76.140],
+  ["M9", 217.280, 80.140],
+  ["M9", 217.280, 84.140],
+  ["M9", 217.280, 88.140],
+  ["M9", 205.280, 172.140],
+  ["M9", 205.280, 176.140],
+  ["M9", 205.280, 180.140],
+  ["M9", 205.280, 184.140],
+  ["M9", 205.280, 188.140],
+  ["M9", 211.280, 172.140],
+  ["M9", 211.280, 176.140],
+  ["M9", 211.280, 180.140],
+  ["M9", 211.280, 184.140],
+  ["M9", 211.280, 188.140],
+  ["M9", 217.280, 172.140],
+  ["M9", 217.280, 176.140],
+  ["M9", 217.280, 180.140],
+  ["M9", 217.280, 184.140],
+  ["M9", 217.280, 188.140],
+  ["M9", 253.280, 22.140],
+  ["M9", 253.280, 26.140],
+  ["M9", 253.280, 30.140],
+  ["M9", 253.280, 34.140],
+  ["M9", 253.280, 38.140],
+  ["M9", 259.280, 22.140],
+  ["M9", 259.280, 26.140],
+  ["M9", 259.280, 30.140],
+  ["M9", 259.280, 34.140],
+  ["M9", 259.280, 38.140],
+  ["M9", 265.280, 22.140],
+  ["M9", 265.280, 26.140],
+  ["M9", 265.280, 30.140],
+  ["M9", 265.280, 34.140],
+  ["M9", 265.280, 38.140],
+  ["M9", 253.280, 122.140],
+  ["M9", 253.280, 126.140],
+  ["M9", 253.280, 130.140],
+  ["M9", 253.280, 134.140],
+  ["M9", 253.280, 138.140],
+  ["M9", 259.280, 122.140],
+  ["M9", 259.280, 126.140],
+  ["M9", 259.280, 130.140],
+  ["M9", 259.280, 134.140],
+  ["M9", 259.280, 138.140],
+  ["M9", 265.280, 122.140],
+  ["M9", 265.280, 126.140],
+  ["M9", 265.280, 130.140],
+  ["M9", 265.280, 134.140],
+  ["M9", 265.280, 138.140],
+  ["M9", 253.280, 222.140],
+  ["M9", 253.280, 226.140],
+  ["M9", 253.280, 230.140],
+  ["M9", 253.280, 234.140],
+  ["M9", 253.280, 238.140],
+  ["M9", 259.280, 222.140],
+  ["M9", 259.280, 226.140],
+  ["M9", 259.280, 230.140],
+  ["M9", 259.280, 234.140],
+  ["M9", 259.280, 238.140],
+  ["M9", 265.280, 222.140],
+  ["M9", 265.280, 226.140],
+  ["M9", 265.280, 230.140],
+  ["M9", 265.280, 234.140],
+  ["M9", 265.280, 238.140],
+  ["M9", 307.280, 72.140],
+  ["M9", 307.280, 76.140],
+  ["M9", 307.280, 80.140],
+  ["M9", 307.280, 84.140],
+  ["M9", 307.280, 88.140],
+  ["M9", 313.280, 72.140],
+  ["M9", 313.280, 76.140],
+  ["M9", 313.280, 80.140],
+  ["M9", 313.280, 84.140],
+  ["M9", 313.280, 88.140],
+  ["M9", 307.280, 172.140],
+  ["M9", 307.280, 176.140],
+  ["M9", 307.280, 180.140],
+  ["M9", 307.280, 184.140],
+  ["M9", 307.280, 188.140],
+  ["M9", 313.280, 172.140],
+  ["M9", 313.280, 176.140],
+  ["M9", 313.280, 180.140],
+  ["M9", 313.280, 184.140],
+  ["M9", 313.280, 188.140],
+  ["M9", 355.280, 22.140],
+  ["M9", 355.280, 26.140],
+  ["M9", 355.280, 30.140],
+  ["M9", 355.280, 34.140],
+  ["M9", 355.280, 38.140],
+  ["M9", 361.280, 22.140],
+  ["M9", 361.280, 26.140],
+  ["M9", 361.280, 30.140],
+  ["M9", 361.280, 34.140],
+  ["M9", 361.280, 38.140],
+  ["M9", 367.280, 22.140],
+  ["M9", 367.280, 26.140],
+  ["M9", 367.280, 30.140],
+  ["M9", 367.280, 34.140],
+  ["M9", 367.280, 38.140],
+  ["M9", 355.280, 122.140],
+  ["M9", 355.280, 126.140],
+  ["M9", 355.280, 130.140],
+  ["M9", 355.280, 134.140],
+  ["M9", 355.280, 138.140],
+  ["M9", 361.280, 122.140],
+  ["M9", 361.280, 126.140],
+  ["M9", 361.280, 130.140],
+  ["M9", 361.280, 134.140],
+  ["M9", 361.280, 138.140],
+  ["M9", 367.280, 122.140],
+  ["M9", 367.280, 126.140],
+  ["M9", 367.280, 130.140],
+  ["M9", 367.280, 134.140],
+  ["M9", 367.280, 138.140],
+  ["M9", 355.280, 222.140],
+  ["M9", 355.280, 226.140],
+  ["M9", 355.280, 230.140],
+  ["M9", 355.280, 234.140],
+  ["M9", 355.280, 238.140],
+  ["M9", 361.280, 222.140],
+  ["M9", 361.280, 226.140],
+  ["M9", 361.280, 230.140],
+  ["M9", 361.280, 234.140],
+  ["M9", 361.280, 238.140],
+  ["M9", 367.280, 222.140],
+  ["M9", 367.280, 226.140],
+  ["M9", 367.280, 230.140],
+  ["M9", 367.280, 234.140],
+  ["M9", 367.280, 238.140],
+  ["M9", 403.280, 72.140],
+  ["M9", 403.280, 76.140],
+  ["M9", 403.280, 80.140],
+  ["M9", 403.280, 84.140],
+  ["M9", 403.280, 88.140],
+  ["M9", 409.280, 72.140],
+  ["M9", 409.280, 76.140],
+  ["M9", 409.280, 80.140],
+  ["M9", 409.280, 84.140],
+  ["M9", 409.280, 88.140],
+  ["M9", 415.280, 72.140],
+  ["M9", 415.280, 76.140],
+  ["M9", 415.280, 80.140],
+  ["M9", 415.280, 84.140],
+  ["M9", 415.280, 88.140],
+  ["M9", 403.280, 172.140],
+  ["M9", 403.280, 176.140],
+  ["M9", 403.280, 180.140],
+  ["M9", 403.280, 184.140],
+  ["M9", 403.280, 188.140],
+  ["M9", 409.280, 172.140],
+  ["M9", 409.280, 176.140],
+  ["M9", 409.280, 180.140],
+  ["M9", 409.280, 184.140],
+  ["M9", 409.280, 188.140],
+  ["M9", 415.280, 172.140],
+  ["M9", 415.280, 176.140],
+  ["M9", 415.280, 180.140],
+  ["M9", 415.280, 184.140],
+  ["M9", 415.280, 188.140],
+  ["M9", 457.280, 22.140],
+  ["M9", 457.280, 26.140],
+  ["M9", 457.280, 30.140],
+  ["M9", 457.280, 34.140],
+  ["M9", 457.280, 38.140],
+  ["M9", 463.280, 22.140],
+  ["M9", 463.280, 26.140],
+  ["M9", 463.280, 30.140],
+  ["M9", 463.280, 34.140],
+  ["M9", 463.280, 38.140],
+  ["M9", 457.280, 122.140],
+  ["M9", 457.280, 126.140],
+  ["M9", 457.280, 130.140],
+  ["M9", 457.280, 134.140],
+  ["M9", 457.280, 138.140],
+  ["M9", 463.280, 122.140],
+  ["M9", 463.280, 126.140],
+  ["M9", 463.280, 130.140],
+  ["M9", 463.280, 134.140],
+  ["M9", 463.280, 138.140],
+  ["M9", 457.280, 222.140],
+  ["M9", 457.280, 226.140],
+  ["M9", 457.280, 230.140],
+  ["M9", 457.280, 234.140],
+  ["M9", 457.280, 238.140],
+  ["M9", 463.280, 222.140],
+  ["M9", 463.280, 226.140],
+  ["M9", 463.280, 230.140],
+  ["M9", 463.280, 234.140],
+  ["M9", 463.280, 238.140],
+  ["M9", 505.280, 72.140],
+  ["M9", 505.280, 76.140],
+  ["M9", 505.280, 80.140],
+  ["M9", 505.280, 84.140],
+  ["M9", 505.280, 88.140],
+  ["M9", 511.280, 72.140],
+  ["M9", 511.280, 76.140],
+  ["M9", 511.280, 80.140],
+  ["M9", 511.280, 84.140],
+  ["M9", 511.280, 88.140],
+  ["M9", 505.280, 172.140],
+  ["M9", 505.280, 176.140],
+  ["M9", 505.280, 180.140],
+  ["M9", 505.280, 184.140],
+  ["M9", 505.280, 188.140],
+  ["M9", 511.280, 172.140],
+  ["M9", 511.280, 176.140],
+  ["M9", 511.280, 180.140],
+  ["M9", 511.280, 184.140],
+  ["M9", 511.280, 188.140]
 ]

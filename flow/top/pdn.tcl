@@ -63,39 +63,46 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
-# Bump columns alternate, VDD first. Each bump must stand on an M9 strap of
-# its own net, and is fed at points along that strap over its pad.
-proc on_strap {net layer x y} {
+# The nets alternate along rows and columns, VDD at the south-west corner.
+# Each bump is fed at points along every M9 strap of its net that lies
+# wholly under its pad, and must cover at least one.
+proc pad_straps {net layer x y pad} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round($pad / 2 * $dbu)}]
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
+  set centres {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $layer
-          && [$box xMin] <= $px && $px <= [$box xMax] && [$box yMin] <= $py && $py <= [$box yMax]} {
-        return 1
+          && [$box xMin] >= $px - $half && [$box xMax] <= $px + $half
+          && [$box yMin] <= $py - $half && [$box yMax] >= $py + $half} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       }
     }
   }
-  return 0
+  return [lsort -real -unique $centres]
 }
 
 array set points {VDD {} VSS {}}
 set fp [open $reports_dir/$stage.bumps w]
-puts $fp [format "%-4s %6s %4s %9s %9s" net column row x_um y_um]
+puts $fp [format "%-4s %6s %4s %9s %9s %6s" net column row x_um y_um straps]
 for {set column 0} {$column < $bump_columns} {incr column} {
-  set net [expr {$column % 2 ? "VSS" : "VDD"}]
   set x [expr {$bump_x0 + $column * $bump_pitch}]
   for {set row 0} {$row < $bump_rows} {incr row} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {![on_strap $net M9 $x $y]} {
-      error [format "%s bump at (%.3f, %.3f) is on no M9 strap of its net" $net $x $y]
+    set straps [pad_straps $net M9 $x $y $bump_pad]
+    if {[llength $straps] == 0} {
+      error [format "%s bump at (%.3f, %.3f) covers no M9 strap of its net" $net $x $y]
     }
-    puts $fp [format "%-4s %6d %4d %9.3f %9.3f" $net $column $row $x $y]
-    for {set point 0} {$point < $bump_points} {incr point} {
-      set py [expr {$y - $bump_pad / 2 + $point * $bump_pad / ($bump_points - 1)}]
-      lappend points($net) [format {["M9", %.3f, %.3f]} $x $py]
+    puts $fp [format "%-4s %6d %4d %9.3f %9.3f %6d" $net $column $row $x $y [llength $straps]]
+    foreach strap_x $straps {
+      for {set point 0} {$point < $bump_points} {incr point} {
+        set py [expr {$y - $bump_pad / 2 + $point * $bump_pad / ($bump_points - 1)}]
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $py]
+      }
     }
   }
 }
@@ -103,7 +110,7 @@ close $fp
 
 # The same points in the form of the sign-off configuration's power table
 set fp [open $reports_dir/$stage.sources.toml w]
-puts $fp "# [expr {$bump_columns * $bump_rows}] bumps at $bump_pitch um, each fed at $bump_points points over its $bump_pad um pad"
+puts $fp "# [expr {$bump_columns * $bump_rows}] bumps at $bump_pitch um, each fed at $bump_points points along each strap of its net under its $bump_pad um pad"
 foreach net {VDD VSS} {
   puts $fp "sources.$net = \["
   puts $fp "  [join $points($net) ",\n  "]"

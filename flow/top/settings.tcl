@@ -63,20 +63,20 @@ set m6_offset              0.513
 set m7_width               0.544
 set m7_pitch               10.8
 set m7_offset              2.7
-# M8 runs across the banks and the spine. 2.0 um is the widest M8.
-set m8_width               1.6
-set m8_pitch               10.8
-set m8_offset              2.7
-# Bumps sit at 50 um in 10 columns and 5 rows, centred on the die, and the
-# columns alternate VDD and VSS, so that each M9 strap carries one net along
-# a whole column of bumps. M9 pairs repeat every 20 um, which is 100 / 5, so
-# a VDD strap passes every VDD column and a VSS strap every VSS column.
-set m9_width               1.6
-set m9_pitch               20.0
+# M8 and M9 carry nothing but power, so both are drawn as dense as the
+# rules allow: 2.0 um straps (the widest) at the 1.0 um spacing of wide
+# wires, a VDD and a VSS strap every 6.0 um.
+set m8_width               2.0
+set m8_pitch               6.0
+set m8_offset              1.5
+set m9_width               2.0
+set m9_pitch               6.0
+# Bumps sit at 50 um in 11 columns and 5 rows, centred on the die, with the
+# nets alternating along rows and columns. A 16 um pad covers two or three
+# M9 straps of its net, and is fed at points along each of them.
 set bump_pitch             50.0
-set bump_columns           10
+set bump_columns           11
 set bump_rows              5
-# Each bump is fed over its pad, 16 um across, at points along its strap.
 set bump_pad               16.0
 set bump_points            5
 # Via cut pitches that keep the kit's via spacing rules above M6

@@ -150,7 +150,7 @@ $(BANK)/views/hme_bank_%.lib: level_env = DESIGN=hme_bank VIEW_TAG=$* VIEW_CORNE
 $(BANK)/views/hme_bank_%.lib: $(BANK)/views/hme_bank_%.stamp
 	$(call layout,flow/bank/views.tcl,$(BANK),views_$*)
 
-$(BANK)/views/hme_bank.lef: $(BANK)/6_2_final.odb flow/bank/abstract.tcl
+$(BANK)/views/hme_bank.lef: $(BANK)/6_2_final.odb flow/bank/abstract.tcl flow/bank/settings.tcl
 	@mkdir -p $(@D)
 	$(call layout,flow/bank/abstract.tcl,$(BANK),views_lef)
 

@@ -29,3 +29,20 @@ proc open_corner_stage {previous} {
   bound_scan_outputs
   set_design_context
 }
+
+# One corner alone, as sign-off times it: the port budgets then count from
+# the register nearest the mean clock arrival at that corner.
+proc open_single_corner_stage {previous corner} {
+  set tag [string toupper $corner]
+  foreach lib [concat $::env(${tag}_LIBS) $::env(MEMORY_LIB) $::env(${tag}_BANK_LIB)] {
+    read_liberty $lib
+  }
+  read_db $::results_dir/$previous.odb
+  read_constraints
+  bound_scan_outputs
+  set_design_context
+
+  read_spef $::results_dir/$previous.spef
+  read_constraints
+  bound_scan_outputs
+}

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
 set ::clock_tree_built 1
 open_corner_stage 5_2_route
 run_hook route_repair_settings required
@@ -20,11 +21,7 @@ read_spef -corner fast $results_dir/5_2_route.spef
 read_constraints
 bound_scan_outputs
 
-# Place and master of every cell before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_states]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -33,13 +30,7 @@ foreach inst [$block getInsts] {
 # that the repair reads the extracted wires. Once the route starts it reads
 # the global route's estimates, on which these ends met timing.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
+set resized [resized_cells $before]
 
 global_route -start_incremental
 set added [cell_names]
@@ -74,43 +65,13 @@ source $::env(FLOW_DIR)/common/supplies.tcl
 detailed_placement
 check_placement -verbose
 
-# The wires of every net at a new, moved or resized cell are taken out, so
-# that the router joins their pins afresh.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $resized cells resized for setup, [llength $hold_cells] hold cells, [dict size $changed] nets routed again"
-global_route -end_incremental
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports_dir/$stage.drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-run_hook detail_route_checks required
-
-set antennas [check_antennas -report_file $reports_dir/$stage.antenna.rpt]
-puts "antenna violations: $antennas"
+set rerouted [route_changed_cells $before]
+puts "eco: $resized cells resized for setup, [llength $hold_cells] hold cells, $rerouted nets routed again"
 
 set fp [open $reports_dir/$stage.eco w]
 puts $fp [format "setup_resized     %6d" $resized]
 puts $fp [format "hold_cells        %6d" [llength $hold_cells]]
-puts $fp [format "nets_routed_again %6d" [dict size $changed]]
+puts $fp [format "nets_routed_again %6d" $rerouted]
 close $fp
 
 # Extraction drops the router's patches, so the stage is saved first.

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
-open_stage 5_3_eco
+open_stage 5_6_balance
 
 filler_placement $fill_cells
 source $::env(FLOW_DIR)/common/supplies.tcl

@@ -121,11 +121,28 @@ $(eval $(call top_stage,4_1_cts,clock_tree,$(TOP)/3_4_chains.odb $(ROUTE_COMMON)
 $(eval $(call top_stage,4_2_repair,cts_repair,$(TOP)/4_1_cts.odb $(ROUTE_COMMON) flow/common/report.tcl))
 $(eval $(call top_stage,5_1_grt,global_route,$(TOP)/4_2_repair.odb $(ROUTE_COMMON) flow/common/report.tcl))
 $(eval $(call top_stage,5_2_route,detail_route,$(TOP)/5_1_grt.odb $(ROUTE_COMMON) flow/common/report.tcl))
-$(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_route.odb $(ROUTE_COMMON) flow/common/report.tcl))
-$(eval $(call top_stage,6_1_fill,fill,$(TOP)/5_3_eco.odb))
+$(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_route.odb $(ROUTE_COMMON) flow/common/report.tcl \
+                                     flow/top/eco_route.tcl))
+$(eval $(call top_stage,5_4_hold,port_hold,$(TOP)/5_3_eco.odb $(ROUTE_COMMON) flow/common/report.tcl \
+                                           flow/top/eco_route.tcl))
+$(eval $(call top_stage,5_5_setup,port_setup,$(TOP)/5_4_hold.odb $(ROUTE_COMMON) flow/common/report.tcl \
+                                             flow/top/eco_route.tcl))
+$(eval $(call top_stage,5_6_balance,port_balance,$(TOP)/5_5_setup.odb $(ROUTE_COMMON) flow/common/report.tcl))
+$(eval $(call top_stage,6_1_fill,fill,$(TOP)/5_6_balance.odb))
 $(eval $(call top_stage,6_2_final,final,$(TOP)/6_1_fill.odb $(ROUTE_COMMON) \
                                         flow/top/clock_report.tcl flow/common/report.tcl))
 $(TOP)/final/hme_top.def $(TOP)/final/hme_top.v: $(TOP)/6_2_final.odb ;
+
+# Final timing at each corner alone, as sign-off times it
+.PRECIOUS: $(TOP)/6_3_%.stamp
+CORNER_REPORTS = $(TOP)/reports/6_3_slow.summary $(TOP)/reports/6_3_fast.summary
+
+$(TOP)/6_3_%.stamp: flow/top/corner_report.tcl $(TOP_COMMON) $(TOP)/6_2_final.odb $(ROUTE_COMMON) \
+                    flow/common/report.tcl FORCE
+	$(update_stamp)
+
+$(TOP)/reports/6_3_%.summary: $(TOP)/6_3_%.stamp
+	$(call layout,flow/top/corner_report.tcl,$(TOP),6_3_$*)
 
 # The GDS takes the bank's own, whose memory cells are empty.
 $(TOP)/final/hme_top.gds: level_env = DESIGN=hme_top BANK_GDS='$(CURDIR)/$(BANK_GDS)'
@@ -133,7 +150,7 @@ $(TOP)/final/hme_top.gds: $(TOP)/6_2_final.odb $(TOP)/bank_routed.stamp flow/top
                           tools/hooks/write_gds.tcl flow/top/settings.tcl
 	$(call layout,flow/top/gds.tcl,$(TOP),gds)
 
-route-top: $(TOP)/final/hme_top.def $(TOP)/6_2_final.png
+route-top: $(TOP)/final/hme_top.def $(TOP)/6_2_final.png $(CORNER_REPORTS)
 gds-top: $(TOP)/final/hme_top.gds
 
 # ----------------------------------------------------------------------------

@@ -212,6 +212,13 @@ set input_port_buffer      BUFx4_ASAP7_75t_R
 # Setup sizing aims 20 ps above zero, since the hold cells' new wires moved
 # the ports' paths by up to 10 ps either way.
 set eco_setup_margin       20
+# At each corner alone the ports are timed as in sign-off. The fast
+# corner's hold repair comes first and keeps a few ps for the faster
+# threshold voltages that the slow corner's sizing then gives these paths.
+set port_hold_margin       4
+set port_setup_margin      15
+# The last threshold swaps keep this much of setup and hold at once.
+set port_balance_margin    2
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -50,6 +50,24 @@ slack_listed() {
     fi
 }
 
+# The top's own mutant check passes, or fails only on survivors that
+# signoff/pending lists under top_mutants.
+mutants_listed() {
+    local report=build/mutants-top/report.txt
+    make mutants-top
+    [ -s "$report" ] || { echo "no report $report"; return 1; }
+    local verdict
+    verdict=$(tail -1 "$report")
+    echo "$verdict"
+    case "$verdict" in
+        "MUTANTS PASS "*) return 0 ;;
+        "MUTANTS FAIL "*", 0 could not run")
+            grep -qE "^top_mutants " signoff/pending || { echo "survivors not in signoff/pending"; return 1; }
+            echo "survivors listed in signoff/pending" ;;
+        *) return 1 ;;
+    esac
+}
+
 # Negative run: the floorplan check must fail on a DEF with one macro flipped.
 flipped_macro_fails() {
     local def=$1
@@ -80,6 +98,8 @@ step flow_bank make route-bank views-bank gds-bank
 step flow_top make route-top gds-top
 step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
 step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
+step slack_top_slow slack_listed hme_top build/hme_top/reports/6_3_slow.summary
+step slack_top_fast slack_listed hme_top build/hme_top/reports/6_3_fast.summary
 
 BANK_DEF=build/hme_bank/3_3_dplace.def
 TOP_DEF=build/hme_top/3_3_dplace.def
@@ -100,6 +120,8 @@ step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS b
 # Own checks on the final netlists and layouts
 # ----------------------------------------------------------------------------
 step gate_checks make scan-flush reset-x bist-gate
+step mutants_top mutants_listed
+step mutants_top_negative make mutants-top-negative
 step flat_timing make flat-top
 step figures make figures
 

@@ -417,9 +417,17 @@ three M9 straps of its net and feeds each of them.
 
 The top's share of the drop is set by the sideways run from the bumps
 through M8 and M9, whose sheet resistance is about 0.4 ohm a square. With
-bump columns of one net 100 um apart and 1.6 um straps every 10.8 um (M8) and
-20 um (M9), the drop was 5.5% (run hme_top-full2). Alternating both ways halves the run in x,
-and the dense straps give each net a third of both layers.
+bump columns of one net 100 um apart and 1.6 um straps every 10.8 um (M8)
+and 20 um (M9), the drop was 5.5% (run hme_top-full2). Alternating both ways
+halves the run in x, and the dense straps give each net a third of both
+layers.
+
+The bank's abstract cuts its M6 supply pins to a 2 um piece under each
+landing point of the top's M7, the only places where the top connects. The
+top's drop analysis then feeds each bank at its landing points, the power
+sources of the bank's own analysis, so that the two shares add at the same
+points. Drawn as whole straps, the pins were fed at one point a strap, at
+the bank's centre, and the top read 2.4% (run top_ir_1).
 
 The top's M7 straps cross each bank at a pitch of 10.8 um per net, with VDD
 at x = 2.7 + 10.8k um and VSS at x = 8.1 + 10.8k um in the bank's own frame,

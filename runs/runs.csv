@@ -35,3 +35,8 @@ hme_top-full2,9c234c1,hme_top,signoff,0.0085,0.000,0.0043,,,75783,12374.9,setup 
 hme_top-bench,c782fdb working tree,hme_top,signoff,,,,,,,,lock design bench pass on the ordering RTL and the new testbench; probe_rate 8.0000 insert_rate 1.0000 idle_latency 15 random_probe_rate 6.3378
 hme_top-mutants2,f0afa9f,hme_top,signoff,,,,,,,,mutants open with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool fault kept as a pending row
 chk-top-early2,2e747c3 working tree,hme_top,early,,,,,,,,early check on the placed top with reset ports bounded by max delay in shift; constrained passes (19 of 19)
+top-ir5,c702a45,hme_top,signoff,,,,,,,,power and ir only: dense M8 and M9 with bumps alternating both ways; IR 2.40% VDD and 2.37% VSS at 367.9 mW; worst at the centre of bank 5 where the analysis fed the bank
+top-ir6,ccde113 (layout of the two-stage port ECO),hme_top,signoff,-0.0051,,-0.0014,,,,,power ir slack: bank supply pins cut to the landing points; IR 1.10% VDD and 1.16% VSS (limit 1.8); setup -5.1 ps (recon_data) and hold -1.4 ps (ref_in_data)
+top-slack7,b9ded09 working tree (three-stage port ECO),hme_top,signoff,-0.0313,,-0.0035,,,,,slack only: a second fast-corner hold repair undid the slow-corner sizing; stage dropped
+top_route_4,b9ded09,hme_top,final,0.0020,0.000,0.0016,0,0,77954,12596.9,port ECO at each corner alone and threshold swaps across both (12 cells); slow corner alone +1.4 ps and fast corner hold +2.4 ps; final report reads constraints on extracted wires
+hme_bank-full3,5a66c1e,hme_bank,signoff,0.0290,0.000,0.0062,,,22695,,whole run of the rebuilt bank: SIGNOFF PASS; same figures as hme_bank-full2 (38.37 mW)

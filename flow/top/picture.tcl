@@ -9,5 +9,6 @@ read_def $::env(DEF)
 
 # The supply straps cover the whole die, so they are left out to show the
 # cells of the spine.
-save_image -resolution 0.1 -display_option {Nets/Power false} \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(IMAGE)

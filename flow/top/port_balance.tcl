@@ -13,10 +13,12 @@ read_spef -corner fast $results_dir/5_5_setup.spef
 read_constraints
 bound_scan_outputs
 
-# The input ports of the reference bus have a narrow window: the first
-# stage is clocked ahead of the mean arrival at the slow corner and behind
-# it at the fast one, so a path must be fast at the one and slow at the
-# other. Each corner's repair alone leaves a few ends short at the other.
+# An input port's path launches from the late clock arrival of the mean
+# register and is captured on the early arrival of its flop for setup, and
+# the other way round for hold. With the derates on the whole insertion,
+# the long input runs of the reference bus must be fast at the slow corner
+# and slow at the fast one, and each corner's repair alone leaves a few
+# ends short at the other.
 # Both corners are loaded here, and the shared reference register's offset
 # from each corner's mean turns the session's slacks into sign-off's.
 set reference_name [get_full_name [lindex [at_mean_arrival $core_clock] 3]]

@@ -261,6 +261,13 @@ figures-negative:
 	grep -E "^Inputs read .*FAIL" $(FIGURES_NEGATIVE)/truncated.txt
 	@echo "figures-negative: the check failed on both bad inputs"
 
+# Small picture of the routed top for the README, 900 pixels wide
+runs/hme_top_layout.png: $(TOP)/6_2_final.odb flow/top/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEF) $(CELL_LEFS) $(BANK_LEF)' \
+	  DEF='$(TOP)/6_2_final.def' IMAGE='$@' RESOLUTION=0.58 \
+	  $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP)/logs/readme.png.log 2>&1
+
 # Picture of the placed top, drawn by OpenROAD from the DEF
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 	@echo "picture: $*"

@@ -135,10 +135,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-01, DR-13
      - 1,858 cycles
    * - ``core_reset``
-     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, and the three reset cases of section 2.1
-     - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, and the results of section 2.1
+     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, and thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block
+     - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
      - DR-02, DR-15, model findings
-     - 4,114 cycles, 8 resets
+     - 6,859 cycles, 21 resets
    * - ``ring_reset``
      - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset
@@ -324,3 +324,30 @@ how long its done stays high. The core starts BIST in all banks at one edge
 and reports the end when the last bank is done, and the final memory
 contents are the same, so no port shows the change. They need a bench at the
 bank's own ports or a macro model that can inject a fault.
+
+The top's own modules are checked by a table of sixteen hand-chosen mutants
+(``tb/mutants/top_mutants.txt``, ``make mutants-top``), since the sign-off
+command's mutant check does not build at the top. Each mutant is killed by
+the first run that ends with ``BENCH FAIL``. A build error, a missing
+verdict or a time-out is an error of the check, and the unmutated RTL must
+pass all twelve runs first. The null mutant of ``make mutants-top-negative``
+survives and fails the check. The result is listed in the following table.
+
+=========== ========= ===============================================================
+Draw        Caught    Survivors
+=========== ========= ===============================================================
+Top modules 14 of 16  ``seq_probe_bist``: BIST is accepted only while the engine is
+                      disabled, so ``bist_running`` never changes ``probe_ready``;
+                      ``ref_group_order``: both reference stages take the same
+                      module, so a reversal of the groups cancels at the ports
+=========== ========= ===============================================================
+
+The mutant ``seq_front_priority`` (the last block's dispatch loses to a
+bundle's front load in the same cycle) survived until the late-bundle sweep
+of ``core_reset`` was added. At a delay of 0 cycles the front stays at the
+earlier CU and the bundles of the next CU wait for a block that never comes::
+
+   ERROR 3191.580 ns core cycle 4470: bundles up to CU 447 not answered 55
+   cycles after they were offered (24 probes outstanding, 0 bundles not
+   accepted), with a delay of 0 cycles from the last block of CU 446 to the
+   late bundle after the core reset

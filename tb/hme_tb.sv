@@ -2249,6 +2249,117 @@ module hme_tb;
     cu = old_cu + 11;
   endtask
 
+  // Core reset in mid-CU. After the reset the CU's last block and the first
+  // bundle, a late one of the CU before it, are accepted at delays from the
+  // bundle 2 cycles ahead to 10 cycles behind, so that at one delay the
+  // bundle's release with the front unknown meets the block's dispatch. The
+  // front must end at the block's CU either way, and bundles up to the next
+  // CU are then released at acceptance with no further block.
+  task automatic reset_bundle_meets_last_block(inout int cu);
+    int early_cu;
+    int last_cu;
+    int next_cu;
+    int blocks;
+    int bundles;
+    int recon_step;
+    int probe_step;
+    int block_cycle;
+    int bundle_cycle;
+    int offered;
+    int bound;
+    int waited;
+    begin_frame(0, 48);
+    run_traffic(cu, 2, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+    cu = cu + 2;
+    for (int delay = -2; delay <= 10; delay++) begin
+      early_cu = cu;
+      last_cu  = cu + 1;
+      next_cu  = cu + 2;
+
+      // The early CU ends, the last CU has its bundle and half its blocks
+      place_cu(early_cu, 2, 2);
+      push_bundles(early_cu, 1, PLAN_RANDOM, 80, 60);
+      push_recon_cu(early_cu, 60);
+      place_cu(last_cu, 2, 2);
+      push_bundles(last_cu, 1, PLAN_RANDOM, 80, 60);
+      push_recon_part(last_cu, 0, 2, 60);
+      wait_drained(1000, $sformatf("CUs before the core reset, delay %0d", delay));
+      reset_point();
+      recon_hold = 1'b1;
+      probe_hold = 1'b1;
+      pulse_core_reset(RESET_MIN);
+
+      // Both ports wait for the enable that the ring sends again
+      blocks  = recon_taken + 2;
+      bundles = bundles_taken + 1;
+      push_recon_part(last_cu, 2, 2, 60);
+      cu_may_lead[early_cu] = 1'b1;
+      push_bundles(early_cu, 1, PLAN_RANDOM, 100, 60);
+      wait_core_running();
+      waited = 0;
+      while (!(recon_ready === 1'b1 && probe_ready === 1'b1) && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail($sformatf("case setup: inputs closed 1000 cycles after the core reset, delay %0d", delay));
+
+      // The two blocks are accepted in the second and third cycle after
+      // their hold ends, and the bundle in the second after its own
+      recon_step   = (delay < -1) ? -delay - 1 : 0;
+      probe_step   = recon_step + delay + 1;
+      block_cycle  = -1;
+      bundle_cycle = -1;
+      waited       = 0;
+      while ((block_cycle < 0 || bundle_cycle < 0) && waited < 200) begin
+        if (waited == recon_step)
+          recon_hold = 1'b0;
+        if (waited == probe_step)
+          probe_hold = 1'b0;
+        @(negedge core_clk);
+        waited++;
+        if (block_cycle < 0 && recon_taken >= blocks)
+          block_cycle = core_cycle;
+        if (bundle_cycle < 0 && bundles_taken >= bundles)
+          bundle_cycle = core_cycle;
+      end
+      recon_hold = 1'b0;
+      probe_hold = 1'b0;
+      if (block_cycle < 0 || bundle_cycle < 0)
+        fail($sformatf("case setup: last block or late bundle not accepted after the core reset, delay %0d",
+                       delay));
+      else if (bundle_cycle - block_cycle != delay)
+        fail($sformatf("case setup: late bundle accepted %0d cycles after the last block, %0d planned",
+                       bundle_cycle - block_cycle, delay));
+
+      // Once the block is dispatched the front is the last CU, so these
+      // bundles are released at acceptance. The bound is the latency without
+      // contention, with one cycle more for each bundle at the port and for
+      // each probe, since a bank reads one probe a cycle.
+      while (core_cycle < block_cycle + DISPATCH_MARGIN)
+        @(negedge core_clk);
+      cu_may_lead[last_cu] = 1'b1;
+      push_bundles(last_cu, 1, PLAN_RANDOM, 80, 60);
+      place_cu(next_cu, 2, 2);
+      push_bundles(next_cu, 2, PLAN_RANDOM, 100, 60);
+      offered = core_cycle;
+      bound   = LATENCY_LIMIT + bundle_queue.size() + outstanding;
+      foreach (bundle_queue[i])
+        bound = bound + $countones(bundle_queue[i].lane_valid);
+      while (traffic_busy() && core_cycle - offered < bound)
+        @(negedge core_clk);
+      if (traffic_busy())
+        fail($sformatf("bundles up to CU %0d not answered %0d cycles after they were offered (%0d probes outstanding, %0d bundles not accepted), with a delay of %0d cycles from the last block of CU %0d to the late bundle after the core reset",
+                       next_cu, bound, outstanding, bundle_queue.size() + probe_offering, delay,
+                       last_cu));
+
+      // The next CU's blocks end the case
+      push_recon_cu(next_cu, 60);
+      wait_drained(1000, $sformatf("blocks after the late bundle, delay %0d", delay));
+      cu = next_cu + 1;
+    end
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -2330,6 +2441,8 @@ module hme_tb;
     clear_stuck("the last block before any bundle");
     reset_held_start_bundle(cu);
     clear_stuck("the held start bundle");
+    reset_bundle_meets_last_block(cu);
+    clear_stuck("the late bundle that meets the last block");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

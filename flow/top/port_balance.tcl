@@ -1,11 +1,12 @@
 # ============================================================================
-# port_balance.tcl   Threshold swaps on the input ports' last misses
+# port_balance.tcl   Buffer changes on the input ports' last misses
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
 set ::clock_tree_built 1
 open_corner_stage 5_5_setup
 read_spef -corner slow $results_dir/5_5_setup.spef
@@ -20,17 +21,20 @@ bound_scan_outputs
 # and slow at the fast one, and each corner's repair alone leaves a few
 # ends short at the other.
 # Both corners are loaded here, and the shared reference register's offset
-# from each corner's mean turns the session's slacks into sign-off's.
-set reference_name [get_full_name [lindex [at_mean_arrival $core_clock] 3]]
-foreach corner {slow fast} {
-  lassign [clock_arrival $reference_name $corner] early late
-  set offset($corner) [expr {($early + $late) / 2 - [mean_clock_arrival $core_clock $corner]}]
+# from each corner's mean turns the session's slacks into those of one
+# corner alone, as sign-off times them.
+proc measure_offsets {} {
+  set reference_name [get_full_name [lindex [at_mean_arrival $::core_clock] 3]]
+  foreach corner {slow fast} {
+    lassign [clock_arrival $reference_name $corner] early late
+    set ::offset($corner) [expr {($early + $late) / 2 - [mean_clock_arrival $::core_clock $corner]}]
+  }
+  puts [format "port balance: reference %s, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
+    $reference_name $::offset(slow) $::offset(fast)]
 }
-puts [format "port balance: reference %s, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
-  $reference_name $offset(slow) $offset(fast)]
 
-# Sign-off's slack of the worst path to one end: setup at the slow corner,
-# hold at the fast one
+# Slack of the worst path to one end at one corner alone: setup at the
+# slow corner, hold at the fast one
 proc port_slack {endpoint side} {
   if {$side eq "setup"} {
     set ends [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1]
@@ -58,63 +62,138 @@ proc path_buffers {endpoint} {
   return $cells
 }
 
-# Threshold flavours from slowest to fastest
+# Threshold flavours from slowest to fastest, and buffer drives from
+# weakest to strongest
 set flavours {R L SL}
-proc swap_flavour {inst step} {
-  set master [[$inst cell] name]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+set drives {2 3 4 4f 5 6f 8 10 12 12f}
+
+proc allowed {master} {
+  if {[get_lib_cells -quiet */$master] eq ""} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The next master one step along a scale (vt or drive), or ""
+proc next_master {master scale step} {
+  if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
     return ""
   }
-  set index [expr {[lsearch $::flavours $flavour] + $step}]
-  if {$index < 0 || $index >= [llength $::flavours]} {
+  if {$scale eq "vt"} {
+    set index [expr {[lsearch $::flavours $flavour] + $step}]
+    set candidate BUFx${drive}_ASAP7_75t_[lindex $::flavours $index]
+  } else {
+    set index [expr {[lsearch $::drives $drive] + $step}]
+    set candidate BUFx[lindex $::drives $index]_ASAP7_75t_$flavour
+  }
+  if {$index < 0 || ($scale eq "vt" && $index >= [llength $::flavours])
+      || ($scale eq "drive" && $index >= [llength $::drives]) || ![allowed $candidate]} {
     return ""
   }
-  set target $base[lindex $::flavours $index]
-  if {[get_lib_cells -quiet */$target] eq ""} {
-    return ""
-  }
-  replace_cell [get_full_name $inst] $target
-  return $master
+  return $candidate
 }
 
 # ----------------------------------------------------------------------------
-# Swaps
+# Moves
 # ----------------------------------------------------------------------------
-# A setup miss takes faster cells along its path while hold keeps its
-# margin, and a hold miss slower ones while setup keeps its. A swap keeps
-# the cell's footprint and pins, so no wire changes.
+# A setup miss takes faster or stronger buffers along its path while hold
+# keeps its margin, and a hold miss slower or weaker ones while setup keeps
+# its. A hold miss with no buffer left to slow gets a buffer of its own
+# where setup has room for it. Hold is held to a wider margin, since
+# sign-off read the fast
+# corner's hold of these paths up to 9 ps below the flow (run
+# hme_top-full3). A threshold swap keeps the footprint; a new drive or
+# buffer is placed and routed again below.
 set inputs [get_ports -quiet [lmap port [all_inputs] {
   expr {[get_full_name $port] in [list $core_clock $ring_clock] ? [continue] : $port}
 }]]
-set swaps 0
-set margin $port_balance_margin
-foreach {side path_delay scene step guard} {setup max slow 1 hold hold min fast -1 setup} {
-  set limit [expr {$side eq "setup" ? $margin - $offset(slow) : $margin + $offset(fast)}]
-  set ends [find_timing_paths -from $inputs -path_delay $path_delay -scenes $scene \
-    -slack_max $limit -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
-  foreach end $ends {
-    set endpoint [get_property $end endpoint]
-    foreach inst [path_buffers $endpoint] {
-      if {[port_slack $endpoint $side] >= $margin} {
-        break
-      }
-      set before_slack [port_slack $endpoint $side]
-      set old [swap_flavour $inst $step]
-      if {$old eq ""} {
-        continue
-      }
-      if {[port_slack $endpoint $side] <= $before_slack || [port_slack $endpoint $guard] < $margin} {
-        replace_cell [get_full_name $inst] $old
-        continue
-      }
-      incr swaps
-    }
-    puts [format "port balance: %s %s %.1f ps, %s %.1f ps" [get_full_name $endpoint] \
-      $side [port_slack $endpoint $side] $guard [port_slack $endpoint $guard]]
-  }
+set before [cell_states]
+global_route -start_incremental
+set margins(setup) $port_balance_margin
+set margins(hold)  $port_balance_hold_margin
+
+# A buffer of the weakest drive and slowest threshold beside the flip-flop,
+# for a hold miss whose path has no buffer left to slow
+proc insert_hold_buffer {endpoint} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst [get_full_name [$endpoint instance]]]
+  lassign [$inst getLocation] x y
+  incr ::inserted
+  insert_buffer -buffer_cell $::port_hold_buffer -load_pins [list [get_full_name $endpoint]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_hold_$::inserted -net_name port_hold_net_$::inserted
 }
-puts "port balance: $swaps cells swapped"
+set inserted 0
+
+# Moves along the given scales on every input end short of its margin
+proc balance_ports {inputs scales} {
+  set moves 0
+  foreach {side path_delay scene step guard} {setup max slow 1 hold hold min fast -1 setup} {
+    set limit [expr {$side eq "setup" ? $::margins(setup) - $::offset(slow) : $::margins(hold) + $::offset(fast)}]
+    set ends [find_timing_paths -from $inputs -path_delay $path_delay -scenes $scene \
+      -slack_max $limit -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+      set endpoint [get_property $end endpoint]
+      foreach inst [path_buffers $endpoint] {
+        foreach scale [lsearch -all -inline -not $scales insert] {
+          while {[port_slack $endpoint $side] < $::margins($side)} {
+            set old [[$inst cell] name]
+            set new [next_master $old $scale $step]
+            if {$new eq ""} {
+              break
+            }
+            set before_slack [port_slack $endpoint $side]
+            replace_cell [get_full_name $inst] $new
+            if {[port_slack $endpoint $side] <= $before_slack
+                || [port_slack $endpoint $guard] < $::margins($guard)} {
+              replace_cell [get_full_name $inst] $old
+              break
+            }
+            incr moves
+          }
+        }
+      }
+      if {$side eq "hold" && "insert" in $scales && [port_slack $endpoint hold] < $::margins(hold)
+          && [port_slack $endpoint setup] >= $::port_insert_setup_room} {
+        insert_hold_buffer $endpoint
+        incr moves
+      }
+      puts [format "port balance: %s %s %.1f ps, %s %.1f ps" [get_full_name $endpoint] \
+        $side [port_slack $endpoint $side] $guard [port_slack $endpoint $guard]]
+    }
+  }
+  return $moves
+}
+
+measure_offsets
+set moves [balance_ports $inputs {vt drive insert}]
+puts "port balance: $moves moves"
+
+source $::env(FLOW_DIR)/common/supplies.tcl
+detailed_placement
+check_placement -verbose
+set rerouted [route_changed_cells $before]
+puts "port balance: [resized_cells $before] cells changed, $rerouted nets routed again"
+
+# The new drives' wires move the slacks a little. Threshold swaps alone
+# mend what they moved, on the extracted wires, with no wire changed.
+save_stage
+read_extracted_parasitics
+read_constraints
+bound_scan_outputs
+measure_offsets
+set moves [balance_ports $inputs {vt}]
+puts "port balance: $moves threshold swaps on the routed changes"
 
 save_stage
-report_extracted_timing
+read_extracted_parasitics
+read_constraints
+bound_scan_outputs
+report_stage_timing
 report_worst_paths 20

@@ -217,8 +217,15 @@ set eco_setup_margin       20
 # threshold voltages that the slow corner's sizing then gives these paths.
 set port_hold_margin       4
 set port_setup_margin      15
-# The last threshold swaps keep this much of setup and hold at once.
-set port_balance_margin    2
+# The last buffer changes keep this much of setup and hold at once. Hold
+# keeps more, since sign-off read the fast corner's hold of the reference
+# bus's input paths up to 9 ps below the flow's single-corner figure.
+set port_balance_margin      2
+set port_balance_hold_margin 12
+# A hold buffer is added only where setup has room for its slow-corner
+# delay, about 20 ps beside the flip-flop, and the margin.
+set port_hold_buffer         BUFx2_ASAP7_75t_R
+set port_insert_setup_room   25
 
 # ----------------------------------------------------------------------------
 # Fill

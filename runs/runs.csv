@@ -40,3 +40,6 @@ top-ir6,ccde113 (layout of the two-stage port ECO),hme_top,signoff,-0.0051,,-0.0
 top-slack7,b9ded09 working tree (three-stage port ECO),hme_top,signoff,-0.0313,,-0.0035,,,,,slack only: a second fast-corner hold repair undid the slow-corner sizing; stage dropped
 top_route_4,b9ded09,hme_top,final,0.0020,0.000,0.0016,0,0,77954,12596.9,port ECO at each corner alone and threshold swaps across both (12 cells); slow corner alone +1.4 ps and fast corner hold +2.4 ps; final report reads constraints on extracted wires
 hme_bank-full3,5a66c1e,hme_bank,signoff,0.0290,0.000,0.0062,,,22695,,whole run of the rebuilt bank: SIGNOFF PASS; same figures as hme_bank-full2 (38.37 mW)
+hme_top-full3,5a66c1e (layout of top_route_4),hme_top,signoff,,,-0.0064,,,,,stopped in DRC after 71 of 287 windows; every other check passed but slack (hold at FF -6.4 ps on 7 reference-bus input ends) and mutants (tool); IR passed
+top_route_5,c05e400,hme_top,final,0.0039,0.000,0.0093,0,0,77962,,balance stage with drive changes and hold buffers (38 changes, 5 swaps after the route); figures of each corner alone; flat registers +25.6/+7.8 ps, flat port setup -7.4 ps (recon_ready)
+gate_checks_2,c05e400 (layout of top_route_5),all,gatesim,,,,,,,,scan flush of 2 + 17 chains passes; four-state reset passes at both levels; BIST on the final netlist passes; virus to workload cell power 1.177 at TT (194.9 against 165.6 mW)

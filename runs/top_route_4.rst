@@ -93,3 +93,34 @@ and 81.0% utilization of the spine rows.
 The swaps guard only the input paths that the stage finds short of 2 ps;
 output ports keep the two-corner ECO's figures. The sign-off figures of
 the last build come from the whole sign-off run of the top.
+
+6 Last build (top_route_5)
+==========================
+
+The balance stage then got two more kinds of change. Sign-off read the fast
+corner's hold of the reference bus's input paths up to 9 ps below the
+flow's figure and their slow corner's setup above it (run hme_top-full3:
+hold -6.4 ps on 7 ends where the flow read +2.4 ps), so the stage now holds
+hold to 12 ps and setup to 2 ps, may change a buffer's drive, and adds a
+hold buffer beside the flip-flop where no buffer is left to slow and setup
+has 25 ps of room. New drives and buffers are placed and routed, and
+threshold swaps alone then mend what the new wires moved.
+
+The last build at commit c05e400 made 38 changes before its route and 5
+swaps after it. Its figures are listed in the following table, in ps.
+
+=========================== =============== ===================
+Figure                      Flow            Sign-off
+=========================== =============== ===================
+Setup at SS                 +3.9 (alone)    +4.2 (hme_top-full4)
+Hold at FF                  +9.3 (alone)    +0.2 (hme_top-full4)
+Flat setup, registers       +25.6           \-
+Flat hold, registers        +7.8            \-
+Flat setup, ports           -7.4            \-
+Flat hold, ports            +3.9            \-
+Flat skew, SS               69.7            \-
+=========================== =============== ===================
+
+The flat figures come from ``make flat-top`` on this build. Its one port
+miss is the output ``recon_ready`` from ``u_core_control.status_enabled``,
+timed from the mean arrival of all flip-flops, the banks' included.

@@ -97,9 +97,12 @@ kept there and in the README.
      - The bank's M6 straps are counted in neither IR run.
      - High
      - The top's M7 straps cross each bank at a fixed pitch and offset, and
-       the bank's sign-off feeds its grid at those landing points.
+       the bank's sign-off feeds its grid at those landing points. The
+       bank's abstract cuts its supply pins to the landing points, so that
+       the top's analysis feeds each bank there too.
      - Bank IR runs ``hme_bank-ir2`` and ``hme_bank-full`` (0.31% on each
-       rail); the top's IR run is open
+       rail); top runs ``top-ir6`` and ``hme_top-full4`` (1.10% VDD, 1.16%
+       VSS), record ``top_ir_1``
    * - DR-11
      - Hold buffers at the 1,152 macro inputs are missing from the size and
        strip budgets.

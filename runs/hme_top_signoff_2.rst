@@ -36,9 +36,14 @@ Run hme_top-full4 ended as follows::
 
    PASS  lock placement size structure design crossings equiv lvs electrical
          parasitics slack corners grid macros bench power coverage ir rtl
-         routing REST
+         routing gatesim exceptions clocks constrained sdc levels goals
    OPEN  mutants      the bench does not build: %Error-BLKANDNBLK ... mutated.v
-   not run: drc
+   SIGNOFF PARTIAL hme_top (not signed off): 27 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Its figures were written to ``runs/signoff.csv``: setup_slack_ns 0.00417,
+hold_slack_ns 0.000248, power_mw 368.153, 74,237 timed endpoints, 20
+exceptions over 5,154 endpoints.
 
 The worst setup slack at SS is +4.2 ps and the worst hold slack at FF +0.2
 ps, on the reference bus's input paths, in both modes. The static drop at

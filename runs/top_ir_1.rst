@@ -2,9 +2,9 @@
 .. top_ir_1.rst   Top IR drop within its share
 .. ============================================================================
 
-=========================================
+==========================================
 Run top_ir_1: top IR drop within its share
-=========================================
+==========================================
 
 1 Runs
 ======

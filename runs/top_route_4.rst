@@ -2,9 +2,9 @@
 .. top_route_4.rst   Top timing on the dense grid
 .. ============================================================================
 
-=======================================
+=============================================
 Run top_route_4: top timing on the dense grid
-=======================================
+=============================================
 
 1 Runs
 ======

@@ -46,3 +46,11 @@ proc open_single_corner_stage {previous corner} {
   read_constraints
   bound_scan_outputs
 }
+
+# Extraction of the routed wires, with the constraints read again on them so
+# that the port budgets count from the routed tree's mean clock arrival
+proc read_extracted_timing {} {
+  read_extracted_parasitics
+  read_constraints
+  bound_scan_outputs
+}

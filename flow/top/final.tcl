@@ -21,11 +21,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $final_dir/$::env(D
 # ----------------------------------------------------------------------------
 # Reports on extracted wires
 # ----------------------------------------------------------------------------
-# The constraints are read again on the extracted wires, so that the port
-# budgets count from the mean clock arrival on them, as in sign-off.
-read_extracted_parasitics
-read_constraints
-bound_scan_outputs
+read_extracted_timing
 report_stage_timing
 report_worst_paths 20
 report_placement_figures

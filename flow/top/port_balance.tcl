@@ -105,10 +105,9 @@ proc next_master {master scale step} {
 # keeps its margin, and a hold miss slower or weaker ones while setup keeps
 # its. A hold miss with no buffer left to slow gets a buffer of its own
 # where setup has room for it. Hold is held to a wider margin, since
-# sign-off read the fast
-# corner's hold of these paths up to 9 ps below the flow (run
-# hme_top-full3). A threshold swap keeps the footprint; a new drive or
-# buffer is placed and routed again below.
+# sign-off read the fast corner's hold of these paths up to 9 ps below the
+# flow (run hme_top-full3). A threshold swap keeps the footprint; a new
+# drive or buffer is placed and routed again below.
 set inputs [get_ports -quiet [lmap port [all_inputs] {
   expr {[get_full_name $port] in [list $core_clock $ring_clock] ? [continue] : $port}
 }]]
@@ -184,16 +183,12 @@ puts "port balance: [resized_cells $before] cells changed, $rerouted nets routed
 # The new drives' wires move the slacks a little. Threshold swaps alone
 # mend what they moved, on the extracted wires, with no wire changed.
 save_stage
-read_extracted_parasitics
-read_constraints
-bound_scan_outputs
+read_extracted_timing
 measure_offsets
 set moves [balance_ports $inputs {vt}]
 puts "port balance: $moves threshold swaps on the routed changes"
 
 save_stage
-read_extracted_parasitics
-read_constraints
-bound_scan_outputs
+read_extracted_timing
 report_stage_timing
 report_worst_paths 20

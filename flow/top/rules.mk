@@ -127,7 +127,8 @@ $(eval $(call top_stage,5_4_hold,port_hold,$(TOP)/5_3_eco.odb $(ROUTE_COMMON) fl
                                            flow/top/eco_route.tcl))
 $(eval $(call top_stage,5_5_setup,port_setup,$(TOP)/5_4_hold.odb $(ROUTE_COMMON) flow/common/report.tcl \
                                              flow/top/eco_route.tcl))
-$(eval $(call top_stage,5_6_balance,port_balance,$(TOP)/5_5_setup.odb $(ROUTE_COMMON) flow/common/report.tcl))
+$(eval $(call top_stage,5_6_balance,port_balance,$(TOP)/5_5_setup.odb $(ROUTE_COMMON) flow/common/report.tcl \
+                                                 flow/top/eco_route.tcl))
 $(eval $(call top_stage,6_1_fill,fill,$(TOP)/5_6_balance.odb))
 $(eval $(call top_stage,6_2_final,final,$(TOP)/6_1_fill.odb $(ROUTE_COMMON) \
                                         flow/top/clock_report.tcl flow/common/report.tcl))

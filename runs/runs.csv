@@ -43,3 +43,6 @@ hme_bank-full3,5a66c1e,hme_bank,signoff,0.0290,0.000,0.0062,,,22695,,whole run o
 hme_top-full3,5a66c1e (layout of top_route_4),hme_top,signoff,,,-0.0064,,,,,stopped in DRC after 71 of 287 windows; every other check passed but slack (hold at FF -6.4 ps on 7 reference-bus input ends) and mutants (tool); IR passed
 top_route_5,c05e400,hme_top,final,0.0039,0.000,0.0093,0,0,77962,,balance stage with drive changes and hold buffers (38 changes, 5 swaps after the route); figures of each corner alone; flat registers +25.6/+7.8 ps, flat port setup -7.4 ps (recon_ready)
 gate_checks_2,c05e400 (layout of top_route_5),all,gatesim,,,,,,,,scan flush of 2 + 17 chains passes; four-state reset passes at both levels; BIST on the final netlist passes; virus to workload cell power 1.177 at TT (194.9 against 165.6 mW)
+top-mutants3,df3f8fe,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator again (BLKANDNBLK); tool row kept
+mutants-top-1,52e23eb,hme_top,own,,,,,,,,own mutant check of the top's modules: 13 of 16 killed in 40 s; seq_probe_bist and ref_group_order cannot show at the ports; seq_front_priority a bench gap
+mutants-top-2,1fb4e4d,hme_top,own,,,,,,,,own mutant check after the late-bundle case of core_reset: 14 of 16 killed; seq_front_priority killed in core_reset

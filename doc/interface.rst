@@ -400,6 +400,9 @@ Port                   Dir   Width     Function
 ``scan_out``           out   2         Scan chain outputs
 ====================== ===== ========= ========================================
 
+BIST in the bank takes exactly 1,539 core cycles, from the rising edge that
+captures ``bist_start`` to the rising edge that sets ``bist_done``.
+
 6.1 Bank link timing
 --------------------
 

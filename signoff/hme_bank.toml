@@ -64,6 +64,16 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, and inferred clock gates get their test enable there"
 
 # ----------------------------------------------------------------------------
+# Bench at the bank ports
+# ----------------------------------------------------------------------------
+# The top starts BIST in all eight banks at once and reads its status on the
+# ring clock, so the BIST length and the held done are checked here.
+[[extra_bench]]
+top      = "hme_bank_tb"
+files    = ["tb/hme_tb_pkg.sv", "tb/hme_bank_tb.sv"]
+plusargs = ["+test=bist", "+test=bist_twice", "+test=lookup"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]

@@ -93,6 +93,29 @@ All outputs but ``scan_out``     No unknown value after the first reset, data
                                  of every run
 ================================ ==============================================
 
+1.2 Bank bench
+--------------
+
+The bench ``hme_bank_tb`` drives one ``hme_bank`` at its own ports and
+checks it against a table model under the link rules of the interface
+document (section 6.1). The bank's sign-off runs it as an extra bench, so
+it counts for coverage and mutants there. Its runs are listed in the
+following table.
+
+============== ================================================================
+Run            Checks
+============== ================================================================
+``bist``       ``bist_done`` low for at least 1,280 cycles (ten operations on
+               each of 128 words), set exactly 1,539 cycles after the start,
+               then held for 3,000 cycles with ``bist_fail`` at 0
+``bist_twice`` The same twice, done cleared one cycle after the second start,
+               the table empty after BIST and usable again
+``lookup``     Inserts, probes and clears at the exact visibility edges,
+               eviction at the seventeenth insert, then random traffic on
+               four buckets with credit and result stalls, every result
+               compared field by field
+============== ================================================================
+
 2 Runs
 ======
 
@@ -283,8 +306,10 @@ The following items are not tested by the bench.
   ports.
 - Metastability and clock ratios other than the nominal ones. The crossings
   are checked at one ratio with phases that vary by run.
-- The exact one-cycle visibility rule at the bank's own ports. The top ports
-  allow a range of prefixes, which the ``forward`` run narrows.
+- The exact one-cycle visibility rule at the bank's own ports, in the
+  top-level bench. The top ports allow a range of prefixes, which the
+  ``forward`` run narrows. The bank bench (section 1.2) checks the rule
+  exactly.
 - A start block held at the recon input across a disable.
 - Counter wrap at 2^32, and frames wider than the walk of the runs.
 - A spurious settings transfer after a ring reset while the engine is
@@ -294,9 +319,9 @@ The following items are not tested by the bench.
   4.0 probes and 0.5 inserts per cycle, because the bundles of the next CU
   wait for the last block of this one, so its figures of 8 and 1 rest on
   reconstruction running ahead of the bundles.
-- The bank's BIST sequence beyond its result. The core waits for the done of
-  all eight banks, and no macro fault can be injected, so a bank that skips
-  words or finishes early is not seen at the ports (section 5).
+- The bank's BIST sequence beyond its result and length. No macro fault can
+  be injected, so the order of the words within an element is not seen at
+  any port.
 
 5 Mutants
 =========
@@ -304,14 +329,12 @@ The following items are not tested by the bench.
 The bank's mutant check draws its mutants in ``dut.u_bank0`` only. Its result
 with this bench is listed in the following table.
 
-=========== ========= ========= =============================================
-Draw        Caught    Required  Survivors
-=========== ========= ========= =============================================
-All         30 of 30  26        None
-Control     16 of 20  14        BIST last word of a descending element,
-                                next address at an element change, done
-                                held, and finish
-=========== ========= ========= =============================================
+=========== ========= ========= ========= =============================================
+Draw        Top bench Both      Required  Survivors with both benches
+=========== ========= ========= ========= =============================================
+All         30 of 30  30 of 30  26        None
+Control     16 of 20  20 of 20  14        None
+=========== ========= ========= ========= =============================================
 
 The way-valid mutant (way 13 always valid) survived before the new frame at
 the end of the ``forward`` run was added. Every bank's bucket then holds 21
@@ -319,11 +342,14 @@ entries, and the new frame gives bank ``b`` only ``2b`` entries, so each way
 from ``2b`` up still holds an old matching entry that ranks first if it is
 taken as valid. The run now catches the mutant.
 
-The four BIST mutants each change only when bank 0 finishes its March C- or
-how long its done stays high. The core starts BIST in all banks at one edge
-and reports the end when the last bank is done, and the final memory
-contents are the same, so no port shows the change. They need a bench at the
-bank's own ports or a macro model that can inject a fault.
+Four BIST mutants (last word of a descending element, next address at an
+element change, done held, and finish) change only when bank 0 finishes its
+March C- or how long its done stays high. The core starts BIST in all banks
+at one edge and reports the end when the last bank is done, and the final
+memory contents are the same, so no top port shows the change. The bank
+bench catches all four in its ``bist`` run. A release run of the sign-off
+command counts the top-level bench alone, which meets the control bar with
+16 of 20.
 
 The top's own modules are checked by a table of sixteen hand-chosen mutants
 (``tb/mutants/top_mutants.txt``, ``make mutants-top``), since the sign-off

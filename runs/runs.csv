@@ -46,3 +46,5 @@ gate_checks_2,c05e400 (layout of top_route_5),all,gatesim,,,,,,,,scan flush of 2
 top-mutants3,df3f8fe,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator again (BLKANDNBLK); tool row kept
 mutants-top-1,52e23eb,hme_top,own,,,,,,,,own mutant check of the top's modules: 13 of 16 killed in 40 s; seq_probe_bist and ref_group_order cannot show at the ports; seq_front_priority a bench gap
 mutants-top-2,1fb4e4d,hme_top,own,,,,,,,,own mutant check after the late-bundle case of core_reset: 14 of 16 killed; seq_front_priority killed in core_reset
+top-drc1,69de1c0 (layout of top_route_5),hme_top,signoff,,,,,0,,,drc only: PASS in 1386 s; 287 of 1431 windows; 0 markers beyond the stock rules; 332971 stock markers not judged
+top-mutants4,69de1c0,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool row kept

@@ -1549,6 +1549,58 @@ module hme_tb;
     end
   endfunction
 
+  // A block whose last four pixels are set so that its CRC-32C is the given
+  // hash. Those 32 bits map one to one onto the remainder, so the system is
+  // solved by elimination over their 32 contributions.
+  function automatic logic [511:0] block_with_hash(input logic [511:0] base, input logic [31:0] hash);
+    logic [31:0]  column [32];
+    logic [31:0]  source [32];
+    logic [31:0]  swap;
+    logic [31:0]  target;
+    logic [31:0]  chosen;
+    logic [511:0] unit;
+    logic [511:0] block;
+    int           pivot;
+    for (int i = 0; i < 32; i++) begin
+      unit           = '0;
+      unit[480 + i]  = 1'b1;
+      column[i]      = crc32c_block(unit) ^ crc32c_block('0);
+      source[i]      = 32'd1 << i;
+    end
+    for (int j = 0; j < 32; j++) begin
+      pivot = -1;
+      for (int i = j; i < 32; i++)
+        if (pivot < 0 && column[i][j])
+          pivot = i;
+      if (pivot < 0) begin
+        fail("the last 32 bits of a block do not span the CRC-32C remainder");
+        return base;
+      end
+      swap          = column[j];
+      column[j]     = column[pivot];
+      column[pivot] = swap;
+      swap          = source[j];
+      source[j]     = source[pivot];
+      source[pivot] = swap;
+      for (int i = 0; i < 32; i++) begin
+        if (i != j && column[i][j]) begin
+          column[i] = column[i] ^ column[j];
+          source[i] = source[i] ^ source[j];
+        end
+      end
+    end
+    target = crc32c_block(base) ^ hash;
+    chosen = '0;
+    for (int j = 0; j < 32; j++)
+      if (target[j])
+        chosen = chosen ^ source[j];
+    block            = base;
+    block[480 +: 32] = block[480 +: 32] ^ chosen;
+    if (crc32c_block(block) != hash)
+      fail($sformatf("block with hash %08h came out with %08h", hash, crc32c_block(block)));
+    return block;
+  endfunction
+
   function void begin_frame(input int origin_x, input int origin_y);
     gen_frame++;
     walk_index    = 0;
@@ -1919,60 +1971,95 @@ module hme_tb;
       fail($sformatf("idle latency %0d cycles, at most %0d allowed", latency_max, LATENCY_LIMIT));
   endtask
 
-  // Every bank reads every cycle, every way hits, the reference bus toggles
+  // Every bank reads every cycle, every way hits, the reference bus toggles.
+  // Consecutive probes of a bank alternate between two phases, each with
+  // its own bucket, tag, CU, lane, predicted vector and entry position, so
+  // that the probe path changes most of its bits at every probe. Between the
+  // phases the hashes and tags are complements, and the vector, offset and
+  // cost of every way differ in 19 of 20, 18 of 22 and all 11 bits. Every
+  // candidate of both phases passes the filter.
+  localparam int VIRUS_LEAD       = 32;
+  localparam int VIRUS_CUS        = 640;
+  localparam int VIRUS_CU_X   [2] = '{138, 353};
+  localparam int VIRUS_CU_Y   [2] = '{373, 450};
+  localparam int VIRUS_CU_W   [2] = '{5, 3};
+  localparam int VIRUS_CU_H   [2] = '{8, 3};
+  localparam int VIRUS_LANE_X [2] = '{139, 355};
+  localparam int VIRUS_LANE_Y [2] = '{377, 452};
+  localparam int VIRUS_PRED_X [2] = '{510, 511};
+  localparam int VIRUS_PRED_Y [2] = '{312, 200};
+  localparam int VIRUS_ENTRY_X[2] = '{232, 261};
+  localparam int VIRUS_ENTRY_Y[2] = '{16, 300};
+
+  // Hash of a lane or block. Phase 1 is the complement of phase 0, so lane
+  // l probes bank l in phase 0 and bank 7 - l in phase 1.
+  function automatic logic [31:0] virus_hash(input logic [31:0] base, input int phase, input int lane);
+    logic [31:0] value;
+    value      = base;
+    value[2:0] = lane[2:0];
+    return phase ? ~value : value;
+  endfunction
+
   task automatic run_virus();
     bundle_item_t item;
-    int           virus [8];
-    int           count;
+    logic [31:0]  hash_base;
+    logic [511:0] data_base;
+    logic [511:0] block_data [8][2];
+    logic [31:0]  block_hash [8][2];
+    int           phase;
     int           bank;
-    int           pattern;
-    int           banks [8];
-    int           other;
-    int           swap;
+    int           cu;
     start_up();
-    set_enable(1'b1);
-    ref_mode   = 2;
-    pred_range = 60;
+    ref_mode = 2;
     begin_frame(0, 0);
-    for (int b = 0; b < 8; b++)
-      virus[b] = bank_patterns[b][0];
 
-    // Sixteen blocks of each bank's content, far above the probing CUs
-    count = 0;
-    for (int cu = 0; cu < 432; cu++) begin
-      set_geometry(cu, 0, 0, 2, 2);
-      if (cu == 0)
-        push_empty_start(0);
-      for (int j = 0; j < 4; j++) begin
-        pattern = virus[count % 8];
-        push_recon_block(cu, (count * 37) % 480, (count / 8) % 24, pattern_data[pattern],
-                         pattern_hash[pattern], j == 3, j == 0);
-        count++;
+    // One block for each bank and phase, with phase 1 built on the inverted
+    // pixels
+    hash_base      = test_random();
+    hash_base[2:0] = 3'd0;
+    data_base      = random_block();
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        block_hash[b][p] = virus_hash(hash_base, p, p ? 7 - b : b);
+        block_data[b][p] = block_with_hash(p ? ~data_base : data_base, block_hash[b][p]);
       end
+    end
 
-      // Bundles lag the fill by 32 CUs, one lane for each bank
-      if (cu >= 32) begin
-        for (int n = 0; n < 4; n++) begin
-          item      = new_bundle(cu - 32);
-          item.cu_x = 9'(100 + 2 * ((cu - 32) % 64));
-          item.cu_y = 9'(200 + 2 * (((cu - 32) / 64) % 8));
-          item.cu_w = 4'd2;
-          item.cu_h = 4'd2;
+    // Traffic waits at the inputs while the enable is written, so that the
+    // table is full well before the activity window starts. Inserts
+    // alternate phases, and each bank takes one of each in every sixteen,
+    // so both buckets of every bank fill within 256 cycles.
+    fork
+      set_enable(1'b1);
+      for (int step = 0; step < VIRUS_CUS + VIRUS_LEAD; step++) begin
+        if (step < VIRUS_CUS) begin
+          phase = step % 2;
+          bank  = phase ? 7 - (step / 2) % 8 : (step / 2) % 8;
+          set_geometry(step, VIRUS_CU_X[phase], VIRUS_CU_Y[phase], VIRUS_CU_W[phase], VIRUS_CU_H[phase]);
+          if (step == 0)
+            push_empty_start(0);
+          push_recon_block(step, VIRUS_ENTRY_X[phase], VIRUS_ENTRY_Y[phase], block_data[bank][phase],
+                           block_hash[bank][phase], 1'b1, 1'b1);
+        end
+
+        // One bundle a CU, queued behind the inserts. Tags run from 0 to
+        // 127 in phase 0 and through their complements in phase 1.
+        if (step >= VIRUS_LEAD) begin
+          cu          = step - VIRUS_LEAD;
+          phase       = cu % 2;
+          item        = new_bundle(cu);
+          item.pred_x = 10'(VIRUS_PRED_X[phase]);
+          item.pred_y = 10'(VIRUS_PRED_Y[phase]);
+          item.tag    = phase ? ~{1'b0, 7'(cu / 2)} : {1'b0, 7'(cu / 2)};
+          tag_results[int'(item.tag)] = 0;
           for (int lane = 0; lane < 8; lane++)
-            banks[lane] = lane;
-          for (int lane = 7; lane > 0; lane--) begin
-            other        = test_below(lane + 1);
-            swap         = banks[lane];
-            banks[lane]  = banks[other];
-            banks[other] = swap;
-          end
-          for (int lane = 0; lane < 8; lane++)
-            set_lane(item, lane, pattern_hash[virus[banks[lane]]]);
+            set_lane_at(item, lane, virus_hash(hash_base, phase, lane), VIRUS_LANE_X[phase],
+                        VIRUS_LANE_Y[phase]);
           push_bundle(item);
         end
+        throttle();
       end
-      throttle();
-    end
+    join
     wait_drained(3000, "virus");
   endtask
 

@@ -81,7 +81,7 @@ layout_env = FLOW_DIR='$(CURDIR)/flow' PLATFORM_DIR='$(PLATFORM_DIR)' \
              THREADS='$(THREADS)' TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' MACRO_LEF='$(MACRO_LEF)' \
              SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-             TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIB='$(CURDIR)/$(MACRO_LIB)' \
+             TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIB='$(abspath $(MACRO_LIB))' \
              CELL_GDS='$(CELL_GDS)' \
              DONT_USE='$(DONT_USE)' $(level_env)
 

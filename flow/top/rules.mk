@@ -55,9 +55,9 @@ $(PLACED_VIEWS)/hme_bank.lef $(PLACED_VIEWS)/hme_bank_ss.lib &: $(PLACED_VIEWS)/
 $(TOP)/%: level_env = DESIGN=hme_top SDC_FILE='$(CURDIR)/$(TOP_SDC)' \
                       NETLIST='$(CURDIR)/$(TOP)/synth/hme_top.v' \
                       MACRO_LEF='$(MACRO_LEF) $(CURDIR)/$(BANK_LEF)' \
-                      MACRO_LIB='$(CURDIR)/$(MACRO_LIB) $(CURDIR)/$(BANK_LIB)' \
-                      MEMORY_LIB='$(CURDIR)/$(MACRO_LIB)' \
-                      SLOW_BANK_LIB='$(CURDIR)/$(BANK_LIB)' \
+                      MACRO_LIB='$(abspath $(MACRO_LIB)) $(abspath $(BANK_LIB))' \
+                      MEMORY_LIB='$(abspath $(MACRO_LIB))' \
+                      SLOW_BANK_LIB='$(abspath $(BANK_LIB))' \
                       FAST_BANK_LIB='$(CURDIR)/$(BANK_LIB_FAST)' \
                       BANK_CHAINS='$(CURDIR)/$(BANK_CHAINS)' \
                       BANK_CLOCK='$(CURDIR)/$(BANK_CLOCK)'

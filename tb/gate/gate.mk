@@ -208,7 +208,7 @@ $(GATE)/power_%.vcd: $(GATE_CELLS) $(TOP_STAMP) $(HARNESS_FILES)
 $(GATE)/power_%.rpt: $(GATE)/power_%.vcd scripts/gate_power.tcl $(TOP_SDC)
 	@echo "power: $*"
 	@POWER_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)' \
-	  POWER_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(MACRO_LIB)' POWER_NETLISTS='$(BANK_NETLIST) $(TOP_NETLIST)' \
+	  POWER_LIBS='$(TYPICAL_LIBS) $(abspath $(MACRO_LIB))' POWER_NETLISTS='$(BANK_NETLIST) $(TOP_NETLIST)' \
 	  POWER_SDC='$(TOP_SDC)' POWER_SCOPE=hme_tb/dut POWER_VCD='$<' POWER_REPORT='$@' \
 	  $(PNR) scripts/gate_power.tcl > $(GATE)/power_$*.power.log 2>&1 \
 	  || { tail -5 $(GATE)/power_$*.power.log; rm -f $@; exit 1; }

@@ -143,10 +143,10 @@ cover and the figure each one measured at 0.714 ns.
      - None
      - ``idle_latency`` 15
    * - ``virus``
-     - One insert every cycle into a full bucket of each bank, eight probes every cycle from CUs where every candidate passes the filter, every reference bus bit toggling every cycle
+     - Eight probes and one insert every cycle. Each bank's probes alternate between two buckets with complementary hashes and tags, and between two CUs, lanes and predicted vectors, so that the vectors and costs of every way change almost every bit. Inserts alternate between a block and its inverse, and every reference bus bit toggles every cycle
      - Every result with 16 hits, and the reference bus
      - None
-     - 2,419 cycles
+     - 1,214 cycles
    * - ``random``
      - Uniformly random banks with every lane valid, then random CU sizes and lane valids, gaps on recon and probe, random ``result_ready`` per lane, passing ring packets and a frame change
      - Every result, ring packets in order, and ``random_probe_rate`` over 900 cycles of the first part
@@ -194,7 +194,7 @@ cover and the figure each one measured at 0.714 ns.
      - 16,035 cycles, 120 cases
 
 All twelve runs pass at the default seed and at seeds 2 to 5. The sign-off
-bench check counts 5.3 s of simulation for the twelve together, against a
+bench check counts 4.1 s of simulation for the twelve together, against a
 limit of 40 s. All twelve also pass in the four-state simulator at the
 default seed, and ``core_reset``, ``bist``, ``frame``, ``reset_phase`` and
 ``forward`` pass from a random initial state of the design.

@@ -49,3 +49,4 @@ mutants-top-2,1fb4e4d,hme_top,own,,,,,,,,own mutant check after the late-bundle 
 top-drc1,69de1c0 (layout of top_route_5),hme_top,signoff,,,,,0,,,drc only: PASS in 1386 s; 287 of 1431 windows; 0 markers beyond the stock rules; 332971 stock markers not judged
 top-mutants4,69de1c0,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool row kept
 so1,f54d12b,hme_bank,signoff,,,,,,,,bench coverage and mutants with the bank bench as extra bench: PASS; mutants 30/30 and 20/20 (BIST mutants 96 100 106 109 caught by hme_bank_tb test=bist); lines 98.5% branches 96.9%; 511 s
+gate_checks_3,79444a7 (layout of top_route_5),all,gatesim,,,,,,,,virus with alternating complementary phases: cell power 336.7 against 165.6 mW at TT, ratio 2.033 (was 1.177); scan flush, four-state reset and BIST pass; negative runs fail

@@ -133,10 +133,10 @@ reason = "with WAYS = 16 the 14-bit tag takes hash bits 10 to 23, and bits 24 to
 [power]
 mode     = "func"
 workload = "test=virus"
-# Each bank counts its own sign-off figure at the virus (run hme_bank-full2),
+# Each bank counts its own sign-off figure at the virus (run bank-ir3),
 # so that the top's drop carries the banks' current also where that run's
 # folder is absent.
-macro_mw.hme_bank = 38.37
+macro_mw.hme_bank = 44.90
 
 # ----------------------------------------------------------------------------
 # Power sources of the top

@@ -102,7 +102,8 @@ kept there and in the README.
        the top's analysis feeds each bank there too.
      - Bank IR runs ``hme_bank-ir2`` and ``hme_bank-full`` (0.31% on each
        rail); top runs ``top-ir6`` and ``hme_top-full4`` (1.10% VDD, 1.16%
-       VSS), record ``top_ir_1``
+       VSS), record ``top_ir_1``; with the alternating virus, runs
+       ``bank-ir3`` (0.35%, 0.32%) and ``top-ir7`` (1.32%, 1.18%)
    * - DR-11
      - Hold buffers at the 1,152 macro inputs are missing from the size and
        strip budgets.

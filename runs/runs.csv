@@ -50,3 +50,5 @@ top-drc1,69de1c0 (layout of top_route_5),hme_top,signoff,,,,,0,,,drc only: PASS 
 top-mutants4,69de1c0,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool row kept
 so1,f54d12b,hme_bank,signoff,,,,,,,,bench coverage and mutants with the bank bench as extra bench: PASS; mutants 30/30 and 20/20 (BIST mutants 96 100 106 109 caught by hme_bank_tb test=bist); lines 98.5% branches 96.9%; 511 s
 gate_checks_3,79444a7 (layout of top_route_5),all,gatesim,,,,,,,,virus with alternating complementary phases: cell power 336.7 against 165.6 mW at TT, ratio 2.033 (was 1.177); scan flush, four-state reset and BIST pass; negative runs fail
+bank-ir3,79444a7 (layout of hme_bank-full3),hme_bank,signoff,,,,,,,,power and ir only with the alternating virus: 44.90 mW at TT; drop 0.347% VDD 0.324% VSS (limit 0.6)
+top-ir7,79444a7 with macro_mw.hme_bank 44.90 (layout of top_route_5),hme_top,signoff,,,,,,,,power and ir only with the alternating virus: 435.8 mW at TT; drop 1.324% VDD 1.181% VSS (limit 1.8)

@@ -1551,21 +1551,22 @@ module hme_tb;
 
   // A block whose last four pixels are set so that its CRC-32C is the given
   // hash. Those 32 bits map one to one onto the remainder, so the system is
-  // solved by elimination over their 32 contributions.
+  // solved by elimination over their 32 contributions. The contribution of
+  // a bit is the CRC register shifted from that bit over the bytes that
+  // follow it, which keeps the function small once the simulator inlines it.
   function automatic logic [511:0] block_with_hash(input logic [511:0] base, input logic [31:0] hash);
     logic [31:0]  column [32];
     logic [31:0]  source [32];
     logic [31:0]  swap;
     logic [31:0]  target;
     logic [31:0]  chosen;
-    logic [511:0] unit;
     logic [511:0] block;
     int           pivot;
     for (int i = 0; i < 32; i++) begin
-      unit           = '0;
-      unit[480 + i]  = 1'b1;
-      column[i]      = crc32c_block(unit) ^ crc32c_block('0);
-      source[i]      = 32'd1 << i;
+      column[i] = 32'd1 << (i % 8);
+      for (int step = 0; step < 8 * (4 - i / 8); step++)
+        column[i] = column[i][0] ? (column[i] >> 1) ^ 32'h82F6_3B78 : column[i] >> 1;
+      source[i] = 32'd1 << i;
     end
     for (int j = 0; j < 32; j++) begin
       pivot = -1;
@@ -1991,6 +1992,11 @@ module hme_tb;
   localparam int VIRUS_ENTRY_X[2] = '{232, 261};
   localparam int VIRUS_ENTRY_Y[2] = '{16, 300};
 
+  // A variable rather than a parameter, so that the loop that builds the
+  // blocks is not unrolled into sixteen copies of the CRC solver when the
+  // bench is compiled.
+  int virus_blocks = 16;
+
   // Hash of a lane or block. Phase 1 is the complement of phase 0, so lane
   // l probes bank l in phase 0 and bank 7 - l in phase 1.
   function automatic logic [31:0] virus_hash(input logic [31:0] base, input int phase, input int lane);
@@ -2018,11 +2024,11 @@ module hme_tb;
     hash_base      = test_random();
     hash_base[2:0] = 3'd0;
     data_base      = random_block();
-    for (int b = 0; b < 8; b++) begin
-      for (int p = 0; p < 2; p++) begin
-        block_hash[b][p] = virus_hash(hash_base, p, p ? 7 - b : b);
-        block_data[b][p] = block_with_hash(p ? ~data_base : data_base, block_hash[b][p]);
-      end
+    for (int n = 0; n < virus_blocks; n++) begin
+      bank                    = n / 2;
+      phase                   = n % 2;
+      block_hash[bank][phase] = virus_hash(hash_base, phase, phase ? 7 - bank : bank);
+      block_data[bank][phase] = block_with_hash(phase ? ~data_base : data_base, block_hash[bank][phase]);
     end
 
     // Traffic waits at the inputs while the enable is written, so that the

@@ -52,3 +52,10 @@ so1,f54d12b,hme_bank,signoff,,,,,,,,bench coverage and mutants with the bank ben
 gate_checks_3,79444a7 (layout of top_route_5),all,gatesim,,,,,,,,virus with alternating complementary phases: cell power 336.7 against 165.6 mW at TT, ratio 2.033 (was 1.177); scan flush, four-state reset and BIST pass; negative runs fail
 bank-ir3,79444a7 (layout of hme_bank-full3),hme_bank,signoff,,,,,,,,power and ir only with the alternating virus: 44.90 mW at TT; drop 0.347% VDD 0.324% VSS (limit 0.6)
 top-ir7,79444a7 with macro_mw.hme_bank 44.90 (layout of top_route_5),hme_top,signoff,,,,,,,,power and ir only with the alternating virus: 435.8 mW at TT; drop 1.324% VDD 1.181% VSS (limit 1.8)
+hme_bank-full4,83a9b73 (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with the bank bench and the old virus: SIGNOFF PASS 28 passed
+hme_top-full5,83a9b73 (layout of top_route_5),hme_top,signoff,0.0042,0,0.0002,,0,,,whole run with the old virus: SIGNOFF OPEN 29 passed; mutants open (tool); drc 101 min beside the other checks
+hme_bank-full5,d625316,hme_bank,signoff,,,,,,,,stopped while compiling the bench (380 MB C++ file from the unrolled virus block loop)
+hme_top-full6,d625316,hme_top,signoff,,,,,,,,not started; queued behind hme_bank-full5 and stopped with it
+hme_bank-full6,61f044a (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with the new virus: SIGNOFF FAIL on record alone (bench_cycles 1214 and power_mw 44.904 against the old record)
+hme_top-full7,61f044a,hme_top,signoff,,,,,,,,stopped after ir; would have failed record as hme_bank-full6 did; replaced by hme_top-full8 with --record
+hme_bank-full7,61f044a (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with --record: SIGNOFF PASS 27 passed (record N/A: figures written); mutants 30/30 20/20; IR 0.347%/0.324%; 44.9 mW

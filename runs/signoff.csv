@@ -1,5 +1,5 @@
 name,figure,value
-hme_bank,bench_cycles,2419
+hme_bank,bench_cycles,1214
 hme_bank,bench_idle_latency,15
 hme_bank,bench_insert_rate,1
 hme_bank,bench_probe_rate,8
@@ -12,7 +12,7 @@ hme_bank,exceptions,8
 hme_bank,hold_slack_ns,0.006236
 hme_bank,max_delays_ns,0.714
 hme_bank,period_ns,0.714
-hme_bank,power_mw,38.3718
+hme_bank,power_mw,44.9042
 hme_bank,setup_slack_ns,0.028978
 hme_bank,synth_cells,22695
 hme_bank,timed_endpoints,32886

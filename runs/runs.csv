@@ -59,3 +59,5 @@ hme_top-full6,d625316,hme_top,signoff,,,,,,,,not started; queued behind hme_bank
 hme_bank-full6,61f044a (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with the new virus: SIGNOFF FAIL on record alone (bench_cycles 1214 and power_mw 44.904 against the old record)
 hme_top-full7,61f044a,hme_top,signoff,,,,,,,,stopped after ir; would have failed record as hme_bank-full6 did; replaced by hme_top-full8 with --record
 hme_bank-full7,61f044a (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with --record: SIGNOFF PASS 27 passed (record N/A: figures written); mutants 30/30 20/20; IR 0.347%/0.324%; 44.9 mW
+hme_top-full8,61f044a (layout of top_route_5),hme_top,signoff,0.0042,0,0.0002,,0,,,whole run with --record: SIGNOFF FAIL 27 passed; levels failed on the stale bank folder hme_bank-full6; mutants open (tool); IR 1.324%/1.181% at 435.8 mW; coverage 99.6%/98.6%
+top-levels1,61f044a,hme_top,signoff,,,,,,,,levels only with hme_bank-full6 moved out of the output tree: PASS (hme_bank-full7 says PASS)

@@ -17,7 +17,7 @@ hme_bank,setup_slack_ns,0.028978
 hme_bank,synth_cells,22695
 hme_bank,timed_endpoints,32886
 hme_bank,wire_length_um,209249
-hme_top,bench_cycles,2419
+hme_top,bench_cycles,1214
 hme_top,bench_idle_latency,15
 hme_top,bench_insert_rate,1
 hme_top,bench_probe_rate,8
@@ -30,7 +30,7 @@ hme_top,exceptions,20
 hme_top,hold_slack_ns,0.000248
 hme_top,max_delays_ns,7.714
 hme_top,period_ns,0.714
-hme_top,power_mw,368.153
+hme_top,power_mw,435.778
 hme_top,setup_slack_ns,0.00417
 hme_top,synth_cells,50994
 hme_top,timed_endpoints,74237

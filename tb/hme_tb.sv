@@ -1552,8 +1552,8 @@ module hme_tb;
   // A block whose last four pixels are set so that its CRC-32C is the given
   // hash. Those 32 bits map one to one onto the remainder, so the system is
   // solved by elimination over their 32 contributions. The contribution of
-  // a bit is the CRC register shifted from that bit over the bytes that
-  // follow it, which keeps the function small once the simulator inlines it.
+  // a bit is the CRC register run from that bit over its own byte and the
+  // zero bytes after it, which keeps the function small once inlined.
   function automatic logic [511:0] block_with_hash(input logic [511:0] base, input logic [31:0] hash);
     logic [31:0]  column [32];
     logic [31:0]  source [32];
@@ -1564,8 +1564,8 @@ module hme_tb;
     int           pivot;
     for (int i = 0; i < 32; i++) begin
       column[i] = 32'd1 << (i % 8);
-      for (int step = 0; step < 8 * (4 - i / 8); step++)
-        column[i] = column[i][0] ? (column[i] >> 1) ^ 32'h82F6_3B78 : column[i] >> 1;
+      for (int byte_index = 0; byte_index < 4 - i / 8; byte_index++)
+        column[i] = crc32c_update(column[i], 8'd0);
       source[i] = 32'd1 << i;
     end
     for (int j = 0; j < 32; j++) begin

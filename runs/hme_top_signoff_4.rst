@@ -64,6 +64,10 @@ Runs hme_bank-full7 and hme_top-full8 therefore ran with ``--record``,
 which writes the new figures to ``runs/signoff.csv`` in place of comparing
 them.
 
+Before the whole runs, run so1 (commit f54d12b, bench, coverage and
+mutants of the bank) admitted the bank bench: it caught all four BIST
+mutants that the top bench leaves alive, in 511 s.
+
 Run hme_bank-full7 ended ``SIGNOFF PASS hme_bank: 27 passed`` (record not
 applicable, its 18 figures written). Its mutant check caught 30 of 30 and 20
 of 20 with the bank bench; the top-level bench alone, which binds at a

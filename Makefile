@@ -183,7 +183,7 @@ include tb/mutants/mutants.mk
 # Equivalence and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: equivalence-bank print-lefs ci
+.PHONY: equivalence-bank print-lefs ci signoff
 equivalence-bank: $(BANK)/final/hme_bank.v $(MACRO_LIB)
 	$(call prove_equal,hme_bank,$(BANK)/final/hme_bank.v,$(BUILD)/equivalence/hme_bank,$(SLOW_LIBS) $(MACRO_LIB),$(BANK_RTL))
 
@@ -192,3 +192,7 @@ print-lefs:
 
 ci:
 	bash scripts/ci.sh
+
+# Release run: both levels to GDS, the sign-off command on each, own checks
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,38 @@
+# ============================================================================
+# listed.sh   Own checks whose misses signoff/pending may list
+# ============================================================================
+
+# The top's own mutant check passes, or fails only on survivors that
+# signoff/pending lists under top_mutants.
+mutants_listed() {
+    local report=build/mutants-top/report.txt
+    make mutants-top
+    [ -s "$report" ] || { echo "no report $report"; return 1; }
+    local verdict
+    verdict=$(tail -1 "$report")
+    echo "$verdict"
+    case "$verdict" in
+        "MUTANTS PASS "*) return 0 ;;
+        "MUTANTS FAIL "*", 0 could not run")
+            grep -qE "^top_mutants " signoff/pending || { echo "survivors not in signoff/pending"; return 1; }
+            echo "survivors listed in signoff/pending" ;;
+        *) return 1 ;;
+    esac
+}
+
+# Flat timing passes, or fails only on the setup or hold of all paths,
+# with every path between registers met, while signoff/pending lists the
+# ports' flat figures under flat_port_paths. Skew never passes this way.
+flat_listed() {
+    local summary=build/flat/flat_timing.summary
+    make flat-top && return 0
+    [ -s "$summary" ] || { echo "no summary $summary"; return 1; }
+    if grep -E "^FAIL" "$summary" | grep -vqE "^FAIL  (setup|hold) "; then
+        echo "a failure other than setup or hold"
+        return 1
+    fi
+    awk '$1 ~ /^(func|shift)$/ && ($7 < 0 || $9 < 0) { bad = 1 } END { exit bad }' "$summary" \
+        || { echo "a path between registers misses"; return 1; }
+    grep -qE "^flat_port_paths " signoff/pending || { echo "port paths not in signoff/pending"; return 1; }
+    echo "setup or hold of port paths fails, listed in signoff/pending"
+}

@@ -61,3 +61,6 @@ hme_top-full7,61f044a,hme_top,signoff,,,,,,,,stopped after ir; would have failed
 hme_bank-full7,61f044a (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with --record: SIGNOFF PASS 27 passed (record N/A: figures written); mutants 30/30 20/20; IR 0.347%/0.324%; 44.9 mW
 hme_top-full8,61f044a (layout of top_route_5),hme_top,signoff,0.0042,0,0.0002,,0,,,whole run with --record: SIGNOFF FAIL 27 passed; levels failed on the stale bank folder hme_bank-full6; mutants open (tool); IR 1.324%/1.181% at 435.8 mW; coverage 99.6%/98.6%
 top-levels1,61f044a,hme_top,signoff,,,,,,,,levels only with hme_bank-full6 moved out of the output tree: PASS (hme_bank-full7 says PASS)
+hme_bank-full8,dac3070 (layout of top_route_5),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run without --record: SIGNOFF PASS 28 passed (record compared and passed)
+hme_release_1/hme_bank,0aec485 (clean rebuild),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,make signoff in a fresh clone: SIGNOFF PASS 27 passed (record N/A; runs/signoff.csv unchanged); layout byte-identical to top_route_5
+hme_release_1/hme_top,0aec485 (clean rebuild),hme_top,signoff,0.0042,0,0.0002,,0,50994,,make signoff: SIGNOFF OPEN 28 passed incl. levels and drc; open: mutants (tool); own checks: gate PASS; mutants_top and flat_timing OPEN (listed); RELEASE OPEN

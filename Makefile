@@ -178,6 +178,7 @@ include flow/top/rules.mk
 include model/model.mk
 include tb/gate/gate.mk
 include tb/mutants/mutants.mk
+include tb/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and checks

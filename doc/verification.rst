@@ -368,6 +368,23 @@ Top modules 14 of 16  ``seq_probe_bist``: BIST is accepted only while the engine
                       module, so a reversal of the groups cancels at the ports
 =========== ========= ===============================================================
 
+The first survivor is proved equivalent at the ports. ``make
+prove-bist-enable`` proves by k-induction, from a core reset with every
+input of ``hme_core_control`` free, that ``status_enabled`` is never set
+together with ``status_bist_running`` or ``status_idle``. The top wires these
+two registers to the sequencer's ``enable_applied`` and ``bist_running``, so
+the term that the mutant drops from ``probe_allowed`` is redundant in every
+state reached after a reset. The snapshot registers behind the block's clock
+gate are left free in this proof, because neither property reads them. The
+negative run ``make prove-bist-enable-negative`` lets the enable change
+while BIST runs, and the solver finds a trace that breaks the property. The
+equivalence checker, given the mutant's RTL against the top's synthesized
+netlist (mode replace, and mode reset with 8 reset cycles), ended without
+an answer after 11 minutes each, which is why the property is proved with
+the open formal tools instead. The second survivor has no proof; two
+reversals of the groups in a row give the original order, by reading of
+``hme_ref_pipe``, and the checker gave no answer for it either.
+
 The mutant ``seq_front_priority`` (the last block's dispatch loses to a
 bundle's front load in the same cycle) survived until the late-bundle sweep
 of ``core_reset`` was added. At a delay of 0 cycles the front stays at the

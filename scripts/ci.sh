@@ -106,6 +106,8 @@ step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS b
 step gate_checks make scan-flush reset-x bist-gate
 step mutants_top mutants_listed
 step mutants_top_negative make mutants-top-negative
+step prove_bist_enable make prove-bist-enable
+step prove_bist_enable_negative make prove-bist-enable-negative
 step flat_timing flat_listed
 step figures make figures
 

@@ -79,6 +79,7 @@ level hme_top
 # ----------------------------------------------------------------------------
 step gate_checks make gate-checks
 step mutants_top mutants_listed
+step prove_bist_enable make prove-bist-enable
 step flat_timing flat_listed
 step figures make figures
 step equivalence_bank make equivalence-bank

@@ -381,9 +381,19 @@ while BIST runs, and the solver finds a trace that breaks the property. The
 equivalence checker, given the mutant's RTL against the top's synthesized
 netlist (mode replace, and mode reset with 8 reset cycles), ended without
 an answer after 11 minutes each, which is why the property is proved with
-the open formal tools instead. The second survivor has no proof; two
-reversals of the groups in a row give the original order, by reading of
-``hme_ref_pipe``, and the checker gave no answer for it either.
+the open formal tools instead. The checker gave no answer for the second
+survivor either.
+
+The second survivor is proved equivalent at the reference bus's output.
+``make prove-ref-order`` builds two plain stages and two stages with the
+mutant's reversal (taken from the mutant table), drives both chains from one
+input, and proves by k-induction from a reset that every group of the
+output agrees whenever the output is valid. The clock gates are modeled as
+latch-based gates, the clock toggles at every step of the proof, and inputs
+change only at its rising edge. Data without valid is not compared, because
+the stages' data registers have no reset. The negative run ``make
+prove-ref-order-negative`` reverses the first stage alone, and the solver
+finds a trace with the groups out of order.
 
 The mutant ``seq_front_priority`` (the last block's dispatch loses to a
 bundle's front load in the same cycle) survived until the late-bundle sweep

@@ -108,6 +108,8 @@ step mutants_top mutants_listed
 step mutants_top_negative make mutants-top-negative
 step prove_bist_enable make prove-bist-enable
 step prove_bist_enable_negative make prove-bist-enable-negative
+step prove_ref_order make prove-ref-order
+step prove_ref_order_negative make prove-ref-order-negative
 step flat_timing flat_listed
 step figures make figures
 

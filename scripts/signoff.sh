@@ -80,6 +80,7 @@ level hme_top
 step gate_checks make gate-checks
 step mutants_top mutants_listed
 step prove_bist_enable make prove-bist-enable
+step prove_ref_order make prove-ref-order
 step flat_timing flat_listed
 step figures make figures
 step equivalence_bank make equivalence-bank

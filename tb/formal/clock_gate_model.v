@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_gate_model.v   Latch-based clock gate for property proofs
+// ============================================================================
+
+module hme_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    reg enable_latched;
+
+    always @(*)
+        if (!clk)
+            enable_latched = enable | test_enable;
+
+    assign gated_clk = clk & enable_latched;
+
+endmodule

@@ -65,6 +65,6 @@ The top's mutant check failed as before, with signoff 1.6d::
 
 The design is not signed off, because the top's verdict is OPEN. The three
 open steps are the items of ``signoff/pending``. DRC ran on the 287
-windows that the command draws, not on the whole die. The proof ``make
-prove-bist-enable`` joined the release run after this run, at the next
-commit, and was not part of it.
+windows that the command draws, not on the whole die. The proofs ``make
+prove-bist-enable`` and ``make prove-ref-order`` joined the release run
+after this run, at commits 245faa2 and 30d79b2, and were not part of it.

@@ -371,8 +371,8 @@ Top modules 14 of 16  ``seq_probe_bist``: BIST is accepted only while the engine
 The first survivor is proved equivalent at the ports. ``make
 prove-bist-enable`` proves by k-induction, from a core reset with every
 input of ``hme_core_control`` free, that ``status_enabled`` is never set
-together with ``status_bist_running`` or ``status_idle``. The top wires these
-two registers to the sequencer's ``enable_applied`` and ``bist_running``, so
+together with ``status_bist_running`` or ``status_idle``. The top wires the
+first two to the sequencer's ``enable_applied`` and ``bist_running``, so
 the term that the mutant drops from ``probe_allowed`` is redundant in every
 state reached after a reset. The snapshot registers behind the block's clock
 gate are left free in this proof, because neither property reads them. The

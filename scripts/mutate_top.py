@@ -92,6 +92,13 @@ def read_table(path, design_files):
 # ----------------------------------------------------------------------------
 # Copy of the RTL with one change
 # ----------------------------------------------------------------------------
+def mutated_text(text, mutant):
+    count = text.count(mutant["original"])
+    if count != 1:
+        raise CheckError(f"the original text occurs {count} times in {mutant['file']}, once expected")
+    return text.replace(mutant["original"], mutant["replacement"])
+
+
 def make_copy(folder, mutant):
     if folder.exists():
         shutil.rmtree(folder)
@@ -99,11 +106,17 @@ def make_copy(folder, mutant):
     if mutant is None:
         return
     target = folder / mutant["file"]
-    text = target.read_text()
-    count = text.count(mutant["original"])
-    if count != 1:
-        raise CheckError(f"the original text occurs {count} times in {mutant['file']}, once expected")
-    target.write_text(text.replace(mutant["original"], mutant["replacement"]))
+    target.write_text(mutated_text(target.read_text(), mutant))
+
+
+# One mutated file on standard output, for the proofs behind survivors
+def print_mutant(table, name):
+    _, design_files = bench_runs()
+    for mutant in read_table(ROOT / table, design_files):
+        if mutant["name"] == name:
+            sys.stdout.write(mutated_text((ROOT / mutant["file"]).read_text(), mutant))
+            return 0
+    raise CheckError(f"{table} lists no mutant {name}")
 
 
 # ----------------------------------------------------------------------------
@@ -190,7 +203,15 @@ def main():
                         help="run the unmutated RTL as the only mutant, which must survive")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one bench run")
+    parser.add_argument("--print-mutant", metavar="NAME",
+                        help="write the mutated file of one mutant to standard output, and run nothing")
     args = parser.parse_args()
+
+    if args.print_mutant:
+        try:
+            return print_mutant(args.table, args.print_mutant)
+        except (CheckError, OSError, KeyError, ValueError) as error:
+            sys.exit(f"mutate_top.py: {error}")
 
     os.chdir(ROOT)
     out = pathlib.Path(args.out)

@@ -64,3 +64,7 @@ top-levels1,61f044a,hme_top,signoff,,,,,,,,levels only with hme_bank-full6 moved
 hme_bank-full8,dac3070 (layout of top_route_5),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run without --record: SIGNOFF PASS 28 passed (record compared and passed)
 hme_release_1/hme_bank,0aec485 (clean rebuild),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,make signoff in a fresh clone: SIGNOFF PASS 27 passed (record N/A; runs/signoff.csv unchanged); layout byte-identical to top_route_5
 hme_release_1/hme_top,0aec485 (clean rebuild),hme_top,signoff,0.0042,0,0.0002,,0,50994,,make signoff: SIGNOFF OPEN 28 passed incl. levels and drc; open: mutants (tool); own checks: gate PASS; mutants_top and flat_timing OPEN (listed); RELEASE OPEN
+mutant-equiv-1,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,ref_group_order mutant RTL against the top's synthesized netlist (banks as boxes) in mode replace: no answer after 662 s; not scripted; led to make prove-ref-order
+mutant-equiv-2,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,ref_group_order as mutant-equiv-1 in mode reset with 8 reset cycles: no answer after 668 s
+mutant-equiv-3,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,seq_probe_bist mutant RTL against the top's synthesized netlist in mode replace: no answer after 657 s; led to make prove-bist-enable
+mutant-equiv-4,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,seq_probe_bist as mutant-equiv-3 in mode reset with 8 reset cycles: no answer after 663 s

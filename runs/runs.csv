@@ -41,7 +41,7 @@ top-slack7,b9ded09 working tree (three-stage port ECO),hme_top,signoff,-0.0313,,
 top_route_4,b9ded09,hme_top,final,0.0020,0.000,0.0016,0,0,77954,12596.9,port ECO at each corner alone and threshold swaps across both (12 cells); slow corner alone +1.4 ps and fast corner hold +2.4 ps; final report reads constraints on extracted wires
 hme_bank-full3,5a66c1e,hme_bank,signoff,0.0290,0.000,0.0062,,,22695,,whole run of the rebuilt bank: SIGNOFF PASS; same figures as hme_bank-full2 (38.37 mW)
 hme_top-full3,5a66c1e (layout of top_route_4),hme_top,signoff,,,-0.0064,,,,,stopped in DRC after 71 of 287 windows; every other check passed but slack (hold at FF -6.4 ps on 7 reference-bus input ends) and mutants (tool); IR passed
-top_route_5,c05e400,hme_top,final,0.0039,0.000,0.0093,0,0,77962,,balance stage with drive changes and hold buffers (38 changes, 5 swaps after the route); figures of each corner alone; flat registers +25.6/+7.8 ps, flat port setup -7.4 ps (recon_ready)
+top_route_5,c05e400,hme_top,final,0.0039,0.000,0.0093,0,0,77962,,"balance stage with drive changes and hold buffers (38 changes, 5 swaps after the route); figures of each corner alone; flat registers +25.6/+7.8 ps, flat port setup -7.4 ps (recon_ready)"
 gate_checks_2,c05e400 (layout of top_route_5),all,gatesim,,,,,,,,scan flush of 2 + 17 chains passes; four-state reset passes at both levels; BIST on the final netlist passes; virus to workload cell power 1.177 at TT (194.9 against 165.6 mW)
 top-mutants3,df3f8fe,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator again (BLKANDNBLK); tool row kept
 mutants-top-1,52e23eb,hme_top,own,,,,,,,,own mutant check of the top's modules: 13 of 16 killed in 40 s; seq_probe_bist and ref_group_order cannot show at the ports; seq_front_priority a bench gap
@@ -49,7 +49,7 @@ mutants-top-2,1fb4e4d,hme_top,own,,,,,,,,own mutant check after the late-bundle 
 top-drc1,69de1c0 (layout of top_route_5),hme_top,signoff,,,,,0,,,drc only: PASS in 1386 s; 287 of 1431 windows; 0 markers beyond the stock rules; 332971 stock markers not judged
 top-mutants4,69de1c0,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator (BLKANDNBLK); tool row kept
 so1,f54d12b,hme_bank,signoff,,,,,,,,bench coverage and mutants with the bank bench as extra bench: PASS; mutants 30/30 and 20/20 (BIST mutants 96 100 106 109 caught by hme_bank_tb test=bist); lines 98.5% branches 96.9%; 511 s
-gate_checks_3,79444a7 (layout of top_route_5),all,gatesim,,,,,,,,virus with alternating complementary phases: cell power 336.7 against 165.6 mW at TT, ratio 2.033 (was 1.177); scan flush, four-state reset and BIST pass; negative runs fail
+gate_checks_3,79444a7 (layout of top_route_5),all,gatesim,,,,,,,,"virus with alternating complementary phases: cell power 336.7 against 165.6 mW at TT, ratio 2.033 (was 1.177); scan flush, four-state reset and BIST pass; negative runs fail"
 bank-ir3,79444a7 (layout of hme_bank-full3),hme_bank,signoff,,,,,,,,power and ir only with the alternating virus: 44.90 mW at TT; drop 0.347% VDD 0.324% VSS (limit 0.6)
 top-ir7,79444a7 with macro_mw.hme_bank 44.90 (layout of top_route_5),hme_top,signoff,,,,,,,,power and ir only with the alternating virus: 435.8 mW at TT; drop 1.324% VDD 1.181% VSS (limit 1.8)
 hme_bank-full4,83a9b73 (layout of hme_bank-full3),hme_bank,signoff,0.0290,0,0.0062,,0,,,whole run with the bank bench and the old virus: SIGNOFF PASS 28 passed

@@ -4,7 +4,8 @@
 
 module hme_sequencer #(
     parameter TAG_BITS    = 14,
-    parameter QUEUE_DEPTH = 8
+    parameter QUEUE_DEPTH = 8,
+    parameter HOLD_DEPTH  = 8
 ) (
     input  wire                      clk,
     input  wire                      reset_n,
@@ -190,7 +191,7 @@ module hme_sequencer #(
     endfunction
 
     // ========================================================================
-    // Probe input register with skid
+    // Probe port
     // ========================================================================
 
     wire [8*HASH_BITS-1:0] port_hash;
@@ -206,14 +207,17 @@ module hme_sequencer #(
                                           probe_cu_h, probe_cu_w, probe_cu_y, probe_cu_x, probe_cu,
                                           probe_y, probe_x, port_hash, probe_lane_valid};
 
-    reg                    skid_valid;
-    reg  [BUNDLE_BITS-1:0] skid_bundle;
     reg                    input_valid;
     reg  [BUNDLE_BITS-1:0] input_bundle;
     reg                    stage_valid;
     reg  [BUNDLE_BITS-1:0] stage_bundle;
 
-    wire probe_allowed = enable_applied & ~bist_running & ~skid_valid;
+    // Hold queue entries 0 to n-1 are occupied, oldest at entry 0
+    wire [HOLD_DEPTH-1:0]  hold_valid;
+    wire [HOLD_DEPTH:0]    hold_above = {1'b0, hold_valid};
+    wire [HOLD_DEPTH:0]    hold_below = {hold_valid, 1'b1};
+
+    wire probe_allowed = enable_applied & ~bist_running & ~hold_valid[HOLD_DEPTH-1];
 
     assign probe_ready = gate_reset_n & probe_allowed;
 
@@ -223,34 +227,92 @@ module hme_sequencer #(
     wire stage_take    = ~stage_valid | release_bundle;
     wire input_advance = input_valid & stage_take;
     wire input_take    = ~input_valid | input_advance;
-    wire skid_load     = offered & ~input_take;
-    wire input_load    = input_take & (skid_valid | offered);
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            skid_valid <= 1'b0;
-        else if (input_take)
-            skid_valid <= 1'b0;
-        else if (accept)
-            skid_valid <= 1'b1;
-    end
+    wire hold_pop      = input_take & hold_valid[0];
+    wire hold_offered  = offered & (hold_valid[0] | ~input_take);
+    wire hold_accept   = accept & (hold_valid[0] | ~input_take);
+    wire input_load    = input_take & (hold_valid[0] | offered);
 
     always @(posedge clk) begin
         if (!reset_n)
             input_valid <= 1'b0;
         else if (input_take)
-            input_valid <= skid_valid | accept;
+            input_valid <= hold_valid[0] | accept;
     end
 
-    wire skid_clk;
-    wire input_clk;
+    // ========================================================================
+    // Hold queue
+    // ========================================================================
 
-    hme_clock_gate u_skid_clock_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (test_mode),
-        .gated_clk   (skid_clk)
-    );
+    // Bundles that the input register cannot take wait here, so that mode
+    // decision can offer the bundles of the next CU while the blocks of
+    // this one are inserted. The input register reads entry 0 only, and
+    // every entry moves down one place when it does. A bundle offered
+    // enters the first free entry after the move.
+    wire [BUNDLE_BITS*(HOLD_DEPTH+1)-1:0] hold_bundles;
+    wire [HOLD_DEPTH-1:0]                 hold_write;
+    wire [HOLD_DEPTH-1:0]                 hold_clk;
+
+    assign hold_bundles[BUNDLE_BITS*HOLD_DEPTH +: BUNDLE_BITS] = port_bundle;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < HOLD_DEPTH; entry = entry + 1) begin : gen_hold
+            wire free_after_pop  = hold_valid[entry] & ~hold_above[entry+1];
+            wire free_no_pop     = ~hold_valid[entry] & hold_below[entry];
+            wire free_here       = hold_pop ? free_after_pop : free_no_pop;
+            wire moves_down      = hold_pop & hold_above[entry+1];
+
+            assign hold_write[entry] = hold_accept & free_here;
+
+            reg occupied;
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    occupied <= 1'b0;
+                else if (hold_pop)
+                    occupied <= hold_above[entry+1] | hold_write[entry];
+                else
+                    occupied <= occupied | hold_write[entry];
+            end
+
+            assign hold_valid[entry] = occupied;
+
+            hme_clock_gate u_entry_clock_gate (
+                .clk         (clk),
+                .enable      (moves_down | (hold_offered & free_here)),
+                .test_enable (test_mode),
+                .gated_clk   (hold_clk[entry])
+            );
+
+            reg  [BUNDLE_BITS-1:0] bundle;
+
+            always @(posedge hold_clk[entry]) begin
+                bundle <= hold_above[entry+1] ? hold_bundles[BUNDLE_BITS*(entry+1) +: BUNDLE_BITS] : port_bundle;
+            end
+
+            assign hold_bundles[BUNDLE_BITS*entry +: BUNDLE_BITS] = bundle;
+        end
+    endgenerate
+
+    // Entry 0 also holds the lane decode of its bundle
+    wire [BUNDLE_BITS-1:0] next_bundle     = hold_bundles[BUNDLE_BITS +: BUNDLE_BITS];
+    wire [7:0]             next_lane_valid = next_bundle[7:0];
+    wire [8*HASH_BITS-1:0] next_hash       = next_bundle[8 +: 8*HASH_BITS];
+    wire [BUNDLE_BITS-1:0] head_bundle     = hold_bundles[0 +: BUNDLE_BITS];
+
+    reg  [63:0] head_lane_banks;
+    reg  [27:0] head_lane_pairs;
+
+    always @(posedge hold_clk[0]) begin
+        head_lane_banks <= hold_above[1] ? lane_banks(next_lane_valid, next_hash) : lane_banks(probe_lane_valid, port_hash);
+        head_lane_pairs <= hold_above[1] ? lane_pairs(next_lane_valid, next_hash) : lane_pairs(probe_lane_valid, port_hash);
+    end
+
+    // ========================================================================
+    // Input register
+    // ========================================================================
+
+    wire input_clk;
 
     hme_clock_gate u_input_clock_gate (
         .clk         (clk),
@@ -259,29 +321,18 @@ module hme_sequencer #(
         .gated_clk   (input_clk)
     );
 
-    always @(posedge skid_clk) begin
-        skid_bundle <= port_bundle;
-    end
-
     // Only the bank of each lane and the pairs of lanes that share a bank
     // are decoded behind the port. The input register holds the banks
     // twice, one copy for the credit test and one for the pointers.
-    reg  [63:0] skid_lane_banks;
-    reg  [27:0] skid_lane_pairs;
     reg  [63:0] input_lane_banks;
     reg  [63:0] input_count_banks;
     reg  [27:0] input_lane_pairs;
 
-    always @(posedge skid_clk) begin
-        skid_lane_banks <= lane_banks(probe_lane_valid, port_hash);
-        skid_lane_pairs <= lane_pairs(probe_lane_valid, port_hash);
-    end
-
     always @(posedge input_clk) begin
-        input_bundle      <= skid_valid ? skid_bundle : port_bundle;
-        input_lane_banks  <= skid_valid ? skid_lane_banks : lane_banks(probe_lane_valid, port_hash);
-        input_count_banks <= skid_valid ? skid_lane_banks : lane_banks(probe_lane_valid, port_hash);
-        input_lane_pairs  <= skid_valid ? skid_lane_pairs : lane_pairs(probe_lane_valid, port_hash);
+        input_bundle      <= hold_valid[0] ? head_bundle : port_bundle;
+        input_lane_banks  <= hold_valid[0] ? head_lane_banks : lane_banks(probe_lane_valid, port_hash);
+        input_count_banks <= hold_valid[0] ? head_lane_banks : lane_banks(probe_lane_valid, port_hash);
+        input_lane_pairs  <= hold_valid[0] ? head_lane_pairs : lane_pairs(probe_lane_valid, port_hash);
     end
 
     integer bank;
@@ -666,8 +717,8 @@ module hme_sequencer #(
         end
     end
 
-    assign recon_open = ~bist_running & (enable_applied | skid_valid | input_valid | stage_valid);
+    assign recon_open = ~bist_running & (enable_applied | hold_valid[0] | input_valid | stage_valid);
 
-    assign busy = skid_valid | input_valid | stage_valid | results_outstanding | clear_request | barrier_go;
+    assign busy = hold_valid[0] | input_valid | stage_valid | results_outstanding | clear_request | barrier_go;
 
 endmodule

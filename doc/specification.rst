@@ -251,17 +251,18 @@ bucket per cycle, so its load must stay at or below one probe per cycle.
 
 Throughput is eight probes per cycle, with one insert per cycle at the same
 time, when the hashes are evenly spread and the front is ahead of the probes.
-The bundles of a CU wait for the last block of the CU before it, and its own
-blocks may follow only its bundles, so probes and inserts overlap only if the
-bundles of the next CU can be accepted while they wait. A hold queue of eight
-bundles ahead of the sequencer's input register and stage holds up to ten
-bundles that wait for release. It sustains both rates while a CU has at most
-as many bundles as blocks and no more than four bundles. Larger CUs are
-accepted at a lower rate.
 Evenly spread means that every bank receives the same number of probes in
 every window of four bundles. Under uniformly random hashes each bank's load
 is exactly one, so no finite queue reaches eight. That rate is measured and
 reported, and is not a target.
+
+The bundles of a CU wait for the last block of the CU before it, and its own
+blocks may follow only its bundles, so probes and inserts overlap only if the
+bundles of the next CU can be accepted while they wait. A hold queue of eight
+bundles ahead of the sequencer's input register and stage holds up to ten
+bundles that wait for release. It sustains both rates for CUs of four
+bundles and four blocks. The overlap shrinks for larger CUs, whose bundles
+the queue cannot all hold while the front waits.
 
 6 Matching, filter and cost
 ===========================

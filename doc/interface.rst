@@ -103,9 +103,10 @@ Port                  Dir   Width Function
 A bundle with ``probe_start`` set may have no valid lane, and it is still
 accepted and takes part in the frame barrier.
 
-The engine holds up to ten accepted bundles that have not yet been released
-to the banks (section 4.1). While the engine is enabled, no BIST runs and the
-core is out of reset, ``probe_ready`` is 0 exactly while ten are held. Mode
+The engine holds up to eight accepted bundles that have not yet been
+released to the banks (section 4.1). While the engine is enabled, no BIST
+runs and the core is out of reset, ``probe_ready`` is 0 exactly while eight
+are held. Mode
 decision can therefore offer the bundles of the next CUs while the blocks of
 the current CU are inserted.
 

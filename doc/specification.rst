@@ -258,8 +258,8 @@ reported, and is not a target.
 
 The bundles of a CU wait for the last block of the CU before it, and its own
 blocks may follow only its bundles, so probes and inserts overlap only if the
-bundles of the next CU can be accepted while they wait. A hold queue of eight
-bundles ahead of the sequencer's input register and stage holds up to ten
+bundles of the next CU can be accepted while they wait. A hold queue of six
+bundles ahead of the sequencer's input register and stage holds up to eight
 bundles that wait for release. It sustains both rates for CUs of four
 bundles and four blocks. The overlap shrinks for larger CUs, whose bundles
 the queue cannot all hold while the front waits.

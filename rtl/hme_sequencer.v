@@ -5,7 +5,7 @@
 module hme_sequencer #(
     parameter TAG_BITS    = 14,
     parameter QUEUE_DEPTH = 8,
-    parameter HOLD_DEPTH  = 8
+    parameter HOLD_DEPTH  = 6
 ) (
     input  wire                      clk,
     input  wire                      reset_n,
@@ -212,10 +212,10 @@ module hme_sequencer #(
     reg                    stage_valid;
     reg  [BUNDLE_BITS-1:0] stage_bundle;
 
-    // Hold queue entries 0 to n-1 are occupied, oldest at entry 0
-    wire [HOLD_DEPTH-1:0]  hold_valid;
-    wire [HOLD_DEPTH:0]    hold_above = {1'b0, hold_valid};
-    wire [HOLD_DEPTH:0]    hold_below = {hold_valid, 1'b1};
+    integer index;
+
+    // Bit k of the hold count is set while more than k bundles are held
+    reg  [HOLD_DEPTH-1:0]  hold_valid;
 
     wire probe_allowed = enable_applied & ~bist_running & ~hold_valid[HOLD_DEPTH-1];
 
@@ -228,8 +228,8 @@ module hme_sequencer #(
     wire input_advance = input_valid & stage_take;
     wire input_take    = ~input_valid | input_advance;
     wire hold_pop      = input_take & hold_valid[0];
-    wire hold_offered  = offered & (hold_valid[0] | ~input_take);
-    wire hold_accept   = accept & (hold_valid[0] | ~input_take);
+    wire hold_open     = probe_allowed & (hold_valid[0] | ~input_take);
+    wire hold_push     = accept & (hold_valid[0] | ~input_take);
     wire input_load    = input_take & (hold_valid[0] | offered);
 
     always @(posedge clk) begin
@@ -245,68 +245,64 @@ module hme_sequencer #(
 
     // Bundles that the input register cannot take wait here, so that mode
     // decision can offer the bundles of the next CU while the blocks of
-    // this one are inserted. The input register reads entry 0 only, and
-    // every entry moves down one place when it does. A bundle offered
-    // enters the first free entry after the move.
-    wire [BUNDLE_BITS*(HOLD_DEPTH+1)-1:0] hold_bundles;
-    wire [HOLD_DEPTH-1:0]                 hold_write;
-    wire [HOLD_DEPTH-1:0]                 hold_clk;
+    // this one are inserted. The entry at the write slot loads the port
+    // whenever the queue is open, whether or not a bundle is offered, which
+    // keeps probe_valid off the clock gates.
+    reg  [HOLD_DEPTH-1:0]  write_slot;
+    reg  [HOLD_DEPTH-1:0]  read_slot;
 
-    assign hold_bundles[BUNDLE_BITS*HOLD_DEPTH +: BUNDLE_BITS] = port_bundle;
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            hold_valid <= {HOLD_DEPTH{1'b0}};
+            write_slot <= {{HOLD_DEPTH-1{1'b0}}, 1'b1};
+            read_slot  <= {{HOLD_DEPTH-1{1'b0}}, 1'b1};
+        end else begin
+            if (hold_push & ~hold_pop)
+                hold_valid <= {hold_valid[HOLD_DEPTH-2:0], 1'b1};
+            else if (hold_pop & ~hold_push)
+                hold_valid <= {1'b0, hold_valid[HOLD_DEPTH-1:1]};
+            if (hold_push)
+                write_slot <= {write_slot[HOLD_DEPTH-2:0], write_slot[HOLD_DEPTH-1]};
+            if (hold_pop)
+                read_slot <= {read_slot[HOLD_DEPTH-2:0], read_slot[HOLD_DEPTH-1]};
+        end
+    end
+
+    wire [BUNDLE_BITS*HOLD_DEPTH-1:0] hold_bundles;
 
     genvar entry;
     generate
         for (entry = 0; entry < HOLD_DEPTH; entry = entry + 1) begin : gen_hold
-            wire free_after_pop  = hold_valid[entry] & ~hold_above[entry+1];
-            wire free_no_pop     = ~hold_valid[entry] & hold_below[entry];
-            wire free_here       = hold_pop ? free_after_pop : free_no_pop;
-            wire moves_down      = hold_pop & hold_above[entry+1];
-
-            assign hold_write[entry] = hold_accept & free_here;
-
-            reg occupied;
-
-            always @(posedge clk) begin
-                if (!reset_n)
-                    occupied <= 1'b0;
-                else if (hold_pop)
-                    occupied <= hold_above[entry+1] | hold_write[entry];
-                else
-                    occupied <= occupied | hold_write[entry];
-            end
-
-            assign hold_valid[entry] = occupied;
+            wire entry_clk;
 
             hme_clock_gate u_entry_clock_gate (
                 .clk         (clk),
-                .enable      (moves_down | (hold_offered & free_here)),
+                .enable      (hold_open & write_slot[entry]),
                 .test_enable (test_mode),
-                .gated_clk   (hold_clk[entry])
+                .gated_clk   (entry_clk)
             );
 
             reg  [BUNDLE_BITS-1:0] bundle;
 
-            always @(posedge hold_clk[entry]) begin
-                bundle <= hold_above[entry+1] ? hold_bundles[BUNDLE_BITS*(entry+1) +: BUNDLE_BITS] : port_bundle;
+            always @(posedge entry_clk) begin
+                bundle <= port_bundle;
             end
 
             assign hold_bundles[BUNDLE_BITS*entry +: BUNDLE_BITS] = bundle;
         end
     endgenerate
 
-    // Entry 0 also holds the lane decode of its bundle
-    wire [BUNDLE_BITS-1:0] next_bundle     = hold_bundles[BUNDLE_BITS +: BUNDLE_BITS];
-    wire [7:0]             next_lane_valid = next_bundle[7:0];
-    wire [8*HASH_BITS-1:0] next_hash       = next_bundle[8 +: 8*HASH_BITS];
-    wire [BUNDLE_BITS-1:0] head_bundle     = hold_bundles[0 +: BUNDLE_BITS];
+    // Head of the queue
+    reg  [BUNDLE_BITS-1:0] head_bundle;
 
-    reg  [63:0] head_lane_banks;
-    reg  [27:0] head_lane_pairs;
-
-    always @(posedge hold_clk[0]) begin
-        head_lane_banks <= hold_above[1] ? lane_banks(next_lane_valid, next_hash) : lane_banks(probe_lane_valid, port_hash);
-        head_lane_pairs <= hold_above[1] ? lane_pairs(next_lane_valid, next_hash) : lane_pairs(probe_lane_valid, port_hash);
+    always @* begin
+        head_bundle = {BUNDLE_BITS{1'b0}};
+        for (index = 0; index < HOLD_DEPTH; index = index + 1)
+            head_bundle = head_bundle | ({BUNDLE_BITS{read_slot[index]}} & hold_bundles[BUNDLE_BITS*index +: BUNDLE_BITS]);
     end
+
+    wire [7:0]             head_lane_valid = head_bundle[7:0];
+    wire [8*HASH_BITS-1:0] head_hash       = head_bundle[8 +: 8*HASH_BITS];
 
     // ========================================================================
     // Input register
@@ -322,21 +318,20 @@ module hme_sequencer #(
     );
 
     // Only the bank of each lane and the pairs of lanes that share a bank
-    // are decoded behind the port. The input register holds the banks
-    // twice, one copy for the credit test and one for the pointers.
+    // are decoded ahead of the input register. It holds the banks twice, one
+    // copy for the credit test and one for the pointers.
     reg  [63:0] input_lane_banks;
     reg  [63:0] input_count_banks;
     reg  [27:0] input_lane_pairs;
 
     always @(posedge input_clk) begin
         input_bundle      <= hold_valid[0] ? head_bundle : port_bundle;
-        input_lane_banks  <= hold_valid[0] ? head_lane_banks : lane_banks(probe_lane_valid, port_hash);
-        input_count_banks <= hold_valid[0] ? head_lane_banks : lane_banks(probe_lane_valid, port_hash);
-        input_lane_pairs  <= hold_valid[0] ? head_lane_pairs : lane_pairs(probe_lane_valid, port_hash);
+        input_lane_banks  <= hold_valid[0] ? lane_banks(head_lane_valid, head_hash) : lane_banks(probe_lane_valid, port_hash);
+        input_count_banks <= hold_valid[0] ? lane_banks(head_lane_valid, head_hash) : lane_banks(probe_lane_valid, port_hash);
+        input_lane_pairs  <= hold_valid[0] ? lane_pairs(head_lane_valid, head_hash) : lane_pairs(probe_lane_valid, port_hash);
     end
 
     integer bank;
-    integer index;
     integer earlier;
     integer total;
 

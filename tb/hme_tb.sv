@@ -1924,7 +1924,7 @@ module hme_tb;
     return $sformatf("%0.4f", real'(count) / real'(cycles));
   endfunction
 
-  // Sustained balanced traffic
+  // Sustained balanced traffic, each CU's blocks behind its bundles
   task automatic run_workload();
     int window;
     start_up();
@@ -1934,7 +1934,7 @@ module hme_tb;
     window        = 2000;
     measure_start = core_cycle + 400;
     measure_end   = measure_start + window;
-    run_traffic(0, 700, 8, 2, 2, 4, PLAN_BALANCED, 100, 60);
+    run_traffic(0, 700, 0, 2, 2, 4, PLAN_BALANCED, 100, 60);
     if (core_cycle < measure_end)
       fail($sformatf("traffic ended in cycle %0d, before the steady window ended", core_cycle));
     wait_drained(3000, "workload");
@@ -2138,6 +2138,65 @@ module hme_tb;
       fail("no packet passed through the ring node");
   endtask
 
+  // The blocks of a CU are kept back while twelve bundles of the next CU are
+  // offered. Exactly ten may be taken, and probe_ready stays 0 until the
+  // CU's last block is taken. The front must be known here, because a
+  // bundle that finds it unknown is released at once.
+  task automatic check_hold_capacity(input int cu);
+    int    base;
+    int    held;
+    int    blocks;
+    int    waited;
+    int    first_tag;
+    string mismatch;
+    place_cu(cu, 2, 2);
+    place_cu(cu + 1, 2, 2);
+    base      = bundles_taken;
+    first_tag = gen_tag;
+    push_bundles(cu + 1, 12, PLAN_BALANCED, 100, 60);
+
+    // Ready against the count held
+    mismatch = "";
+    for (int cycle = 0; cycle < 30; cycle++) begin
+      @(negedge core_clk);
+      held = bundles_taken - base;
+      if (mismatch == "" && probe_ready !== (held < 10))
+        mismatch = $sformatf("probe_ready is %b with %0d bundles held in cycle %0d", probe_ready, held,
+                             core_cycle);
+    end
+    if (mismatch != "")
+      fail(mismatch);
+    if (bundles_taken - base != 10)
+      fail($sformatf("%0d bundles taken while their front was held back, 10 expected",
+                     bundles_taken - base));
+    for (int tag = first_tag; tag < first_tag + 12; tag++)
+      if (tag_results[tag % 256] != 0)
+        fail($sformatf("bundle tag %0d answered before its front was reached", tag % 256));
+
+    // Closed until the last block is taken
+    blocks = recon_taken + 4;
+    waited = 0;
+    push_recon_cu(cu, 60);
+    while (recon_taken < blocks && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+      if (recon_taken < blocks && probe_ready !== 1'b0) begin
+        fail($sformatf("probe_ready is %b before the last block of CU %0d was taken",
+                       probe_ready, cu));
+        break;
+      end
+    end
+
+    // Remaining bundles, then the blocks of their CU
+    wait_accepted(100, "bundles after the hold");
+    push_recon_cu(cu + 1, 60);
+    wait_drained(400, "held bundles");
+    for (int tag = first_tag; tag < first_tag + 12; tag++)
+      if (tag_results[tag % 256] != 8)
+        fail($sformatf("bundle tag %0d gave %0d results, 8 expected", tag % 256,
+                       tag_results[tag % 256]));
+  endtask
+
   // Frame changes after 100 and 200 CUs, with CU numbers running on
   task automatic run_frame();
     start_up();
@@ -2168,6 +2227,9 @@ module hme_tb;
     push_bundles(200, 1, PLAN_RANDOM, 80, 60);
     run_traffic(201, 60, 4, 2, 2, 1, PLAN_RANDOM, 80, 60);
     wait_drained(3000, "frame C");
+
+    // Hold capacity with the front two CUs behind the bundles
+    check_hold_capacity(261);
   endtask
 
   // ==========================================================================
@@ -3279,9 +3341,12 @@ module hme_tb;
     self_check_crc();
     $display("Test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
-    // Throughput runs keep the front ahead by letting reconstruction lead,
-    // and the forwarding and filter runs place inserts and probes freely
-    recon_may_lead = test_name inside {"workload", "latency", "virus", "random", "forward", "filter"};
+    // The latency, virus and random runs keep the front ahead of their probes
+    // by letting reconstruction lead the bundles, and the forwarding and
+    // filter runs place inserts and probes by hand. The other runs, the
+    // workload among them, offer a CU's blocks only after all its bundles
+    // are taken.
+    recon_may_lead = test_name inside {"latency", "virus", "random", "forward", "filter"};
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();

@@ -20,6 +20,7 @@ module hme_tb;
   localparam int  LIST_SIZE     = 256;
   localparam int  ERROR_LIMIT   = 30;
   localparam int  LATENCY_LIMIT = 20;
+  localparam int  HELD_BUNDLES  = 8;
   localparam int  BIST_CYCLES   = 4096;
   localparam real DRIVE_DELAY   = 0.05;
   localparam real RING_HALF     = 5.0;
@@ -2138,9 +2139,9 @@ module hme_tb;
       fail("no packet passed through the ring node");
   endtask
 
-  // The blocks of a CU are kept back while twelve bundles of the next CU are
-  // offered. Exactly ten may be taken, and probe_ready stays 0 until the
-  // CU's last block is taken. The front must be known here, because a
+  // The blocks of a CU are kept back while two bundles more than the engine
+  // holds are offered for the next CU. Exactly HELD_BUNDLES may be taken,
+  // and probe_ready stays 0 until the CU's last block is taken. The front must be known here, because a
   // bundle that finds it unknown is released at once.
   task automatic check_hold_capacity(input int cu);
     int    base;
@@ -2153,23 +2154,23 @@ module hme_tb;
     place_cu(cu + 1, 2, 2);
     base      = bundles_taken;
     first_tag = gen_tag;
-    push_bundles(cu + 1, 12, PLAN_BALANCED, 100, 60);
+    push_bundles(cu + 1, HELD_BUNDLES + 2, PLAN_BALANCED, 100, 60);
 
     // Ready against the count held
     mismatch = "";
     for (int cycle = 0; cycle < 30; cycle++) begin
       @(negedge core_clk);
       held = bundles_taken - base;
-      if (mismatch == "" && probe_ready !== (held < 10))
+      if (mismatch == "" && probe_ready !== (held < HELD_BUNDLES))
         mismatch = $sformatf("probe_ready is %b with %0d bundles held in cycle %0d", probe_ready, held,
                              core_cycle);
     end
     if (mismatch != "")
       fail(mismatch);
-    if (bundles_taken - base != 10)
-      fail($sformatf("%0d bundles taken while their front was held back, 10 expected",
-                     bundles_taken - base));
-    for (int tag = first_tag; tag < first_tag + 12; tag++)
+    if (bundles_taken - base != HELD_BUNDLES)
+      fail($sformatf("%0d bundles taken while their front was held back, %0d expected",
+                     bundles_taken - base, HELD_BUNDLES));
+    for (int tag = first_tag; tag < first_tag + HELD_BUNDLES + 2; tag++)
       if (tag_results[tag % 256] != 0)
         fail($sformatf("bundle tag %0d answered before its front was reached", tag % 256));
 
@@ -2191,7 +2192,7 @@ module hme_tb;
     wait_accepted(100, "bundles after the hold");
     push_recon_cu(cu + 1, 60);
     wait_drained(400, "held bundles");
-    for (int tag = first_tag; tag < first_tag + 12; tag++)
+    for (int tag = first_tag; tag < first_tag + HELD_BUNDLES + 2; tag++)
       if (tag_results[tag % 256] != 8)
         fail($sformatf("bundle tag %0d gave %0d results, 8 expected", tag % 256,
                        tag_results[tag % 256]));

@@ -128,12 +128,14 @@ set scan_port_buffer       BUFx2_ASAP7_75t_R
 # Placement guides
 # ----------------------------------------------------------------------------
 # The first reference-bus stage stands at 28% of the die width and the
-# second at two thirds. The input run is the shortest, since its capture
-# flops are clocked some 70 ps ahead of the mean arrival that the port
-# budget counts from. Each stage is a block of flip-flops, bit by bit at the
-# height of its pins.
+# second at 70%. The input run is the shortest, since its capture flops are
+# clocked some 70 ps ahead of the mean arrival that the port budget counts
+# from. The second stage keeps 12 um east of the probe queue and result
+# pins of bank column 2, because its column of flip-flops blocks the
+# horizontal tracks that those pins need. Each stage is a block of
+# flip-flops, bit by bit at the height of its pins.
 set reference_stages       {u_ref_stage1 u_ref_stage2}
-set reference_fractions    {0.28 0.667}
+set reference_fractions    {0.28 0.70}
 set reference_slots        4
 set reference_slot_pitch   2.16
 # Each bank's probe queue stands in the spine rows next to the bank, under

@@ -400,9 +400,11 @@ each holding the probe queues and result slices of its two banks. The hash
 generator, sequencer and crossbar centre sit in the middle of the spine,
 under the recon pins (north) and the probe pins (south). The ring node sits at
 the west end beside the ring and test pins. The first reference-bus stage sits
-at 28% of the die width and the second at two thirds. The input segment is
-the shortest because its capture flops are clocked about 70 ps ahead of the
-mean clock arrival from which the port budget counts. Top-level signals cross the banks on M7 only.
+at 28% of the die width and the second at 70%. The input segment is the
+shortest because its capture flops are clocked about 70 ps ahead of the
+mean clock arrival from which the port budget counts. The second stage
+stands clear of the probe queue and result pins of bank column 2, which
+need the horizontal tracks that its column of flip-flops blocks. Top-level signals cross the banks on M7 only.
 
 The bank's port budget is 0.45 ns outside the bank, for each port, since
 every bank port is registered. That leaves 0.714 - 0.45 - 0.021 = 0.243 ns

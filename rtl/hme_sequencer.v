@@ -230,7 +230,7 @@ module hme_sequencer #(
     wire hold_pop      = input_take & hold_valid[0];
     wire hold_open     = probe_allowed & (hold_valid[0] | ~input_take);
     wire hold_push     = accept & (hold_valid[0] | ~input_take);
-    wire input_load    = input_take & (hold_valid[0] | offered);
+    wire input_load    = input_take & (hold_valid[0] | probe_allowed);
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -308,6 +308,10 @@ module hme_sequencer #(
     // Input register
     // ========================================================================
 
+    // Like the hold queue, the input register loads the port whenever it
+    // can take a bundle, offered or not, to keep probe_valid off its clock
+    // gate. Everything read from it behind the input is qualified by
+    // input_valid or by the stage.
     wire input_clk;
 
     hme_clock_gate u_input_clock_gate (

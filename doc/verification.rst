@@ -57,10 +57,10 @@ bundle has the bounds above, with the reset as the oldest floor. Setting
 
 The bench offers the blocks of a CU only after every bundle of that CU has
 been accepted, and a run fails when a bundle is accepted after a block of
-its own CU. The runs ``workload``, ``latency``, ``virus`` and ``random`` let
+its own CU. The runs ``latency``, ``virus`` and ``random`` let
 reconstruction run ahead of the bundles instead, which keeps the front ahead
 of the probes, and ``forward`` and ``filter`` place inserts and probes
-freely. None of these six has a core reset. One case of ``core_reset``
+freely. None of these five has a core reset. One case of ``core_reset``
 offers a bundle after its CU's last block on purpose.
 
 The checks made on every result, and on the other outputs, are listed in the
@@ -133,7 +133,7 @@ cover and the figure each one measured at 0.714 ns.
      - Findings
      - Measured
    * - ``workload``
-     - Balanced bundles of eight lanes every cycle, four for each 2x2 CU, recon eight CUs ahead, one block every cycle, random reference beats
+     - Balanced bundles of eight lanes every cycle, four for each 2x2 CU, the blocks of each CU after its bundles, one block every cycle, random reference beats
      - Every result, and the rates over a steady window of 2,000 cycles
      - DR-09
      - ``probe_rate`` 8.0000, ``insert_rate`` 1.0000
@@ -153,10 +153,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-09
      - ``random_probe_rate`` 6.3378
    * - ``frame``
-     - Frame changes after CU 99 and CU 199 with CU numbers running through 255, the start bundle of CU 100 offered while CU 99 is being reconstructed, and a start bundle with no lane
-     - No start bundle answered before its front, and no entry of an old frame seen
+     - Frame changes after CU 99 and CU 199 with CU numbers running through 255, the start bundle of CU 100 offered while CU 99 is being reconstructed, a start bundle with no lane, and ten bundles of one CU offered while the blocks of the CU before are held back
+     - No start bundle answered before its front, no entry of an old frame seen, and exactly eight bundles held with ``probe_ready`` 0 until the held CU's last block is taken
      - DR-01, DR-13
-     - 1,858 cycles
+     - 1,914 cycles
    * - ``core_reset``
      - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, and thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block
      - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
@@ -194,10 +194,12 @@ cover and the figure each one measured at 0.714 ns.
      - 16,035 cycles, 120 cases
 
 All twelve runs pass at the default seed and at seeds 2 to 5. The sign-off
-bench check counts 4.1 s of simulation for the twelve together, against a
-limit of 40 s. All twelve also pass in the four-state simulator at the
-default seed, and ``core_reset``, ``bist``, ``frame``, ``reset_phase`` and
-``forward`` pass from a random initial state of the design.
+bench check counts 3.5 s of simulation for the twelve together, against a
+limit of 40 s (run hme_top-bench3). All twelve also pass in the four-state
+simulator at the default seed (the unmutated run of ``make mutants-top``).
+``core_reset``, ``bist``, ``frame``, ``reset_phase`` and ``forward`` passed
+from a random initial state of the design before the sequencer's hold queue
+was added, and were not run that way since.
 
 2.1 Ordering cases
 ------------------
@@ -314,11 +316,10 @@ The following items are not tested by the bench.
 - Counter wrap at 2^32, and frames wider than the walk of the runs.
 - A spurious settings transfer after a ring reset while the engine is
   disabled, which the settings written before re-enable would hide.
-- The sustained rates with the blocks of each CU offered after its bundles,
-  as the interface requires. Under that order the ``workload`` run reaches
-  4.0 probes and 0.5 inserts per cycle, because the bundles of the next CU
-  wait for the last block of this one, so its figures of 8 and 1 rest on
-  reconstruction running ahead of the bundles.
+- The sustained rates with CUs larger than four bundles and four blocks.
+  Scratch runs of ``workload`` with eight bundles and eight blocks a CU
+  measured 6.7 probes and 0.84 inserts per cycle, and 4.7 and 0.59 with
+  sixteen of each. These runs are not part of the bench.
 - The bank's BIST sequence beyond its result and length. No macro fault can
   be injected, so the order of the words within an element is not seen at
   any port.
@@ -351,7 +352,7 @@ bench catches all four in its ``bist`` run. A release run of the sign-off
 command counts the top-level bench alone, which meets the control bar with
 16 of 20.
 
-The top's own modules are checked by a table of sixteen hand-chosen mutants
+The top's own modules are checked by a table of eighteen hand-chosen mutants
 (``tb/mutants/top_mutants.txt``, ``make mutants-top``), since the sign-off
 command's mutant check does not build at the top. Each mutant is killed by
 the first run that ends with ``BENCH FAIL``. A build error, a missing
@@ -362,7 +363,7 @@ survives and fails the check. The result is listed in the following table.
 =========== ========= ===============================================================
 Draw        Caught    Survivors
 =========== ========= ===============================================================
-Top modules 14 of 16  ``seq_probe_bist``: BIST is accepted only while the engine is
+Top modules 16 of 18  ``seq_probe_bist``: BIST is accepted only while the engine is
                       disabled, so ``bist_running`` never changes ``probe_ready``;
                       ``ref_group_order``: both reference stages take the same
                       module, so a reversal of the groups cancels at the ports

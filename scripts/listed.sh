@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The top's own mutant check passes, or fails only on survivors that
-# signoff/pending lists under top_mutants.
+# signoff/pending names in its top_mutants row.
 mutants_listed() {
     local report=build/mutants-top/report.txt
     make mutants-top
@@ -14,7 +14,11 @@ mutants_listed() {
     case "$verdict" in
         "MUTANTS PASS "*) return 0 ;;
         "MUTANTS FAIL "*", 0 could not run")
-            grep -qE "^top_mutants " signoff/pending || { echo "survivors not in signoff/pending"; return 1; }
+            local row survivor
+            row=$(grep -E "^top_mutants " signoff/pending) || { echo "survivors not in signoff/pending"; return 1; }
+            for survivor in $(sed -n 's/^Survivors *//p' "$report"); do
+                grep -qw -- "$survivor" <<< "$row" || { echo "survivor $survivor not named in signoff/pending"; return 1; }
+            done
             echo "survivors listed in signoff/pending" ;;
         *) return 1 ;;
     esac

@@ -68,3 +68,14 @@ mutant-equiv-1,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,eq
 mutant-equiv-2,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,ref_group_order as mutant-equiv-1 in mode reset with 8 reset cycles: no answer after 668 s
 mutant-equiv-3,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,seq_probe_bist mutant RTL against the top's synthesized netlist in mode replace: no answer after 657 s; led to make prove-bist-enable
 mutant-equiv-4,0aec485 (scratch copy of rtl/ and the synthesized top),hme_top,equivalence,,,,,,,,seq_probe_bist as mutant-equiv-3 in mode reset with 8 reset cycles: no answer after 663 s
+top-mutants5,ad2d632,hme_top,signoff,,,,,,,,mutants only with signoff 1.6d: mutated.v does not build in the simulator again (BLKANDNBLK on a split register of the sequencer's input bundle); tool row kept
+hold-depth-sweep,29e1f3d (scratch copies of rtl/ and tb/),hme_top,bench,,,,,,,,"workload with blocks after bundles: shift queue of depth 1 (before) 4.0/0.5; 4: 7.11/0.889; 5, 6, 8, 16: 8.0/1.0; depth 8 with 8 bundles a CU 7.53/0.94, 16 bundles 5.12/0.64"
+top_route_6a,29e1f3d (8-entry moving queue),hme_top,layout,,,,35,,59649,,"synthesis +8,655 cells and +2,856 registers; global route overflow on 35 gcell edges (77 with routability-driven placement); worst after the tree -76.9 ps probe_valid to the entry clock gates"
+top_route_6b,12f150c (6-entry queue written in place),hme_top,layout,-0.0189,,,0,69,54371,,global route without overflow; detailed route stopped at 69 markers (M2/M4 shorts at x 340 to 360 um beside the second reference stage); also seen with 5 entries
+top_route_6c,12f150c + hold-queue anchors,hme_top,layout,,,,18,,54371,,hold queue fixed in bit columns in the middle rows (x 214 to 306 um): overflow on 18 gcell edges at x 345 um; detailed route did not converge; dropped
+top_route_6d,12f150c + second reference stage at 70%,hme_top,layout,-0.0089,,0.0077,0,0,54371,,"7 threads; no router marker; final -8.9 ps on probe_valid to the input clock gate, then ref_out and result ports"
+top_route_6e,0b412ac + stage at 70% (8 threads),hme_top,layout,-0.0011,,0.0091,0,0,,,"input register gate without probe_valid; each corner alone: setup -1.1 ps at SS (ref_in_data[270]), hold +9.1 ps at FF; reproduced exactly by a second build"
+top_route_6f,0b412ac + first stage at 27%,hme_top,layout,-0.0157,,0.0109,0,0,,,first reference stage at 27% of the width: setup -15.7 ps (result_ready[2] to a result slice gate); reverted to 28%
+top_route_6,dd34476,hme_top,layout,0.0008,0,0.0095,0,0,54383,,"balance margin 5 ps: 59 moves and 9 swaps; each corner alone setup +0.8 ps at SS, hold +9.5 ps at FF; no router marker"
+hme_top-bench3,0b412ac,hme_top,signoff,,,,,,,,"lock design bench coverage pass: workload 8.0/1.0 under the interface order; coverage 99.6% lines, 98.6% branches; 3.5 s of simulation"
+mutants-top-3,602b85b,hme_top,own,,,,,,,,own mutant check: 16 of 18 killed in 46 s; survivors seq_probe_bist and ref_group_order; the two hold-queue mutants die in frame and workload

@@ -79,3 +79,6 @@ top_route_6f,0b412ac + first stage at 27%,hme_top,layout,-0.0157,,0.0109,0,0,,,f
 top_route_6,dd34476,hme_top,layout,0.0008,0,0.0095,0,0,54383,,"balance margin 5 ps: 59 moves and 9 swaps; each corner alone setup +0.8 ps at SS, hold +9.5 ps at FF; no router marker"
 hme_top-bench3,0b412ac,hme_top,signoff,,,,,,,,"lock design bench coverage pass: workload 8.0/1.0 under the interface order; coverage 99.6% lines, 98.6% branches; 3.5 s of simulation"
 mutants-top-3,602b85b,hme_top,own,,,,,,,,own mutant check: 16 of 18 killed in 46 s; survivors seq_probe_bist and ref_group_order; the two hold-queue mutants die in frame and workload
+hme_release_2/hme_bank,dd34476 (bank layout current),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,make signoff: SIGNOFF PASS 27 passed (record N/A); bank rows of runs/signoff.csv unchanged
+hme_release_2/hme_top,dd34476 (top rebuilt),hme_top,signoff,0.0005,0,0.0077,,0,54383,,"make signoff: SIGNOFF OPEN 28 passed incl. levels and drc; open: mutants (tool); IR 1.30%/1.28%; 446.0 mW; own checks: gate PASS (ratio 2.033); mutants_top 16/18 and flat_timing (-6.6 ps port) OPEN (listed); RELEASE OPEN"
+ci-trial-dd34476,dd34476 (fresh clone),both,ci,,,,,,,,.ci/run with an empty HOME: 24 of 24 steps passed in 31.6 min

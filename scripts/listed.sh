@@ -14,9 +14,12 @@ mutants_listed() {
     case "$verdict" in
         "MUTANTS PASS "*) return 0 ;;
         "MUTANTS FAIL "*", 0 could not run")
-            local row survivor
+            local row survivor survivors
             row=$(grep -E "^top_mutants " signoff/pending) || { echo "survivors not in signoff/pending"; return 1; }
-            for survivor in $(sed -n 's/^Survivors *//p' "$report"); do
+            survivors=$(sed -n 's/^Survivors *//p' "$report")
+            [ "$(wc -w <<< "$survivors")" = "$(sed -E 's/.* ([0-9]+) survived.*/\1/' <<< "$verdict")" ] \
+                || { echo "the survivors named in $report do not match its verdict"; return 1; }
+            for survivor in $survivors; do
                 grep -qw -- "$survivor" <<< "$row" || { echo "survivor $survivor not named in signoff/pending"; return 1; }
             done
             echo "survivors listed in signoff/pending" ;;

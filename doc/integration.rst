@@ -62,6 +62,13 @@ are 1 and both clocks run at 200 MHz. There are 17 scan chains, and chain 16
 is on ``ring_clk``. Each ``scan_out`` follows the last flop of its chain, so
 it toggles in functional mode and must be ignored there.
 
+Synthesis folds the ``test_mode`` bypass of the core reset synchronizer into
+the reset gating of the core registers, so ``core_rst_n`` has timing arcs
+to about 1,100 of them in functional mode. With ``test_mode`` at 0 the pin
+cannot change them, and the sign-off configuration declares these arcs as
+a crossing with that reason. Keeping the bypass as a cell of its own needs
+a change to ``hme_reset_sync``, which the frozen bank shares.
+
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
 0.390 ns on the reference bus and 4.0 ns on the ring, each counted from the
@@ -71,11 +78,12 @@ mean clock arrival at the engine's registers.
 ========
 
 The supply is fed by package bumps at 50 um pitch over the whole outline,
-in 10 columns and 5 rows, with VDD and VSS alternating by column. The
-bumps land on M9 straps of their own net. The static drop inside the engine
-is limited to 2.4% at the virus power, shared as 0.6% in a bank and 1.8% at
-the top. The bank's share is met (run ``hme_bank-ir2``). The top's has not
-been run yet.
+in 11 columns and 5 rows, with VDD and VSS alternating along rows and
+columns. The bumps land on M9 straps of their own net. The static drop
+inside the engine is limited to 2.4% at the virus power, shared as 0.6% in
+a bank and 1.8% at the top. Both shares are met: 0.35% and 0.32% in the
+bank, and 1.30% and 1.28% at the top, for VDD and VSS (run
+``hme_release_2``).
 
 5 Open items
 ============

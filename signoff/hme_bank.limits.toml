@@ -31,3 +31,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline, fixed at RTL freeze: 118.8 x 93.69 um, the core at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11131

@@ -97,3 +97,8 @@ min = 0.999
 [[goal]]
 figure = "bench_idle_latency"
 max = 20
+
+# Outline, fixed at RTL freeze: banks at 63% utilization in a 2:1 die of 520.56 x 260.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 135500

@@ -175,6 +175,7 @@ clean-top:
 	rm -rf $(TOP)
 
 include flow/top/rules.mk
+include flow/top/views.mk
 include model/model.mk
 include tb/gate/gate.mk
 include tb/mutants/mutants.mk

@@ -79,7 +79,8 @@ mean clock arrival at the engine's registers.
 
 The supply is fed by package bumps at 50 um pitch over the whole outline,
 in 11 columns and 5 rows, with VDD and VSS alternating along rows and
-columns. The bumps land on M9 straps of their own net. The static drop
+columns. The bump at the south-west corner is VDD. Each bump has a 16 um
+pad, which lands on the M9 straps of its own net. The static drop
 inside the engine is limited to 2.4% at the virus power, shared as 0.6% in
 a bank and 1.8% at the top. Both shares are met: 0.35% and 0.32% in the
 bank, and 1.30% and 1.28% at the top, for VDD and VSS (run

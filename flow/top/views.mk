@@ -2,7 +2,7 @@
 # views.mk   Hand-off views of the top and the hand-off folder
 # ============================================================================
 
-.PHONY: views-top
+.PHONY: views-top views-top-check views-top-negative
 
 # The views are written from the final databases of both levels as they
 # stand. The layouts are the levels' own targets (route-top, gds-top,
@@ -37,6 +37,9 @@ $(TOP_VIEWS)/database.stamp: FORCE
 
 $(TOP_VIEWS)/timing.stamp: $(MACRO_LIB) FORCE
 	$(call stamp_files,$(TOP_DB) $(BANK_TIMING) $(MACRO_LIB))
+
+$(TOP_VIEWS)/flow_timing.stamp: $(MACRO_LIB) FORCE
+	$(call stamp_files,$(TOP_DB) $(TOP)/6_2_final.spef $(BANK_TIMING) $(MACRO_LIB),$(SAMPLE_PORTS))
 
 # ----------------------------------------------------------------------------
 # Abstract and netlist
@@ -78,3 +81,48 @@ $(TOP_VIEWS)/hme_top.%.sdc: level_env = DESIGN=hme_top VIEW_DB='$(CURDIR)/$(TOP_
     VIEW_SDC='$(CURDIR)/$@' VIEW_MACRO_LIBS='$(abspath $(MACRO_LIB) $(ROUTED_VIEWS)/hme_bank_ss.lib)'
 $(TOP_VIEWS)/hme_top.%.sdc: constraints/hme_top.%.sdc $(TOP_VIEWS)/hme_top_ss.spef flow/common/mode_sdc.tcl
 	$(call layout,flow/common/mode_sdc.tcl,$(TOP),views_$*_sdc)
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# The flow's own timing of a sample of input ports at the slow and fast
+# corners, each alone, against the setup and hold arcs of the views. The
+# sample takes both ends of every bus and a control bit of each interface.
+SAMPLE_PORTS   = recon_valid recon_last recon_data[0] recon_data[511] recon_x[4] \
+                 probe_valid probe_start probe_hash[0] probe_hash[247] probe_lane_valid[3] probe_tag[7] \
+                 result_ready[0] result_ready[7] ref_in_valid ref_in_data[0] ref_in_data[511] \
+                 ring_in_valid ring_in_data[0] ring_in_data[24] ring_in_data[47]
+CHECK_CORNERS  = ss ff
+PORT_REPORTS   = $(foreach tag,$(CHECK_CORNERS),$(TOP)/reports/views_ports_$(tag).json)
+
+$(TOP)/reports/views_ports_%.json: level_env = DESIGN=hme_top VIEW_CORNER=$(view_corner_$*) \
+    SDC_FILE='$(CURDIR)/$(TOP_SDC)' SAMPLE_PORTS='$(SAMPLE_PORTS)' $(top_view_libs)
+$(TOP)/reports/views_ports_%.json: $(TOP_VIEWS)/flow_timing.stamp $(TOP_SDC) flow/top/port_report.tcl \
+                                   flow/top/corners.tcl flow/top/settings.tcl flow/common/stage.tcl
+	$(call layout,flow/top/port_report.tcl,$(TOP),views_ports_$*)
+
+view_check_inputs = --notes doc/integration.rst --netlist $(TOP_VIEWS)/hme_top.v \
+                    $(foreach tag,$(CHECK_CORNERS),--timing $(TOP_VIEWS)/hme_top_$(tag).lib $(TOP)/reports/views_ports_$(tag).json)
+
+views-top-check: $(TOP_VIEW_FILES) $(PORT_REPORTS)
+	python3 scripts/spef_match.py $(TOP_VIEWS)/hme_top.v $(TOP_VIEWS)/hme_top_ss.spef > $(TOP_VIEWS)/spef_match.txt \
+	  || { cat $(TOP_VIEWS)/spef_match.txt; exit 1; }
+	python3 scripts/views_check.py --lef $(TOP_VIEWS)/hme_top.lef $(view_check_inputs) \
+	  --output $(TOP_VIEWS)/check.txt
+
+# The check must fail on an abstract with one pin moved to the south edge,
+# and on one with a pin taken from M7 to M6.
+VIEWS_NEGATIVE = $(TOP_VIEWS)/negative
+views-top-negative: $(TOP_VIEW_FILES) $(PORT_REPORTS)
+	@mkdir -p $(VIEWS_NEGATIVE)
+	awk '/^  PIN recon_valid$$/ { pin = 1 } pin && /RECT/ { $$5 -= $$3; $$3 = 0 } /^  END recon_valid$$/ { pin = 0 } 1' \
+	  $(TOP_VIEWS)/hme_top.lef > $(VIEWS_NEGATIVE)/edge.lef
+	! python3 scripts/views_check.py --lef $(VIEWS_NEGATIVE)/edge.lef $(view_check_inputs) \
+	  --output $(VIEWS_NEGATIVE)/edge.txt
+	grep -E "^FAIL +pin +recon_valid +south M7" $(VIEWS_NEGATIVE)/edge.txt
+	awk '/^  PIN probe_valid$$/ { pin = 1 } pin && /LAYER M7/ { sub(/M7/, "M6") } /^  END probe_valid$$/ { pin = 0 } 1' \
+	  $(TOP_VIEWS)/hme_top.lef > $(VIEWS_NEGATIVE)/layer.lef
+	! python3 scripts/views_check.py --lef $(VIEWS_NEGATIVE)/layer.lef $(view_check_inputs) \
+	  --output $(VIEWS_NEGATIVE)/layer.txt
+	grep -E "^FAIL +pin +probe_valid +south M6" $(VIEWS_NEGATIVE)/layer.txt
+	@echo "views-top-negative: the check failed on both bad abstracts"

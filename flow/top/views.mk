@@ -2,7 +2,7 @@
 # views.mk   Hand-off views of the top and the hand-off folder
 # ============================================================================
 
-.PHONY: views-top views-top-check views-top-negative
+.PHONY: views-top views-top-check views-top-negative handoff
 
 # The views are written from the final databases of both levels as they
 # stand. The layouts are the levels' own targets (route-top, gds-top,
@@ -18,20 +18,23 @@ endef
 
 TOP_VIEWS      = $(TOP)/views
 TOP_DB         = $(TOP)/6_2_final.odb
+BANK_DB        = $(BANK)/6_2_final.odb
 VIEW_TAGS      = ss tt ff
 TOP_MODES      = $(patsubst constraints/hme_top.%.sdc,%,$(wildcard constraints/hme_top.*.sdc))
+BANK_MODES     = $(patsubst constraints/hme_bank.%.sdc,%,$(wildcard constraints/hme_bank.*.sdc))
 BANK_TIMING    = $(foreach tag,$(VIEW_TAGS),$(ROUTED_VIEWS)/hme_bank_$(tag).lib)
 
 TOP_VIEW_FILES = $(TOP_VIEWS)/hme_top.lef $(TOP_VIEWS)/hme_top.v \
                  $(foreach tag,$(VIEW_TAGS),$(TOP_VIEWS)/hme_top_$(tag).lib $(TOP_VIEWS)/hme_top_$(tag).spef) \
                  $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/hme_top.$(mode).sdc)
+BANK_MODE_SDCS = $(foreach mode,$(BANK_MODES),$(ROUTED_VIEWS)/hme_bank.$(mode).sdc)
 
 views-top: $(TOP_VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Input content
 # ----------------------------------------------------------------------------
-.PRECIOUS: $(TOP_VIEWS)/%.stamp
+.PRECIOUS: $(TOP_VIEWS)/%.stamp $(ROUTED_VIEWS)/modes.stamp
 $(TOP_VIEWS)/database.stamp: FORCE
 	$(call stamp_files,$(TOP_DB))
 
@@ -40,6 +43,9 @@ $(TOP_VIEWS)/timing.stamp: $(MACRO_LIB) FORCE
 
 $(TOP_VIEWS)/flow_timing.stamp: $(MACRO_LIB) FORCE
 	$(call stamp_files,$(TOP_DB) $(TOP)/6_2_final.spef $(BANK_TIMING) $(MACRO_LIB),$(SAMPLE_PORTS))
+
+$(ROUTED_VIEWS)/modes.stamp: $(MACRO_LIB) FORCE
+	$(call stamp_files,$(BANK_DB) $(ROUTED_VIEWS)/hme_bank_ss.spef $(MACRO_LIB))
 
 # ----------------------------------------------------------------------------
 # Abstract and netlist
@@ -81,6 +87,12 @@ $(TOP_VIEWS)/hme_top.%.sdc: level_env = DESIGN=hme_top VIEW_DB='$(CURDIR)/$(TOP_
     VIEW_SDC='$(CURDIR)/$@' VIEW_MACRO_LIBS='$(abspath $(MACRO_LIB) $(ROUTED_VIEWS)/hme_bank_ss.lib)'
 $(TOP_VIEWS)/hme_top.%.sdc: constraints/hme_top.%.sdc $(TOP_VIEWS)/hme_top_ss.spef flow/common/mode_sdc.tcl
 	$(call layout,flow/common/mode_sdc.tcl,$(TOP),views_$*_sdc)
+
+$(ROUTED_VIEWS)/hme_bank.%.sdc: level_env = DESIGN=hme_bank VIEW_DB='$(CURDIR)/$(BANK_DB)' \
+    VIEW_SPEF='$(CURDIR)/$(ROUTED_VIEWS)/hme_bank_ss.spef' MODE_SDC='$(CURDIR)/constraints/hme_bank.$*.sdc' \
+    VIEW_SDC='$(CURDIR)/$@' VIEW_MACRO_LIBS='$(abspath $(MACRO_LIB))'
+$(ROUTED_VIEWS)/hme_bank.%.sdc: constraints/hme_bank.%.sdc $(ROUTED_VIEWS)/modes.stamp flow/common/mode_sdc.tcl
+	$(call layout,flow/common/mode_sdc.tcl,$(BANK),views_$*_sdc)
 
 # ----------------------------------------------------------------------------
 # Read-back
@@ -126,3 +138,26 @@ views-top-negative: $(TOP_VIEW_FILES) $(PORT_REPORTS)
 	  --output $(VIEWS_NEGATIVE)/layer.txt
 	grep -E "^FAIL +pin +probe_valid +south M6" $(VIEWS_NEGATIVE)/layer.txt
 	@echo "views-top-negative: the check failed on both bad abstracts"
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+# Every file of both levels is copied into one folder with a manifest of
+# its size, checksum and the commit of the checkout. A file older than its
+# level's final database fails the hand-off, since the level's own target
+# has not been run on it.
+HANDOFF        = $(BUILD)/handoff
+bank_handoff   = gds=$(BANK)/final/hme_bank.gds lef=$(ROUTED_VIEWS)/hme_bank.lef \
+                 netlist=$(BANK)/final/hme_bank.v \
+                 $(foreach tag,$(VIEW_TAGS),liberty_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).lib \
+                                            spef_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).spef) \
+                 $(foreach mode,$(BANK_MODES),sdc_$(mode)=$(ROUTED_VIEWS)/hme_bank.$(mode).sdc)
+top_handoff    = gds=$(TOP)/final/hme_top.gds lef=$(TOP_VIEWS)/hme_top.lef netlist=$(TOP_VIEWS)/hme_top.v \
+                 $(foreach tag,$(VIEW_TAGS),liberty_$(tag)=$(TOP_VIEWS)/hme_top_$(tag).lib \
+                                            spef_$(tag)=$(TOP_VIEWS)/hme_top_$(tag).spef) \
+                 $(foreach mode,$(TOP_MODES),sdc_$(mode)=$(TOP_VIEWS)/hme_top.$(mode).sdc)
+
+handoff: views-top-check $(BANK_MODE_SDCS)
+	python3 scripts/handoff.py --output $(HANDOFF) \
+	  --level hme_bank $(BANK_DB) $(bank_handoff) \
+	  --level hme_top $(TOP_DB) $(top_handoff)

@@ -10,24 +10,104 @@ Hash Match Engine: Integration
 ================
 
 The engine is delivered as one hard macro, ``hme_top``, with the eight
-``hme_bank`` partitions inside it. The views are built by make from a clean
-checkout and are listed in the following table.
+``hme_bank`` partitions inside it. The views of both levels are written by
+make from the final routed databases as they stand. Those of the top are
+written under ``build/hme_top/`` and are listed in the following table.
 
-================================ ============================================ =================
-View                             File                                         Target
-================================ ============================================ =================
-GDS of the top, banks merged     ``build/hme_top/final/hme_top.gds``          ``gds-top``
-Routed DEF and netlist, top      ``build/hme_top/final/hme_top.{def,v}``      ``route-top``
-GDS, LEF of the bank             ``build/hme_bank/final/hme_bank.gds``,       ``gds-bank``,
-                                 ``build/hme_bank/views/hme_bank.lef``        ``views-bank``
-Liberty of the bank (SS, TT, FF) ``build/hme_bank/views/hme_bank_{ss,tt,ff}`` ``views-bank``
-SPEF of the bank (SS, TT, FF)    ``build/hme_bank/views/hme_bank_*.spef``     ``views-bank``
-Constraints by mode              ``constraints/hme_top.{func,shift}.sdc``     \-
-================================ ============================================ =================
+======================== ====================================== ===============
+View                     File                                   Target
+======================== ====================================== ===============
+GDS, banks merged        ``final/hme_top.gds``                  ``gds-top``
+Abstract LEF             ``views/hme_top.lef``                  ``views-top``
+Liberty (SS, TT, FF)     ``views/hme_top_{ss,tt,ff}.lib``       ``views-top``
+Netlist                  ``views/hme_top.v``                    ``views-top``
+SPEF (SS, TT, FF)        ``views/hme_top_{ss,tt,ff}.spef``      ``views-top``
+SDC (func, shift)        ``views/hme_top.{func,shift}.sdc``     ``views-top``
+======================== ====================================== ===============
 
-The macro's timing view is typical only, so every figure on a path that
-touches it is an estimate. The macro's placeholder energy tables are left
-out of the power view, and each macro counts 3 mW.
+Those of the bank are written under ``build/hme_bank/`` and are listed in
+the following table.
+
+======================== ====================================== ===============
+View                     File                                   Target
+======================== ====================================== ===============
+GDS                      ``final/hme_bank.gds``                 ``gds-bank``
+Abstract LEF             ``views/hme_bank.lef``                 ``views-bank``
+Liberty (SS, TT, FF)     ``views/hme_bank_{ss,tt,ff}.lib``      ``views-bank``
+Netlist                  ``final/hme_bank.v``                   ``route-bank``
+SPEF (SS, TT, FF)        ``views/hme_bank_{ss,tt,ff}.spef``     ``views-bank``
+SDC (func, shift)        ``views/hme_bank.{func,shift}.sdc``    ``handoff``
+======================== ====================================== ===============
+
+``make handoff`` writes the views of both levels, reads the top's back
+(section 1.2) and copies every file into ``build/handoff/hme_top/`` and
+``build/handoff/hme_bank/``. Its manifest ``build/handoff/manifest.csv``
+lists each file with its level, kind, size in bytes, SHA-256 checksum and
+the commit of the checkout that ran the hand-off, marked ``-dirty`` when
+the checkout had changes. A file older than its level's final database
+stops the hand-off, because the level's own target has not been run on
+that database.
+
+1.1 Contents
+------------
+
+Each Liberty view is written in a timing session of its own, with only the
+libraries of its corner loaded (SS at 0.63 V and 100 C, TT at 0.70 V and
+0 C, FF at 0.77 V and 25 C) and the banks' views of the same corner. The
+functional constraints are read without their input drivers, so that the
+chip's own drivers are not counted twice. A view holds the setup and hold
+arcs of every input, the clock-to-output arcs of every output, and the
+insertion delay of ``core_clk`` and ``ring_clk`` as clock tree paths. The
+path exceptions that end at the scan outputs are left out of the views,
+so those arcs are tighter than the constraints. The macro's timing view is
+typical only, so every figure of a path that touches it is an estimate, at
+every corner of both levels. The macro's placeholder energy tables are
+left out of the power view, and each macro counts 3 mW.
+
+The SPEF is extracted from the final database in each corner's session.
+The kit has one set of extraction rules, so the three files hold the same
+parasitics, apart from the last digit of a few values.
+
+The SDC of each mode is the mode's constraints read on the routed database
+with the SS parasitics and written out whole. The port budgets count from
+the clock arrival at one named register, the one nearest the mean arrival
+at SS, and the file needs no other script to be read.
+
+The abstract closes M1 to M7 over the whole outline and holds the M8 and M9
+straps as obstructions. Its supply pins are the pieces of the M9 straps
+under each bump pad (section 4), so that the chip connects the engine at
+its bumps alone.
+
+1.2 Read-back
+-------------
+
+``make views-top-check`` reads the top's views back against the design. Every
+signal pin of the abstract must lie on the edge and layer of its row in the
+pin table (section 2), and within the row's span where one is given. The
+outline, the obstructions, the supply pins under the bumps and the port
+names of the abstract, the netlist and the Liberty views are checked as
+well. At SS and FF the setup and hold arcs of 20 sample inputs are looked
+up at the slews of the flow's own timing of the same ports, one corner a
+session on the routed database with its parasitics, and must lie within
+5 ps of the flow's figures. ``make views-top-negative`` shows the check
+failing on an abstract with one pin moved to another edge and on one with
+a pin moved to another layer.
+
+The read-back of the views written from the routed databases of run
+``hme_release_2`` gave the results in the following table.
+
+=============================== ========================= ===========================
+Check                           Compared                  Result
+=============================== ========================= ===========================
+Signal pins, edge, layer, span  3,309 pins, 6 table rows  every pin as in the table
+Outline and obstructions        M1 to M7                  520.56 x 260.28 um, closed
+Supply pins under the bumps     28 VDD, 27 VSS bumps      60 and 67 pieces on M9
+Port names                      LEF, netlist, SS and FF   3,309 ports in each
+Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 3.2 ps
+Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 2.4 ps
+Negative run                    pin moved to the south    fails, as it must
+                                edge, pin moved to M6
+=============================== ========================= ===========================
 
 2 Outline, pins and layers
 ==========================

@@ -4,11 +4,14 @@
 # ============================================================================
 """Copy the views of each level into one folder and list them in a manifest.
 
-Usage: handoff.py --output DIR --level NAME DATABASE KIND=FILE ... [--level ...]
+Usage: handoff.py --output DIR --level NAME DATABASE KIND=FILE[,FROM] ... [--level ...]
 
-Each level's files are copied to DIR/NAME/ under their own names. A file
-that is missing, or older than its level's final DATABASE (so that the
-level's own target has not been run on that database), stops the hand-off.
+Each level's files are copied to DIR/NAME/, which is emptied first, under
+their own names. FROM says
+how a file that its level's own target makes is known to come from the
+final DATABASE: 'newer' for a file that must be newer than it, as its make
+rule judges, or the path of a stamp that must hold its checksum. A missing
+file, or one that does not come from the database, stops the hand-off.
 DIR/manifest.csv lists every file with its level, kind, size, sha256 and the
 commit of the checkout, marked dirty when the checkout has changes.
 """
@@ -55,13 +58,17 @@ def main():
             problems.append(f"{name}: no final database {database}")
             continue
         made = os.path.getmtime(database)
+        checksum = sha256(database)
         files = []
         for entry in entries:
             kind, _, path = entry.partition("=")
+            path, _, source = path.partition(",")
             if not os.path.isfile(path):
                 problems.append(f"{name}: {kind} {path} is missing")
-            elif os.path.getmtime(path) < made:
+            elif source == "newer" and os.path.getmtime(path) < made:
                 problems.append(f"{name}: {kind} {path} is older than {database}")
+            elif source not in ("", "newer") and checksum not in open(source).read():
+                problems.append(f"{name}: {kind} {path} was not made from {database} ({source})")
             else:
                 files.append((kind, path))
         levels.append((name, files))
@@ -70,10 +77,12 @@ def main():
         return 1
 
     # Copies and manifest
-    shutil.rmtree(arguments.output, ignore_errors=True)
+    # Only the levels' own folders are emptied, because other hand-off
+    # files (the activity files of the workloads) share the folder.
     rows = []
     for name, files in levels:
         folder = os.path.join(arguments.output, name)
+        shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         for kind, path in files:
             target = os.path.join(folder, os.path.basename(path))

@@ -2,7 +2,7 @@
 # views.mk   Hand-off views of the top and the hand-off folder
 # ============================================================================
 
-.PHONY: views-top views-top-check views-top-negative handoff
+.PHONY: views-top views-top-check views-top-negative handoff handoff-negative
 
 # The views are written from the final databases of both levels as they
 # stand. The layouts are the levels' own targets (route-top, gds-top,
@@ -143,16 +143,18 @@ views-top-negative: $(TOP_VIEW_FILES) $(PORT_REPORTS)
 # Hand-off folder
 # ----------------------------------------------------------------------------
 # Every file of both levels is copied into one folder with a manifest of
-# its size, checksum and the commit of the checkout. A file older than its
-# level's final database fails the hand-off, since the level's own target
-# has not been run on it.
+# its size, checksum and the commit of the checkout. The files that the
+# levels' own targets make must come from the final databases that the views
+# here were written from: a GDS, the bank's abstract and its netlist must be
+# newer than the database, as their rules judge, and the bank's timing views
+# must carry its checksum in their stamps.
 HANDOFF        = $(BUILD)/handoff
-bank_handoff   = gds=$(BANK)/final/hme_bank.gds lef=$(ROUTED_VIEWS)/hme_bank.lef \
-                 netlist=$(BANK)/final/hme_bank.v \
-                 $(foreach tag,$(VIEW_TAGS),liberty_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).lib \
-                                            spef_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).spef) \
+bank_handoff   = gds=$(BANK)/final/hme_bank.gds,newer lef=$(ROUTED_VIEWS)/hme_bank.lef,newer \
+                 netlist=$(BANK)/final/hme_bank.v,newer \
+                 $(foreach tag,$(VIEW_TAGS),liberty_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).lib,$(ROUTED_VIEWS)/hme_bank_$(tag).stamp \
+                                            spef_$(tag)=$(ROUTED_VIEWS)/hme_bank_$(tag).spef,$(ROUTED_VIEWS)/hme_bank_$(tag).stamp) \
                  $(foreach mode,$(BANK_MODES),sdc_$(mode)=$(ROUTED_VIEWS)/hme_bank.$(mode).sdc)
-top_handoff    = gds=$(TOP)/final/hme_top.gds lef=$(TOP_VIEWS)/hme_top.lef netlist=$(TOP_VIEWS)/hme_top.v \
+top_handoff    = gds=$(TOP)/final/hme_top.gds,newer lef=$(TOP_VIEWS)/hme_top.lef netlist=$(TOP_VIEWS)/hme_top.v \
                  $(foreach tag,$(VIEW_TAGS),liberty_$(tag)=$(TOP_VIEWS)/hme_top_$(tag).lib \
                                             spef_$(tag)=$(TOP_VIEWS)/hme_top_$(tag).spef) \
                  $(foreach mode,$(TOP_MODES),sdc_$(mode)=$(TOP_VIEWS)/hme_top.$(mode).sdc)
@@ -161,3 +163,19 @@ handoff: views-top-check $(BANK_MODE_SDCS)
 	python3 scripts/handoff.py --output $(HANDOFF) \
 	  --level hme_bank $(BANK_DB) $(bank_handoff) \
 	  --level hme_top $(TOP_DB) $(top_handoff)
+
+# The hand-off must fail on a bank view whose stamp names another database
+# and on a GDS older than its database.
+HANDOFF_NEGATIVE = $(BUILD)/handoff_negative
+handoff-negative: $(TOP_VIEWS)/hme_top.lef
+	@mkdir -p $(HANDOFF_NEGATIVE)
+	sed 's/^[0-9a-f]*\(  .*6_2_final.odb\)$$/$(shell printf '0%.0s' $$(seq 64))\1/' $(ROUTED_VIEWS)/hme_bank_ss.stamp \
+	  > $(HANDOFF_NEGATIVE)/other.stamp
+	touch -d '2000-01-01' $(HANDOFF_NEGATIVE)/old.gds
+	! python3 scripts/handoff.py --output $(HANDOFF_NEGATIVE)/out \
+	  --level hme_bank $(BANK_DB) liberty_ss=$(ROUTED_VIEWS)/hme_bank_ss.lib,$(HANDOFF_NEGATIVE)/other.stamp \
+	  --level hme_top $(TOP_DB) gds=$(HANDOFF_NEGATIVE)/old.gds,newer lef=$(TOP_VIEWS)/hme_top.lef \
+	  > $(HANDOFF_NEGATIVE)/result.txt
+	grep -E "^FAIL  hme_bank: liberty_ss .* was not made from" $(HANDOFF_NEGATIVE)/result.txt
+	grep -E "^FAIL  hme_top: gds .* is older than" $(HANDOFF_NEGATIVE)/result.txt
+	@echo "handoff-negative: the hand-off failed on both bad inputs"

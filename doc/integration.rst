@@ -44,9 +44,11 @@ SDC (func, shift)        ``views/hme_bank.{func,shift}.sdc``    ``handoff``
 ``build/handoff/hme_bank/``. Its manifest ``build/handoff/manifest.csv``
 lists each file with its level, kind, size in bytes, SHA-256 checksum and
 the commit of the checkout that ran the hand-off, marked ``-dirty`` when
-the checkout had changes. A file older than its level's final database
-stops the hand-off, because the level's own target has not been run on
-that database.
+the checkout had changes. Every file must come from its level's final
+database. A GDS, the bank's abstract and the bank's netlist must be newer
+than the database, and the bank's timing views must carry its checksum in
+their stamps, or the hand-off stops. ``make handoff-negative`` shows it
+stopping on both.
 
 1.1 Contents
 ------------

@@ -66,7 +66,11 @@ SIM_THREADS      ?= 4
 # Netlists run in four states from X with the kit's cell models, whose
 # specify blocks are left out. A file list (.f) is read with -f. The run
 # time goes to the end of the log, and a failed run's log is kept as .failed.
-# $(call simulate,TOPS,FILES,DEFINES,ARGUMENTS,LOG)
+# The bench reports its faults with display calls, on which the simulator
+# exits 0, so a log line that begins with BENCH FAIL also fails the run. A
+# negative run passes fail as the sixth argument: its BENCH FAIL keeps the
+# log for the report to judge, and any other failure still ends the run.
+# $(call simulate,TOPS,FILES,DEFINES,ARGUMENTS,LOG[,fail])
 define simulate
 	@mkdir -p $(dir $(5))
 	@echo "simulation: $(1) $(4)"
@@ -75,5 +79,7 @@ define simulate
 	  $(foreach file,$(2),$(if $(filter %.f,$(file)),-f $(file),$(file))) \
 	  $(addprefix +define+,$(3)) $(4) > $(5) 2>&1; status=$$?; \
 	echo "elapsed $$(($$(date +%s) - start)) s" >> $(5); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH FAIL' $(5); then \
+	  $(if $(filter fail,$(6)),echo "bench failed as expected: $(5)"; exit 0,status=1); fi; \
 	if [ $$status -ne 0 ]; then mv $(5) $(5).failed; tail -20 $(5).failed; exit 1; fi
 endef

@@ -166,7 +166,8 @@ $(GATE)/bench_%.rpt: $(GATE)/bench_%.log scripts/bench_report.py
 	-python3 scripts/bench_report.py --run $* --log $< --netlist $(TOP_NETLIST) $(BANK_NETLIST) \
 	  --out $@ > /dev/null
 
-# Negative run: every bank's bist_fail output driven high
+# Negative run: every bank's bist_fail output driven high. The bench must
+# fail, and the simulation keeps its log for the report.
 bist-gate-negative: $(GATE)/negative/bench_bist_failing.rpt
 	$(call verdict,FAIL,$^)
 
@@ -176,7 +177,7 @@ $(GATE)/negative/hme_bank_bist_fail.v: $(BANK_STAMP) scripts/gate_break.py
 $(GATE)/negative/bench_bist_failing.log: $(GATE_CELLS) $(TOP_STAMP) $(GATE)/negative/hme_bank_bist_fail.v \
                                          $(HARNESS_FILES)
 	$(call simulate,hme_tb netlist_harness,$(GATE_CELLS) $(MACRO_MODEL) $(GATE)/negative/hme_bank_bist_fail.v \
-	  $(TOP_NETLIST) $(HARNESS_FILES),,+test=bist,$@)
+	  $(TOP_NETLIST) $(HARNESS_FILES),,+test=bist,$@,fail)
 
 $(GATE)/negative/bench_bist_failing.rpt: $(GATE)/negative/bench_bist_failing.log scripts/bench_report.py
 	@rm -f $@

@@ -2141,8 +2141,9 @@ module hme_tb;
 
   // The blocks of a CU are kept back while two bundles more than the engine
   // holds are offered for the next CU. Exactly HELD_BUNDLES may be taken,
-  // and probe_ready stays 0 until the CU's last block is taken. The front must be known here, because a
-  // bundle that finds it unknown is released at once.
+  // and probe_ready stays 0 until the CU's last block is taken. The front
+  // must be known here, because a bundle that finds it unknown is released
+  // at once.
   task automatic check_hold_capacity(input int cu);
     int    base;
     int    held;

@@ -197,9 +197,13 @@ All twelve runs pass at the default seed and at seeds 2 to 5. The sign-off
 bench check counts 3.5 s of simulation for the twelve together, against a
 limit of 40 s (run hme_top-bench3). All twelve also pass in the four-state
 simulator at the default seed (the unmutated run of ``make mutants-top``).
-``core_reset``, ``bist``, ``frame``, ``reset_phase`` and ``forward`` passed
-from a random initial state of the design before the sequencer's hold queue
-was added, and were not run that way since.
+``core_reset``, ``bist``, ``frame``, ``reset_phase`` and ``forward`` also
+pass from a random initial state. ``hme_top`` was simulated in two states
+from five random draws of its start values, at the bench's default seed,
+which gave 25 runs at commit f3efa07 (with the hold queue). Every run
+reaches the cycle count of the table above for each draw, and BIST ends
+within 1,625 cycles of its start, as it does from an unknown state. The
+other seven runs were not run from a random state.
 
 2.1 Ordering cases
 ------------------

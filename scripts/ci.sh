@@ -8,24 +8,46 @@ cd "$(dirname "$0")/.."
 JOBS=${JOBS:-4}
 OUT=build/ci
 mkdir -p "$OUT"
+rm -f "$OUT"/*.result
 passed=0
 failed=0
 failures=()
 
+# An interrupt also ends the steps that run in the background.
+trap 'trap - INT TERM; kill 0' INT TERM
+
+# Steps run side by side, so each one leaves its result in a file of its
+# own, and show prints the results in the order of this script.
 step() {
     local name=$1
     shift
     local log="$OUT/$name.log"
     local start=$SECONDS
+    rm -f "$OUT/$name.result"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS $((SECONDS - start))" > "$OUT/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/      /'
+        echo "FAIL $((SECONDS - start))" > "$OUT/$name.result"
     fi
+}
+
+show() {
+    local name status seconds log
+    for name in "$@"; do
+        log="$OUT/$name.log"
+        status=FAIL
+        seconds=0
+        [ -s "$OUT/$name.result" ] && read -r status seconds < "$OUT/$name.result"
+        if [ "$status" = PASS ]; then
+            passed=$((passed + 1))
+            echo "PASS  $name ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL  $name ($seconds s), last lines of $log:"
+            tail -15 "$log" 2>/dev/null | sed 's/^/      /'
+        fi
+    done
 }
 
 # A verdict of the sign-off command passes only as PASS, OPEN or PARTIAL.
@@ -63,60 +85,75 @@ flipped_macro_fails() {
 }
 
 # ----------------------------------------------------------------------------
-# Reference model
+# Reference model and function, beside the flow
 # ----------------------------------------------------------------------------
-step model_tests python3 -m pytest -q tests
-
-# ----------------------------------------------------------------------------
-# Function at both levels
-# ----------------------------------------------------------------------------
-step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
-    --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
-step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \
-    --only lock,design,bench --out build/signoff/ci-hme_top-function
+# The function lane takes JOBS threads and the flow lane the layout's 8,
+# the count at which the layout repeats exactly.
+{
+    step model_tests python3 -m pytest -q tests
+    step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
+        --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
+    step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \
+        --only lock,design,bench --out build/signoff/ci-hme_top-function
+} &
 
 # ----------------------------------------------------------------------------
 # Flow at full size
 # ----------------------------------------------------------------------------
-step flow_bank make route-bank views-bank gds-bank
-step flow_top make route-top gds-top
-step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
-step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
-step slack_top_slow slack_listed hme_top build/hme_top/reports/6_3_slow.summary
-step slack_top_fast slack_listed hme_top build/hme_top/reports/6_3_fast.summary
+# The top reads the bank's views, which make finds only when it starts, so
+# each level gets a make call of its own.
+{
+    step flow_bank make route-bank views-bank gds-bank
+    step flow_top make route-top gds-top
+} &
+wait
+show model_tests function_bank function_top flow_bank flow_top
 
+# ----------------------------------------------------------------------------
+# Checks of the layouts
+# ----------------------------------------------------------------------------
+# The early sign-off of both levels runs in one lane and the own checks in
+# another, while the file checks run here.
 BANK_DEF=build/hme_bank/3_3_dplace.def
 TOP_DEF=build/hme_top/3_3_dplace.def
 KIT_LEFS=$(make -s print-lefs 2>/dev/null)
 
-step early_bank signoff_step "$OUT/early_bank" signoff/hme_bank.toml -j "$JOBS" \
-    --early "$BANK_DEF" --out build/signoff/ci-hme_bank-early
-step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
-    --early "$TOP_DEF" --out build/signoff/ci-hme_top-early
+{
+    step early_bank signoff_step "$OUT/early_bank" signoff/hme_bank.toml -j "$JOBS" \
+        --early "$BANK_DEF" --out build/signoff/ci-hme_bank-early
+    step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
+        --early "$TOP_DEF" --out build/signoff/ci-hme_top-early
+} &
 
+# Own checks on the final netlists and layouts, and the equivalence of the
+# last netlist
+{
+    step gate_checks make scan-flush reset-x bist-gate
+    step mutants_top mutants_listed
+    step mutants_top_negative make mutants-top-negative
+    step prove_bist_enable make prove-bist-enable
+    step prove_bist_enable_negative make prove-bist-enable-negative
+    step prove_ref_order make prove-ref-order
+    step prove_ref_order_negative make prove-ref-order-negative
+    step flat_timing flat_listed
+    step figures make figures
+    step equivalence_bank make equivalence-bank
+} &
+
+step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
+step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
+step slack_top_slow slack_listed hme_top build/hme_top/reports/6_3_slow.summary
+step slack_top_fast slack_listed hme_top build/hme_top/reports/6_3_fast.summary
 step floorplan_bank python3 scripts/check_floorplan.py bank "$BANK_DEF" $KIT_LEFS \
     --settings flow/bank/settings.tcl
 step floorplan_bank_flipped flipped_macro_fails "$BANK_DEF" $KIT_LEFS
 step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS build/hme_bank/views/hme_bank.lef \
     --settings flow/top/settings.tcl
-
-# ----------------------------------------------------------------------------
-# Own checks on the final netlists and layouts
-# ----------------------------------------------------------------------------
-step gate_checks make scan-flush reset-x bist-gate
-step mutants_top mutants_listed
-step mutants_top_negative make mutants-top-negative
-step prove_bist_enable make prove-bist-enable
-step prove_bist_enable_negative make prove-bist-enable-negative
-step prove_ref_order make prove-ref-order
-step prove_ref_order_negative make prove-ref-order-negative
-step flat_timing flat_listed
-step figures make figures
-
-# ----------------------------------------------------------------------------
-# Equivalence of the last netlist
-# ----------------------------------------------------------------------------
-step equivalence_bank make equivalence-bank
+wait
+show slack_bank slack_top slack_top_slow slack_top_fast early_bank early_top \
+    floorplan_bank floorplan_bank_flipped floorplan_top \
+    gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
+    prove_ref_order prove_ref_order_negative flat_timing figures equivalence_bank
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -15,30 +15,27 @@ failed=0
 
 source scripts/listed.sh
 
-# Each step ends as PASS, OPEN (a miss that signoff/pending lists) or FAIL.
-record() {
-    local name=$1 status=$2 seconds=$3
-    results+=("$(printf '%-6s %-20s %6d s' "$status" "$name" "$seconds")")
-    echo "${results[-1]}"
-    case "$status" in
-        OPEN) opened=$((opened + 1)) ;;
-        FAIL) failed=$((failed + 1)) ;;
-    esac
-}
+# An interrupt also ends the steps that run in the background.
+trap 'trap - INT TERM; kill 0' INT TERM
 
+# Each step ends as PASS, OPEN (a miss that signoff/pending lists) or FAIL.
+# Steps run side by side, so each one leaves its result and the lines to
+# quote in files of its own, and show prints them in the order of this
+# script.
 step() {
     local name=$1
     shift
     local log="$OUT/$name.log"
     local start=$SECONDS
+    local status=PASS
+    rm -f "$OUT/$name.result" "$OUT/$name.detail"
     if ! "$@" > "$log" 2>&1; then
-        record "$name" FAIL $((SECONDS - start))
-        tail -15 "$log" | sed 's/^/      /'
+        status=FAIL
+        tail -15 "$log" | sed 's/^/      /' > "$OUT/$name.detail"
     elif grep -q "listed in signoff/pending" "$log"; then
-        record "$name" OPEN $((SECONDS - start))
-    else
-        record "$name" PASS $((SECONDS - start))
+        status=OPEN
     fi
+    echo "$status $((SECONDS - start))" > "$OUT/$name.result"
 }
 
 # Only SIGNOFF PASS signs a level off, and OPEN means that every failure
@@ -47,43 +44,76 @@ level() {
     local name=$1
     local log="$OUT/$name.log"
     local start=$SECONDS
+    rm -f "$OUT/$name.result" "$OUT/$name.detail"
     signoff run "signoff/$name.toml" -j "$JOBS" $SIGNOFF_ARGS > "$log" 2>&1
     local status=$?
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
     case "$status:$verdict" in
-        "0:SIGNOFF PASS"*) record "$name" PASS $((SECONDS - start)) ;;
-        "0:SIGNOFF OPEN"*) record "$name" OPEN $((SECONDS - start)) ;;
-        *)                 record "$name" FAIL $((SECONDS - start)) ;;
+        "0:SIGNOFF PASS"*) status=PASS ;;
+        "0:SIGNOFF OPEN"*) status=OPEN ;;
+        *)                 status=FAIL ;;
     esac
-    grep -E '^(FAIL|OPEN) ' "$log" | sed 's/^/      /'
+    grep -E '^(FAIL|OPEN) ' "$log" | sed 's/^/      /' > "$OUT/$name.detail"
+    echo "$status $((SECONDS - start))" > "$OUT/$name.result"
+}
+
+show() {
+    local name status seconds
+    for name in "$@"; do
+        status=FAIL
+        seconds=0
+        [ -s "$OUT/$name.result" ] && read -r status seconds < "$OUT/$name.result"
+        results+=("$(printf '%-6s %-20s %6d s' "$status" "$name" "$seconds")")
+        echo "${results[-1]}"
+        case "$status" in
+            OPEN) opened=$((opened + 1)) ;;
+            FAIL) failed=$((failed + 1)) ;;
+        esac
+        [ -f "$OUT/$name.detail" ] && cat "$OUT/$name.detail"
+    done
 }
 
 # ----------------------------------------------------------------------------
-# Layout of both levels
+# Layout of the bank
 # ----------------------------------------------------------------------------
 step layout_bank make route-bank views-bank gds-bank
-step layout_top make route-top gds-top
+show layout_bank
 
 # ----------------------------------------------------------------------------
-# Sign-off command
+# Sign-off of the bank, beside the layout of the top
 # ----------------------------------------------------------------------------
 # The top's levels check reads every report under build/signoff, so the
-# tree holds only this run's.
+# tree holds only this run's. Nothing else removes it while a level runs.
 rm -rf build/signoff
-level hme_bank
-level hme_top
+
+# The top's layout reads only the bank's layout and views, and writes
+# nothing that the bank's sign-off reads. The sign-off command takes JOBS
+# threads and the layout 8.
+level hme_bank &
+step layout_top make route-top gds-top &
+wait
+show layout_top hme_bank
 
 # ----------------------------------------------------------------------------
-# Own checks
+# Sign-off of the top, beside the own checks
 # ----------------------------------------------------------------------------
-step gate_checks make gate-checks
-step mutants_top mutants_listed
-step prove_bist_enable make prove-bist-enable
-step prove_ref_order make prove-ref-order
-step flat_timing flat_listed
-step figures make figures
-step equivalence_bank make equivalence-bank
+# The top's sign-off starts after the bank's, whose report its levels check
+# reads. The own checks read the layouts, the RTL and signoff/pending, and
+# write only their own folders under build, so they run beside it.
+level hme_top &
+{
+    step gate_checks make gate-checks
+    step mutants_top mutants_listed
+    step prove_bist_enable make prove-bist-enable
+    step prove_ref_order make prove-ref-order
+    step flat_timing flat_listed
+    step figures make figures
+    step equivalence_bank make equivalence-bank
+} &
+wait
+show hme_top gate_checks mutants_top prove_bist_enable prove_ref_order flat_timing figures \
+    equivalence_bank
 
 echo
 printf '%s\n' "${results[@]}" > "$OUT/summary.txt"

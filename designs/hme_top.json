@@ -4,6 +4,7 @@
     "rtl/hme_clock_gate.v",
     "rtl/hme_sync.v",
     "rtl/hme_reset_sync.v",
+    "rtl/hme_reset_fanout.v",
     "rtl/hme_mux.v",
     "rtl/hme_sram_128x64.v",
     "rtl/hme_way_filter.v",

@@ -339,8 +339,11 @@ and ends by emptying the table.
 ========
 
 Each reset is synchronized, on both edges, in each domain by a two-stage
-synchronizer. A domain is in reset from the second rising edge of its clock
-after its reset input falls, until the second rising edge after it rises.
+synchronizer, and the core adds a third stage. The core is in reset from the
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, until the third
+rising edge after it rises. The ring is in reset from the second rising edge
+of ``ring_clk`` after ``ring_rst_n`` falls, until the second rising edge after
+it rises.
 While a domain is in reset, every ready output of that domain is 0 and no
 transfer takes place. A transfer that completed before the domain entered
 reset is discarded by the reset. The minimum reset length is 80 ns (8 ring

@@ -7,7 +7,7 @@ module hme_probe_xbar #(
 ) (
     input  wire                       clk,
     input  wire                       reset_n,
-    input  wire                       gate_reset_n,
+    input  wire [7:0]                 gate_reset_n,
     input  wire                       test_mode,
 
     input  wire                       release_bundle,
@@ -196,7 +196,7 @@ module hme_probe_xbar #(
             hme_result_slice u_result_slice (
                 .clk          (clk),
                 .reset_n      (reset_n),
-                .gate_reset_n (gate_reset_n),
+                .gate_reset_n (gate_reset_n[index]),
                 .test_mode    (test_mode),
                 .res_valid    (res_valid[index]),
                 .res_ready    (res_ready[index]),

@@ -223,7 +223,6 @@ module hme_sequencer #(
 
     // The clock gates load data registers only, so they leave the reset out.
     wire accept        = probe_valid & probe_ready;
-    wire offered       = probe_valid & probe_allowed;
     wire stage_take    = ~stage_valid | release_bundle;
     wire input_advance = input_valid & stage_take;
     wire input_take    = ~input_valid | input_advance;

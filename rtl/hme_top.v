@@ -67,23 +67,39 @@ module hme_top (
     // ========================================================================
 
     wire core_reset_n;
-    wire core_gate_reset_n;
     wire ring_reset_core_n;
     wire ring_reset_n;
     wire ring_gate_reset_n;
     wire core_reset_ring_n;
 
     // The ready and valid outputs of each domain are gated by the last stage
-    // of its synchronizer, not by the test-mode bypass behind it, so that
-    // the reset pins have no path to an output in functional mode. The gate
-    // and the domain's logic change at the same edge there.
+    // of its reset, not by the test-mode bypass behind it, so that the reset
+    // pins have no path to an output in functional mode. The gate and the
+    // domain's logic change at the same edge there. The core adds a third
+    // stage with a copy for each output group (recon, probe, ref_out and the
+    // eight result lanes), since one register could not reach every pin
+    // group through the core's reset tree within the output budget.
+
+    wire        core_sync_n;
+    wire [10:0] core_gates_n;
 
     hme_reset_sync u_core_reset_sync (
         .clk        (core_clk),
         .rst_in_n   (core_rst_n),
         .test_mode  (test_mode),
+        .rst_out_n  (),
+        .rst_sync_n (core_sync_n)
+    );
+
+    hme_reset_fanout #(
+        .GATES      (11)
+    ) u_core_reset_fanout (
+        .clk        (core_clk),
+        .rst_in_n   (core_rst_n),
+        .rst_sync_n (core_sync_n),
+        .test_mode  (test_mode),
         .rst_out_n  (core_reset_n),
-        .rst_sync_n (core_gate_reset_n)
+        .gate_n     (core_gates_n)
     );
 
     hme_reset_sync u_ring_reset_core_sync (
@@ -143,7 +159,7 @@ module hme_top (
     ) u_hash_gen (
         .clk                  (core_clk),
         .reset_n              (core_reset_n),
-        .gate_reset_n         (core_gate_reset_n),
+        .gate_reset_n         (core_gates_n[0]),
         .test_mode            (test_mode),
         .recon_valid          (recon_valid),
         .recon_ready          (recon_ready),
@@ -212,7 +228,7 @@ module hme_top (
     ) u_sequencer (
         .clk                  (core_clk),
         .reset_n              (core_reset_n),
-        .gate_reset_n         (core_gate_reset_n),
+        .gate_reset_n         (core_gates_n[1]),
         .test_mode            (test_mode),
         .probe_valid          (probe_valid),
         .probe_ready          (probe_ready),
@@ -302,7 +318,7 @@ module hme_top (
     ) u_probe_xbar (
         .clk                (core_clk),
         .reset_n            (core_reset_n),
-        .gate_reset_n       (core_gate_reset_n),
+        .gate_reset_n       (core_gates_n[10:3]),
         .test_mode          (test_mode),
         .release_bundle     (release_bundle),
         .stage_lane_valid   (stage_lane_valid),
@@ -480,7 +496,7 @@ module hme_top (
         .out_data  (ref_out_data)
     );
 
-    assign ref_out_valid = ref_stage2_valid & core_gate_reset_n;
+    assign ref_out_valid = ref_stage2_valid & core_gates_n[2];
 
     // ========================================================================
     // Banks

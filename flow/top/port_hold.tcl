@@ -31,6 +31,10 @@ set rerouted [route_changed_cells $before]
 puts "port hold: [resized_cells $before] cells resized, [llength $hold_cells] hold cells, $rerouted nets routed again"
 
 save_stage
-report_extracted_timing
+
+# The summary reads the constraints again on the extracted wires, so that
+# its port budgets count from the registers that sign-off would choose.
+read_extracted_timing
+report_stage_timing
 report_worst_paths 20
 report_hold_cells $hold_cells $reports_dir/$stage.hold_cells

@@ -32,6 +32,10 @@ set rerouted [route_changed_cells $before]
 puts "port setup: $resized cells resized, $rerouted nets routed again"
 
 save_stage
-report_extracted_timing
+
+# The summary reads the constraints again on the extracted wires, so that
+# its port budgets count from the registers that sign-off would choose.
+read_extracted_timing
+report_stage_timing
 report_worst_paths 20
 report_placement_figures

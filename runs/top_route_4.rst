@@ -79,6 +79,12 @@ Sign-off hold FF    -14.0          -1.4            -3.5           see below
 Sign-off run        top-slack5     top-ir6         top-slack7
 =================== ============== =============== ============== ===========
 
+The "slow corner alone" figure of 5_5 counts port budgets from the
+registers chosen before extraction, since that stage's summary did not read
+the constraints again on the extracted wires, so it is not a sign-off-like
+figure (the stage summaries of 5_4 and 5_5 read them again from the commit
+that follows hme_release_2 on).
+
 The "three corner stages" build ended with a second hold repair at the fast
 corner, which undid the setup sizing; that stage was dropped. The flow's
 final setup figures before the last build count from the register chosen

@@ -908,11 +908,12 @@ module hme_tb;
   bit         closed_watch     = 1'b0;
   int         first_open_cycle = -1;
 
-  // Model of the reset synchronizer: the domain is in reset from the second
-  // rising edge after the reset input falls to the second after it rises
+  // Model of the reset synchronizer: the core is in reset from the third
+  // rising edge after core_rst_n falls to the third after it rises
   bit core_sync1       = 1'b0;
   bit core_sync2       = 1'b0;
   bit core_sync3       = 1'b0;
+  bit core_sync4       = 1'b0;
   bit core_initial     = 1'b1;
   int core_reset_edges = 0;
   int core_run_edges   = 0;
@@ -930,8 +931,8 @@ module hme_tb;
   function void check_core_outputs(input bit gated, input bit quiet);
     bit check_gate;
     bit check_quiet;
-    check_gate  = gated && (!core_initial || core_reset_edges >= 3);
-    check_quiet = quiet && (!core_initial || core_reset_edges >= 4);
+    check_gate  = gated && (!core_initial || core_reset_edges >= 4);
+    check_quiet = quiet && (!core_initial || core_reset_edges >= 5);
     if (check_gate) begin
       if (recon_ready !== 1'b0)
         fail($sformatf("recon_ready is %b while the core is in reset", recon_ready));
@@ -1028,7 +1029,7 @@ module hme_tb;
   task drive_core();
     bit         closed;
     logic [7:0] ready_next;
-    closed = drop_in_reset && !core_sync2;
+    closed = drop_in_reset && !core_sync3;
 
     if (!recon_offering && !recon_hold && !closed && recon_queue.size() > 0 && recon_may_go() &&
         !core_chance(recon_gap)) begin
@@ -1091,8 +1092,8 @@ module hme_tb;
     bit gated;
     bit quiet;
     core_cycle++;
-    gated = !core_sync2;
-    quiet = !core_sync2 && !core_sync3;
+    gated = !core_sync3;
+    quiet = !core_sync3 && !core_sync4;
     core_reset_edges = gated ? core_reset_edges + 1 : 0;
 
     // Outputs mean nothing until the first reset has ended
@@ -1101,13 +1102,14 @@ module hme_tb;
       watch_results(gated);
       watch_core_inputs();
     end
-    if (gated && core_sync3)
+    if (gated && core_sync4)
       core_reset_flush();
 
+    core_sync4 = core_sync3;
     core_sync3 = core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = core_rst_n;
-    if (core_sync2) begin
+    if (core_sync3) begin
       core_run_edges++;
       core_initial = 1'b0;
     end else begin
@@ -1141,6 +1143,7 @@ module hme_tb;
   logic [47:0] ring_out_held;
   int          ring_passed        = 0;
 
+  // Ring reset synchronizer, two stages
   bit ring_sync1       = 1'b0;
   bit ring_sync2       = 1'b0;
   bit ring_sync3       = 1'b0;
@@ -1232,7 +1235,7 @@ module hme_tb;
     ring_out_seen    = 1'b0;
     ring_tile        = TILE_RESET;
     transfer_tracked = 1'b0;
-    if (!core_sync2)
+    if (!core_sync3)
       shadow_resolve(TILE_RESET);
   endfunction
 
@@ -1868,7 +1871,7 @@ module hme_tb;
   endtask
 
   task automatic wait_core_running();
-    while (!core_sync2)
+    while (!core_sync3)
       @(negedge core_clk);
   endtask
 
@@ -2527,6 +2530,10 @@ module hme_tb;
     set_enable(1'b1);
     drop_in_reset = 1'b1;
 
+    // Reference beats run through every reset, so that the bus is checked
+    // up to the edge at which the core enters reset
+    ref_mode = 1;
+
     // One superblock column, so that later CUs find blocks of earlier ones
     // in the valid region, and stale entries would show after a reset
     walk_columns = 1;
@@ -3066,6 +3073,7 @@ module hme_tb;
     set_enable(1'b1);
     drop_in_reset   = 1'b0;
     ring_background = 100;
+    ref_mode        = 1;
     begin_frame(0, 0);
     cu = 0;
     for (int round = 0; round < 6; round++) begin

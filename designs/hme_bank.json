@@ -30,6 +30,7 @@
     "files": [
       "rtl/hme_sync.v",
       "rtl/hme_reset_sync.v",
+      "rtl/hme_reset_fanout.v",
       "rtl/hme_ref_pipe.v",
       "rtl/hme_hash_gen.v",
       "rtl/hme_probe_queue.v",

@@ -222,9 +222,10 @@ set port_setup_margin      15
 # The last buffer changes keep this much of setup and hold at once. Hold
 # keeps more, since sign-off read the fast corner's hold of the reference
 # bus's input paths up to 9 ps below the flow's single-corner figure.
-# Setup keeps 5 ps, since the final report at the slow corner alone read
-# an input path 1.1 ps short that this stage had left with more than 2 ps.
-set port_balance_margin      5
+# Setup keeps 15 ps. The reference bus's input paths have at least 45 ps
+# between setup at SS and hold at FF, and with 5 ps they ended at +0.5 ps
+# in sign-off while their hold kept 19 ps or more.
+set port_balance_margin      15
 set port_balance_hold_margin 12
 # A hold buffer is added only where setup has room for its slow-corner
 # delay, about 20 ps beside the flip-flop, and the margin.

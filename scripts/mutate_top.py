@@ -24,7 +24,9 @@ NAME = re.compile(r"^[a-z][a-z0-9_]*$")
 
 # The top's own modules. The bank's modules have the sign-off command's
 # mutants, and the synchronizer, clock gate and reset wrappers are left out.
+# The core reset's copies are logic of the top's own.
 MUTABLE = {
+    "rtl/hme_reset_fanout.v",
     "rtl/hme_sequencer.v",
     "rtl/hme_probe_xbar.v",
     "rtl/hme_probe_queue.v",

@@ -82,3 +82,8 @@ mutants-top-3,602b85b,hme_top,own,,,,,,,,own mutant check: 16 of 18 killed in 46
 hme_release_2/hme_bank,dd34476 (bank layout current),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,make signoff: SIGNOFF PASS 27 passed (record N/A); bank rows of runs/signoff.csv unchanged
 hme_release_2/hme_top,dd34476 (top rebuilt),hme_top,signoff,0.0005,0,0.0077,,0,54383,,"make signoff: SIGNOFF OPEN 28 passed incl. levels and drc; open: mutants (tool); IR 1.30%/1.28%; 446.0 mW; own checks: gate PASS (ratio 2.033); mutants_top 16/18 and flat_timing (-6.6 ps port) OPEN (listed); RELEASE OPEN"
 ci-trial-dd34476,dd34476 (fresh clone),both,ci,,,,,,,,.ci/run with an empty HOME: 24 of 24 steps passed in 31.6 min
+top_route_7a,3d93cfd + balance setup margin 15 (8 threads),hme_top,layout,0.0014,,0.0070,0,0,54383,,"attempt 1: each corner alone setup +1.4 ps at SS (core reset gate to result_valid[2]), reference bus input +10.5 ps, hold +7.0 ps at FF; 292 balance moves, 61 swaps"
+top_route_7,2ae107d (8 threads),hme_top,layout,0.0085,0,0.0114,0,0,54444,,"attempt 2, core reset copies and balance margin 15: each corner alone setup +8.5 ps at SS (result_ready[5] to a result slice's output clock gate), reference bus input +15.0 ps, hold +11.4 ps at FF; 86,781 cells, 19.2% SLVT; no router marker"
+flat_7,2ae107d,hme_top,flat,0.0157,0,0.0036,,,,,"make flat-top: 16 of 16 pass; setup at SS +15.7 ps with ports (registers +25.6 ps), hold at FF +3.6 ps; skew 59.2 ps, 38.0 ps in a bank"
+mutants-top-4,ff88df5,hme_top,own,,,,,,,,own mutant check: 17 of 19 killed in 45 s; reset_gate_open dies in workload; survivors seq_probe_bist and ref_group_order
+ci-trial-9d7e073,9d7e073 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME and steps side by side: 24 of 24 steps passed in 18.7 min (machine shared, load 13 to 17)"

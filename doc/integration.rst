@@ -144,12 +144,13 @@ are 1 and both clocks run at 200 MHz. There are 17 scan chains, and chain 16
 is on ``ring_clk``. Each ``scan_out`` follows the last flop of its chain, so
 it toggles in functional mode and must be ignored there.
 
-Synthesis folds the ``test_mode`` bypass of the core reset synchronizer into
-the reset gating of the core registers, so ``core_rst_n`` has timing arcs
-to about 1,100 of them in functional mode. With ``test_mode`` at 0 the pin
+The core is in reset from the third rising edge of ``core_clk`` after
+``core_rst_n`` falls until the third after it rises, and the ring from the
+second edge of ``ring_clk``. Synthesis folds the ``test_mode`` bypass of the
+core reset into the reset gating of the core registers, so ``core_rst_n``
+has timing arcs to them in functional mode. With ``test_mode`` at 0 the pin
 cannot change them, and the sign-off configuration declares these arcs as
-a crossing with that reason. Keeping the bypass as a cell of its own needs
-a change to ``hme_reset_sync``, which the frozen bank shares.
+a crossing with that reason.
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,

@@ -76,12 +76,18 @@ Output                           Check
                                  fields of invalid candidates 0
 Candidates                       Vectors and costs of one allowed table state
 ``result_*`` while waiting       Valid and payload held until taken
-``recon_ready``,                 0 from the third rising edge after the
-``probe_ready``,                 domain's reset falls to the second after it
-``ring_in_ready``                rises
-``result_valid``,                0 from the fourth rising edge after the reset
-``ref_out_valid``,               falls to the second after it rises
-``ring_out_valid``
+``recon_ready``,                 0 from the fourth rising edge after
+``probe_ready``                  ``core_rst_n`` falls to the third after it
+                                 rises
+``result_valid``,                0 from the fifth rising edge after
+``ref_out_valid``                ``core_rst_n`` falls to the third after it
+                                 rises
+``ring_in_ready``                0 from the third rising edge after
+                                 ``ring_rst_n`` falls to the second after it
+                                 rises
+``ring_out_valid``               0 from the fourth rising edge after
+                                 ``ring_rst_n`` falls to the second after it
+                                 rises
 ``ref_out_*``                    ``ref_in_*`` two core cycles earlier
 ``ring_out_*``                   Passing requests with ``hops`` less one,
                                  responses unchanged, own responses in

@@ -76,7 +76,7 @@ module hme_sequencer #(
     localparam       BUNDLE_BITS  = 215 + 8 * HASH_BITS;
     localparam [7:0] FREE_RESET   = {QUEUE_DEPTH{1'b1}};
 
-    function [3:0] popcount8;
+    function automatic [3:0] popcount8;
         input [7:0] bits;
         integer     index;
         begin

@@ -81,28 +81,22 @@ step layout_bank make route-bank views-bank gds-bank
 show layout_bank
 
 # ----------------------------------------------------------------------------
-# Sign-off of the bank, beside the layout of the top
+# Sign-off of the bank, beside the top's layout and the own checks
 # ----------------------------------------------------------------------------
 # The top's levels check reads every report under build/signoff, so the
 # tree holds only this run's. Nothing else removes it while a level runs.
 rm -rf build/signoff
 
 # The top's layout reads only the bank's layout and views, and writes
-# nothing that the bank's sign-off reads. The sign-off command takes JOBS
-# threads and the layout 8.
+# nothing that the bank's sign-off reads. The own checks read the layouts,
+# the RTL and signoff/pending, and write only their own folders under
+# build. They run here rather than beside the top's sign-off, whose
+# gate-level runs take the most memory, since the gate checks' power
+# simulations are as large. The sign-off command takes JOBS threads and the
+# layout 8.
 level hme_bank &
-step layout_top make route-top gds-top &
-wait
-show layout_top hme_bank
-
-# ----------------------------------------------------------------------------
-# Sign-off of the top, beside the own checks
-# ----------------------------------------------------------------------------
-# The top's sign-off starts after the bank's, whose report its levels check
-# reads. The own checks read the layouts, the RTL and signoff/pending, and
-# write only their own folders under build, so they run beside it.
-level hme_top &
 {
+    step layout_top make route-top gds-top
     step gate_checks make gate-checks
     step mutants_top mutants_listed
     step prove_bist_enable make prove-bist-enable
@@ -112,8 +106,16 @@ level hme_top &
     step equivalence_bank make equivalence-bank
 } &
 wait
-show hme_top gate_checks mutants_top prove_bist_enable prove_ref_order flat_timing figures \
-    equivalence_bank
+show layout_top hme_bank gate_checks mutants_top prove_bist_enable prove_ref_order flat_timing \
+    figures equivalence_bank
+
+# ----------------------------------------------------------------------------
+# Sign-off of the top
+# ----------------------------------------------------------------------------
+# The top's sign-off starts after the bank's, whose report its levels check
+# reads.
+level hme_top
+show hme_top
 
 echo
 printf '%s\n' "${results[@]}" > "$OUT/summary.txt"

@@ -157,6 +157,217 @@ The port budgets that the chip must meet are those of the constraints:
 0.390 ns on the reference bus and 4.0 ns on the ring, each counted from the
 mean clock arrival at the engine's registers.
 
+3.1 Scan chains
+---------------
+
+Every flip-flop of the engine is on a scan chain except the stages of the
+top's synchronizers. The test ports are used as listed in the following
+table.
+
+================================== ============ ============= ==============
+Port                               Clock        Shift         Functional
+================================== ============ ============= ==============
+``scan_en``, ``test_mode``         \-           1             0
+``core_rst_n``, ``ring_rst_n``     \-           1             Section 3
+``scan_in[15:0]``                  ``core_clk`` Chain data    No effect
+``scan_out[15:0]``                 ``core_clk`` Chain data    Ignored
+``scan_in[16]``                    ``ring_clk`` Chain data    No effect
+``scan_out[16]``                   ``ring_clk`` Chain data    Ignored
+================================== ============ ============= ==============
+
+In shift, ``test_mode`` opens the clock gates and bypasses the reset
+synchronizers, so both resets must stay deasserted. The shift constraints
+hold every port to 2.0 ns in and out, counted from the mean arrival of the
+port's clock.
+
+Chain ``2b+c`` enters at ``scan_in[2b+c]``, which is wired to ``scan_in[c]``
+of bank ``b``. It runs through that bank chain, then through a share of the
+top's ``core_clk`` flip-flops in the spine beside the bank, and ends at one
+of the sixteen core flip-flops nearest the scan pins (x 26 to 45 um, in the
+lowest spine rows), which drives ``scan_out[2b+c]``. The flow splits the
+spine's core flip-flops by location. They are cut by x into four groups, one
+for each bank column, each group by y into a north half for the bank above
+and a south half for the bank below, and each half by x into a west share
+for bank chain 0 and an east share for bank chain 1. The shares are equal in
+count to within one flip-flop, and the spine is not evenly filled, so their
+spans do not follow the bank edges. Chain 16 holds the flip-flops of the
+ring node alone, and no chain crosses between the clocks.
+
+The chains of the layout of run top_route_7a are listed in the following
+table, from its chain report and that of the bank. The span is that of the
+top's share without its last flip-flop. The north half lies at y 124 to
+159 um and the south half at y 101 to 129 um.
+
+====== ============ ============== ====== ====== ====== ======= =================
+Chain  Clock        Bank, chain    Bank   Top    Total  Inverts Span, x (um)
+====== ============ ============== ====== ====== ====== ======= =================
+0      ``core_clk`` ``u_bank0``, 0 3,749  1,163  4,912  no      North, 11 to 81
+1      ``core_clk`` ``u_bank0``, 1 3,749  1,163  4,912  no      North, 81 to 158
+2      ``core_clk`` ``u_bank1``, 0 3,749  1,163  4,912  no      North, 158 to 201
+3      ``core_clk`` ``u_bank1``, 1 3,749  1,163  4,912  no      North, 201 to 259
+4      ``core_clk`` ``u_bank2``, 0 3,749  1,163  4,912  no      North, 260 to 312
+5      ``core_clk`` ``u_bank2``, 1 3,749  1,163  4,912  no      North, 313 to 361
+6      ``core_clk`` ``u_bank3``, 0 3,749  1,163  4,912  no      North, 361 to 400
+7      ``core_clk`` ``u_bank3``, 1 3,749  1,163  4,912  no      North, 400 to 477
+8      ``core_clk`` ``u_bank4``, 0 3,749  1,163  4,912  no      South, 11 to 82
+9      ``core_clk`` ``u_bank4``, 1 3,749  1,163  4,912  no      South, 82 to 158
+10     ``core_clk`` ``u_bank5``, 0 3,749  1,163  4,912  no      South, 158 to 218
+11     ``core_clk`` ``u_bank5``, 1 3,749  1,163  4,912  no      South, 218 to 260
+12     ``core_clk`` ``u_bank6``, 0 3,749  1,163  4,912  no      South, 260 to 303
+13     ``core_clk`` ``u_bank6``, 1 3,749  1,163  4,912  no      South, 303 to 361
+14     ``core_clk`` ``u_bank7``, 0 3,749  1,163  4,912  no      South, 361 to 442
+15     ``core_clk`` ``u_bank7``, 1 3,749  1,164  4,913  yes     South, 442 to 500
+16     ``ring_clk`` \-             0      244    244    no      Ring node, 8 to 32
+====== ============ ============== ====== ====== ====== ======= =================
+
+Each bank's 7,498 flip-flops form its two chains, and the bank has no
+synchronizer. The top's 18,853 scan flip-flops are 18,609 on ``core_clk``
+and 244 on ``ring_clk``. The kit's scan flip-flop has only an inverted
+output, and each stage takes the QN of the one before, so a chain of odd
+length returns the complement of the data shifted in. In this layout only
+chain 15 does.
+
+A full load or unload of the longest chain takes 4,913 shift cycles
+(24.6 us). A shift simulation of the routed netlists of run
+``hme_release_2``, whose RTL is that of top_route_7a, ran 10,000 cycles at
+5.0 ns with ``scan_en`` and ``test_mode`` at 1 and found every chain whole,
+with the lengths and polarities of the table.
+
+The chain lengths of the release layout have not been read. The core
+reset's twelve copies (Hash Match Engine: Specification, section 7) came
+after top_route_7a. They are ``core_clk`` flip-flops outside the
+synchronizers, so they join the core chains, which then hold 18,621 of the
+top's flip-flops. By the flow's split, chains 0, 3 and 12 would keep 1,163
+of them and the other thirteen would take 1,164, and those thirteen would
+invert. The chain report of the release layout is the reference for test
+patterns.
+
+The flip-flops left out of the chains are the two stages of fifteen
+synchronizers, 30 in all, listed in the following table.
+
+========================================== ============ =====
+Synchronizer                               Clock        Flops
+========================================== ============ =====
+``u_core_reset_sync``                      ``core_clk`` 2
+``u_ring_reset_core_sync``                 ``core_clk`` 2
+``u_core_control.u_settings_request_sync`` ``core_clk`` 2
+``u_core_control.u_bist_request_sync``     ``core_clk`` 2
+``u_core_control.u_snapshot_request_sync`` ``core_clk`` 2
+``u_ring_reset_sync``                      ``ring_clk`` 2
+``u_core_reset_ring_sync``                 ``ring_clk`` 2
+``u_ring_node.u_settings_ack_sync``        ``ring_clk`` 2
+``u_ring_node.u_snapshot_ack_sync``        ``ring_clk`` 2
+``u_ring_node.u_status_sync``, six bits    ``ring_clk`` 12
+========================================== ============ =====
+
+3.2 SRAM self-test
+------------------
+
+The 64 macros are tested by a March C- BIST that is started from the ring.
+The eight banks run it together, and it ends by emptying the table. A start
+is accepted only while the engine is disabled and idle. The ring accesses of
+one BIST are listed in the following table, with their request packets for
+a node reached with hops 0 (the hops go in bits 43:40, Hash Match Engine:
+Interface, section 2.6).
+
+===== ========================= ================== ===========================
+Step  Access                    Packet             Next step when
+===== ========================= ================== ===========================
+1     Write ``CTRL`` = 0        0x1001_0000_0000   Response status 0
+2     Read ``STATUS``, repeated 0x0005_0000_0000   ``transfer_busy`` 0 and
+                                                   ``idle`` 1
+3     Write ``BIST`` = 1        0x1006_0000_0001   Response status 0
+4     Read ``STATUS``, repeated 0x0005_0000_0000   ``bist_running`` 1
+5     Read ``STATUS``, repeated 0x0005_0000_0000   ``bist_running`` 0 and
+                                                   ``bist_done`` 1
+6     Write ``CTRL`` = 1        0x1001_0000_0001   Response status 0, then
+                                                   ``enabled`` 1
+===== ========================= ================== ===========================
+
+``bist_pass``, read with ``bist_done`` in step 5, is 1 when no macro failed.
+Step 6 may also be written while BIST runs, and the enable is then stored
+and applied when BIST ends. A ``CTRL`` write answers with status 1 while an
+earlier settings transfer is in flight, and the ``BIST`` write answers with
+status 1 only while the core is in reset. Either must then be written again.
+Bits 0 to 5 of ``STATUS`` lag the core by up to three ring cycles, so a read
+soon after the ``BIST`` write can still show the done and pass bits of an
+earlier BIST or an earlier refusal. The first read of step 4 should
+therefore come at least six ring cycles after the write's response, as the
+testbench's ``bist`` run does after its start under traffic.
+
+A start while the engine is enabled, or disabled but not yet idle, is
+refused. The write still answers with status 0, and the core only sets
+``bist_refused``, which stays set until the next start that is accepted.
+``bist_done`` and ``bist_pass`` keep the result of the last BIST that ran,
+and traffic and results go on as before. A refusal read in step 4 sends the
+sequence back to step 1.
+
+BIST takes exactly 1,539 core cycles (1.10 us) in each bank, and at most
+4,096 core cycles (2.92 us) for the engine. From the response to the
+``BIST`` write to the response of the first ``STATUS`` read that showed
+``bist_done``, the testbench measured 1,625 core cycles (1.16 us, about 116
+ring cycles), polls included. It did so at RTL at commit 062d2b0 and on the
+final netlists of run ``hme_release_2``. While BIST runs, ``recon_ready``
+and ``probe_ready`` are 0. A frame that goes on after BIST has lost the
+entries of its earlier CUs, and a start block held at the recon input is
+inserted after BIST.
+
+The testbench's ``bist`` run is the worked example. It starts BIST under
+traffic, disables the engine, waits for ``idle``, starts BIST again and
+writes ``CTRL`` = 1 at once. The accesses and the reads at which ``STATUS``
+changed, on the final netlists of run ``hme_release_2``, are listed in the
+following table in core cycles from the start of the run.
+
+=========== ============================== ======== ===========================
+Core cycle  Access                         STATUS   State
+=========== ============================== ======== ===========================
+300         Read ``STATUS``                0x002    Enabled, traffic running
+538         Write ``BIST`` = 1, status 0   \-       Under traffic
+678         Read ``STATUS``                0x022    Enabled, start refused
+986         Read ``STATUS``                0x020    Disabled, draining
+1,252       Read ``STATUS``                0x021    Idle
+1,406       Write ``BIST`` = 1, status 0   \-       ``CTRL`` = 1 follows
+1,518       Read ``STATUS``                0x004    Running, enable held
+3,031       Read ``STATUS``                0x01A    Done and passed, enabled
+=========== ============================== ======== ===========================
+
+A BIST that finds a fault has not been simulated, since no macro fault can
+be injected at the ports.
+
+3.3 Sustained rates
+-------------------
+
+The engine sustains eight probes and one insert per cycle when the hashes
+are evenly spread and each CU has four bundles and four blocks. A
+bundle of CU ``k`` waits for the last block of CU ``k-1``, and the blocks of
+CU ``k`` may be offered only after its bundles, so inserts and probes
+overlap only while the engine holds the next CU's bundles. The engine
+holds up to eight bundles that wait for release (Hash Match Engine:
+Interface, section 2.3), enough for CUs of four bundles. Larger CUs and
+random hashes give the lower rates in the following table, where the CU
+size is the number of bundles and of blocks in each CU.
+
+========= ============= ======== ======== ===============================
+CU size   Hashes        Probes   Inserts  Source
+                        a cycle  a cycle
+========= ============= ======== ======== ===============================
+4         Even          8.0000   1.0000   Run ``workload``, RTL
+8         Even          6.7      0.84     Scratch runs, estimate
+16        Even          4.7      0.59     Scratch runs, estimate
+4         Random banks  6.3378   \-       Run ``random``, RTL
+========= ============= ======== ======== ===============================
+
+The measured rates are the testbench's own figures over its steady window
+(2,000 cycles for ``workload``, 900 for ``random``), run at commit 062d2b0
+with the named test and seed 1. The testbench's workload has a fixed CU of
+2x2 blocks with four bundles, and no plusarg or option changes it, so the
+rates for larger CUs were not measured for these notes. The figures for
+eight and sixteen come from earlier scratch runs that are not part of the
+testbench (Hash Match Engine: Verification, section 4) and are estimates.
+In the ``random`` run the blocks lead the bundles, so no bundle waits for
+its front, and the limit is the banks, each of which reads one bucket per
+cycle.
+
 4 Supply
 ========
 

@@ -181,6 +181,31 @@ include tb/mutants/mutants.mk
 include tb/formal/formal.mk
 
 # ----------------------------------------------------------------------------
+# Sign-off reports
+# ----------------------------------------------------------------------------
+# A text summary and a drop map of each level, read from the latest sign-off
+# folders. The map is drawn with the klayout module of $(PYTHON_EXE).
+REPORTS_FROM   ?= $(BUILD)/signoff
+REPORTS_RUN    ?=
+REPORTS        := $(BUILD)/reports
+REPORTS_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: reports reports-negative
+reports:
+	@test -n "$(REPORTS_PYTHON)" || { echo "reports: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(REPORTS_PYTHON) scripts/signoff_reports.py --signoff $(REPORTS_FROM) --out $(REPORTS) \
+	  $(if $(REPORTS_RUN),--run $(REPORTS_RUN))
+
+# Negative run: a linked copy of the bank's folder without the VSS voltages
+reports-negative:
+	@rm -rf $(REPORTS)/negative && mkdir -p $(REPORTS)/negative/signoff
+	cp -al $(REPORTS_FROM)/hme_bank $(REPORTS)/negative/signoff/hme_bank
+	rm $(REPORTS)/negative/signoff/hme_bank/ir/VSS.voltage.csv
+	@if $(REPORTS_PYTHON) scripts/signoff_reports.py --signoff $(REPORTS)/negative/signoff --levels hme_bank \
+	  --out $(REPORTS)/negative; then echo "reports-negative: the summary passed without a report"; exit 1; fi
+	@echo "reports-negative: FAIL as expected"
+
+# ----------------------------------------------------------------------------
 # Equivalence and checks
 # ----------------------------------------------------------------------------
 

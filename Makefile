@@ -177,6 +177,7 @@ clean-top:
 include flow/top/rules.mk
 include model/model.mk
 include tb/gate/gate.mk
+include tb/gate/activity.mk
 include tb/mutants/mutants.mk
 include tb/formal/formal.mk
 

@@ -193,54 +193,45 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the layout of run top_route_7a are listed in the following
-table, from its chain report and that of the bank. The span is that of the
-top's share without its last flip-flop. The north half lies at y 124 to
-159 um and the south half at y 101 to 129 um.
+The chains of the release layout (run hme_release_3, whose top layout is
+that of top_route_7) are listed in the following table, from its chain
+report and that of the bank. The span is that of the top's share without
+its last flip-flop. The north half lies at y 126 to 159 um and the south
+half at y 101 to 131 um.
 
 ====== ============ ============== ====== ====== ====== ======= =================
 Chain  Clock        Bank, chain    Bank   Top    Total  Inverts Span, x (um)
 ====== ============ ============== ====== ====== ====== ======= =================
-0      ``core_clk`` ``u_bank0``, 0 3,749  1,163  4,912  no      North, 11 to 81
-1      ``core_clk`` ``u_bank0``, 1 3,749  1,163  4,912  no      North, 81 to 158
-2      ``core_clk`` ``u_bank1``, 0 3,749  1,163  4,912  no      North, 158 to 201
-3      ``core_clk`` ``u_bank1``, 1 3,749  1,163  4,912  no      North, 201 to 259
-4      ``core_clk`` ``u_bank2``, 0 3,749  1,163  4,912  no      North, 260 to 312
-5      ``core_clk`` ``u_bank2``, 1 3,749  1,163  4,912  no      North, 313 to 361
-6      ``core_clk`` ``u_bank3``, 0 3,749  1,163  4,912  no      North, 361 to 400
-7      ``core_clk`` ``u_bank3``, 1 3,749  1,163  4,912  no      North, 400 to 477
-8      ``core_clk`` ``u_bank4``, 0 3,749  1,163  4,912  no      South, 11 to 82
-9      ``core_clk`` ``u_bank4``, 1 3,749  1,163  4,912  no      South, 82 to 158
-10     ``core_clk`` ``u_bank5``, 0 3,749  1,163  4,912  no      South, 158 to 218
-11     ``core_clk`` ``u_bank5``, 1 3,749  1,163  4,912  no      South, 218 to 260
-12     ``core_clk`` ``u_bank6``, 0 3,749  1,163  4,912  no      South, 260 to 303
-13     ``core_clk`` ``u_bank6``, 1 3,749  1,163  4,912  no      South, 303 to 361
-14     ``core_clk`` ``u_bank7``, 0 3,749  1,163  4,912  no      South, 361 to 442
-15     ``core_clk`` ``u_bank7``, 1 3,749  1,164  4,913  yes     South, 442 to 500
-16     ``ring_clk`` \-             0      244    244    no      Ring node, 8 to 32
+0      ``core_clk`` ``u_bank0``, 0 3,749  1,163  4,912  no      North, 16 to 81
+1      ``core_clk`` ``u_bank0``, 1 3,749  1,164  4,913  yes     North, 81 to 154
+2      ``core_clk`` ``u_bank1``, 0 3,749  1,164  4,913  yes     North, 154 to 203
+3      ``core_clk`` ``u_bank1``, 1 3,749  1,163  4,912  no      North, 203 to 257
+4      ``core_clk`` ``u_bank2``, 0 3,749  1,164  4,913  yes     North, 258 to 320
+5      ``core_clk`` ``u_bank2``, 1 3,749  1,164  4,913  yes     North, 320 to 367
+6      ``core_clk`` ``u_bank3``, 0 3,749  1,164  4,913  yes     North, 367 to 402
+7      ``core_clk`` ``u_bank3``, 1 3,749  1,164  4,913  yes     North, 402 to 477
+8      ``core_clk`` ``u_bank4``, 0 3,749  1,164  4,913  yes     South, 15 to 80
+9      ``core_clk`` ``u_bank4``, 1 3,749  1,164  4,913  yes     South, 80 to 154
+10     ``core_clk`` ``u_bank5``, 0 3,749  1,164  4,913  yes     South, 154 to 215
+11     ``core_clk`` ``u_bank5``, 1 3,749  1,164  4,913  yes     South, 215 to 257
+12     ``core_clk`` ``u_bank6``, 0 3,749  1,163  4,912  no      South, 258 to 307
+13     ``core_clk`` ``u_bank6``, 1 3,749  1,164  4,913  yes     South, 307 to 367
+14     ``core_clk`` ``u_bank7``, 0 3,749  1,164  4,913  yes     South, 367 to 444
+15     ``core_clk`` ``u_bank7``, 1 3,749  1,164  4,913  yes     South, 444 to 497
+16     ``ring_clk`` \-             0      244    244    no      Ring node, 11 to 35
 ====== ============ ============== ====== ====== ====== ======= =================
 
 Each bank's 7,498 flip-flops form its two chains, and the bank has no
-synchronizer. The top's 18,853 scan flip-flops are 18,609 on ``core_clk``
-and 244 on ``ring_clk``. The kit's scan flip-flop has only an inverted
-output, and each stage takes the QN of the one before, so a chain of odd
-length returns the complement of the data shifted in. In this layout only
-chain 15 does.
+synchronizer. The top's 18,865 scan flip-flops are 18,621 on ``core_clk``
+and 244 on ``ring_clk``, the core reset's twelve copies (Hash Match Engine:
+Specification, section 7) included. The kit's scan flip-flop has only an
+inverted output, and each stage takes the QN of the one before, so a chain
+of odd length returns the complement of the data shifted in.
 
 A full load or unload of the longest chain takes 4,913 shift cycles
-(24.6 us). A shift simulation of the routed netlists of run
-``hme_release_2``, whose RTL is that of top_route_7a, ran 10,000 cycles at
-5.0 ns with ``scan_en`` and ``test_mode`` at 1 and found every chain whole,
-with the lengths and polarities of the table.
-
-The chain lengths of the release layout have not been read. The core
-reset's twelve copies (Hash Match Engine: Specification, section 7) came
-after top_route_7a. They are ``core_clk`` flip-flops outside the
-synchronizers, so they join the core chains, which then hold 18,621 of the
-top's flip-flops. By the flow's split, chains 0, 3 and 12 would keep 1,163
-of them and the other thirteen would take 1,164, and those thirteen would
-invert. The chain report of the release layout is the reference for test
-patterns.
+(24.6 us). The release run's shift simulation of the routed netlists ran
+10,000 cycles at 5.0 ns with ``scan_en`` and ``test_mode`` at 1 and found
+every chain whole.
 
 The flip-flops left out of the chains are the two stages of fifteen
 synchronizers, 30 in all, listed in the following table.

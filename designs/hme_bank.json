@@ -54,6 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=queues",
       "+test=virus",
       "+test=random",
       "+test=frame",

@@ -1976,6 +1976,79 @@ module hme_tb;
       fail($sformatf("idle latency %0d cycles, at most %0d allowed", latency_max, LATENCY_LIMIT));
   endtask
 
+  // Lanes to chosen banks, the rest of the bundle to other banks
+  function void push_bank_bundle(input int cu, input int bank, input int lanes, input int other_percent);
+    bundle_item_t item;
+    int           order [8];
+    int           swap;
+    int           other;
+    item = new_bundle(cu);
+    for (int lane = 0; lane < 8; lane++)
+      order[lane] = lane;
+    for (int lane = 7; lane > 0; lane--) begin
+      other        = test_below(lane + 1);
+      swap         = order[lane];
+      order[lane]  = order[other];
+      order[other] = swap;
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (n < lanes)
+        set_lane(item, order[n], lane_hash(bank, 60));
+      else if (test_chance(other_percent))
+        set_lane(item, order[n], lane_hash((bank + 1 + test_below(7)) % 8, 60));
+    end
+    push_bundle(item);
+  endfunction
+
+  // Single bundles into an idle engine, then each bank's queue filled
+  // against a closed result lane and emptied one result at a time
+  task automatic run_queues();
+    bundle_item_t item;
+    int           pulses;
+    int           lanes;
+    start_up();
+    set_enable(1'b1);
+    begin_frame(0, 0);
+    place_cu(0, 2, 2);
+    push_empty_start(0);
+    push_recon_cu(0, 60);
+    run_traffic(1, 31, 0, 2, 2, 0, PLAN_RANDOM, 100, 60);
+    wait_drained(1000, "queue fill");
+    place_cu(32, 2, 2);
+
+    // One to four lanes on random banks, each bundle alone
+    for (int i = 0; i < 64; i++) begin
+      item = new_bundle(32);
+      lanes = 1 + test_below(4);
+      for (int n = 0; n < lanes; n++)
+        set_lane(item, test_below(8), lane_hash(test_below(8), 60));
+      push_bundle(item);
+      wait_drained(200, "single bundle");
+      wait_cycles(2 + test_below(4));
+    end
+
+    // One lane a bundle on the closed bank, then one to three, so that the
+    // queue meets every bundle size at every fill level
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        ready_block[bank] = 1'b1;
+        for (int n = 0; n < 32; n++)
+          push_bank_bundle(32, bank, (round == 0) ? 1 : 1 + test_below(3), 30);
+        wait_cycles(80);
+        pulses = 0;
+        while ((bundle_queue.size() > 0 || probe_offering) && pulses < 200) begin
+          ready_block[bank] = 1'b0;
+          wait_cycles(1);
+          ready_block[bank] = 1'b1;
+          wait_cycles(1 + test_below(8));
+          pulses++;
+        end
+        ready_block[bank] = 1'b0;
+        wait_drained(1000, $sformatf("queue of bank %0d", bank));
+      end
+    end
+  endtask
+
   // Every bank reads every cycle, every way hits, the reference bus toggles.
   // Consecutive probes of a bank alternate between two phases, each with
   // its own bucket, tag, CU, lane, predicted vector and entry position, so
@@ -2655,8 +2728,10 @@ module hme_tb;
     set_enable(1'b1);
     tile_a    = TILE_RESET;
     tile_a.x0 = 10'd4;
+    tile_a.x1 = 10'd16;
     tile_b    = TILE_RESET;
     tile_b.x0 = 10'd8;
+    tile_b.x1 = 10'd24;
 
     // Three settings writes and one refused BIST start
     settings_write(REG_TILE_X, tile_x_word(tile_a), 0, status);
@@ -2729,11 +2804,13 @@ module hme_tb;
       expect_register(REG_SB, 32'd0);
 
       if (!disabled) begin
-        // The next barrier applies what the core held, old or new bounds
+        // The next barrier applies what the core held, old or new bounds.
+        // Four superblocks give sources a row above, where the tile width
+        // decides the delay term.
         wait_drained(3000, "traffic through the ring reset");
         begin_frame(0, 0);
-        run_traffic(cu, 16, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
-        cu = cu + 16;
+        run_traffic(cu, 64, 4, 2, 2, 2, PLAN_RANDOM, 80, 60);
+        cu = cu + 64;
         wait_drained(2000, "frame after the ring reset");
         set_tile(next);
         settings_write(REG_CTRL, 32'd1, 0, status);
@@ -3148,14 +3225,15 @@ module hme_tb;
     cu = 1;
     for (int round = 0; round < 8; round++) begin
       bank    = round;
-      pattern = bank_patterns[bank][1 + round % 7];
-      hash    = pattern_hash[pattern];
+      hash    = test_random();
+      hash    = {hash[31:10], 7'(16 * round), 3'(bank)};
+      data    = block_with_hash(random_block(), hash);
       spacing = round % 4;
 
       // Sixteen entries fill the bucket, oldest cheapest
       set_geometry(cu, 0, 0, 4, 4);
       for (int j = 0; j < 16; j++)
-        push_recon_block(cu, 2 * j, 4, pattern_data[pattern], hash, j == 15, j == 0);
+        push_recon_block(cu, 2 * j, 4, data, hash, j == 15, j == 0);
       wait_drained(500, "bucket fill");
 
       // The seventeenth evicts the oldest
@@ -3163,7 +3241,7 @@ module hme_tb;
       recon_hold        = 1'b1;
       probe_hold        = 1'b1;
       set_geometry(cu + 1, 0, 0, 1, 1);
-      push_recon_block(cu + 1, 1, 4, pattern_data[pattern], hash, 1'b1, 1'b1);
+      push_recon_block(cu + 1, 1, 4, data, hash, 1'b1, 1'b1);
       probe_cu = (round < 4) ? cu + 2 : cu + 1;
       set_geometry(cu + 2, 40, 40, 1, 1);
       set_geometry(probe_cu, 40, 40, 1, 1);
@@ -3190,7 +3268,7 @@ module hme_tb;
       // More evictions while the results wait
       set_geometry(cu + 3, 0, 0, 4, 1);
       for (int j = 0; j < 4; j++)
-        push_recon_block(cu + 3, 3 + 2 * j, 5, pattern_data[pattern], hash, j == 3, j == 0);
+        push_recon_block(cu + 3, 3 + 2 * j, 5, data, hash, j == 3, j == 0);
       wait_cycles(40);
       ready_block[bank] = 1'b0;
       wait_drained(1000, $sformatf("forward round %0d", round));
@@ -3360,6 +3438,7 @@ module hme_tb;
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();
+      "queues":      run_queues();
       "virus":       run_virus();
       "random":      run_random();
       "frame":       run_frame();

@@ -148,6 +148,11 @@ cover and the figure each one measured at 0.714 ns.
      - Every result, and ``idle_latency`` of at most 20 cycles
      - None
      - ``idle_latency`` 15
+   * - ``queues``
+     - 64 single bundles of one to four lanes on random banks into an idle engine, then for each bank 32 bundles offered against its closed result lane (one lane on that bank, then one to three), emptied by one-cycle ``result_ready`` pulses
+     - Every result, in bank order on each lane, none lost while a bank's queue is full
+     - None
+     - 5,026 cycles
    * - ``virus``
      - Eight probes and one insert every cycle. Each bank's probes alternate between two buckets with complementary hashes and tags, and between two CUs, lanes and predicted vectors, so that the vectors and costs of every way change almost every bit. Inserts alternate between a block and its inverse, and every reference bus bit toggles every cycle
      - Every result with 16 hits, and the reference bus
@@ -169,10 +174,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-02, DR-15, model findings
      - 6,859 cycles, 21 resets
    * - ``ring_reset``
-     - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer
+     - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer, with tiles narrower than the reset value and a frame of four superblocks after each ring reset
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset
      - DR-03, DR-16
-     - 9,380 cycles, 7 phases
+     - 10,151 cycles, 7 phases
    * - ``bist``
      - A BIST start under traffic, a disable while a bundle waits for its front, BIST after disable with valid held on both inputs and an enable written during BIST, and the disable case of section 2.1
      - Refused and flagged with results unchanged, idle reached, inputs closed through BIST, a pass, an empty table after it, the enable applied only after BIST, and the results of section 2.1
@@ -189,7 +194,7 @@ cover and the figure each one measured at 0.714 ns.
      - DR-06, DR-12, DR-17
      - 3,179 cycles
    * - ``forward``
-     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles, then a new frame that puts 0 to 14 entries into the full bucket of each bank
+     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles, then a new frame that puts 0 to 14 entries into the full bucket of each bank, and in round ``r`` bucket 16r of bank ``r`` filled past its sixteen ways
      - Every result, with six of eight lanes on one bank backed up behind the stalled lane, and no old entry seen in the ways above the new frame's entries
      - DR-07
      - 1,536 cycles
@@ -199,10 +204,13 @@ cover and the figure each one measured at 0.714 ns.
      - DR-08
      - 16,035 cycles, 120 cases
 
-All twelve runs pass at the default seed and at seeds 2 to 5. The sign-off
-bench check counts 3.5 s of simulation for the twelve together, against a
-limit of 40 s (run hme_top-bench3). All twelve also pass in the four-state
-simulator at the default seed (the unmutated run of ``make mutants-top``).
+All thirteen runs pass at the default seed. The twelve runs other than
+``queues`` also passed at seeds 2 to 9 on the RTL with the core reset's
+third stage (commit a8a80bc), and ``queues`` was run at the default seed
+only. The sign-off bench check counted 3.5 s of simulation for the twelve
+runs together before ``queues`` was added, against a limit of 40 s (run
+hme_top-bench3). All thirteen also pass in the four-state simulator at the
+default seed (the unmutated run of ``make mutants-top``).
 ``core_reset``, ``bist``, ``frame``, ``reset_phase`` and ``forward`` also
 pass from a random initial state. ``hme_top`` was simulated in two states
 from five random draws of its start values, at the bench's default seed,
@@ -362,18 +370,35 @@ bench catches all four in its ``bist`` run. A release run of the sign-off
 command counts the top-level bench alone, which meets the control bar with
 16 of 20.
 
-The top's own modules are checked by a table of eighteen hand-chosen mutants
-(``tb/mutants/top_mutants.txt``, ``make mutants-top``), since the sign-off
-command's mutant check does not build at the top. Each mutant is killed by
-the first run that ends with ``BENCH FAIL``. A build error, a missing
-verdict or a time-out is an error of the check, and the unmutated RTL must
-pass all twelve runs first. The null mutant of ``make mutants-top-negative``
+The sign-off command's mutant check did not build at the top until
+``popcount8`` in the sequencer was made an automatic function. As a static
+function its argument was one variable, written both by the clocked counts
+and by the combinational lane count, and the check's reader merged it with
+``input_bundle[7:0]``, so that the mutated Verilog drove those bits from two
+processes. With the check running, its main draw at first caught 23 of 30
+(run top-mutants6). The ``queues`` run, the bucket that fills past its
+sixteen ways in ``forward`` and the narrowed tiles of ``ring_reset`` then
+caught four more of the seven survivors. Two of the rest are equivalent at
+the ports. An inverted last stage of the settings acknowledge synchronizer
+feeds only the XOR with its own delayed copy, so the detected toggle is
+unchanged. A dropped way's cost bit is never seen, because the sorter ranks
+dropped ways behind every kept one and masks the fields of invalid
+candidates. The third, a term of the sequencer's pointer rotation for a
+bundle that loads into an empty stage, survives without an explanation.
+The check then caught 26 of 30 in the main draw and passed both bars (run
+top-mutants7).
+
+The top's own modules are also checked by a table of nineteen hand-chosen
+mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant
+is killed by the first run that ends with ``BENCH FAIL``. A build error, a
+missing verdict or a time-out is an error of the check, and the unmutated
+RTL must pass all thirteen runs first. The null mutant of ``make mutants-top-negative``
 survives and fails the check. The result is listed in the following table.
 
 =========== ========= ===============================================================
 Draw        Caught    Survivors
 =========== ========= ===============================================================
-Top modules 16 of 18  ``seq_probe_bist``: BIST is accepted only while the engine is
+Top modules 17 of 19  ``seq_probe_bist``: BIST is accepted only while the engine is
                       disabled, so ``bist_running`` never changes ``probe_ready``;
                       ``ref_group_order``: both reference stages take the same
                       module, so a reversal of the groups cancels at the ports

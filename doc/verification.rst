@@ -385,8 +385,9 @@ unchanged. A dropped way's cost bit is never seen, because the sorter ranks
 dropped ways behind every kept one and masks the fields of invalid
 candidates. The third, a term of the sequencer's pointer rotation for a
 bundle that loads into an empty stage, survives without an explanation.
-The check then caught 26 of 30 in the main draw and passed both bars (run
-top-mutants7).
+The check then counted 27 of 30 caught in the main draw (90%, one of them by
+a run that did not end) and 17 of 20 in the control draw (85%), and passed
+both bars (run top-mutants7).
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

@@ -87,3 +87,6 @@ top_route_7,2ae107d (8 threads),hme_top,layout,0.0085,0,0.0114,0,0,54444,,"attem
 flat_7,2ae107d,hme_top,flat,0.0157,0,0.0036,,,,,"make flat-top: 16 of 16 pass; setup at SS +15.7 ps with ports (registers +25.6 ps), hold at FF +3.6 ps; skew 59.2 ps, 38.0 ps in a bank"
 mutants-top-4,ff88df5,hme_top,own,,,,,,,,own mutant check: 17 of 19 killed in 45 s; reset_gate_open dies in workload; survivors seq_probe_bist and ref_group_order
 ci-trial-9d7e073,9d7e073 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME and steps side by side: 24 of 24 steps passed in 18.7 min (machine shared, load 13 to 17)"
+top-pre7,2ae107d (layout top_route_7),hme_top,signoff,0.0085,,0.0106,,,54444,,"partial sign-off run (design bench gatesim size equiv structure crossings corners parasitics slack electrical): all passed; setup +8.5 ps SS (result_ready[5] to a result slice's output clock gate), reference bus input +11.0 ps, hold +10.6 ps FF; clocks sdc constrained exceptions stopped unfinished to free memory for the release run"
+top-mutants6,089a858 (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with signoff 1.6d: the mutated Verilog builds with popcount8 automatic; main draw 23 of 30 (76.7%, bar 85%), control passed; seven survivors"
+top-mutants7,224505a (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with the queues run and the wider forward and ring_reset runs: PASS, main draw 27 of 30 (90%), control 17 of 20 (85%); survivors 4 (sequencer pointer rotation), 18 and 24 (equivalent at the ports)"

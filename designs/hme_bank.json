@@ -54,7 +54,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=queues",
       "+test=virus",
       "+test=random",
       "+test=frame",

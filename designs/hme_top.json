@@ -65,7 +65,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=queues",
       "+test=virus",
       "+test=random",
       "+test=frame",

@@ -3438,10 +3438,21 @@ module hme_tb;
     case (test_name)
       "workload":    run_workload();
       "latency":     run_latency();
-      "queues":      run_queues();
       "virus":       run_virus();
       "random":      run_random();
-      "frame":       run_frame();
+      // The sign-off command takes twelve runs at most, so the queue test
+      // opens the frame run. The frame run starts again from a reset and
+      // numbers its CUs from 0, so the bench forgets the queue test's CUs.
+      "frame": begin
+        run_queues();
+        wait_drained(4000, "queue test");
+        for (int c = 0; c < CU_SIZE; c++) begin
+          cu_end[c]          = -1;
+          cu_may_lead[c]     = 1'b0;
+          cu_blocks_taken[c] = 0;
+        end
+        run_frame();
+      end
       "core_reset":  run_core_reset();
       "ring_reset":  run_ring_reset();
       "bist":        run_bist();

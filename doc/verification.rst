@@ -148,11 +148,11 @@ cover and the figure each one measured at 0.714 ns.
      - Every result, and ``idle_latency`` of at most 20 cycles
      - None
      - ``idle_latency`` 15
-   * - ``queues``
+   * - ``frame``, first part
      - 64 single bundles of one to four lanes on random banks into an idle engine, then for each bank 32 bundles offered against its closed result lane (one lane on that bank, then one to three), emptied by one-cycle ``result_ready`` pulses
      - Every result, in bank order on each lane, none lost while a bank's queue is full
      - None
-     - 5,026 cycles
+     - see ``frame``
    * - ``virus``
      - Eight probes and one insert every cycle. Each bank's probes alternate between two buckets with complementary hashes and tags, and between two CUs, lanes and predicted vectors, so that the vectors and costs of every way change almost every bit. Inserts alternate between a block and its inverse, and every reference bus bit toggles every cycle
      - Every result with 16 hits, and the reference bus
@@ -167,7 +167,7 @@ cover and the figure each one measured at 0.714 ns.
      - Frame changes after CU 99 and CU 199 with CU numbers running through 255, the start bundle of CU 100 offered while CU 99 is being reconstructed, a start bundle with no lane, and ten bundles of one CU offered while the blocks of the CU before are held back
      - No start bundle answered before its front, no entry of an old frame seen, and exactly eight bundles held with ``probe_ready`` 0 until the held CU's last block is taken
      - DR-01, DR-13
-     - 1,914 cycles
+     - 6,423 cycles with the first part
    * - ``core_reset``
      - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, and thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block
      - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
@@ -204,12 +204,14 @@ cover and the figure each one measured at 0.714 ns.
      - DR-08
      - 16,035 cycles, 120 cases
 
-All thirteen runs pass at the default seed. The twelve runs other than
-``queues`` also passed at seeds 2 to 9 on the RTL with the core reset's
-third stage (commit a8a80bc), and ``queues`` was run at the default seed
-only. The sign-off bench check counted 3.5 s of simulation for the twelve
-runs together before ``queues`` was added, against a limit of 40 s (run
-hme_top-bench3). All thirteen also pass in the four-state simulator at the
+All twelve runs pass at the default seed. The sign-off command takes at
+most twelve runs, so the queue test opens the ``frame`` run, which then
+starts again from a reset. Before the queue test was added, the twelve runs
+also passed at seeds 2 to 9 on the RTL with the core reset's third stage
+(commit a8a80bc). The runs with the queue test were made at the default
+seed only. The sign-off bench check counted 3.5 s of simulation for the
+twelve runs together before the queue test, against a limit of 40 s (run
+hme_top-bench3). All twelve also pass in the four-state simulator at the
 default seed (the unmutated run of ``make mutants-top``).
 ``core_reset``, ``bist``, ``frame``, ``reset_phase`` and ``forward`` also
 pass from a random initial state. ``hme_top`` was simulated in two states
@@ -376,7 +378,7 @@ function its argument was one variable, written both by the clocked counts
 and by the combinational lane count, and the check's reader merged it with
 ``input_bundle[7:0]``, so that the mutated Verilog drove those bits from two
 processes. With the check running, its main draw at first caught 23 of 30
-(run top-mutants6). The ``queues`` run, the bucket that fills past its
+(run top-mutants6). The queue test, the bucket that fills past its
 sixteen ways in ``forward`` and the narrowed tiles of ``ring_reset`` then
 caught four more of the seven survivors. Two of the rest are equivalent at
 the ports. An inverted last stage of the settings acknowledge synchronizer
@@ -393,7 +395,7 @@ The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant
 is killed by the first run that ends with ``BENCH FAIL``. A build error, a
 missing verdict or a time-out is an error of the check, and the unmutated
-RTL must pass all thirteen runs first. The null mutant of ``make mutants-top-negative``
+RTL must pass all twelve runs first. The null mutant of ``make mutants-top-negative``
 survives and fails the check. The result is listed in the following table.
 
 =========== ========= ===============================================================

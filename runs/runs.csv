@@ -90,3 +90,4 @@ ci-trial-9d7e073,9d7e073 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOM
 top-pre7,2ae107d (layout top_route_7),hme_top,signoff,0.0085,,0.0106,,,54444,,"partial sign-off run (design bench gatesim size equiv structure crossings corners parasitics slack electrical): all passed; setup +8.5 ps SS (result_ready[5] to a result slice's output clock gate), reference bus input +11.0 ps, hold +10.6 ps FF; clocks sdc constrained exceptions stopped unfinished to free memory for the release run"
 top-mutants6,089a858 (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with signoff 1.6d: the mutated Verilog builds with popcount8 automatic; main draw 23 of 30 (76.7%, bar 85%), control passed; seven survivors"
 top-mutants7,224505a (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with the queues run and the wider forward and ring_reset runs: PASS, main draw 27 of 30 (90%), control 17 of 20 (85%); survivors 4 (sequencer pointer rotation), 18 and 24 (equivalent at the ports)"
+hme_release_4,95ffab3 (fresh clone),both,signoff,,,,,,,,"make signoff stopped after the bank: hme_bank SIGNOFF FAIL on design (bench/runs: 13 runs, at most 12) once the queue test had a run of its own; layouts identical to top_route_7 and hme_release_3; own checks passed or open as listed; top sign-off stopped"

@@ -193,7 +193,7 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the release layout (run hme_release_3, whose top layout is
+The chains of the release layout (run hme_release_5, whose top layout is
 that of top_route_7) are listed in the following table, from its chain
 report and that of the bank. The span is that of the top's share without
 its last flip-flop. The north half lies at y 126 to 159 um and the south

@@ -91,4 +91,4 @@ top-pre7,2ae107d (layout top_route_7),hme_top,signoff,0.0085,,0.0106,,,54444,,"p
 top-mutants6,089a858 (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with signoff 1.6d: the mutated Verilog builds with popcount8 automatic; main draw 23 of 30 (76.7%, bar 85%), control passed; seven survivors"
 top-mutants7,224505a (layout top_route_7),hme_top,signoff,,,,,,,,"mutants only with the queues run and the wider forward and ring_reset runs: PASS, main draw 27 of 30 (90%), control 17 of 20 (85%); survivors 4 (sequencer pointer rotation), 18 and 24 (equivalent at the ports)"
 hme_release_4,95ffab3 (fresh clone),both,signoff,,,,,,,,"make signoff stopped after the bank: hme_bank SIGNOFF FAIL on design (bench/runs: 13 runs, at most 12) once the queue test had a run of its own; layouts identical to top_route_7 and hme_release_3; own checks passed or open as listed; top sign-off stopped"
-hme_release_3,062d2b0 (fresh clone),both,signoff,,,,,,,,"make signoff with the twelve-run bench before the queue test: hme_bank SIGNOFF PASS 28; own checks pass or open as listed (gate ratio 2.032, flat 16 of 16); top sign-off passed lock to sdc (clocks 16 of 16, slack 36 of 36) and was stopped before drc once the new bench was merged; layouts identical to top_route_7"
+hme_release_3,062d2b0 (fresh clone),both,signoff,,,,,,,,"make signoff with the twelve-run bench before the queue test: hme_bank SIGNOFF PASS 28; own checks pass or open as listed (gate ratio 2.032, flat 16 of 16); top sign-off passed 25 checks (slack, clocks, ir, lvs, routing, gatesim among them) and was stopped before mutants and drc once the new bench was merged; layouts identical to top_route_7"

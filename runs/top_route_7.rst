@@ -96,5 +96,8 @@ with the ports included (registers +25.6 ps), hold at FF +3.6 ps, skew
 5 Not checked
 =============
 
-The flow's figures are not sign-off figures. The sign-off command's
-figures of this layout are those of the release run that follows it.
+The flow's figures are not sign-off figures. The release run hme_release_5
+rebuilt this layout exactly in a fresh clone, and its sign-off figures are
+recorded there. A third attempt at the 1.5 ps that the result_ready path
+lacks of the +10 ps aim was not made, since each of its cells is already at
+the fastest threshold and the rest is the pin's wire across the bank.

@@ -96,7 +96,9 @@ failing on an abstract with one pin moved to another edge and on one with
 a pin moved to another layer.
 
 The read-back of the views written from the routed databases of run
-``hme_release_2`` gave the results in the following table.
+``hme_release_5`` (``make handoff`` in its clone) gave the results in the
+following table. The negative run was made on the views of run
+``hme_release_2``.
 
 =============================== ========================= ===========================
 Check                           Compared                  Result
@@ -105,8 +107,8 @@ Signal pins, edge, layer, span  3,309 pins, 6 table rows  every pin as in the ta
 Outline and obstructions        M1 to M7                  520.56 x 260.28 um, closed
 Supply pins under the bumps     28 VDD, 27 VSS bumps      60 and 67 pieces on M9
 Port names                      LEF, netlist, SS and FF   3,309 ports in each
-Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 3.2 ps
-Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 2.4 ps
+Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 3.3 ps
+Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 2.7 ps
 Negative run                    pin moved to the south    fails, as it must
                                 edge, pin moved to M6
 =============================== ========================= ===========================
@@ -382,17 +384,17 @@ The macro has no power model. Its Liberty view is used without the
 placeholder energy tables, and each macro counts 3 mW with both ports busy,
 which is an estimate. Every power and drop figure below rests on it. The top
 counts each bank as a macro of 44.90 mW, the bank's own sign-off figure at
-the virus (run bank-ir3, and 44.904 mW again in run hme_release_2), so that
+the virus (run bank-ir3, and 44.905 mW again in run hme_release_5), so that
 the top's drop analysis draws the banks' current at their landing points.
 The power of each level at the virus is listed in the following table (run
-hme_release_2).
+hme_release_5).
 
 ========== ========== ============= ======= ======= =======
 Level      Sequential Combinational Clock   Macros  Total
            (mW)       (mW)          (mW)    (mW)    (mW)
 ========== ========== ============= ======= ======= =======
 hme_bank   10.59      6.72          3.34    24.27   44.90
-hme_top    19.19      60.76         6.82    359.20  445.96
+hme_top    19.25      62.19         7.14    359.20  447.77
 ========== ========== ============= ======= ======= =======
 
 The bank's macro group reads 24.27 mW, which is 0.27 mW above eight times
@@ -405,7 +407,7 @@ so the limit there is 3% / 1.25 = 2.4% of 0.70 V. The top's analysis feeds
 each bank at the same landing points that are the sources of the bank's own
 analysis, so the two drops add. The 2.4% is shared as 0.6% in a bank and
 1.8% at the top. The drops are listed in the following table (run
-hme_release_2).
+hme_release_5).
 
 ========== ====== ======= ======= ======== ======================================
 Level      Rail   Limit   Drop    Drop     Worst instance
@@ -413,12 +415,12 @@ Level      Rail   Limit   Drop    Drop     Worst instance
 ========== ====== ======= ======= ======== ======================================
 hme_bank   VDD    0.6     0.35    2.43     ``macro_clock_buffer_3``
 hme_bank   VSS    0.6     0.32    2.27     ``macro_clock_buffer_3``
-hme_top    VDD    1.8     1.30    9.09     ``u_ref_stage2.gen_group[3].data[24]``
-hme_top    VSS    1.8     1.28    8.94     ``output24736``
+hme_top    VDD    1.8     1.39    9.76     ``_059158_``
+hme_top    VSS    1.8     1.19    8.34     ``rebuffer36784``
 ========== ====== ======= ======= ======== ======================================
 
-The worst drops of the two levels add to 1.64% on VDD and 1.60% on VSS at
-the virus power, or 2.06% and 2.00% at 1.25 times it, against 3%. The
+The worst drops of the two levels add to 1.74% on VDD and 1.51% on VSS at
+the virus power, or 2.17% and 1.89% at 1.25 times it, against 3%. The
 percentages are of the typical supply of 0.70 V. No drop was computed at
 the slow corner's 0.63 V.
 

@@ -12,7 +12,7 @@ hme_bank,exceptions,8
 hme_bank,hold_slack_ns,0.006236
 hme_bank,max_delays_ns,0.714
 hme_bank,period_ns,0.714
-hme_bank,power_mw,44.9042
+hme_bank,power_mw,44.9054
 hme_bank,setup_slack_ns,0.028978
 hme_bank,synth_cells,22695
 hme_bank,timed_endpoints,32886
@@ -22,16 +22,16 @@ hme_top,bench_idle_latency,15
 hme_top,bench_insert_rate,1
 hme_top,bench_probe_rate,8
 hme_top,bench_random_probe_rate,6.3378
-hme_top,cell_area_um2,14584
+hme_top,cell_area_um2,14238.3
 hme_top,core_area_um2,29877.3
 hme_top,die_area_um2,135491
 hme_top,excepted_endpoints,5222
 hme_top,exceptions,20
-hme_top,hold_slack_ns,0.007655
+hme_top,hold_slack_ns,0.010557
 hme_top,max_delays_ns,7.714
 hme_top,period_ns,0.714
-hme_top,power_mw,445.958
-hme_top,setup_slack_ns,0.00051
-hme_top,synth_cells,54383
-hme_top,timed_endpoints,82099
-hme_top,wire_length_um,1.32856e+06
+hme_top,power_mw,447.77
+hme_top,setup_slack_ns,0.008498
+hme_top,synth_cells,54444
+hme_top,timed_endpoints,82147
+hme_top,wire_length_um,1.34628e+06

@@ -154,6 +154,26 @@ has timing arcs to them in functional mode. With ``test_mode`` at 0 the pin
 cannot change them, and the sign-off configuration declares these arcs as
 a crossing with that reason.
 
+The clock arrivals at the engine's registers, measured in run
+hme_release_5 with the extracted wires, are listed in the following table
+in ns. The banks' macro clock pins are not counted, and the bank's own
+registers are counted inside each bank instance.
+
+======= ============ ====== ======= ======= ======= =======
+Corner  Clock        Sinks  Minimum Mean    Maximum Skew
+======= ============ ====== ======= ======= ======= =======
+SS      ``core_clk`` 18,631 0.4902  0.5093  0.5236  0.0334
+SS      ``ring_clk`` 264    0.2333  0.2377  0.2512  0.0180
+TT      ``core_clk`` 18,631 0.3678  0.3843  0.3962  0.0284
+TT      ``ring_clk`` 264    0.1706  0.1743  0.1867  0.0161
+FF      ``core_clk`` 18,631 0.2988  0.3142  0.3245  0.0257
+FF      ``ring_clk`` 264    0.1359  0.1393  0.1506  0.0147
+======= ============ ====== ======= ======= ======= =======
+
+Across the hierarchy, flat timing of both netlists with every bank on its
+own parasitics read a skew of 59.2 ps at SS over 78,615 ``core_clk``
+flip-flops, and 38.0 ps inside a bank (run hme_release_5).
+
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
 0.390 ns on the reference bus and 4.0 ns on the ring, each counted from the

@@ -156,8 +156,8 @@ a crossing with that reason.
 
 The clock arrivals at the engine's registers, measured in run
 hme_release_5 with the extracted wires, are listed in the following table
-in ns. The banks' macro clock pins are not counted, and the bank's own
-registers are counted inside each bank instance.
+in ns. They are the top's own registers, and the banks' clock pins are
+not counted.
 
 ======= ============ ====== ======= ======= ======= =======
 Corner  Clock        Sinks  Minimum Mean    Maximum Skew

@@ -334,14 +334,16 @@ Each reset is asserted and released through ``hme_reset_sync``, a two-stage
 synchronizer on both edges, in each domain. Its output is the domain's
 synchronous reset and gates every ready and valid output of the domain, so
 that the two change at the same edge and no port accepts a transfer while the
-logic behind it is in reset. In the core, ``hme_reset_fanout`` adds a third
-stage after the synchronizer, in eleven copies for the gates of the output
-groups (recon, probe, reference bus out and the eight result lanes) and one
-for the logic. Each gate's copy stands beside its pins, since a single
-register reached the far pins only through the core's reset tree and missed
-the output budget by 6.6 ps in flat timing (run hme_release_2). An asynchronous assertion therefore never reaches running
-logic or a neighbour's flip-flops. In ``test_mode`` the synchronizer is
-bypassed.
+logic behind it is in reset. An asynchronous assertion therefore never
+reaches running logic or a neighbour's flip-flops. In ``test_mode`` the
+synchronizer is bypassed.
+
+In the core, ``hme_reset_fanout`` adds a third stage after the synchronizer,
+in eleven copies for the gates of the output groups (recon, probe, reference
+bus out and the eight result lanes) and one for the logic. Each gate's copy
+stands beside its pins, since a single register reached the far pins only
+through the core's reset tree and missed the output budget by 6.6 ps in flat
+timing (run hme_release_2).
 
 Each reset is also synchronized into the other domain, and the receiving side
 of every crossing is held idle while either reset is asserted. A toggle

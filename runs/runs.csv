@@ -94,3 +94,5 @@ hme_release_4,95ffab3 (fresh clone),both,signoff,,,,,,,,"make signoff stopped af
 hme_release_3,062d2b0 (fresh clone),both,signoff,,,,,,,,"make signoff with the twelve-run bench before the queue test: hme_bank SIGNOFF PASS 28; own checks pass or open as listed (gate ratio 2.032, flat 16 of 16); top sign-off passed 25 checks (slack, clocks, ir, lvs, routing, gatesim among them) and was stopped before mutants and drc once the new bench was merged; layouts identical to top_route_7"
 hme_release_5/hme_bank,3e60b41 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff: SIGNOFF PASS 28 passed incl. goals (die area 11,130 um2); own checks: gate PASS (ratio 2.032), flat 16 of 16 PASS, mutants_top 17/19 OPEN (listed), proofs, figures and bank equivalence PASS"
 hme_release_5/hme_top,3e60b41 (fresh clone),hme_top,signoff,0.0085,0,0.0106,,0,54444,,"SIGNOFF PASS 29 passed incl. mutants (27/30, 17/20), drc, levels and goals; IR 1.39%/1.19%; 447.8 mW; the top's sign-off ran a second time in the clone after the first ended on a full disk (7,688 s); make views-top, handoff (30 read-back checks), activity and reports ran in the same clone"
+ci-trial-2e2af4b,2e2af4b (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME: 24 of 24 steps passed in 20.0 min"
+ci-trial-0c9fca0,0c9fca0 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, beside the release run's top sign-off: 24 of 24 steps passed in 16.9 min"

@@ -455,6 +455,15 @@ module hme_tb;
   logic [159:0] filter_word    [CASE_SIZE];
   int          filter_checked  = 0;
 
+  // The bench's record of every CU's order
+  function void forget_cus();
+    for (int c = 0; c < CU_SIZE; c++) begin
+      cu_end[c]          = -1;
+      cu_may_lead[c]     = 1'b0;
+      cu_blocks_taken[c] = 0;
+    end
+  endfunction
+
   initial begin
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 128; k++)
@@ -463,11 +472,7 @@ module hme_tb;
       fifo_tail[b] = 0;
       lane_seen[b] = 1'b0;
     end
-    for (int c = 0; c < CU_SIZE; c++) begin
-      cu_end[c]          = -1;
-      cu_may_lead[c]     = 1'b0;
-      cu_blocks_taken[c] = 0;
-    end
+    forget_cus();
     for (int t = 0; t < 256; t++)
       tag_results[t] = 0;
     for (int f = 0; f < FRAME_SIZE; f++)
@@ -1734,12 +1739,22 @@ module hme_tb;
     bundle_sequence++;
   endfunction
 
+  // Fisher-Yates over the eight lanes, from the test's own generator
+  function automatic void shuffle_lanes(ref int values [8]);
+    int swap;
+    int other;
+    for (int lane = 7; lane > 0; lane--) begin
+      other         = test_below(lane + 1);
+      swap          = values[lane];
+      values[lane]  = values[other];
+      values[other] = swap;
+    end
+  endfunction
+
   function void push_bundles(input int cu, input int count, input int plan, input int valid_percent,
                              input int hit_percent);
     bundle_item_t item;
     int           banks [8];
-    int           swap;
-    int           other;
     for (int n = 0; n < count; n++) begin
       item = new_bundle(cu);
       for (int lane = 0; lane < 8; lane++) begin
@@ -1749,14 +1764,8 @@ module hme_tb;
           default:       banks[lane] = test_below(8);
         endcase
       end
-      if (plan == PLAN_BALANCED || plan == PLAN_EACH) begin
-        for (int lane = 7; lane > 0; lane--) begin
-          other        = test_below(lane + 1);
-          swap         = banks[lane];
-          banks[lane]  = banks[other];
-          banks[other] = swap;
-        end
-      end
+      if (plan == PLAN_BALANCED || plan == PLAN_EACH)
+        shuffle_lanes(banks);
       for (int lane = 0; lane < 8; lane++)
         if (valid_percent >= 100 || test_chance(valid_percent))
           set_lane(item, lane, lane_hash(banks[lane], hit_percent));
@@ -1946,19 +1955,25 @@ module hme_tb;
     $display("FIGURE insert_rate %s", rate_text(measure_inserts, window));
   endtask
 
-  // Single probes with nothing else in flight
-  task automatic run_latency();
-    bundle_item_t item;
-    int           bank;
+  // A fresh start with the table filled by CUs 0 to cus - 1, and CU cus
+  // placed for probes that follow in an idle engine
+  task automatic fill_idle_table(input int cus, input string what);
     start_up();
     set_enable(1'b1);
     begin_frame(0, 0);
     place_cu(0, 2, 2);
     push_empty_start(0);
     push_recon_cu(0, 60);
-    run_traffic(1, 47, 0, 2, 2, 0, PLAN_RANDOM, 100, 60);
-    wait_drained(1000, "latency fill");
-    place_cu(48, 2, 2);
+    run_traffic(1, cus - 1, 0, 2, 2, 0, PLAN_RANDOM, 100, 60);
+    wait_drained(1000, what);
+    place_cu(cus, 2, 2);
+  endtask
+
+  // Single probes with nothing else in flight
+  task automatic run_latency();
+    bundle_item_t item;
+    int           bank;
+    fill_idle_table(48, "latency fill");
     latency_tracking = 1'b1;
     for (int i = 0; i < 24; i++) begin
       item = new_bundle(48);
@@ -1980,17 +1995,10 @@ module hme_tb;
   function void push_bank_bundle(input int cu, input int bank, input int lanes, input int other_percent);
     bundle_item_t item;
     int           order [8];
-    int           swap;
-    int           other;
     item = new_bundle(cu);
     for (int lane = 0; lane < 8; lane++)
       order[lane] = lane;
-    for (int lane = 7; lane > 0; lane--) begin
-      other        = test_below(lane + 1);
-      swap         = order[lane];
-      order[lane]  = order[other];
-      order[other] = swap;
-    end
+    shuffle_lanes(order);
     for (int n = 0; n < 8; n++) begin
       if (n < lanes)
         set_lane(item, order[n], lane_hash(bank, 60));
@@ -2006,15 +2014,7 @@ module hme_tb;
     bundle_item_t item;
     int           pulses;
     int           lanes;
-    start_up();
-    set_enable(1'b1);
-    begin_frame(0, 0);
-    place_cu(0, 2, 2);
-    push_empty_start(0);
-    push_recon_cu(0, 60);
-    run_traffic(1, 31, 0, 2, 2, 0, PLAN_RANDOM, 100, 60);
-    wait_drained(1000, "queue fill");
-    place_cu(32, 2, 2);
+    fill_idle_table(32, "queue fill");
 
     // One to four lanes on random banks, each bundle alone
     for (int i = 0; i < 64; i++) begin
@@ -3446,11 +3446,7 @@ module hme_tb;
       "frame": begin
         run_queues();
         wait_drained(4000, "queue test");
-        for (int c = 0; c < CU_SIZE; c++) begin
-          cu_end[c]          = -1;
-          cu_may_lead[c]     = 1'b0;
-          cu_blocks_taken[c] = 0;
-        end
+        forget_cus();
         run_frame();
       end
       "core_reset":  run_core_reset();

@@ -78,7 +78,23 @@ The worst paths and drops were::
    bank setup/func/SS 0.028978 ns, hold/func/FF 0.006236 ns
    bank drop/VDD 0.34657 %, drop/VSS 0.324 % at macro_clock_buffer_3
 
-3 Not checked
+3 Stopped runs
+==============
+
+Two earlier fresh-clone runs built the same layouts and were stopped. Run
+hme_release_3 (commit 062d2b0) still had the twelve-run testbench before
+the queue test. Its bank signed off, its own checks passed or stayed open as
+listed, and its top sign-off passed 25 checks before it was stopped, because
+the sign-off command's mutant check had then been seen to catch only 23 of
+30 with that testbench. Run hme_release_4 (commit 95ffab3) gave the queue
+test a run of its own, and the bank's design check failed::
+
+   FAIL  design       13 of 14 items passed, 53 s
+           fail bench/runs: 13 runs (at most 12)
+
+The queue test therefore opens the ``frame`` run, and that run was stopped.
+
+4 Not checked
 =============
 
 The top's sign-off is the second one in this clone, after the first ended

@@ -74,6 +74,16 @@ slack_listed() {
 
 source scripts/listed.sh
 
+# Negative run: the release run must stop at its start, with its plain
+# message, when the disk holds less than it asks for.
+release_space_stops() {
+    local log="$OUT/release_space.out"
+    MIN_FREE_GB=1000000 bash scripts/signoff.sh > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -ne 0 ] && grep -q "^RELEASE STOPPED: .* GB free under" "$log" && [ "$(wc -l < "$log")" -eq 1 ]
+}
+
 # Negative run: the floorplan check must fail on a DEF with one macro flipped.
 flipped_macro_fails() {
     local def=$1
@@ -91,6 +101,9 @@ flipped_macro_fails() {
 # the count at which the layout repeats exactly.
 {
     step model_tests python3 -m pytest -q tests
+    step release_space release_space_stops
+    step bench_seeds make bench-seeds
+    step bench_seeds_negative make bench-seeds-negative
     step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
         --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
     step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \
@@ -107,7 +120,7 @@ flipped_macro_fails() {
     step flow_top make route-top gds-top
 } &
 wait
-show model_tests function_bank function_top flow_bank flow_top
+show model_tests release_space bench_seeds bench_seeds_negative function_bank function_top flow_bank flow_top
 
 # ----------------------------------------------------------------------------
 # Checks of the layouts

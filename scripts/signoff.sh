@@ -9,6 +9,27 @@ JOBS=${JOBS:-4}
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 OUT=build/release
 mkdir -p "$OUT"
+
+# ----------------------------------------------------------------------------
+# Free space
+# ----------------------------------------------------------------------------
+# Run hme_release_5 left 20 GB under build/, and its first top sign-off
+# ended on a full disk. The run stops before it starts with less than one
+# and a half times that free, leaving room for the temporary files that the
+# sign-off command removes as it goes.
+MIN_FREE_GB=${MIN_FREE_GB:-30}
+free_gb=$(df -P -BG "$OUT/." | awk 'NR == 2 { sub("G", "", $4); print $4 }')
+if ! [[ "$free_gb" =~ ^[0-9]+$ ]]; then
+    echo "RELEASE STOPPED: the free space under $OUT could not be read"
+    exit 1
+fi
+if [ "$free_gb" -lt "$MIN_FREE_GB" ]; then
+    echo "RELEASE STOPPED: $free_gb GB free under $OUT, and a release run needs $MIN_FREE_GB GB;" \
+         "remove clones and build folders that no run reads"
+    exit 1
+fi
+echo "free space: $free_gb GB under $OUT (at least $MIN_FREE_GB GB)"
+
 results=()
 opened=0
 failed=0

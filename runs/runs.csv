@@ -96,3 +96,4 @@ hme_release_5/hme_bank,3e60b41 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0
 hme_release_5/hme_top,3e60b41 (fresh clone),hme_top,signoff,0.0085,0,0.0106,,0,54444,,"SIGNOFF PASS 29 passed incl. mutants (27/30, 17/20), drc, levels and goals; IR 1.39%/1.19%; 447.8 mW; the top's sign-off ran a second time in the clone after the first ended on a full disk (7,688 s); make views-top, handoff (30 read-back checks), activity and reports ran in the same clone"
 ci-trial-2e2af4b,2e2af4b (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME: 24 of 24 steps passed in 20.0 min"
 ci-trial-0c9fca0,0c9fca0 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, beside the release run's top sign-off: 24 of 24 steps passed in 16.9 min"
+timing_audit_1,3e60b41 (layout of hme_release_5),hme_top,signoff,,,,,,,,"the timing audit of func/SS rerun from its session script with time stamps: 41.8 min on one thread, 85% in 3,210 searches from the 1,605 inputs (0.66 s each); input delays given as numbers were no faster; patience 4 set in the top configuration"

@@ -7,7 +7,7 @@ design = "designs/hme_top.json"
 
 # Every tool's time-out is multiplied by four. In run hme_release_5 the
 # timing audit of the functional mode at SS took 54 minutes of its 60, since
-# it searches from each of the 1,520 inputs twice (0.66 s a search) and its
+# it searches from each of the 1,605 inputs twice (0.66 s a search) and its
 # time does not depend on the constraints. A machine that ran that step
 # about 2.5 times slower stopped it at the 60-minute time-out, with about a
 # third of its searches left. Four times the time-out covers such a machine

@@ -83,3 +83,15 @@ define simulate
 	  $(if $(filter fail,$(6)),echo "bench failed as expected: $(5)"; exit 0,status=1); fi; \
 	if [ $$status -ne 0 ]; then mv $(5) $(5).failed; tail -20 $(5).failed; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of a mutated boundary: gatesyn and eqcheck
+# ----------------------------------------------------------------------------
+# The kit's RVT cells at the slow corner are enough for a small boundary.
+# $(call boundary_check,WORKDIR,RESET,GOLDEN_TOP,CANDIDATE_TOP,GOLDEN_RTL,CANDIDATE_RTL)
+# is a shell command that exits as eqcheck does: 0 equal, 1 a difference.
+BOUNDARY_LIBS     = $(call slow_libs,RVT)
+BOUNDARY_CELLS    = rtl/hme_clock_gate.v
+
+boundary_check = bash tools/boundary_equivalence.sh $(1) $(2) $(3) $(4) $(BOUNDARY_LIBS) \
+                 -- $(BOUNDARY_CELLS) $(5) -- $(BOUNDARY_CELLS) $(6)

@@ -133,8 +133,8 @@ KIT_LEFS=$(make -s print-lefs 2>/dev/null)
     step mutants_top_negative make mutants-top-negative
     step prove_bist_enable make prove-bist-enable
     step prove_bist_enable_negative make prove-bist-enable-negative
-    step prove_ref_order make prove-ref-order
-    step prove_ref_order_negative make prove-ref-order-negative
+    step prove_equiv_negative make prove-equiv-seq_probe_bist-negative \
+        prove-equiv-ref_group_order-negative
     step flat_timing flat_listed
     step figures make figures
     step equivalence_bank make equivalence-bank
@@ -153,7 +153,7 @@ wait
 show slack_bank slack_top slack_top_slow slack_top_fast early_bank early_top \
     floorplan_bank floorplan_bank_flipped floorplan_top \
     gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
-    prove_ref_order prove_ref_order_negative flat_timing figures equivalence_bank
+    prove_equiv_negative flat_timing figures equivalence_bank
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

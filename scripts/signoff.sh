@@ -100,13 +100,12 @@ level hme_bank &
     step gate_checks make gate-checks
     step mutants_top mutants_listed
     step prove_bist_enable make prove-bist-enable
-    step prove_ref_order make prove-ref-order
     step flat_timing flat_listed
     step figures make figures
     step equivalence_bank make equivalence-bank
 } &
 wait
-show layout_top hme_bank gate_checks mutants_top prove_bist_enable prove_ref_order flat_timing \
+show layout_top hme_bank gate_checks mutants_top prove_bist_enable flat_timing \
     figures equivalence_bank
 
 # ----------------------------------------------------------------------------

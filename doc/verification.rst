@@ -395,44 +395,23 @@ The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant
 is killed by the first run that ends with ``BENCH FAIL``. A build error, a
 missing verdict or a time-out is an error of the check, and the unmutated
-RTL must pass all twelve runs first. The null mutant of ``make mutants-top-negative``
-survives and fails the check. The result is listed in the following table.
+RTL must pass all twelve runs first. A survivor counts as equivalent only
+when the proof that ``tb/mutants/top_proofs.txt`` names for it passes. The
+check runs that make target with the mutant's name, and a proof that fails,
+cannot run or takes more than 600 s leaves the mutant a survivor. The null
+mutant of ``make mutants-top-negative`` has no proof, survives and fails the
+check. The result is listed in the following table.
 
-=========== ========= ===============================================================
-Draw        Caught    Survivors
-=========== ========= ===============================================================
-Top modules 17 of 19  ``seq_probe_bist``: BIST is accepted only while the engine is
-                      disabled, so ``bist_running`` never changes ``probe_ready``;
-                      ``ref_group_order``: both reference stages take the same
-                      module, so a reversal of the groups cancels at the ports
-=========== ========= ===============================================================
+=========== ========= ========== ==============================================
+Draw        Killed    Equivalent Survivors
+=========== ========= ========== ==============================================
+Top modules 17 of 19  2          None
+=========== ========= ========== ==============================================
 
-The first survivor is proved equivalent at the ports. ``make
-prove-bist-enable`` proves by k-induction, from a core reset with every
-input of ``hme_core_control`` free, that ``status_enabled`` is never set
-together with ``status_bist_running`` or ``status_idle``. The top wires the
-first two to the sequencer's ``enable_applied`` and ``bist_running``, so
-the term that the mutant drops from ``probe_allowed`` is redundant in every
-state reached after a reset. The snapshot registers behind the block's clock
-gate are left free in this proof, because neither property reads them. The
-negative run ``make prove-bist-enable-negative`` lets the enable change
-while BIST runs, and the solver finds a trace that breaks the property. The
-equivalence checker, given the mutant's RTL against the top's synthesized
-netlist (mode replace, and mode reset with 8 reset cycles), ended without
-an answer after 11 minutes each, which is why the property is proved with
-the open formal tools instead. The checker gave no answer for the second
-survivor either.
-
-The second survivor is proved equivalent at the reference bus's output.
-``make prove-ref-order`` builds two plain stages and two stages with the
-mutant's reversal (taken from the mutant table), drives both chains from one
-input, and proves by k-induction from a reset that every group of the
-output agrees whenever the output is valid. The clock gates are modeled as
-latch-based gates, the clock toggles at every step of the proof, and inputs
-change only at its rising edge. Data without valid is not compared, because
-the stages' data registers have no reset. The negative run ``make
-prove-ref-order-negative`` reverses the first stage alone, and the solver
-finds a trace with the groups out of order.
+A map that names the reference stages' proof for ``seq_probe_bist`` was
+tried on a table of the two mutants alone. The target found no reference
+stage in that mutant and failed, so the check ended with ``MUTANTS FAIL 0
+of 2 killed, 1 proved equivalent, 1 survived, 0 could not run``.
 
 The mutant ``seq_front_priority`` (the last block's dispatch loses to a
 bundle's front load in the same cycle) survived until the late-bundle sweep
@@ -443,3 +422,82 @@ earlier CU and the bundles of the next CU wait for a block that never comes::
    cycles after they were offered (24 probes outstanding, 0 bundles not
    accepted), with a delay of 0 cycles from the last block of CU 446 to the
    late bundle after the core reset
+
+5.1 Equivalent mutants
+----------------------
+
+Each equivalent mutant is proved at the smallest boundary whose outputs
+carry all of the mutated logic that reaches a port. The boundary is built
+twice, once from the RTL and once with the mutant's own edit from the
+table, under renamed modules. A miter drives both copies from the same
+inputs and compares every output, and the proof is closed by k-induction
+with the open formal tools. In the same target the equivalence checker
+compares the boundary, from a reset of four cycles, against a synthesized
+netlist of the mutated copy, and both must pass. In the miters the clock
+gates are latch-based models, the clock toggles at every step, and inputs
+change only at its rising edge. The proofs are listed in the following
+table.
+
+=============== ================================= ================================ ===== ======
+Mutant          Boundary                          Target                           Depth Time
+=============== ================================= ================================ ===== ======
+seq_probe_bist  ``hme_core_control`` and          ``prove-equiv-seq_probe_bist``   3     320 s
+                ``hme_sequencer``, joined as in
+                the top
+ref_group_order Both ``hme_ref_pipe`` stages in   ``prove-equiv-ref_group_order``  8     7 s
+                series
+=============== ================================= ================================ ===== ======
+
+The depth counts steps of the proof, two for each clock cycle. The time is
+that of the whole target, with the checker and the solver side by side.
+
+The term that ``seq_probe_bist`` drops from ``probe_allowed`` is read only
+inside the sequencer, and the state that makes it redundant is kept in core
+control. The rest of the top sees the pair only through the outputs that
+the miter compares, for any input sequence, so equal outputs give equal
+ports. The miter holds the reset for the first four cycles (the core
+reset's minimum is 112), and compares from the fifth, once the request
+synchronizers, which have no reset, are flushed. It runs in functional mode
+(``test_mode`` low), as the netlist's equivalence check does, because in
+test mode every clock gate is open. Registers without reset are compared
+where they are read. The stage's fields are compared in cycles with
+``release_bundle``, because the crossbar loads them only then, and the
+snapshot counts from the first snapshot after the reset. The induction is
+closed by lemmas that the solver proves with the outputs:
+
+- the hold queue's slots are one-hot and its count is a thermometer;
+- ``status_enabled`` is never set with ``status_bist_running`` or
+  ``status_idle``, the property of ``make prove-bist-enable``;
+- every register with a reset, and every clock gate's latch, agrees in both
+  copies;
+- the input and stage registers agree while they are valid, and each hold
+  entry while it holds a bundle.
+
+The reference stages are compared with ``test_mode`` free. The valid output
+is compared in every cycle and the data whenever it is valid, because
+``ref_out_data`` is undefined while ``ref_out_valid`` is 0 and the data
+registers have no reset. The lemma is that between the stages the mutated
+copy has the same valid and holds the groups in reverse order.
+
+Each proof has a negative run that must find a difference of the outputs,
+in the solver and in the equivalence checker, as the following table shows.
+
+========================================== =========================== =====================
+Target                                     Mutated copy                Difference found
+========================================== =========================== =====================
+``prove-equiv-seq_probe_bist-negative``    The same edit, dropping     ``probe_ready``,
+                                           ``enable_applied`` instead  solver at step 7,
+                                                                       checker at frame 9
+``prove-equiv-ref_group_order-negative``   The first stage reversed,   ``out_data``, solver
+                                           the second plain            at step 5, checker at
+                                                                       frame 9
+========================================== =========================== =====================
+
+The sequencer's negative run leaves the lemmas out and searches 12 steps, so
+that its trace ends at a difference of the outputs.
+
+``make prove-bist-enable`` proves the BIST property of the first survivor on
+``hme_core_control`` alone, with every input free, and its negative run lets
+the enable change while BIST runs. Against the top's synthesized netlist the
+equivalence checker gave no answer for either mutant after 11 minutes, which
+is why the boundaries are kept small.

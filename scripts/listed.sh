@@ -2,8 +2,9 @@
 # listed.sh   Own checks whose misses signoff/pending may list
 # ============================================================================
 
-# The top's own mutant check passes, or fails only on survivors that
-# signoff/pending names in its top_mutants row.
+# The top's own mutant check passes, with every mutant killed or proved
+# equivalent, or fails only on survivors that signoff/pending names in its
+# top_mutants row. A mutant proved equivalent is no survivor.
 mutants_listed() {
     local report=build/mutants-top/report.txt
     make mutants-top

@@ -20,6 +20,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 DESIGN = "designs/hme_top.json"
 MAKEFILE = "tb/mutants/mutants.mk"
 HEADER = ["name", "file", "original", "replacement"]
+PROOF_HEADER = ["name", "target"]
+FORMAL = "tb/formal/formal.mk"
+TARGET = re.compile(r"^prove-equiv-[a-z0-9_-]+$")
 NAME = re.compile(r"^[a-z][a-z0-9_]*$")
 
 # The top's own modules. The bank's modules have the sign-off command's
@@ -89,6 +92,34 @@ def read_table(path, design_files):
     if not mutants:
         raise CheckError(f"{path} holds no mutant")
     return mutants
+
+
+# A survivor counts as equivalent only through a proof that the map names for
+# it. The map may name only mutants of the table, each once.
+def read_proofs(path, mutants):
+    proofs = {}
+    header_seen = False
+    names = {mutant["name"] for mutant in mutants}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header_seen:
+            if fields != PROOF_HEADER:
+                raise CheckError(f"{path}:{number}: header {' '.join(PROOF_HEADER)} expected")
+            header_seen = True
+            continue
+        if len(fields) != 2:
+            raise CheckError(f"{path}:{number}: unparsed line, two tab-separated fields expected")
+        name, target = fields
+        if name not in names:
+            raise CheckError(f"{path}:{number}: {name} is not a mutant of the table")
+        if name in proofs:
+            raise CheckError(f"{path}:{number}: mutant {name} is listed twice")
+        if not TARGET.match(target):
+            raise CheckError(f"{path}:{number}: bad proof target {target}")
+        proofs[name] = target
+    return proofs
 
 
 # ----------------------------------------------------------------------------
@@ -188,6 +219,42 @@ def run_mutant(folder, mutant, runs, timeout):
 
 
 # ----------------------------------------------------------------------------
+# Equivalence proof of one survivor
+# ----------------------------------------------------------------------------
+# The target gets the mutant's name and builds its miter from the table, so a
+# target for another module's mutant fails. Only exit 0 together with the
+# solver's pass line, which the target prints last, proves the mutant
+# equivalent.
+def prove(folder, name, target, timeout):
+    folder.mkdir(parents=True, exist_ok=True)
+    log = folder / "proof.log"
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    command = ["make", "--no-print-directory", "-f", FORMAL, target, f"PROOF_MUTANT={name}"]
+    start = time.time()
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=10)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            return False, f"make {target}: no end within {timeout} s"
+    seconds = time.time() - start
+    lines = log.read_text(errors="replace").splitlines()
+    passed = any(line.endswith("DONE (PASS, rc=0)") for line in lines)
+    if status == 0 and passed:
+        return True, f"make {target} passed in {seconds:.0f} s"
+    last = lines[-1].strip() if lines else "no output"
+    return False, f"make {target}: exit {status}, {last[:80]}, see {log}"
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 def write_report(out, lines, verdict):
@@ -205,6 +272,9 @@ def main():
                         help="run the unmutated RTL as the only mutant, which must survive")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one bench run")
+    parser.add_argument("--proofs", default="tb/mutants/top_proofs.txt",
+                        help="map of mutant names to the make targets that prove them equivalent")
+    parser.add_argument("--proof-timeout", type=int, default=600, help="seconds for one proof")
     parser.add_argument("--print-mutant", metavar="NAME",
                         help="write the mutated file of one mutant to standard output, and run nothing")
     args = parser.parse_args()
@@ -232,9 +302,13 @@ def main():
         else:
             mutants = read_table(ROOT / args.table, design_files)
             lines.append(f"Table         {args.table} (sha256 {digest(ROOT / args.table)})")
+        proofs = {} if args.null else read_proofs(ROOT / args.proofs, mutants)
+        if not args.null:
+            lines.append(f"Proofs        {args.proofs} (sha256 {digest(ROOT / args.proofs)})")
         lines.append(f"Runs          {' '.join(runs)}")
         lines.append(f"Parallel      {args.jobs} mutants, {args.timeout} s for one run")
         lines.append("Killed        by the first run that ends with BENCH FAIL")
+        lines.append("Equivalent    a survivor whose proof in the map passes")
     except (CheckError, OSError, KeyError, ValueError) as error:
         return write_report(out, lines, f"MUTANTS FAIL the check could not start: {error}")
 
@@ -259,6 +333,16 @@ def main():
                    for mutant in mutants}
         results = {name: future.result() for name, future in futures.items()}
 
+    # Proofs of the survivors, one at a time
+    for name, target in proofs.items():
+        if results[name]["result"] != "SURVIVED":
+            continue
+        proved, detail = prove(out / name, name, target, args.proof_timeout)
+        if proved:
+            results[name] = {"result": "PROVED", "run": "-", "detail": detail}
+        else:
+            results[name]["detail"] = f"not proved, {detail}"
+
     lines += ["", f"{'Mutant':<22}{'File':<26}{'Result':<10}{'Run':<13}Detail"]
     for mutant in mutants:
         result = results[mutant["name"]]
@@ -266,19 +350,23 @@ def main():
                      f"{result['detail'][:110]}")
 
     killed = sum(result["result"] == "KILLED" for result in results.values())
+    proved = [name for name, result in results.items() if result["result"] == "PROVED"]
     survived = [name for name, result in results.items() if result["result"] == "SURVIVED"]
     errors = [name for name, result in results.items() if result["result"] == "ERROR"]
     lines += ["", f"Wall time     {time.time() - start:.0f} s"]
+    for name in proved:
+        lines.append(f"Equivalent    {name} by make {proofs[name]}")
     if survived:
         lines.append(f"Survivors     {' '.join(survived)}")
     if errors:
         lines.append(f"Not run       {' '.join(errors)}")
 
     total = len(mutants)
-    if killed == total:
-        return write_report(out, lines, f"MUTANTS PASS {killed} of {total} killed")
-    return write_report(out, lines, f"MUTANTS FAIL {killed} of {total} killed, {len(survived)} survived, "
-                                    f"{len(errors)} could not run")
+    counts = (f"{killed} of {total} killed, {len(proved)} proved equivalent, {len(survived)} survived, "
+              f"{len(errors)} could not run")
+    if killed + len(proved) == total:
+        return write_report(out, lines, f"MUTANTS PASS {counts}")
+    return write_report(out, lines, f"MUTANTS FAIL {counts}")
 
 
 if __name__ == "__main__":

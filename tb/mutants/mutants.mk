@@ -12,6 +12,7 @@ endif
 BUILD           ?= build
 MUTANTS         := $(BUILD)/mutants-top
 MUTANT_TABLE     = tb/mutants/top_mutants.txt
+MUTANT_PROOFS    = tb/mutants/top_proofs.txt
 MUTANT_SCRIPT    = scripts/mutate_top.py
 MUTANT_DESIGN    = designs/hme_top.json
 MUTANT_RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('$(MUTANT_DESIGN)'))['files']))")
@@ -23,6 +24,7 @@ MUTANT_CASES     = $(sort $(wildcard tests/cases/*))
 MUTANT_JOBS      = 3
 MUTANT_THREADS   = 4
 MUTANT_TIMEOUT   = 300
+PROOF_TIMEOUT    = 600
 
 .PHONY: mutants-top mutants-top-negative mutant-run
 FORCE:
@@ -44,21 +46,22 @@ mutant-run:
 # The stamp holds the content of every input and the run settings, and is
 # rewritten only when they change.
 MUTANT_INPUTS    = $(MUTANT_RTL) $(MUTANT_MACRO) $(MUTANT_CELLS) $(MUTANT_BENCH) $(MUTANT_CASES) \
-                   $(MUTANT_TABLE) $(MUTANT_SCRIPT) $(MUTANT_DESIGN) tb/mutants/mutants.mk \
-                   tools/tools.mk flow/settings.mk
+                   $(MUTANT_TABLE) $(MUTANT_PROOFS) $(MUTANT_SCRIPT) $(MUTANT_DESIGN) tb/mutants/mutants.mk \
+                   $(sort $(wildcard tb/formal/*)) tools/tools.mk tools/boundary_equivalence.sh flow/settings.mk
 
 $(MUTANTS)/inputs.stamp: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(MUTANT_INPUTS) > $@.new || { rm -f $@.new; echo "$@: an input is missing"; exit 1; }
-	@echo '$(MUTANT_JOBS) $(MUTANT_THREADS) $(MUTANT_TIMEOUT)' | sha256sum >> $@.new
+	@echo '$(MUTANT_JOBS) $(MUTANT_THREADS) $(MUTANT_TIMEOUT) $(PROOF_TIMEOUT)' | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
 # The report's last line is the verdict. A report that failed stays until
-# an input changes; remove it to run the same inputs again.
-MUTANT_OPTIONS   = --jobs $(MUTANT_JOBS) --timeout $(MUTANT_TIMEOUT)
+# an input changes; remove it to run the same inputs again. A survivor
+# counts as equivalent when the proof that the map names for it passes.
+MUTANT_OPTIONS   = --jobs $(MUTANT_JOBS) --timeout $(MUTANT_TIMEOUT) --proof-timeout $(PROOF_TIMEOUT)
 
 mutants-top: $(MUTANTS)/report.txt
 	@cat $< 2>/dev/null; line=$$(tail -1 $< 2>/dev/null); \
@@ -66,11 +69,12 @@ mutants-top: $(MUTANTS)/report.txt
 
 $(MUTANTS)/report.txt: $(MUTANTS)/inputs.stamp
 	@rm -f $@
-	-python3 $(MUTANT_SCRIPT) --table $(MUTANT_TABLE) --out $(MUTANTS) $(MUTANT_OPTIONS) > /dev/null
+	-python3 $(MUTANT_SCRIPT) --table $(MUTANT_TABLE) --proofs $(MUTANT_PROOFS) --out $(MUTANTS) \
+	  $(MUTANT_OPTIONS) > /dev/null
 
-# Negative run: the unmutated RTL as the only mutant must survive, and the
-# check must fail on it for that reason alone.
-MUTANT_NULL_LINE = MUTANTS FAIL 0 of 1 killed, 1 survived, 0 could not run
+# Negative run: the unmutated RTL as the only mutant must survive, with no
+# proof, and the check must fail on it for that reason alone.
+MUTANT_NULL_LINE = MUTANTS FAIL 0 of 1 killed, 0 proved equivalent, 1 survived, 0 could not run
 
 mutants-top-negative: $(MUTANTS)/negative/report.txt
 	@line=$$(tail -1 $< 2>/dev/null); echo "$$line"; \

@@ -4,7 +4,7 @@
 
 # The mutant check calls this file alone, so it brings the tool settings
 # itself when no Makefile has read them.
-ifndef prove_boundary
+ifndef boundary_check
 include tools/tools.mk
 include flow/settings.mk
 endif

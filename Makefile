@@ -181,6 +181,7 @@ include tb/gate/gate.mk
 include tb/gate/activity.mk
 include tb/mutants/mutants.mk
 include tb/formal/formal.mk
+include tb/formal/survivors.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off reports

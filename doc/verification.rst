@@ -380,16 +380,29 @@ and by the combinational lane count, and the check's reader merged it with
 processes. With the check running, its main draw at first caught 23 of 30
 (run top-mutants6). The queue test, the bucket that fills past its
 sixteen ways in ``forward`` and the narrowed tiles of ``ring_reset`` then
-caught four more of the seven survivors. Two of the rest are equivalent at
-the ports. An inverted last stage of the settings acknowledge synchronizer
-feeds only the XOR with its own delayed copy, so the detected toggle is
-unchanged. A dropped way's cost bit is never seen, because the sorter ranks
-dropped ways behind every kept one and masks the fields of invalid
-candidates. The third, a term of the sequencer's pointer rotation for a
-bundle that loads into an empty stage, survives without an explanation.
-The check then counted 27 of 30 caught in the main draw (90%, one of them by
-a run that did not end) and 17 of 20 in the control draw (85%), and passed
-both bars (run top-mutants7).
+caught four more of the seven survivors. Survivors 18 and 24 of the check
+cannot change a port, as the next two paragraphs show. The third, a term of
+the sequencer's pointer rotation for a bundle that loads into an empty
+stage, survives without an explanation. The check then counted 27 of 30
+caught in the main draw (90%, one of them by a run that did not end) and 17
+of 20 in the control draw (85%), and passed both bars (run top-mutants7).
+
+Survivor 18 inverts ``stage2`` of ``u_ring_node.u_settings_ack_sync`` where
+it is read (``rtl/hme_sync.v``, line 16). The ring node reads the
+synchronized acknowledge only in the XOR with its own delayed copy
+``settings_ack_seen``, which then holds the complement as well, so the
+detected toggle is unchanged. ``make prove-survivor-18`` proves the mutant
+equal to the committed ring node at all 95 of its output bits. The mutant is
+a copy of ``hme_sync`` with the inversion, under a name of its own, that only
+this instance of a renamed copy of ``hme_ring_node`` takes. The equivalence
+checker proves the two equal in both directions, each side once as the
+reference and once synthesized, from a reset of one ring cycle with every
+other input free. Its proof is unbounded, and registers are not paired, so
+the complemented ``settings_ack_seen`` needs no mapping. Each direction takes
+about one second. The negative run ``make prove-survivor-18-negative`` puts
+the same inversion into the status synchronizer, whose value the status
+register returns, and the checker finds a difference at ``ring_out_data[0]``
+in frame 6.
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

@@ -1,0 +1,114 @@
+# ============================================================================
+# survivors.mk   Equivalence proofs of the top's surviving mutants
+# ============================================================================
+
+BUILD           ?= build
+SURVIVORS       := $(BUILD)/survivors
+SURVIVOR_LIBS    = $(call slow_libs,RVT)
+
+# $(call survivor_check,WORKDIR,GOLDEN_TOP,CANDIDATE_TOP,RESET,CONSTANTS,GOLDEN,CANDIDATE)
+# runs the equivalence checker and leaves its exit code in WORKDIR.status.
+define survivor_check
+	@echo "equivalence: $(2) against $(3)"
+	@bash tools/mutant_equivalence.sh $(1) $(2) $(3) clk $(4) $(5) \
+	  $(SURVIVOR_LIBS) -- $(6) -- $(7); echo $$? > $(1).status
+endef
+
+define survivor_equal
+	@test "$$(cat $(1).status)" = 0
+endef
+
+# A negative run passes only on a difference that the checker shows, with
+# its waves
+define survivor_differs
+	@test "$$(cat $(1).status)" = 1
+endef
+
+# $(call edit,FILE,FROM,TO) replaces text that occurs exactly once
+define edit
+	@python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	  text.count(old) == 1 or sys.exit("edit not applied in " + path); \
+	  open(path, "w").write(text.replace(old, new))' $(1) '$(2)' '$(3)'
+endef
+
+# ----------------------------------------------------------------------------
+# Survivor 18: settings acknowledge synchronizer of the ring node
+# ----------------------------------------------------------------------------
+# The mutant inverts stage2 where it is read, in u_settings_ack_sync alone.
+# The copies take the mutated synchronizer under a name of its own.
+S18_RTL          = rtl/hme_ring_node.v rtl/hme_sync.v
+
+# $(call s18_copies,SRC,FROM,TO) takes the inverted synchronizer where FROM
+# names the instance
+define s18_copies
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(S18_RTL) $(1)/
+	@sed 's/^module hme_sync #(/module hme_sync_inverted #(/' rtl/hme_sync.v > $(1)/hme_sync_inverted.v
+	$(call edit,$(1)/hme_sync_inverted.v,assign q = stage2;,assign q = ~stage2;)
+	@sed 's/^module hme_ring_node (/module hme_ring_node_mutant (/' rtl/hme_ring_node.v > $(1)/hme_ring_node_mutant.v
+	$(call edit,$(1)/hme_ring_node_mutant.v,$(2),$(3))
+endef
+
+S18_GOLDEN       = $(SURVIVORS)/18/src/hme_ring_node.v $(SURVIVORS)/18/src/hme_sync.v
+S18_MUTANT       = $(SURVIVORS)/18/src/hme_ring_node_mutant.v $(SURVIVORS)/18/src/hme_sync_inverted.v \
+                   $(SURVIVORS)/18/src/hme_sync.v
+
+.PHONY: prove-survivor-18 prove-survivor-18-negative
+
+prove-survivor-18:
+	$(call s18_copies,$(SURVIVORS)/18/src,hme_sync u_settings_ack_sync,hme_sync_inverted u_settings_ack_sync)
+	$(call survivor_check,$(SURVIVORS)/18/forward,hme_ring_node,hme_ring_node_mutant,reset_n=0,none,$(S18_GOLDEN),$(S18_MUTANT))
+	$(call survivor_check,$(SURVIVORS)/18/backward,hme_ring_node_mutant,hme_ring_node,reset_n=0,none,$(S18_MUTANT),$(S18_GOLDEN))
+	$(call survivor_equal,$(SURVIVORS)/18/forward)
+	$(call survivor_equal,$(SURVIVORS)/18/backward)
+
+# Negative run: the same inversion in the status synchronizer reaches the
+# status register, and the checker must show a difference.
+prove-survivor-18-negative:
+	$(call s18_copies,$(SURVIVORS)/18_negative/src,hme_sync #,hme_sync_inverted #)
+	$(call survivor_check,$(SURVIVORS)/18_negative/forward,hme_ring_node,hme_ring_node_mutant,reset_n=0,none,$(subst /18/,/18_negative/,$(S18_GOLDEN)),$(subst /18/,/18_negative/,$(S18_MUTANT)))
+	$(call survivor_differs,$(SURVIVORS)/18_negative/forward)
+
+# ----------------------------------------------------------------------------
+# Survivor 24: cost mask of way 13
+# ----------------------------------------------------------------------------
+# The mutant holds bit 6 of the cost mask at 1 in way 13 alone. Every way of
+# the copied pipeline takes the mutated filter, which applies the change
+# only where WAY is 13. The sorter reads the cost, so the boundary is the
+# probe pipeline with the sorter, as the bank wires them. The equivalence
+# checker ended without an answer on this pair, so the proof is a miter
+# closed by k-induction.
+S24_RTL          = rtl/hme_probe_pipe.v rtl/hme_way_filter.v rtl/hme_sorter.v rtl/hme_sort4.v \
+                   rtl/hme_merge4.v rtl/hme_mux.v tb/formal/probe_sort.v
+S24_FORMAL       = tb/formal/clock_gate_model.v tb/formal/input_drive.sv \
+                   tb/formal/cost_mask.sv tb/formal/cost_mask.sby
+S24_MASK         = cost <= distance & {11{keep_next}};
+S24_HELD         = cost <= distance & ({11{keep_next}} | (WAY == 13 ? 64 : 0));
+S24_CLEARED      = cost <= distance & {11{keep_next}} & ~(WAY == 13 ? 64 : 0);
+
+# $(call s24_copies,SRC,MASK)
+define s24_copies
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(S24_RTL) $(S24_FORMAL) $(1)/
+	@sed 's/^module hme_way_filter #(/module hme_way_filter_mutant #(/' rtl/hme_way_filter.v > $(1)/hme_way_filter_mutant.v
+	$(call edit,$(1)/hme_way_filter_mutant.v,$(S24_MASK),$(2))
+	@sed 's/^module hme_probe_pipe #(/module hme_probe_pipe_mutant #(/' rtl/hme_probe_pipe.v > $(1)/hme_probe_pipe_mutant.v
+	$(call edit,$(1)/hme_probe_pipe_mutant.v,hme_way_filter #,hme_way_filter_mutant #)
+	@sed 's/^module probe_sort (/module probe_sort_mutant (/' tb/formal/probe_sort.v > $(1)/probe_sort_mutant.v
+	$(call edit,$(1)/probe_sort_mutant.v,hme_probe_pipe #,hme_probe_pipe_mutant #)
+endef
+
+.PHONY: prove-survivor-24 prove-survivor-24-negative
+
+prove-survivor-24:
+	$(call s24_copies,$(SURVIVORS)/24,$(S24_HELD))
+	$(call formal_solve,$(SURVIVORS)/24,cost_mask.sby prove)
+	$(call formal_proved,$(SURVIVORS)/24)
+
+# Negative run: the same bit held at 0 clears bit 6 of a kept way's cost.
+# Without the invariants, a bounded search must reach a difference at the
+# result port.
+prove-survivor-24-negative:
+	$(call s24_copies,$(SURVIVORS)/24_negative,$(S24_CLEARED))
+	$(call formal_solve,$(SURVIVORS)/24_negative,cost_mask.sby negative)
+	$(call formal_refuted,$(SURVIVORS)/24_negative)

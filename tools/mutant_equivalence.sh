@@ -79,6 +79,6 @@ grep "Verdict:" eqcheck.out | tail -1
 # A difference is kept as waves, and the report names its port and frame
 if [ $status -eq 1 ]; then
     test -s difference.vcd || { echo "no waves of the difference"; exit 5; }
-    grep -o '"why": "[^"]*"' report.json
+    grep -o '"why": *"[^"]*"' report.json
 fi
 exit $status

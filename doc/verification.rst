@@ -381,7 +381,7 @@ processes. With the check running, its main draw at first caught 23 of 30
 (run top-mutants6). The queue test, the bucket that fills past its
 sixteen ways in ``forward`` and the narrowed tiles of ``ring_reset`` then
 caught four more of the seven survivors. Survivors 18 and 24 of the check
-cannot change a port, as the next two paragraphs show. The third, a term of
+cannot change a port, as the next two paragraphs argue. The third, a term of
 the sequencer's pointer rotation for a bundle that loads into an empty
 stage, survives without an explanation. The check then counted 27 of 30
 caught in the main draw (90%, one of them by a run that did not end) and 17
@@ -403,6 +403,32 @@ about one second. The negative run ``make prove-survivor-18-negative`` puts
 the same inversion into the status synchronizer, whose value the status
 register returns, and the checker finds a difference at ``ring_out_data[0]``
 in frame 6.
+
+Survivor 24 holds bit 6 of the cost mask at 1 in way 13 of
+``u_bank2.u_probe`` (``rtl/hme_way_filter.v``, line 129), so a dropped way
+can carry bit 6 of its distance as its cost. The sorter's key has the
+inverted keep above the cost, so dropped ways rank behind every kept one,
+and the fields of a slot without a candidate are masked. Only the order
+among dropped ways changes, which holds because the ages of one probe all
+differ. ``make prove-survivor-24`` wires the probe pipeline and the sorter
+as the bank does (``tb/formal/probe_sort.v``), once from the committed
+modules and once with a copied filter that applies the change only where
+``WAY`` is 13. The equivalence checker gave no answer on this pair in two
+runs of about nine minutes, the second with registers that have no reset
+set after it, so a miter closed by k-induction stands in for it. The miter
+compares ``probe_ready``, ``res_valid`` and ``res_cand_valid`` in every
+cycle after a reset, and the result data, whose registers have no reset,
+only where ``res_valid`` is 1. Logic that the change cannot reach is shared
+by the two copies, which therefore start from one power-up state.
+Invariants keep the ages of a probe apart, the sorted groups and merged
+pairs in order with equal kept entries, and the occupied FIFO entries equal.
+The base case passes, but the induction step has not closed. Yices had not
+answered after 15 minutes at depths of 2, 3, 4 and 8 steps, nor Z3 after 12
+minutes at a depth of 2, so this survivor stays open and the target fails at
+its time limit. The negative run ``make prove-survivor-24-negative`` clears
+the same bit of a kept way's cost, and a bounded search without the
+invariants finds a trace of 19 steps in which ``res_mv_x``, ``res_mv_y`` and
+``res_cost`` differ.
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

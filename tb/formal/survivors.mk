@@ -100,9 +100,13 @@ endef
 
 .PHONY: prove-survivor-24 prove-survivor-24-negative
 
+# The induction step had not closed after 15 minutes, so the solver gets a
+# time limit, and a run that reaches it fails.
+S24_LIMIT       ?= 900
+
 prove-survivor-24:
 	$(call s24_copies,$(SURVIVORS)/24,$(S24_HELD))
-	$(call formal_solve,$(SURVIVORS)/24,cost_mask.sby prove)
+	@cd $(SURVIVORS)/24 && { timeout $(S24_LIMIT) sby -f cost_mask.sby prove > sby.log 2>&1; tail -1 sby.log; }
 	$(call formal_proved,$(SURVIVORS)/24)
 
 # Negative run: the same bit held at 0 clears bit 6 of a kept way's cost.

@@ -2008,6 +2008,10 @@ module hme_tb;
     push_bundle(item);
   endfunction
 
+  // Loop bounds in variables keep the compiled bench small, as for the
+  // virus blocks
+  int full_bank_bundles = 64;
+
   // Single bundles into an idle engine, then each bank's queue filled
   // against a closed result lane and emptied one result at a time
   task automatic run_queues();
@@ -2025,6 +2029,19 @@ module hme_tb;
       push_bundle(item);
       wait_drained(200, "single bundle");
       wait_cycles(2 + test_below(4));
+    end
+
+    // Eight lanes on one bank, each bundle a few cycles after the last, with
+    // one probe added to every bank after each round of eight
+    for (int n = 0; n < full_bank_bundles; n++) begin
+      push_bank_bundle(32, n % 8, 8, 0);
+      wait_accepted(100, "eight lanes on one bank");
+      wait_cycles(3 + test_below(4));
+      if (n % 8 == 7) begin
+        push_bundles(32, 1, PLAN_EACH, 100, 60);
+        wait_drained(300, "eight lanes on one bank");
+        wait_cycles(2 + test_below(4));
+      end
     end
 
     // One lane a bundle on the closed bank, then one to three, so that the
@@ -3202,6 +3219,59 @@ module hme_tb;
     ring_background = 0;
   endtask
 
+  // A new frame gives every bucket of every bank two entries, inserted back
+  // to back at positions that a CU at (40, 40) keeps. One bundle for each
+  // bucket then probes it in all eight banks. The count is a variable, so
+  // that the CRC solver is not unrolled.
+  int table_buckets = 1024;
+
+  task automatic probe_every_bucket(input int first_cu);
+    bundle_item_t item;
+    logic [31:0]  hash;
+    logic [31:0]  bucket_hash [1024];
+    logic [511:0] data;
+    int           banks       [8];
+    int           bank;
+    int           bucket;
+    int           cu;
+    begin_frame(0, 0);
+    for (int n = 0; n < table_buckets; n++) begin
+      bank   = n % 8;
+      bucket = n / 8;
+      cu     = first_cu + bucket;
+      if (bank == 0)
+        set_geometry(cu, 0, 0, 4, 4);
+      if (n == 0)
+        push_empty_start(cu);
+      hash = test_random();
+      hash = {hash[31:10], 7'(bucket), 3'(bank)};
+      data = block_with_hash(random_block(), hash);
+      bucket_hash[n] = hash;
+      push_recon_block(cu, bucket, bank, data, hash, 1'b0, bank == 0);
+      push_recon_block(cu, bucket, 8 + bank, data, hash, bank == 7, 1'b0);
+      throttle();
+    end
+
+    // Every lane on its own bank
+    cu = first_cu + table_buckets / 8;
+    set_geometry(cu, 40, 40, 1, 1);
+    for (int n = 0; n < table_buckets; n++) begin
+      bank = n % 8;
+      if (bank == 0) begin
+        item = new_bundle(cu);
+        for (int lane = 0; lane < 8; lane++)
+          banks[lane] = lane;
+        shuffle_lanes(banks);
+      end
+      set_lane_at(item, banks[bank], bucket_hash[n], 40, 40);
+      if (bank == 7) begin
+        push_bundle(item);
+        throttle();
+      end
+    end
+    wait_drained(3000, "every bucket");
+  endtask
+
   // Inserts and probes of one full bucket a few cycles apart, with the
   // result lane stalled
   task automatic run_forward();
@@ -3297,6 +3367,11 @@ module hme_tb;
       set_lane(item, b, pattern_hash[bank_patterns[b][1 + b % 7]]);
     push_bundle(item);
     wait_drained(1000, "old ways after a frame change");
+
+    // The probing CU gets a block, so that the next frame's start is reached
+    data = random_block();
+    push_recon_block(cu + 1, 0, 0, data, crc32c_block(data), 1'b1, 1'b0);
+    probe_every_bucket(cu + 2);
   endtask
 
   // Directed filter cases and the reference functions against their files

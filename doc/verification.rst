@@ -149,8 +149,8 @@ cover and the figure each one measured at 0.714 ns.
      - None
      - ``idle_latency`` 15
    * - ``frame``, first part
-     - 64 single bundles of one to four lanes on random banks into an idle engine, then for each bank 32 bundles offered against its closed result lane (one lane on that bank, then one to three), emptied by one-cycle ``result_ready`` pulses
-     - Every result, in bank order on each lane, none lost while a bank's queue is full
+     - 64 single bundles of one to four lanes on random banks into an idle engine, then eight rounds of one bundle a bank with all eight lanes on that bank, 3 to 6 cycles apart, and a bundle with one lane on every bank after each round, then for each bank 32 bundles offered against its closed result lane (one lane on that bank, then one to three), emptied by one-cycle ``result_ready`` pulses
+     - Every result, in bank order on each lane, none lost while a bank's queue is full, and a bundle of eight lanes on one bank answered after 0 to 7 earlier probes of that bank
      - None
      - see ``frame``
    * - ``virus``
@@ -167,7 +167,7 @@ cover and the figure each one measured at 0.714 ns.
      - Frame changes after CU 99 and CU 199 with CU numbers running through 255, the start bundle of CU 100 offered while CU 99 is being reconstructed, a start bundle with no lane, and ten bundles of one CU offered while the blocks of the CU before are held back
      - No start bundle answered before its front, no entry of an old frame seen, and exactly eight bundles held with ``probe_ready`` 0 until the held CU's last block is taken
      - DR-01, DR-13
-     - 6,423 cycles with the first part
+     - 7,068 cycles with the first part
    * - ``core_reset``
      - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, and thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block
      - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
@@ -194,10 +194,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-06, DR-12, DR-17
      - 3,179 cycles
    * - ``forward``
-     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles, then a new frame that puts 0 to 14 entries into the full bucket of each bank, and in round ``r`` bucket 16r of bank ``r`` filled past its sixteen ways
-     - Every result, with six of eight lanes on one bank backed up behind the stalled lane, and no old entry seen in the ways above the new frame's entries
+     - Sixteen inserts fill a bucket, the seventeenth and the bundle that must see it 0 to 3 cycles apart in both orders, and more evictions while the result lane is stalled for 40 cycles, then a new frame that puts 0 to 14 entries into the full bucket of each bank, and in round ``r`` bucket 16r of bank ``r`` filled past its sixteen ways. A last frame inserts two entries back to back into each of the 1,024 buckets and probes each bucket from one lane
+     - Every result, with six of eight lanes on one bank backed up behind the stalled lane, no old entry seen in the ways above the new frame's entries, and both entries found in every bucket of every bank
      - DR-07
-     - 1,536 cycles
+     - 3,735 cycles
    * - ``filter``
      - The 120 cases of ``tests/cases/filter_cases.hex`` through the engine, one frame for each run of equal settings
      - The bench's functions against both case files, and each case's keep and cost in the engine's result
@@ -385,11 +385,65 @@ the ports. An inverted last stage of the settings acknowledge synchronizer
 feeds only the XOR with its own delayed copy, so the detected toggle is
 unchanged. A dropped way's cost bit is never seen, because the sorter ranks
 dropped ways behind every kept one and masks the fields of invalid
-candidates. The third, a term of the sequencer's pointer rotation for a
-bundle that loads into an empty stage, survives without an explanation.
-The check then counted 27 of 30 caught in the main draw (90%, one of them by
-a run that did not end) and 17 of 20 in the control draw (85%), and passed
-both bars (run top-mutants7).
+candidates. The third, a term of the sequencer's pointer rotation, is
+caught since, as described below. The check then counted 27 of 30 caught in
+the main draw (90%, one of them by a run that did not end) and 17 of 20 in
+the control draw (85%), and passed both bars (run top-mutants7).
+
+The release run hme_release_5 left four survivors at the top, the pointer
+rotation (4) of the main draw and three of the bucket table in the control
+draw (96, 98, 105). Each was written as a mutant of a copy of the RTL, in
+the one bank and bucket that the check had drawn, and run through the bench
+in the four-state simulator at seeds 1, 2 and 3. The results are listed in
+the following table.
+
+========= ============================== ============ ==========================================
+Survivor  Change                         Caught by    First failure at seed 1
+========= ============================== ============ ==========================================
+4         The write pointer of bank 1    ``frame``    ``lane 1 carries tag 120 lane 0, next in
+          is lost when a bundle with                  bank order is probe tag 127 lane 5``
+          eight lanes on bank 1 enters
+          an empty sequencer stage at
+          queue position 4
+96        Bucket 9 of bank 7 never       ``forward``  ``lane 7 result valid=0000 matches no
+          records an insert                           allowed table state``
+98        Bucket 125 of bank 2 takes a   ``forward``  ``unknown field in the result of lane 2``
+          new fill state whenever it
+          gets no insert, and keeps its
+          state on an insert
+105       The BIST address of bank 2 is  None         Equivalent at the ports
+          not cleared by a core reset
+========= ============================== ============ ==========================================
+
+Before the new tests, no run sent all eight lanes of a bundle to one bank,
+and probes found entries in only a few buckets of each bank. The
+``frame`` run now sends such a bundle to every bank after 0 to 7 earlier
+probes of that bank, and the ``forward`` run puts two entries into every
+bucket and finds both. Survivor 98 fails in the four-state simulator already
+in the ``workload`` run, where a probe of bucket 125 of bank 2 reads ways
+that were never written and returns unknown fields. The sign-off command
+runs the bench in two states, where such ways hold known values. The two
+new tests were compiled in two states without a warning on the bench, but
+their runs there were not finished.
+
+Survivor 105 cannot change a port. The BIST address is read only while
+``bist_running`` is 1. It selects the macros' read address through a
+multiplexer on ``bist_running``, it loads the write address only with
+``bist_write``, which requires ``bist_running``, and it reaches
+``bist_running``, ``bist_finish`` and the next element only through terms
+that are ANDed with ``bist_running``. A core reset clears ``bist_running``,
+and only ``bist_start`` sets it again, at the same edge at which it loads
+the address with 0 in both designs. Between a reset and the next start the
+two designs therefore differ only in the address itself, while
+``bist_running`` is 0 and nothing reads it, and from the start on they hold
+the same state. A proof can use the invariant that every other register is
+equal and that the two addresses are equal whenever ``bist_running`` is 1.
+A core reset during BIST followed by a second BIST gives the same ports in
+both designs, so no test is added for it. Such a sequence was run once
+outside the bench on the mutant at seeds 1 to 3. The address of bank 2
+stood at 122 or 123 after the reset, the second BIST passed, and the traffic
+after it gave every result as expected. Only the scan chains, which are
+held in functional mode, can show the address.
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

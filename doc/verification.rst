@@ -208,8 +208,11 @@ All twelve runs pass at the default seed. The sign-off command takes at
 most twelve runs, so the queue test opens the ``frame`` run, which then
 starts again from a reset. Before the queue test was added, the twelve runs
 also passed at seeds 2 to 9 on the RTL with the core reset's third stage
-(commit a8a80bc). The runs with the queue test were made at the default
-seed only. The sign-off bench check counted 3.5 s of simulation for the
+(commit a8a80bc). With the queue test, the bundles of eight lanes on one
+bank and the fill of every bucket, ``make bench-seeds`` runs each of the
+twelve at seeds 2 to 6 on the RTL in the four-state simulator, and all 60
+runs passed at commit 81360c7 (``build/seeds/report.txt``). No seed has
+failed since the queue test was added. The sign-off bench check counted 3.5 s of simulation for the
 twelve runs together before the queue test, against a limit of 40 s (run
 hme_top-bench3). All twelve also pass in the four-state simulator at the
 default seed (the unmutated run of ``make mutants-top``).

@@ -466,9 +466,11 @@ probes of that bank, and the ``forward`` run puts two entries into every
 bucket and finds both. Survivor 98 fails in the four-state simulator already
 in the ``workload`` run, where a probe of bucket 125 of bank 2 reads ways
 that were never written and returns unknown fields. The sign-off command
-runs the bench in two states, where such ways hold known values. The two
-new tests were compiled in two states without a warning on the bench, but
-their runs there were not finished.
+runs the bench in two states, where such ways hold known values. With the
+new tests, the sign-off command's bench check passed all twelve runs in two
+states at both levels (runs pre-top-bench and pre-bank-bench, commit
+81360c7). Whether survivor 98 dies in two states is left to the command's
+own mutant check of the next release run.
 
 Survivor 105 cannot change a port. The BIST address is read only while
 ``bist_running`` is 1. It selects the macros' read address through a

@@ -97,3 +97,6 @@ hme_release_5/hme_top,3e60b41 (fresh clone),hme_top,signoff,0.0085,0,0.0106,,0,5
 ci-trial-2e2af4b,2e2af4b (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME: 24 of 24 steps passed in 20.0 min"
 ci-trial-0c9fca0,0c9fca0 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, beside the release run's top sign-off: 24 of 24 steps passed in 16.9 min"
 timing_audit_1,3e60b41 (layout of hme_release_5),hme_top,signoff,,,,,,,,"the timing audit of func/SS rerun from its session script with time stamps: 41.8 min on one thread, 85% in 3,210 searches from the 1,605 inputs (0.66 s each); input delays given as numbers were no faster; patience 4 set in the top configuration"
+pre-top-bench,81360c7,hme_top,signoff,,,,,,,,"lock design bench only: 16 of 16 bench items pass in two states with the new queue and bucket tests (probe 8, insert 1, latency 15, random 6.3378)"
+pre-bank-bench,81360c7,hme_bank,signoff,,,,,,,,"lock design bench only: 15 of 15 bench items pass, tested through the top bench"
+bench-seeds-1,81360c7,hme_top,own,,,,,,,,"make bench-seeds: the twelve runs at seeds 2 to 6 on the RTL in the four-state simulator, 60 of 60 passed"

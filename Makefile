@@ -182,6 +182,7 @@ include tb/gate/activity.mk
 include tb/mutants/mutants.mk
 include tb/formal/formal.mk
 include tb/formal/survivors.mk
+include tb/formal/bist_address.mk
 include tb/seeds.mk
 
 # ----------------------------------------------------------------------------

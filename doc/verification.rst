@@ -455,7 +455,7 @@ Survivor  Change                         Caught by    First failure at seed 1
           new fill state whenever it
           gets no insert, and keeps its
           state on an insert
-105       The BIST address of bank 2 is  None         Equivalent at the ports
+105       The BIST address of bank 2 is  None         Proved equivalent at the bucket table
           not cleared by a core reset
 ========= ============================== ============ ==========================================
 
@@ -472,24 +472,63 @@ states at both levels (runs pre-top-bench and pre-bank-bench, commit
 81360c7). Whether survivor 98 dies in two states is left to the command's
 own mutant check of the next release run.
 
-Survivor 105 cannot change a port. The BIST address is read only while
-``bist_running`` is 1. It selects the macros' read address through a
-multiplexer on ``bist_running``, it loads the write address only with
-``bist_write``, which requires ``bist_running``, and it reaches
-``bist_running``, ``bist_finish`` and the next element only through terms
-that are ANDed with ``bist_running``. A core reset clears ``bist_running``,
-and only ``bist_start`` sets it again, at the same edge at which it loads
-the address with 0 in both designs. Between a reset and the next start the
-two designs therefore differ only in the address itself, while
-``bist_running`` is 0 and nothing reads it, and from the start on they hold
-the same state. A proof can use the invariant that every other register is
-equal and that the two addresses are equal whenever ``bist_running`` is 1.
-A core reset during BIST followed by a second BIST gives the same ports in
-both designs, so no test is added for it. Such a sequence was run once
-outside the bench on the mutant at seeds 1 to 3. The address of bank 2
-stood at 122 or 123 after the reset, the second BIST passed, and the traffic
-after it gave every result as expected. Only the scan chains, which are
-held in functional mode, can show the address.
+Survivor 105 holds reset at 0 in the clear of ``bist_address`` in
+``u_bank2.u_table`` (``rtl/hme_bucket_table.v``, line 89), so only
+``bist_start`` clears the address, while ``bist_element`` and ``bist_phase``
+keep the core reset. ``make prove-survivor-105`` proves the mutated bucket
+table equal to the committed one at its own boundary, once with the
+equivalence checker and once with a miter closed by k-induction, and both
+must pass. The mutated copy is ``hme_bucket_table`` under a name of its own,
+in which a reset without ``bist_start`` leaves the address on the branch that
+it takes without a reset. Both proofs start from a reset of one cycle, with
+every other input free.
+
+The checker reads the eight macros as cells of their library and compares
+them at their pins, together with every output of the table. Its registers
+are free, and those without a reset may power up alike in both designs. The
+proof is unbounded and took about 2 s on one thread.
+
+The miter (``tb/formal/bist_address_equiv.sv``) compares the outputs listed
+in the following table in every cycle after the reset.
+
+======================================== ==========================================
+Compared                                 When
+======================================== ==========================================
+``probe_pointer``, ``probe_full``,       Every cycle
+``write_valid``, ``bist_done``,
+``bist_fail``
+Macro inputs ``read_enable``,            Every cycle
+``read_address``, ``write_macro``
+``write_address``, ``write_entry``,      From the first cycle with ``write_valid``
+``write_way``
+``read_data``                            Every cycle, one shared value
+======================================== ==========================================
+
+The write register has no reset and is undefined until the first write, which
+``write_valid`` shows one cycle later. A macro's write enable is set only in
+cycles with ``write_valid``, so the write data and mask are compared wherever
+a macro takes them. The macros are replaced by one shared model, in which
+both copies read the same free value. This is sound because a macro with
+equal inputs from equal contents returns equal data, and the miter proves
+every pin that a macro reads equal. It assumes that the macros of both
+designs start with the same contents and resolve a read that meets a write of
+the same word alike. The induction is closed by these lemmas:
+
+- every register with a reset other than the address, including the fill
+  state of all 128 buckets, agrees in both copies;
+- the two addresses agree while ``bist_running`` is 1;
+- ``bist_expect``, which has no reset, agrees while ``bist_check`` is 1.
+
+Induction closes at its first step, and the whole target takes about 10 s.
+The negative run ``make prove-survivor-105-negative`` clears the address on a
+reset alone, not on ``bist_start``, so a second start during BIST begins at
+the address where the first stopped. The checker finds a difference at the
+read address of the first macro in frame 8. A bounded search without the
+lemmas finds it at ``read_address`` in step 4, after a start, one address
+step and a second start. The same edit on the reset of ``bist_element`` was
+also proved equal by the checker, because the element is likewise read only
+while BIST runs, so it cannot serve as the negative run. Only the scan
+chains, which are held in functional mode, can show the address.
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

@@ -74,45 +74,68 @@ prove-survivor-18-negative:
 # ----------------------------------------------------------------------------
 # The mutant holds bit 6 of the cost mask at 1 in way 13 alone. Every way of
 # the copied pipeline takes the mutated filter, which applies the change
-# only where WAY is 13. The sorter reads the cost, so the boundary is the
-# probe pipeline with the sorter, as the bank wires them. The equivalence
-# checker ended without an answer on this pair, so the proof is a miter
-# closed by k-induction.
-S24_RTL          = rtl/hme_probe_pipe.v rtl/hme_way_filter.v rtl/hme_sorter.v rtl/hme_sort4.v \
-                   rtl/hme_merge4.v rtl/hme_mux.v tb/formal/probe_sort.v
-S24_FORMAL       = tb/formal/clock_gate_model.v tb/formal/input_drive.sv \
-                   tb/formal/cost_mask.sv tb/formal/cost_mask.sby
+# only where WAY is 13. The proof is split at the candidate bus between the
+# probe pipeline and the sorter. Each half is a miter closed by k-induction,
+# and the sorter's half assumes what the pipeline's half proves.
+S24_PIPELINE_RTL = rtl/hme_probe_pipe.v rtl/hme_way_filter.v
+S24_SORTER_RTL   = rtl/hme_sorter.v rtl/hme_sort4.v rtl/hme_merge4.v rtl/hme_mux.v
+S24_FORMAL       = tb/formal/clock_gate_model.v tb/formal/input_drive.sv
 S24_MASK         = cost <= distance & {11{keep_next}};
 S24_HELD         = cost <= distance & ({11{keep_next}} | (WAY == 13 ? 64 : 0));
 S24_CLEARED      = cost <= distance & {11{keep_next}} & ~(WAY == 13 ? 64 : 0);
 
-# $(call s24_copies,SRC,MASK)
-define s24_copies
+# $(call s24_pipelines,SRC,MASK) copies the pipeline with the mutated filter
+define s24_pipelines
 	@rm -rf $(1) && mkdir -p $(1)
-	@cp $(S24_RTL) $(S24_FORMAL) $(1)/
+	@cp $(S24_PIPELINE_RTL) $(S24_FORMAL) tb/formal/probe_mask.sv tb/formal/probe_mask.sby $(1)/
 	@sed 's/^module hme_way_filter #(/module hme_way_filter_mutant #(/' rtl/hme_way_filter.v > $(1)/hme_way_filter_mutant.v
 	$(call edit,$(1)/hme_way_filter_mutant.v,$(S24_MASK),$(2))
 	@sed 's/^module hme_probe_pipe #(/module hme_probe_pipe_mutant #(/' rtl/hme_probe_pipe.v > $(1)/hme_probe_pipe_mutant.v
 	$(call edit,$(1)/hme_probe_pipe_mutant.v,hme_way_filter #,hme_way_filter_mutant #)
+endef
+
+# $(call s24_sorters,SRC)
+define s24_sorters
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(S24_SORTER_RTL) $(S24_FORMAL) tb/formal/sorter_mask.sv tb/formal/sorter_mask.sby $(1)/
+endef
+
+# $(call s24_bank,SRC,MASK) copies the pipeline and sorter as the bank
+# wires them, once with the mutated filter
+define s24_bank
+	$(call s24_pipelines,$(1),$(2))
+	@cp $(S24_SORTER_RTL) tb/formal/probe_sort.v tb/formal/cost_mask.sv tb/formal/cost_mask.sby $(1)/
 	@sed 's/^module probe_sort (/module probe_sort_mutant (/' tb/formal/probe_sort.v > $(1)/probe_sort_mutant.v
 	$(call edit,$(1)/probe_sort_mutant.v,hme_probe_pipe #,hme_probe_pipe_mutant #)
 endef
 
 .PHONY: prove-survivor-24 prove-survivor-24-negative
 
-# The induction step had not closed after 15 minutes, so the solver gets a
-# time limit, and a run that reaches it fails.
+# Both halves run side by side, each on one solver thread once its base
+# case is done. A run that reaches the time limit fails.
 S24_LIMIT       ?= 900
 
 prove-survivor-24:
-	$(call s24_copies,$(SURVIVORS)/24,$(S24_HELD))
-	@cd $(SURVIVORS)/24 && { timeout $(S24_LIMIT) sby -f cost_mask.sby prove > sby.log 2>&1; tail -1 sby.log; }
-	$(call formal_proved,$(SURVIVORS)/24)
+	$(call s24_pipelines,$(SURVIVORS)/24/pipeline,$(S24_HELD))
+	$(call s24_sorters,$(SURVIVORS)/24/sorter)
+	@( cd $(SURVIVORS)/24/pipeline && timeout $(S24_LIMIT) sby -f probe_mask.sby prove > sby.log 2>&1 ) & \
+	 ( cd $(SURVIVORS)/24/sorter && timeout $(S24_LIMIT) sby -f sorter_mask.sby prove > sby.log 2>&1 ); \
+	 wait; tail -1 $(SURVIVORS)/24/pipeline/sby.log; tail -1 $(SURVIVORS)/24/sorter/sby.log
+	$(call formal_proved,$(SURVIVORS)/24/pipeline)
+	$(call formal_proved,$(SURVIVORS)/24/sorter)
 
-# Negative run: the same bit held at 0 clears bit 6 of a kept way's cost.
-# Without the invariants, a bounded search must reach a difference at the
-# result port.
+# Negative runs: the same bit held at 0 clears bit 6 of a kept way's cost.
+# A bounded search of the bank's pipeline and sorter must reach a
+# difference at the result port, one of the pipeline pair must reach the
+# candidate bus, and one of the sorter pair, allowed that difference in a
+# kept way, must reach the result port.
 prove-survivor-24-negative:
-	$(call s24_copies,$(SURVIVORS)/24_negative,$(S24_CLEARED))
-	$(call formal_solve,$(SURVIVORS)/24_negative,cost_mask.sby negative)
-	$(call formal_refuted,$(SURVIVORS)/24_negative)
+	$(call s24_bank,$(SURVIVORS)/24_negative/bank,$(S24_CLEARED))
+	$(call s24_pipelines,$(SURVIVORS)/24_negative/pipeline,$(S24_CLEARED))
+	$(call s24_sorters,$(SURVIVORS)/24_negative/sorter)
+	$(call formal_solve,$(SURVIVORS)/24_negative/bank,cost_mask.sby)
+	$(call formal_solve,$(SURVIVORS)/24_negative/pipeline,probe_mask.sby negative)
+	$(call formal_solve,$(SURVIVORS)/24_negative/sorter,sorter_mask.sby negative)
+	$(call formal_refuted,$(SURVIVORS)/24_negative/bank)
+	$(call formal_refuted,$(SURVIVORS)/24_negative/pipeline)
+	$(call formal_refuted,$(SURVIVORS)/24_negative/sorter)

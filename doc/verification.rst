@@ -381,7 +381,7 @@ processes. With the check running, its main draw at first caught 23 of 30
 (run top-mutants6). The queue test, the bucket that fills past its
 sixteen ways in ``forward`` and the narrowed tiles of ``ring_reset`` then
 caught four more of the seven survivors. Survivors 18 and 24 of the check
-cannot change a port, as the next two paragraphs argue. The third, a term of
+cannot change a port, as their proofs below show. The third, a term of
 the sequencer's pointer rotation for a bundle that loads into an empty
 stage, survives without an explanation. The check then counted 27 of 30
 caught in the main draw (90%, one of them by a run that did not end) and 17
@@ -408,27 +408,74 @@ Survivor 24 holds bit 6 of the cost mask at 1 in way 13 of
 ``u_bank2.u_probe`` (``rtl/hme_way_filter.v``, line 129), so a dropped way
 can carry bit 6 of its distance as its cost. The sorter's key has the
 inverted keep above the cost, so dropped ways rank behind every kept one,
-and the fields of a slot without a candidate are masked. Only the order
-among dropped ways changes, which holds because the ages of one probe all
-differ. ``make prove-survivor-24`` wires the probe pipeline and the sorter
-as the bank does (``tb/formal/probe_sort.v``), once from the committed
-modules and once with a copied filter that applies the change only where
-``WAY`` is 13. The equivalence checker gave no answer on this pair in two
-runs of about nine minutes, the second with registers that have no reset
-set after it, so a miter closed by k-induction stands in for it. The miter
-compares ``probe_ready``, ``res_valid`` and ``res_cand_valid`` in every
-cycle after a reset, and the result data, whose registers have no reset,
-only where ``res_valid`` is 1. Logic that the change cannot reach is shared
-by the two copies, which therefore start from one power-up state.
-Invariants keep the ages of a probe apart, the sorted groups and merged
-pairs in order with equal kept entries, and the occupied FIFO entries equal.
-The base case passes, but the induction step has not closed. Yices had not
-answered after 15 minutes at depths of 2, 3, 4 and 8 steps, nor Z3 after 12
-minutes at a depth of 2, so this survivor stays open and the target fails at
-its time limit. The negative run ``make prove-survivor-24-negative`` clears
-the same bit of a kept way's cost, and a bounded search without the
-invariants finds a trace of 19 steps in which ``res_mv_x``, ``res_mv_y`` and
-``res_cost`` differ.
+and the fields of a slot without a candidate are masked. ``make
+prove-survivor-24`` proves the mutant equal to the committed RTL in two
+halves, split at the candidate bus. That bus is all that the sorter reads
+from the probe pipeline, and nothing of the sorter goes back into the
+pipeline, so the halves together give equal result ports for the bank's
+pipeline and sorter. Each half is a miter of a committed and a mutated
+copy, closed by k-induction. In the mutated pipeline every way takes a
+copied filter that applies the change only where ``WAY`` is 13. Both halves
+run in functional mode (``test_mode`` low), start from a reset in the first
+cycle with every other input free, and let the registers without reset
+power up apart on the two sides. The halves are listed in the following
+table.
+
+========================= ========================= ========================== ===== ======
+Half                      Assumed                   Proved                     Depth Time
+========================= ========================= ========================== ===== ======
+Pipeline pair             Nothing beyond the reset  ``candidate_valid`` agrees 4     234 s
+(``probe_mask.sv``)                                 in every cycle. Where it
+                                                    is set, every candidate
+                                                    field agrees except bit 6
+                                                    of way 13's cost while
+                                                    that way is dropped.
+Sorter pair               The pipeline pair's       ``probe_ready``,           4     316 s
+(``sorter_mask.sv``)      result, where             ``res_valid`` and
+                          ``candidate_valid`` is    ``res_cand_valid`` agree
+                          set. The two candidate    in every cycle, the result
+                          buses are independent in  fields where ``res_valid``
+                          every other cycle.        is set.
+========================= ========================= ========================== ===== ======
+
+The two halves run side by side, and the target took 321 s. A half that
+reaches the limit of 900 s fails. The pipeline
+pair is closed by the lemma that every stage's registers agree wherever
+that stage's valid is set, because each stage loads them at the edge that
+sets its valid. The sorter pair is closed by these lemmas:
+
+- the stage valids, the FIFO pointers and count and the probe credit agree;
+- each sorted group and each merged list is in order on both sides, its
+  keep bits agree slot by slot, and its kept slots agree in full;
+- the FIFO entries that hold a result agree.
+
+The ages of a probe need not differ. The four-way sort ranks equal keys by
+position and the merge takes the first list's item on a tie, so both
+networks order any keys, and a kept key never equals a dropped one. The
+halves replace a miter of the whole pipeline and sorter, whose induction
+step had not finished after 15 minutes at depths of 2, 3, 4 and 8, and on
+which the equivalence checker gave no answer.
+
+The negative run ``make prove-survivor-24-negative`` clears the same bit,
+which changes the cost of a kept way. It runs three bounded searches, and
+each must end at a difference, as the following table shows.
+
+========================== ============================================ =========================
+Search                     Copies                                       Difference found
+========================== ============================================ =========================
+Bank pipeline and sorter   Wired as in the bank, ports only, 30 steps   ``res_mv_x``,
+(``cost_mask.sv``)                                                      ``res_mv_y`` and
+                                                                        ``res_cost`` at step 19
+Pipeline pair              The cleared mutant, candidate bus only,      Way 13's cost at step 11
+                           16 steps
+Sorter pair                Difference also allowed in a kept way,       ``res_mv_x``,
+                           ports only, 16 steps                         ``res_mv_y`` and
+                                                                        ``res_cost`` at step 9
+========================== ============================================ =========================
+
+The searches leave the lemmas out, so that each trace ends at the compared
+outputs, and the first two share the logic that the change cannot reach.
+The target took 59 s.
 
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant

@@ -104,6 +104,9 @@ flipped_macro_fails() {
     step release_space release_space_stops
     step bench_seeds make bench-seeds
     step bench_seeds_negative make bench-seeds-negative
+    step prove_survivors make prove-survivor-18 prove-survivor-24 prove-survivor-105
+    step prove_survivors_negative make prove-survivor-18-negative prove-survivor-24-negative \
+        prove-survivor-105-negative
     step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
         --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
     step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \
@@ -120,7 +123,7 @@ flipped_macro_fails() {
     step flow_top make route-top gds-top
 } &
 wait
-show model_tests release_space bench_seeds bench_seeds_negative function_bank function_top flow_bank flow_top
+show model_tests release_space bench_seeds bench_seeds_negative prove_survivors prove_survivors_negative function_bank function_top flow_bank flow_top
 
 # ----------------------------------------------------------------------------
 # Checks of the layouts

@@ -96,7 +96,7 @@ failing on an abstract with one pin moved to another edge and on one with
 a pin moved to another layer.
 
 The read-back of the views written from the routed databases of run
-``hme_release_5`` (``make handoff`` in its clone) gave the results in the
+``hme_release_6`` (``make handoff`` in its clone) gave the results in the
 following table. The negative run was made on the views of run
 ``hme_release_2``.
 
@@ -155,7 +155,7 @@ cannot change them, and the sign-off configuration declares these arcs as
 a crossing with that reason.
 
 The clock arrivals at the engine's registers, measured in run
-hme_release_5 with the extracted wires, are listed in the following table
+hme_release_6 with the extracted wires, are listed in the following table
 in ns. They are the top's own registers, and the banks' clock pins are
 not counted.
 
@@ -172,7 +172,7 @@ FF      ``ring_clk`` 264    0.1359  0.1393  0.1506  0.0147
 
 Across the hierarchy, flat timing of both netlists with every bank on its
 own parasitics read a skew of 59.2 ps at SS over 78,615 ``core_clk``
-flip-flops, and 38.0 ps inside a bank (run hme_release_5).
+flip-flops, and 38.0 ps inside a bank (run hme_release_6).
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
@@ -215,8 +215,8 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the release layout (run hme_release_5, whose top layout is
-that of top_route_7) are listed in the following table, from its chain
+The chains of the release layout (run hme_release_6, whose top layout
+gives the figures of top_route_7) are listed in the following table, from its chain
 report and that of the bank. The span is that of the top's share without
 its last flip-flop. The north half lies at y 126 to 159 um and the south
 half at y 101 to 131 um.
@@ -404,10 +404,10 @@ The macro has no power model. Its Liberty view is used without the
 placeholder energy tables, and each macro counts 3 mW with both ports busy,
 which is an estimate. Every power and drop figure below rests on it. The top
 counts each bank as a macro of 44.90 mW, the bank's own sign-off figure at
-the virus (run bank-ir3, and 44.905 mW again in run hme_release_5), so that
+the virus (run bank-ir3, and 44.905 mW again in run hme_release_6), so that
 the top's drop analysis draws the banks' current at their landing points.
 The power of each level at the virus is listed in the following table (run
-hme_release_5).
+hme_release_6).
 
 ========== ========== ============= ======= ======= =======
 Level      Sequential Combinational Clock   Macros  Total
@@ -427,7 +427,7 @@ so the limit there is 3% / 1.25 = 2.4% of 0.70 V. The top's analysis feeds
 each bank at the same landing points that are the sources of the bank's own
 analysis, so the two drops add. The 2.4% is shared as 0.6% in a bank and
 1.8% at the top. The drops are listed in the following table (run
-hme_release_5).
+hme_release_6).
 
 ========== ====== ======= ======= ======== ======================================
 Level      Rail   Limit   Drop    Drop     Worst instance

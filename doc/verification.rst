@@ -516,8 +516,11 @@ that were never written and returns unknown fields. The sign-off command
 runs the bench in two states, where such ways hold known values. With the
 new tests, the sign-off command's bench check passed all twelve runs in two
 states at both levels (runs pre-top-bench and pre-bank-bench, commit
-81360c7). Whether survivor 98 dies in two states is left to the command's
-own mutant check of the next release run.
+81360c7). In the command's own mutant check of run hme_release_6 (commit
+59f8b65), in two states, mutant 4 failed ``frame`` and mutants 96 and 98
+failed ``forward``. The check then caught 28 of 30 in the main draw and 19
+of 20 in the control draw, and its survivors were 18, 24 and 105, each
+proved equivalent above.
 
 Survivor 105 holds reset at 0 in the clear of ``bist_address`` in
 ``u_bank2.u_table`` (``rtl/hme_bucket_table.v``, line 89), so only

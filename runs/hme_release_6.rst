@@ -130,7 +130,7 @@ any step, with the only line::
    100000 GB; remove clones and build folders that no run reads
 
 CI runs the same stop as a negative step. Before this run, the clone of
-hme_release_5, an old CI trial and four helper build folders were removed.
+hme_release_5, an old CI trial and four scratch build folders were removed.
 This run's ``build/`` held 19 GB at the end of the sign-off.
 
 6 Hand-off

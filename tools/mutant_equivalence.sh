@@ -6,10 +6,13 @@
 #          CONSTANTS LIB... -- GOLDEN_RTL... -- CANDIDATE_RTL...
 # RESET is name=value and CONSTANTS a comma list of name=value, or "none".
 # gatesyn writes the golden side as the reference and synthesizes the
-# candidate side, and eqcheck compares them from a reset of one cycle.
-# Registers are free, so a register of the candidate may hold the
-# complement of the golden's. The exit code is eqcheck's own, and THREADS
-# sets the thread count (4).
+# candidate side, and eqcheck compares them from a reset of RESET_CYCLES
+# clock ticks (1). Registers are free, so a register of the candidate may
+# hold the complement of the golden's. KEEP_POWER_UP=1 keeps a register
+# without reset that synthesis finds constant free at power-up, as in the
+# reference, where eqcheck would otherwise report that power-up as a
+# difference. The exit code is eqcheck's own, and THREADS sets the thread
+# count (4).
 set -uo pipefail
 work=$1 golden_top=$2 candidate_top=$3 clock=$4 reset=$5 constants=$6
 shift 6
@@ -41,7 +44,9 @@ done
 gatesyn ref --top "$golden_top" "${lib_args[@]}" --findings "$work/in/reference.findings" \
     -o "$work/in/reference.v" "${golden[@]}" > "$work/ref.log" 2>&1 \
     || { tail -5 "$work/ref.log"; exit 5; }
-gatesyn --top "$candidate_top" "${lib_args[@]}" --threads "${THREADS:-4}" --same-polarity \
+power_up=()
+[ "${KEEP_POWER_UP:-0}" = 1 ] && power_up=(--keep-power-up)
+gatesyn --top "$candidate_top" "${lib_args[@]}" --threads "${THREADS:-4}" --same-polarity "${power_up[@]}" \
     -o "$work/in/netlist.v" "${candidate[@]}" > "$work/synth.log" 2>&1 \
     || { tail -5 "$work/synth.log"; exit 5; }
 
@@ -59,7 +64,7 @@ verilog_design2_top: '$candidate_top'
 liberty_files: [$libraries]
 mode: reset
 reset: {${reset%%=*}: ${reset#*=}}
-reset_cycles: 1
+reset_cycles: ${RESET_CYCLES:-1}
 golden_x: free
 coarse_cells: true
 clock: ['$clock']

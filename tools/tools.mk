@@ -93,5 +93,6 @@ endef
 BOUNDARY_LIBS     = $(call slow_libs,RVT)
 BOUNDARY_CELLS    = rtl/hme_clock_gate.v
 
-boundary_check = bash tools/boundary_equivalence.sh $(1) $(2) $(3) $(4) $(BOUNDARY_LIBS) \
+boundary_check = RESET_CYCLES=4 KEEP_POWER_UP=1 THREADS=2 \
+                 bash tools/mutant_equivalence.sh $(1) $(3) $(4) clk $(2)=0 none $(BOUNDARY_LIBS) \
                  -- $(BOUNDARY_CELLS) $(5) -- $(BOUNDARY_CELLS) $(6)

@@ -47,7 +47,7 @@ mutant-run:
 # rewritten only when they change.
 MUTANT_INPUTS    = $(MUTANT_RTL) $(MUTANT_MACRO) $(MUTANT_CELLS) $(MUTANT_BENCH) $(MUTANT_CASES) \
                    $(MUTANT_TABLE) $(MUTANT_PROOFS) $(MUTANT_SCRIPT) $(MUTANT_DESIGN) tb/mutants/mutants.mk \
-                   $(sort $(wildcard tb/formal/*)) tools/tools.mk tools/boundary_equivalence.sh flow/settings.mk
+                   $(sort $(wildcard tb/formal/*)) tools/tools.mk tools/mutant_equivalence.sh flow/settings.mk
 
 $(MUTANTS)/inputs.stamp: FORCE
 	@mkdir -p $(@D)

@@ -153,6 +153,32 @@ def print_mutant(table, name):
 
 
 # ----------------------------------------------------------------------------
+# Sub-make
+# ----------------------------------------------------------------------------
+# Returns make's exit status, or None when it ran out of time. The sub-make
+# is not a child of a calling make, so it gets none of its flags, and it runs
+# in a session of its own so that a time-out ends it and every tool that it
+# started, by group id.
+def run_make(arguments, log, timeout):
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    command = ["make", "--no-print-directory", *arguments]
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=10)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            return None
+
+
+# ----------------------------------------------------------------------------
 # One bench run
 # ----------------------------------------------------------------------------
 # A run kills the mutant only when the bench ends with its own BENCH FAIL
@@ -166,25 +192,10 @@ def bench_run(folder, test, timeout):
     for path in (log, failed, make_log):
         path.unlink(missing_ok=True)
 
-    # The sub-make is not a child of a calling make, so it gets none of its flags.
-    environment = {key: value for key, value in os.environ.items()
-                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    command = ["make", "--no-print-directory", "-f", MAKEFILE, "mutant-run",
-               f"MUTANT_DIR={folder}", f"MUTANT_TEST={test}"]
-    with open(make_log, "w") as output:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
-                                   env=environment, start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            # Ends the make and the simulator that it started, by group id.
-            os.killpg(process.pid, signal.SIGTERM)
-            try:
-                process.wait(timeout=10)
-            except subprocess.TimeoutExpired:
-                os.killpg(process.pid, signal.SIGKILL)
-                process.wait()
-            return "error", f"no end within {timeout} s"
+    status = run_make(["-f", MAKEFILE, "mutant-run", f"MUTANT_DIR={folder}", f"MUTANT_TEST={test}"],
+                      make_log, timeout)
+    if status is None:
+        return "error", f"no end within {timeout} s"
 
     source = log if log.exists() else failed if failed.exists() else None
     if source is None:
@@ -228,23 +239,10 @@ def run_mutant(folder, mutant, runs, timeout):
 def prove(folder, name, target, timeout):
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "proof.log"
-    environment = {key: value for key, value in os.environ.items()
-                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    command = ["make", "--no-print-directory", "-f", FORMAL, target, f"PROOF_MUTANT={name}"]
     start = time.time()
-    with open(log, "w") as output:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
-                                   env=environment, start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGTERM)
-            try:
-                process.wait(timeout=10)
-            except subprocess.TimeoutExpired:
-                os.killpg(process.pid, signal.SIGKILL)
-                process.wait()
-            return False, f"make {target}: no end within {timeout} s"
+    status = run_make(["-f", FORMAL, target, f"PROOF_MUTANT={name}"], log, timeout)
+    if status is None:
+        return False, f"make {target}: no end within {timeout} s"
     seconds = time.time() - start
     lines = log.read_text(errors="replace").splitlines()
     passed = any(line.endswith("DONE (PASS, rc=0)") for line in lines)

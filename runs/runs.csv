@@ -103,3 +103,4 @@ bench-seeds-1,81360c7,hme_top,own,,,,,,,,"make bench-seeds: the twelve runs at s
 hme_release_6/hme_bank,59f8b65 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed; mutants 30/30 and 20/20; own checks all PASS: gate (ratio 2.032), own mutants 17 killed and 2 proved equivalent, BIST enable proof, flat 16 of 16, figures, bank equivalence; RELEASE PASS exit 0 after 9,618 s"
 hme_release_6/hme_top,59f8b65 (fresh clone),hme_top,signoff,0.0085,0,0.0106,,0,54444,,"SIGNOFF PASS 29 passed in 7,224 s incl. mutants (28/30, 19/20; survivors 18, 24, 105), drc, levels and goals; timing audit 33.3 min (func) and 31.1 min (shift) with patience 4; figures equal to hme_release_5; make handoff (190 read-back checks, clean manifest), activity and reports in the same clone"
 ci-trial-f6d42d9,f6d42d9 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME: 28 of 28 steps passed in 26.4 min, with bench seeds, the survivor proofs and the release stop on a full disk"
+ci-trial-0270133,0270133 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME after the equivalence scripts and the mutant check's sub-make calls were folded into one each: 28 of 28 steps passed in 27.7 min"

@@ -23,6 +23,9 @@ module hme_hash_gen #(
     input  wire                clear_request,
     input  wire                start_allowed_valid,
     input  wire [7:0]          start_allowed_cu,
+    input  wire                start_unlimited,
+    input  wire                clear_front_unknown,
+    input  wire [7:0]          clear_cu,
 
     output reg                 recon_accepted,
     output wire                dispatch_last,
@@ -98,9 +101,11 @@ module hme_hash_gen #(
     wire [8:0]            input_x     = input_block[520:512];
     wire [511:0]          input_data  = input_block[511:0];
 
-    // A start block waits for the sequencer's limit to reach its CU.
+    // A start block waits for the sequencer's limit to reach its CU. With no
+    // bundle accepted since the core reset, its start bundle came before the
+    // reset, and no clear of that bundle is still to come.
     wire [7:0] allowed_distance = start_allowed_cu - input_cu;
-    wire       start_permitted  = start_allowed_valid & ~allowed_distance[7];
+    wire       start_permitted  = start_unlimited | (start_allowed_valid & ~allowed_distance[7]);
     wire       start_waiting    = input_start & ~start_permitted;
 
     // A start block that finds inserts dispatched since the last clear sends
@@ -198,6 +203,7 @@ module hme_hash_gen #(
     reg  [8:0]                  crc_y;
     reg  [7:0]                  crc_cu_plus_one;
     reg                         crc_last;
+    reg                         crc_stale;
 
     // The clear takes the slot of the input block, which holds for that cycle.
     always @(posedge clk) begin
@@ -207,6 +213,28 @@ module hme_hash_gen #(
         end else begin
             crc_valid <= clear_request | start_clear | input_advance;
             crc_clear <= clear_request | start_clear;
+        end
+    end
+
+    // Old frame after a clear against an unknown front
+    // Blocks of CUs before the clear's CU that follow such a clear belong to
+    // the old frame, and are dispatched for the front but not inserted. The
+    // first block of a later CU ends the window, as no old block can follow.
+    reg        stale_open;
+    reg  [7:0] stale_cu;
+
+    wire [7:0] stale_distance = stale_cu - 8'd1 - input_cu;
+    wire       input_stale    = stale_open & ~stale_distance[7];
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            stale_open <= 1'b0;
+            stale_cu   <= 8'd0;
+        end else if (clear_request) begin
+            stale_open <= clear_front_unknown;
+            stale_cu   <= clear_cu;
+        end else if (input_advance & ~input_stale) begin
+            stale_open <= 1'b0;
         end
     end
 
@@ -234,6 +262,7 @@ module hme_hash_gen #(
         crc_y           <= input_y;
         crc_cu_plus_one <= input_cu + 8'd1;
         crc_last        <= input_last;
+        crc_stale       <= input_stale;
     end
 
     // ========================================================================
@@ -250,6 +279,7 @@ module hme_hash_gen #(
     end
 
     wire                 crc_insert = crc_valid & ~crc_clear;
+    wire                 crc_table  = crc_insert & ~crc_stale;
 
     integer bank;
 
@@ -259,7 +289,7 @@ module hme_hash_gen #(
             ins_clear <= 1'b0;
         end else begin
             for (bank = 0; bank < 8; bank = bank + 1)
-                ins_valid[bank] <= crc_insert & (hash[2:0] == bank[2:0]);
+                ins_valid[bank] <= crc_table & (hash[2:0] == bank[2:0]);
             ins_clear <= crc_valid & crc_clear;
         end
     end

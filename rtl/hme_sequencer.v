@@ -45,6 +45,9 @@ module hme_sequencer #(
     output reg                       clear_request,
     output reg                       start_allowed_valid,
     output reg  [7:0]                start_allowed_cu,
+    output wire                      start_unlimited,
+    output reg                       clear_front_unknown,
+    output reg  [7:0]                clear_cu,
 
     output wire                      release_bundle,
     output wire [7:0]                stage_lane_valid,
@@ -482,13 +485,18 @@ module hme_sequencer #(
     // ========================================================================
 
     reg         front_known;
+    reg         unknown_released;
     reg  [7:0]  front_ahead;
     reg         front_reached;
     reg         credit_ok;
     reg         barrier_go;
     reg  [63:0] free_at_least;
 
-    wire new_front = stage_start | ~front_known;
+    // Only a start bundle reloads a known front. The first bundle released
+    // with the front unknown leaves it unknown, because the blocks of the CU
+    // before it can still arrive after a core reset.
+    wire new_front  = stage_start & front_known;
+    wire front_open = ~front_known & ~unknown_released;
 
     // The front test and the queue credits are registered for the bundle
     // that the stage will hold next, so the release is an AND of flops and
@@ -497,7 +505,7 @@ module hme_sequencer #(
 
     wire [7:0]  input_cu         = input_bundle[152 + 8*HASH_BITS +: 8];
     wire        front_load       = release_bundle & new_front;
-    wire        front_known_next = front_known | front_load | dispatch_last;
+    wire        front_known_next = front_known | dispatch_last;
     reg  [7:0]  front_ahead_next;
 
     // The front is held plus one. A last block dispatched at the same edge
@@ -510,6 +518,36 @@ module hme_sequencer #(
         else
             front_ahead_next = front_ahead;
     end
+
+    // ========================================================================
+    // Bundles accepted since the core reset
+    // ========================================================================
+
+    reg        bundle_seen;
+    reg        only_first_cu;
+    reg  [7:0] first_cu;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            bundle_seen   <= 1'b0;
+            only_first_cu <= 1'b0;
+            first_cu      <= 8'd0;
+        end else if (accept) begin
+            bundle_seen   <= 1'b1;
+            only_first_cu <= ~bundle_seen | (only_first_cu & (probe_cu == first_cu));
+            if (!bundle_seen)
+                first_cu <= probe_cu;
+        end
+    end
+
+    // While the front stays unknown behind the first release, a held bundle
+    // waits for the first last block. When every bundle since the reset
+    // belongs to one CU and the probe input can take no more, that CU's
+    // blocks cannot be offered, so the oldest bundle is released to avoid a
+    // deadlock.
+    wire unknown_escape = only_first_cu & (hold_valid[HOLD_DEPTH-1] | ~enable_applied);
+
+    assign start_unlimited = ~bundle_seen;
 
     // The distances are kept nets formed from flops, so that synthesis
     // shares none of them under a late select. The front test is formed for
@@ -525,9 +563,10 @@ module hme_sequencer #(
     wire input_ahead_held     = dispatch_last ? dispatch_to_input : front_to_input;
     wire stage_ahead_held     = dispatch_last ? dispatch_to_stage : front_to_stage;
 
-    (* keep *) wire reached_released = ~(input_valid ? input_ahead_released : stage_ahead_released);
-    (* keep *) wire reached_held     = ~(front_known | dispatch_last)
-                                     | ~((input_valid & ~stage_valid) ? input_ahead_held : stage_ahead_held);
+    (* keep *) wire reached_released = front_known_next ? ~(input_valid ? input_ahead_released : stage_ahead_released)
+                                                      : unknown_escape;
+    (* keep *) wire reached_held     = front_known_next ? ~((input_valid & ~stage_valid) ? input_ahead_held : stage_ahead_held)
+                                                      : front_open | unknown_escape;
 
     // Free entries and lane counts are thermometers (bit k set for at least
     // k), so compares and updates carry no chain. The room is the free
@@ -591,13 +630,15 @@ module hme_sequencer #(
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            front_known   <= 1'b0;
+            front_known      <= 1'b0;
+            unknown_released <= 1'b0;
             front_ahead   <= 8'd1;
             front_reached <= 1'b1;
             free_at_least <= {8{FREE_RESET}};
             credit_ok     <= 1'b1;
         end else begin
-            front_known   <= front_known_next;
+            front_known      <= front_known_next;
+            unknown_released <= unknown_released | (release_bundle & ~front_known);
             front_ahead   <= front_ahead_next;
             front_reached <= release_bundle ? reached_released : reached_held;
             free_at_least <= free_at_least_next;
@@ -647,6 +688,18 @@ module hme_sequencer #(
         end
     end
 
+    // A clear sent against an unknown front can come ahead of the old
+    // frame's last blocks, so the hash generator keeps them out of the table.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            clear_front_unknown <= 1'b0;
+            clear_cu            <= 8'd0;
+        end else if (barrier_begin) begin
+            clear_front_unknown <= ~front_known;
+            clear_cu            <= stage_cu;
+        end
+    end
+
     // ========================================================================
     // Start block limit
     // ========================================================================
@@ -677,9 +730,10 @@ module hme_sequencer #(
     // Settings shadow
     // ========================================================================
 
-    // The shadow is applied whenever the front is loaded, which after a core
-    // reset can be a last block dispatched before any bundle is released.
-    wire settings_apply = front_load | (dispatch_last & ~front_known);
+    // The shadow is applied at a frame start against a known front, and after
+    // a core reset at the first bundle released or the first last block
+    // dispatched, whichever comes first.
+    wire settings_apply = (release_bundle & (new_front | front_open)) | (dispatch_last & front_open);
 
     always @(posedge clk) begin
         if (!reset_n) begin

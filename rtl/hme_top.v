@@ -143,6 +143,9 @@ module hme_top (
     wire                clear_request;
     wire                start_allowed_valid;
     wire [7:0]          start_allowed_cu;
+    wire                start_unlimited;
+    wire                clear_front_unknown;
+    wire [7:0]          clear_cu;
     wire                recon_accepted;
     wire                dispatch_last;
     wire [7:0]          dispatch_cu_plus_one;
@@ -173,6 +176,9 @@ module hme_top (
         .clear_request        (clear_request),
         .start_allowed_valid  (start_allowed_valid),
         .start_allowed_cu     (start_allowed_cu),
+        .start_unlimited      (start_unlimited),
+        .clear_front_unknown  (clear_front_unknown),
+        .clear_cu             (clear_cu),
         .recon_accepted       (recon_accepted),
         .dispatch_last        (dispatch_last),
         .dispatch_cu_plus_one (dispatch_cu_plus_one),
@@ -261,6 +267,9 @@ module hme_top (
         .clear_request        (clear_request),
         .start_allowed_valid  (start_allowed_valid),
         .start_allowed_cu     (start_allowed_cu),
+        .start_unlimited      (start_unlimited),
+        .clear_front_unknown  (clear_front_unknown),
+        .clear_cu             (clear_cu),
         .release_bundle       (release_bundle),
         .stage_lane_valid     (stage_lane_valid),
         .stage_lane_hash      (stage_lane_hash),

@@ -41,8 +41,8 @@ kept there and in the README.
        of the CU numbers the first bundle after reset waits forever.
      - High
      - After a core reset or enable the front is unknown. The first bundle
-       is released at once and loads the front (enable superseded, see
-       section 2).
+       is released at once, and the bundles after it wait until a last
+       block makes the front known (enable superseded, see section 2).
      - Message model; bench run ``core_reset``
    * - DR-03
      - A reset of one domain alone flips a toggle and fires a BIST start or
@@ -198,8 +198,8 @@ kept in the verification plan.
        that block, and the start bundle of CU 2 waits forever.
      - High
      - The front becomes known at the first last block dispatched after a
-       core reset or at the first bundle released, whichever comes first
-       (decision 1). Only a start bundle loads a known front.
+       core reset (decision 1). The first bundle released leaves it
+       unknown, and only a start bundle loads a known front.
      - Message model; bench run ``core_reset`` (core reset, then the last
        block of a CU before any bundle, then a frame change)
    * - ``FAULT_START_WAITS_RELEASE``
@@ -208,8 +208,9 @@ kept in the verification plan.
        a released bundle. Deadlock.
      - High
      - A start block of CU k also passes once the bundle that waits for
-       release is later than the start bundle of CU k (decision 2). The
-       sequencer keeps one limit register for both cases.
+       release is later than the start bundle of CU k, and while no bundle
+       has been accepted since the reset (decision 2). The sequencer keeps
+       one limit register for the first two cases.
      - Message model; bench run ``core_reset`` (core reset while a start
        bundle is held, then its start block and the next bundle)
    * - ``FAULT_NO_BLOCK_CLEAR``

@@ -70,8 +70,9 @@ Port               Dir   Width Function
 Blocks arrive in CU order. Every CU has exactly one block with
 ``recon_last`` set, and it is the CU's last block. The blocks of a CU must be
 offered only after every bundle of that CU has been accepted. A CU is in
-flight from the acceptance of its first bundle to the acceptance of its last
-block, and at most 127 CUs may be in flight.
+flight from the acceptance of the first bundle of its own or of any later CU
+to the acceptance of its last block, so CUs without bundles count, and at
+most 127 CUs may be in flight.
 
 2.3 Probe bundles
 -----------------
@@ -96,12 +97,15 @@ Port                  Dir   Width Function
 ``probe_cu_h``        in    4     CU height, 1 to 8
 ``probe_pred_x``      in    10    Predicted vector, column, signed
 ``probe_pred_y``      in    10    Predicted vector, row, signed
-``probe_start``       in    1     First bundle of a frame or tile
+``probe_start``       in    1     First bundle of a frame or tile. It
+                                  belongs to the CU of the block with
+                                  ``recon_start``, and that CU offers it,
+                                  with no valid lane if it has no probe.
 ``probe_tag``         in    8     Returned with every result of the bundle
 ===================== ===== ===== =============================================
 
-A bundle with ``probe_start`` set may have no valid lane, and it is still
-accepted and takes part in the frame barrier.
+A bundle may have no valid lane. It is accepted and returns no result, and
+with ``probe_start`` set it takes part in the frame barrier.
 
 The engine holds up to eight accepted bundles that have not yet been
 released to the banks (section 4.1). While the engine is enabled, no BIST
@@ -152,7 +156,9 @@ Port               Dir   Width Function
 ================== ===== ===== ================================================
 
 ``ref_out_valid`` is 0 while the core is in reset. ``ref_out_data`` is
-undefined while ``ref_out_valid`` is 0.
+undefined while ``ref_out_valid`` is 0. A beat offered while the core is in
+reset is dropped, so ``ref_out_valid`` is 0 in the first two cycles after the
+reset ends.
 
 2.6 CSR ring
 ------------
@@ -195,7 +201,8 @@ response leaves unchanged. Packets leave in the order that they arrive.
 
 The node's registers are listed in the following table. Addresses not listed
 answer with status 2 and data 0. A write to a read-only register answers with
-status 2 and changes nothing.
+status 2 and changes nothing. Bits outside the listed fields read as 0 and
+are ignored on write.
 
 ====== =============== ==== ===================================================
 Addr   Name            Type Fields
@@ -232,7 +239,10 @@ Bit  Field              Meaning
 ==== ================== =======================================================
 
 Bits 0 to 5 are synchronized from the core and lag it by up to three ring
-cycles. The counters count from 0 after a core reset and wrap at 2^32.
+cycles. The counters count from 0 after a core reset and wrap at 2^32. A
+snapshot copies the three counters at one core edge S. ``PROBES`` and
+``RESULTS`` then hold the transfers at their ports up to edge S-3, and
+``INSERTS`` those up to edge S-2.
 
 3.1 Settings and enable transfer
 --------------------------------
@@ -242,8 +252,11 @@ and starts one transfer of all four to the core. While a transfer is in
 flight (``transfer_busy``) a further write to any of these four is refused
 with status 1 and changes nothing. The core applies ``enable`` as soon as the
 transfer arrives. It holds the valid-region settings in a shadow, which it
-applies at the next frame barrier, or when the front becomes known after a
-core reset (section 4.2).
+applies at the next frame barrier, or after a core reset at the first bundle
+released or the first block with ``recon_last`` dispatched, whichever comes
+first (section 4.2). A write while ``core_in_reset`` is 1 is answered with
+status 0 and updates only the ring's copy, which is sent when the core
+leaves reset.
 
 A BIST start or a snapshot while ``core_in_reset`` is 1, or a snapshot while
 ``snap_busy`` is 1, is refused with status 1.
@@ -297,26 +310,38 @@ loads the front with ``k-1`` and releases the bundle. A recon block with
 ``recon_start`` of CU ``k`` (the start block) is held at the recon input until
 a bundle of CU ``k`` or later has been released since the last core reset, or
 until the bundle that waits for release is later than the start bundle of CU
-``k``. When the start block may pass and any block has been dispatched since
-the last clear or core reset, a clear is dispatched ahead of the start block.
-In normal operation the start bundle's clear comes between, so no such clear
-is sent.
+``k``. It is not held while no bundle has been accepted since the last core
+reset, since its start bundle was then accepted before the reset. When the
+start block may pass and any block has been dispatched since the last clear
+or core reset, a clear is dispatched ahead of the start block. In normal
+operation the start bundle's clear comes between, so no such clear is sent.
 
 After a core reset the front is unknown. It becomes known at the first block
-with ``recon_last`` dispatched after the reset or at the first bundle
-released, whichever comes first, and the settings shadow is applied then. A
-bundle that finds the front unknown is released at once (after the clear, if
-it carries the start flag) and loads the front with its CU number less one.
-Once the front is known, only a start bundle loads it.
+with ``recon_last`` dispatched after the reset. The settings shadow is
+applied at the first bundle released after the reset, or at that block if
+it comes first. The first bundle that finds the front unknown is released at
+once (after the clear, if it carries the start flag) and leaves the front
+unknown. Every later bundle waits until the front is known and has reached
+its CU number less one, so it sees every insert made since the reset of the
+CUs before its own. Once the front is known, only a start bundle loads it.
+While every bundle accepted since the reset belongs to the first bundle's
+CU and the probe input can take no bundle (eight held, or ``enable``
+cleared), the oldest held bundle is released, because that CU's blocks can
+only follow its last bundle.
 
-The first bundle released with the front unknown has no visibility guarantee.
-It may miss inserts of the CU before it, and at a frame change it may match
-entries of the old frame. Every later bundle follows section 4.1, and until
-the next frame start it sees only inserts made since the reset. The order of
-inserts and clear in section 4 holds for every clear whose start bundle is
-released against a known front. After a core reset, blocks of the old frame
-can follow the first clear, and the start block's own clear removes them
-before the first insert of the new frame.
+A bundle released with the front unknown (the first after the reset, or one
+released while the probe input is stopped) has no visibility guarantee. It
+may miss inserts of the CU before it, and at a frame change it may match
+entries of the old frame. Every other bundle follows section 4.1, and until
+the next frame start it sees only inserts made since the reset. Blocks of
+CUs before the start bundle's CU that follow a clear sent with the front
+unknown update the front but are not inserted, until the first block of
+that CU or a later one. The order of inserts and clear in section 4 holds
+for every clear whose start bundle is released against a known front. When
+the reset discarded the start bundle of CU ``k``, blocks of the old frame
+can be inserted after the reset, and the bundles of CU ``k`` may match them
+until the start block's own clear removes them before the first insert of
+the new frame.
 
 4.3 Enable and idle
 -------------------
@@ -350,7 +375,8 @@ reset is discarded by the reset. The minimum reset length is 80 ns (8 ring
 cycles, 112 core cycles).
 
 A core reset alone empties the table, clears every queue, pipeline and
-counter, forgets the bundles released and sets the front unknown. The ring
+counter and the bits ``bist_done``, ``bist_pass`` and ``bist_refused``,
+forgets the bundles released and sets the front unknown. The ring
 keeps its registers. The ring node abandons a transfer or snapshot in flight,
 and when the core leaves reset it sends the settings and enable again and
 restarts a requested snapshot.
@@ -369,9 +395,11 @@ captured by a flip-flop at the bank edge and every output leaves from one.
 Port                   Dir   Width     Function
 ====================== ===== ========= ========================================
 ``core_clk``           in    1         Core clock
-``core_rst_n``         in    1         Synchronized core reset, active low
+``core_rst_n``         in    1         Synchronized core reset, active low,
+                                         held low for at least 112 core cycles
 ``ins_valid``          in    1         Insert for this bank
-``ins_clear``          in    1         Frame clear, in place of an insert
+``ins_clear``          in    1         Frame clear, in place of an insert,
+                                         with ``ins_valid`` at 0
 ``ins_bucket``         in    7         Bucket, hash bits 9:3
 ``ins_tag``            in    TAG_BITS  Check tag, hash bits above 9
 ``ins_x``, ``ins_y``   in    9 each    Block position

@@ -131,16 +131,25 @@ the crossbar when the front has reached ``k-1``, which is tested as
 
 Reconstruction follows mode decision, so the blocks of a CU must be offered
 only after every bundle of that CU has been accepted. A CU is in flight from
-the acceptance of its first bundle to the acceptance of its last block, and at
-most 127 CUs may be in flight.
+the acceptance of the first bundle of its own or of any later CU to the
+acceptance of its last block, so CUs without bundles count, and at most 127
+CUs may be in flight.
 
-The front is unknown after a core reset. It becomes known at the first last
-block dispatched after the reset or at the first bundle released, whichever
-comes first, and that block or bundle also applies the settings shadow. A
-bundle that finds the front unknown is released at once and loads the front
-with its CU number less one. Once the front is known, only a start bundle
-loads it (section 4.3). Enabling the engine changes neither the front nor the
-record of released bundles (section 4.4).
+The front is unknown after a core reset and becomes known at the first last
+block dispatched after the reset. The first bundle released after the reset,
+or that block if it comes first, applies the settings shadow. The first
+bundle that finds the front unknown is released at once and leaves the front
+unknown, because blocks of the CU before it can still arrive. Every later
+bundle waits until the front is known and has reached its CU number less
+one. Once the front is known, only a start bundle loads it (section 4.3).
+Enabling the engine changes neither the front nor the record of released
+bundles (section 4.4).
+
+This wait can stop the blocks of a CU only while every bundle accepted since
+the reset belongs to the CU of the first one, because that CU offers its
+blocks after its last bundle. While that holds and the probe input can take
+no bundle (eight held, or ``enable`` cleared), the oldest held bundle is
+released.
 
 A probe observes a prefix of its bank's insert stream, which holds at least
 every insert of CUs before its own. Any later insert is a position that the
@@ -151,11 +160,16 @@ with its eviction. The release path is at least one cycle longer than the
 insert path, so the probe of CU ``k`` reaches its bank after the last insert
 of CU ``k-1``.
 
-The first bundle released with the front unknown, which happens only after a
-core reset, has no visibility guarantee. It may miss inserts of the CU before
-it, and at a frame change it may match entries of the old frame. Every later
-bundle follows the rule above, and until the next frame start it sees only
-inserts made since the reset.
+A bundle released with the front unknown, which happens only after a core
+reset, has no visibility guarantee. It is the first bundle after the reset,
+or one that the rule above releases while the probe input is stopped. Such a
+bundle may miss inserts of the CU before it, and at a frame change it may
+match entries of the old frame. Every other bundle follows the rule above,
+and until the next frame start it sees only inserts made since the reset.
+When the reset has discarded the start bundle of CU ``k``, the engine cannot
+tell that CU ``k`` starts a frame, so the bundles of CU ``k`` may also match
+blocks of the old frame that were inserted after the reset, until the start
+block's own clear (section 4.3).
 
 4.2 Forwarding
 --------------
@@ -174,30 +188,40 @@ later, because nothing stalls between the macro read and the result FIFO.
 CU numbers run on across frames, so the front needs no reload at a frame
 change and a late block of the old frame cannot pass the barrier early. When
 the bundle with ``probe_start`` of CU ``k`` reaches the sequencer, the
-sequencer waits until the front has reached ``k-1`` (or is unknown) and every
-result of earlier bundles has been delivered. It then dispatches the clear to
-every bank in the insert slot, applies the settings shadow, loads the front
-with ``k-1`` and releases the bundle.
+sequencer waits until the front has reached ``k-1`` and every result of
+earlier bundles has been delivered. It then dispatches the clear to every
+bank in the insert slot, applies the settings shadow, loads the front with
+``k-1`` and releases the bundle. As the first bundle after a core reset, it
+waits for no front, and it leaves the front unknown (section 4.1).
 
 The recon block with ``recon_start`` of CU ``k`` (the start block) waits at
 the recon input until a bundle of CU ``k`` or later has been released since
 the last core reset, or until the bundle that waits for release is later than
-the start bundle of CU ``k``. In normal operation the start bundle itself lets
-the start block pass. The second case lets traffic resume when a core reset
-has discarded the start bundle.
+the start bundle of CU ``k``. It does not wait while no bundle has been
+accepted since the last core reset. In normal operation the start bundle
+itself lets the start block pass. The other two cases let traffic resume
+when a core reset has discarded the start bundle. Blocks of a CU are offered
+only after every bundle of that CU has been accepted, so a start block that
+comes before any bundle after the reset had its start bundle accepted before
+the reset, and no clear of that bundle is still to come.
 
 When the start block may pass and a block has been dispatched since the last
 clear or core reset, the start block dispatches a clear of its own ahead of
 its insert. In normal operation the start bundle's clear lies between the old
 frame's blocks and the start block, so this clear is not sent. After a core
-reset it removes blocks of the old frame that reached the table after the
-first clear.
+reset that discarded the start bundle, it removes blocks of the old frame
+that reached the table since the reset.
+
+A start bundle that finds the front unknown clears at once, so blocks of the
+old frame can still follow its clear. Blocks of CUs before the start
+bundle's CU that follow such a clear update the front but are not inserted,
+until the first block of that CU or a later one is dispatched.
 
 Every insert of the old frame precedes the clear and every insert of the new
 frame follows it, for every clear whose start bundle is released against a
-known front. After a core reset, blocks of the old frame can follow the first
-clear, and the start block's own clear removes them before the first insert
-of the new frame.
+known front. After a core reset that discarded the start bundle, blocks of
+the old frame can be inserted before any clear, and the start block's own
+clear removes them before the first insert of the new frame.
 
 4.4 Enable, idle and BIST
 -------------------------

@@ -23,6 +23,33 @@ proc resized_cells {before} {
   return $resized
 }
 
+# Figure of the stage's routing checks (markers or faults)
+proc route_check {figure} {
+  set fp [open $::reports_dir/$::stage.route_checks]
+  set text [read $fp]
+  close $fp
+  set key [dict get {markers router_markers faults wiring_faults} $figure]
+  if {![regexp -line "^$key +(\\d+)\$" $text -> count]} {
+    error "no $key in $::reports_dir/$::stage.route_checks"
+  }
+  return $count
+}
+
+# Signal nets named by the markers of a router report
+proc marker_nets {report} {
+  set fp [open $report]
+  set nets {}
+  foreach line [split [read $fp] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $fp
+  return $nets
+}
+
 # The wires of every net at a new, moved or resized cell are taken out, so
 # that the router joins their pins afresh. Global routing must have been
 # started incrementally. Returns the number of nets routed again.
@@ -54,6 +81,24 @@ proc route_changed_cells {before} {
   detailed_route -output_drc $::reports_dir/$::stage.drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   run_hook detail_route_checks required
+
+  # A marker that the router gives up on in its windows is routed again
+  # from the pins, with only the nets that the marker names taken out.
+  for {set round 1} {$round <= 3 && [route_check markers] > 0} {incr round} {
+    set nets [marker_nets $::reports_dir/$::stage.drc.rpt]
+    puts "eco: [route_check markers] markers left, round $round routes [llength $nets] nets again: $nets"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::reports_dir/$::stage.drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    run_hook detail_route_checks required
+  }
 
   set antennas [check_antennas -report_file $::reports_dir/$::stage.antenna.rpt]
   puts "antenna violations: $antennas"

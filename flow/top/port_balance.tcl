@@ -170,6 +170,36 @@ proc balance_ports {inputs scales} {
   return $moves
 }
 
+# Port ends still under the move margin after the swaps: a gate that drives
+# the end alone is moved beside it, since the slew of that wire sets the
+# setup time of a clock gate's enable. Returns the number of gates moved.
+proc move_end_drivers {inputs} {
+  set block [ord::get_db_block]
+  set moved 0
+  set ends [find_timing_paths -from $inputs -path_delay max -scenes slow \
+    -slack_max [expr {$::port_move_margin - $::offset(slow)}] -group_path_count 100 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    set net [get_nets -of_objects $endpoint]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] != 1 || [llength $driver] != 1} {
+      continue
+    }
+    set load_inst [$block findInst [get_full_name [$endpoint instance]]]
+    set driver_inst [$block findInst [get_full_name [$driver instance]]]
+    if {$driver_inst eq "NULL" || [$driver_inst isFixed]} {
+      continue
+    }
+    lassign [$load_inst getLocation] x y
+    $driver_inst setLocation $x $y
+    $driver_inst setPlacementStatus PLACED
+    incr moved
+    puts "port balance: [$driver_inst getName] moved beside [get_full_name $endpoint]"
+  }
+  return $moved
+}
+
 measure_offsets
 set moves [balance_ports $inputs {vt drive insert}]
 puts "port balance: $moves moves"
@@ -187,6 +217,21 @@ read_extracted_timing
 measure_offsets
 set moves [balance_ports $inputs {vt}]
 puts "port balance: $moves threshold swaps on the routed changes"
+
+set before [cell_states]
+if {[move_end_drivers $inputs] > 0} {
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/common/supplies.tcl
+  detailed_placement
+  check_placement -verbose
+  set rerouted [route_changed_cells $before]
+  puts "port balance: $rerouted nets routed again after the moves"
+  save_stage
+  read_extracted_timing
+  measure_offsets
+  set moves [balance_ports $inputs {vt}]
+  puts "port balance: $moves threshold swaps after the moves"
+}
 
 save_stage
 read_extracted_timing

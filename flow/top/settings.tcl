@@ -231,6 +231,9 @@ set port_balance_hold_margin 12
 # delay, about 20 ps beside the flip-flop, and the margin.
 set port_hold_buffer         BUFx2_ASAP7_75t_R
 set port_insert_setup_room   25
+# A port end still under this setup slack after the swaps has the gate that
+# drives it alone moved beside it.
+set port_move_margin         5
 
 # ----------------------------------------------------------------------------
 # Fill

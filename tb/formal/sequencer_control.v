@@ -64,6 +64,9 @@ module sequencer_control #(
     output wire                        clear_request,
     output wire                        start_allowed_valid,
     output wire [7:0]                  start_allowed_cu,
+    output wire                        start_unlimited,
+    output wire                        clear_front_unknown,
+    output wire [7:0]                  clear_cu,
 
     // Crossbar
     output wire                        release_bundle,
@@ -140,6 +143,9 @@ module sequencer_control #(
         .clear_request        (clear_request),
         .start_allowed_valid  (start_allowed_valid),
         .start_allowed_cu     (start_allowed_cu),
+        .start_unlimited      (start_unlimited),
+        .clear_front_unknown  (clear_front_unknown),
+        .clear_cu             (clear_cu),
         .release_bundle       (release_bundle),
         .stage_lane_valid     (stage_lane_valid),
         .stage_lane_hash      (stage_lane_hash),

@@ -76,6 +76,9 @@ module sequencer_equiv (
     wire           original_clear_request;
     wire           original_start_allowed_valid;
     wire [7:0]     original_start_allowed_cu;
+    wire           original_start_unlimited;
+    wire           original_clear_front_unknown;
+    wire [7:0]     original_clear_cu;
     wire           original_release_bundle;
     wire [7:0]     original_stage_lane_valid;
     wire [191:0]   original_stage_lane_hash;
@@ -115,6 +118,9 @@ module sequencer_equiv (
     wire           mutant_clear_request;
     wire           mutant_start_allowed_valid;
     wire [7:0]     mutant_start_allowed_cu;
+    wire           mutant_start_unlimited;
+    wire           mutant_clear_front_unknown;
+    wire [7:0]     mutant_clear_cu;
     wire           mutant_release_bundle;
     wire [7:0]     mutant_stage_lane_valid;
     wire [191:0]   mutant_stage_lane_hash;
@@ -156,6 +162,9 @@ module sequencer_equiv (
         .clear_request       (original_clear_request),
         .start_allowed_valid (original_start_allowed_valid),
         .start_allowed_cu    (original_start_allowed_cu),
+        .start_unlimited     (original_start_unlimited),
+        .clear_front_unknown (original_clear_front_unknown),
+        .clear_cu            (original_clear_cu),
         .release_bundle      (original_release_bundle),
         .stage_lane_valid    (original_stage_lane_valid),
         .stage_lane_hash     (original_stage_lane_hash),
@@ -198,6 +207,9 @@ module sequencer_equiv (
         .clear_request       (mutant_clear_request),
         .start_allowed_valid (mutant_start_allowed_valid),
         .start_allowed_cu    (mutant_start_allowed_cu),
+        .start_unlimited     (mutant_start_unlimited),
+        .clear_front_unknown (mutant_clear_front_unknown),
+        .clear_cu            (mutant_clear_cu),
         .release_bundle      (mutant_release_bundle),
         .stage_lane_valid    (mutant_stage_lane_valid),
         .stage_lane_hash     (mutant_stage_lane_hash),
@@ -276,6 +288,9 @@ module sequencer_equiv (
             assert (original_clear_request       == mutant_clear_request);
             assert (original_start_allowed_valid == mutant_start_allowed_valid);
             assert (original_start_allowed_cu    == mutant_start_allowed_cu);
+            assert (original_start_unlimited     == mutant_start_unlimited);
+            assert (original_clear_front_unknown == mutant_clear_front_unknown);
+            assert (original_clear_cu            == mutant_clear_cu);
             assert (original_release_bundle      == mutant_release_bundle);
             assert (original_write_pointer       == mutant_write_pointer);
             assert (original_cfg_tile_x0         == mutant_cfg_tile_x0);
@@ -374,6 +389,12 @@ module sequencer_equiv (
             assert (`SAME(u_sequencer.write_pointer));
             assert (`SAME(u_sequencer.write_pointer_after));
             assert (`SAME(u_sequencer.front_known));
+            assert (`SAME(u_sequencer.unknown_released));
+            assert (`SAME(u_sequencer.bundle_seen));
+            assert (`SAME(u_sequencer.only_first_cu));
+            assert (`SAME(u_sequencer.first_cu));
+            assert (`SAME(u_sequencer.clear_front_unknown));
+            assert (`SAME(u_sequencer.clear_cu));
             assert (`SAME(u_sequencer.front_ahead));
             assert (`SAME(u_sequencer.free_at_least));
             assert (`SAME(u_sequencer.released_lanes));

@@ -107,6 +107,7 @@ module hme_tb;
     logic [7:0]  tag;
     logic [2:0]  lane;
     logic [31:0] accept_cycle;
+    logic [31:0] bundle;
   } probe_record_t;
 
   typedef struct packed {
@@ -388,13 +389,29 @@ module hme_tb;
   int          table_floor   = 0;
 
   // Reconstruction front, in unwrapped CU numbers. After a core reset the
-  // front becomes known at the first last block dispatched or at the first
-  // bundle released, whichever comes first.
+  // front stays unknown until the first last block is dispatched, and the
+  // first bundle released against it is released at once and loads nothing.
   localparam int DISPATCH_MARGIN = 8;
+
+  // A result that waits for the front comes at least 14 cycles after the
+  // last block that moved the front was taken: 13 from release to result,
+  // and the front moves one edge after the block at the earliest.
+  localparam int FRONT_TO_RESULT = 14;
 
   int front_cu              = -1000000;
   bit front_unknown_pending = 1'b1;
   int front_block_cycle     = -1;
+  int front_reach_cycle     [CU_SIZE];
+
+  // Bundles since the last core reset. While every one belongs to the first
+  // bundle's CU and the front is unknown, the later ones are held, and the
+  // oldest is released without a front once eight are held or the enable
+  // is cleared.
+  int reset_first_cu   = -1;
+  bit reset_one_cu     = 1'b0;
+  int held_unknown [$];
+  bit disable_pending  = 1'b0;
+  int bundles_recorded = 0;
 
   // Blocks of a CU follow its bundles, except in runs and cases that say so
   bit recon_may_lead = 1'b0;
@@ -427,8 +444,11 @@ module hme_tb;
   int            lane_upper [8];
   int            lane_first [8];
 
-  // Results taken for each bundle tag since the tag was last issued
-  int tag_results [256];
+  // Results taken for each bundle tag since the tag was last issued, and
+  // each lane's last result with the cycle it appeared
+  int      tag_results     [256];
+  result_t tag_lane_result [256][8];
+  int      tag_lane_cycle  [256][8];
 
   // Counters since the last core reset
   int unsigned count_probes  = 0;
@@ -458,9 +478,10 @@ module hme_tb;
   // The bench's record of every CU's order
   function void forget_cus();
     for (int c = 0; c < CU_SIZE; c++) begin
-      cu_end[c]          = -1;
-      cu_may_lead[c]     = 1'b0;
-      cu_blocks_taken[c] = 0;
+      cu_end[c]            = -1;
+      front_reach_cycle[c] = -1000000;
+      cu_may_lead[c]       = 1'b0;
+      cu_blocks_taken[c]   = 0;
     end
   endfunction
 
@@ -473,8 +494,11 @@ module hme_tb;
       lane_seen[b] = 1'b0;
     end
     forget_cus();
-    for (int t = 0; t < 256; t++)
+    for (int t = 0; t < 256; t++) begin
       tag_results[t] = 0;
+      for (int lane = 0; lane < 8; lane++)
+        tag_lane_cycle[t][lane] = -1;
+    end
     for (int f = 0; f < FRAME_SIZE; f++)
       frame_clear[f] = -1;
     shadow_set[0]   = TILE_RESET;
@@ -567,12 +591,16 @@ module hme_tb;
     bucket_newest[bank][bucket] = index;
     cu_end[cu] = index + 1;
     cu_blocks_taken[cu]++;
-    if (item.last && cu > front_cu)
+    if (item.last && cu > front_cu) begin
+      for (int c = (front_cu + 1 > cu - 127) ? front_cu + 1 : cu - 127; c <= cu; c++)
+        if (c >= 0)
+          front_reach_cycle[c] = core_cycle;
       front_cu = cu;
+    end
 
     // A start block may be held at the input, so only other last blocks
     // are sure to be dispatched within the margin
-    if (front_unknown_pending && item.last && !item.start && front_block_cycle < 0)
+    if (item.last && !item.start && front_block_cycle < 0)
       front_block_cycle = core_cycle;
     stream_count++;
     count_inserts++;
@@ -580,17 +608,49 @@ module hme_tb;
       measure_inserts++;
   endfunction
 
+  function bit front_may_be_unknown();
+    return !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
+  endfunction
+
+  // Probes of a held bundle that the engine may release without a front
+  function void release_unguarded(input int bundle);
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = fifo_head[bank]; i < fifo_tail[bank]; i++)
+        if (int'(probe_fifo[bank][i % FIFO_SIZE].bundle) == bundle)
+          probe_fifo[bank][i % FIFO_SIZE].unknown_front = 1'b1;
+  endfunction
+
+  function void escape_held(input bit all_held);
+    if (!reset_one_cu || !front_may_be_unknown()) begin
+      held_unknown.delete();
+      return;
+    end
+    while (held_unknown.size() >= (all_held ? 1 : HELD_BUNDLES))
+      release_unguarded(held_unknown.pop_front());
+  endfunction
+
   function void record_bundle(input bundle_item_t item);
     bit            first;
     bit            unknown;
+    bit            held;
     probe_record_t record;
     int            bank;
     int            slot;
     first   = front_unknown_pending;
-    unknown = first && !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
-    if (unknown && int'(item.cu) - 1 > front_cu)
-      front_cu = int'(item.cu) - 1;
+    unknown = first && front_may_be_unknown();
     front_unknown_pending = 1'b0;
+    if (first) begin
+      reset_first_cu = int'(item.cu);
+      reset_one_cu   = 1'b1;
+    end else if (int'(item.cu) != reset_first_cu) begin
+      reset_one_cu = 1'b0;
+    end
+
+    // Later bundles of the first CU wait behind an unknown front, or go at
+    // once while the enable is being cleared
+    held = !first && reset_one_cu && front_may_be_unknown();
+    if (held && disable_pending)
+      unknown = 1'b1;
     if (item.start || first)
       open_epoch();
     if (!recon_may_lead && !cu_may_lead[int'(item.cu)] && cu_blocks_taken[int'(item.cu)] > 0)
@@ -614,6 +674,7 @@ module hme_tb;
         record.tag           = item.tag;
         record.lane          = lane[2:0];
         record.accept_cycle  = core_cycle;
+        record.bundle        = bundles_recorded;
         bank = int'(record.hash[2:0]);
         if (fifo_tail[bank] - fifo_head[bank] >= FIFO_SIZE) begin
           fail($sformatf("more than %0d probes outstanding on bank %0d", FIFO_SIZE, bank));
@@ -628,6 +689,10 @@ module hme_tb;
           measure_probes++;
       end
     end
+    if (held && !unknown)
+      held_unknown.push_back(bundles_recorded);
+    bundles_recorded++;
+    escape_held(1'b0);
   endfunction
 
   // ==========================================================================
@@ -734,6 +799,11 @@ module hme_tb;
       if (front_cu < int'(record.cu) - 1)
         fail($sformatf("result on lane %0d before the front reached CU %0d: %s",
                        bank, int'(record.cu) - 1, record_text(record)));
+      else if (int'(record.cu) >= 1 &&
+               core_cycle - front_reach_cycle[int'(record.cu) - 1] < FRONT_TO_RESULT)
+        fail($sformatf("result on lane %0d %0d cycles after the front reached CU %0d, at least %0d expected: %s",
+                       bank, core_cycle - front_reach_cycle[int'(record.cu) - 1], int'(record.cu) - 1,
+                       FRONT_TO_RESULT, record_text(record)));
       for (int cu = int'(record.cu) - 1; cu >= 0 && cu >= int'(record.cu) - 64; cu--) begin
         if (cu_end[cu] > floor) begin
           lower = cu_end[cu];
@@ -866,6 +936,8 @@ module hme_tb;
             record = probe_fifo[bank][fifo_head[bank] % FIFO_SIZE];
             evaluate_result(bank, record, lane_held[bank]);
             tag_results[int'(record.tag)]++;
+            tag_lane_result[int'(record.tag)][int'(record.lane)] = lane_held[bank].result;
+            tag_lane_cycle[int'(record.tag)][int'(record.lane)]  = lane_first[bank];
             latency = lane_first[bank] - int'(record.accept_cycle);
             if (latency_tracking) begin
               latency_count++;
@@ -1005,6 +1077,9 @@ module hme_tb;
     front_cu              = -1000000;
     front_unknown_pending = 1'b1;
     front_block_cycle     = -1;
+    reset_first_cu        = -1;
+    reset_one_cu          = 1'b0;
+    held_unknown.delete();
     count_probes          = 0;
     count_inserts         = 0;
     count_results         = 0;
@@ -1457,6 +1532,9 @@ module hme_tb;
 
   task automatic set_enable(input bit on);
     logic [1:0] status;
+    disable_pending = !on;
+    if (!on)
+      escape_held(1'b1);
     settings_write(REG_CTRL, {31'd0, on}, 0, status);
     wait_transfer_done();
     wait_status(ST_ENABLED, on, 40, on ? "enable" : "disable");
@@ -1714,6 +1792,8 @@ module hme_tb;
     item.start      = cu_first_of[cu] && cu_bundles[cu] == 0;
     item.tag        = gen_tag[7:0];
     tag_results[gen_tag % 256] = 0;
+    for (int lane = 0; lane < 8; lane++)
+      tag_lane_cycle[gen_tag % 256][lane] = -1;
     gen_tag++;
     return item;
   endfunction
@@ -2463,8 +2543,9 @@ module hme_tb;
   endtask
 
   // Core reset while a start bundle is held. After the reset the old CU
-  // ends first, so the front is known, then the start block waits and the
-  // next bundle waits for the start block's CU.
+  // ends first, so the front is known. No bundle has been taken since the
+  // reset, so the start block passes, and the next bundle waits for the
+  // start block's CU.
   task automatic reset_held_start_bundle(inout int cu);
     int old_cu;
     int pattern;
@@ -2610,6 +2691,53 @@ module hme_tb;
     end
   endtask
 
+  // Core resets that fall between a CU's bundle and its last blocks, after
+  // random delays, with the stream continued or a new frame started. The
+  // next CU probes the old CU's pattern, so its bundles after the first see
+  // the late blocks when the stream continues and none at a frame change.
+  task automatic reset_before_late_blocks(inout int cu);
+    int old_cu;
+    int next_cu;
+    int pattern;
+    int part;
+    int bundles;
+    bit new_frame;
+    for (int round = 0; round < 8; round++) begin
+      old_cu    = cu;
+      next_cu   = cu + 1;
+      new_frame = round % 2;
+      pattern   = bank_patterns[test_below(8)][test_below(8)];
+      part      = 1 + test_below(3);
+      set_geometry(old_cu, 0, 0, 2, 2);
+      push_bundles(old_cu, 1, PLAN_RANDOM, 80, 60);
+      push_pattern_part(old_cu, pattern, 0, part);
+      wait_accepted(1000, $sformatf("old CU before the core reset, round %0d", round));
+      wait_cycles(10);
+      reset_point();
+      pulse_core_reset(RESET_MIN + real'(test_below(40)));
+
+      if (new_frame)
+        begin_frame(0, 0);
+      set_geometry(next_cu, 400, 400, 1, 1);
+      check_visible(old_cu, next_cu, part, 4 - part);
+      bundles = 2 + test_below(3);
+      for (int n = 0; n < bundles; n++) begin
+        if (new_frame && n == 0)
+          push_empty_start(next_cu);
+        else
+          push_pattern_bundle(next_cu, pattern, 1 + test_below(4));
+      end
+      wait_core_running();
+      wait_accepted(1000, $sformatf("bundles after the core reset, round %0d", round));
+      wait_cycles(test_below(40));
+      push_pattern_part(old_cu, pattern, part, 4 - part);
+      push_recon_cu(next_cu, 0);
+      run_traffic(next_cu + 1, 4, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+      wait_drained(3000, $sformatf("late blocks after a core reset, round %0d", round));
+      cu = next_cu + 5;
+    end
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -2697,6 +2825,8 @@ module hme_tb;
     clear_stuck("the held start bundle");
     reset_bundle_meets_last_block(cu);
     clear_stuck("the late bundle that meets the last block");
+    reset_before_late_blocks(cu);
+    clear_stuck("the late blocks after a core reset");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

@@ -2738,6 +2738,324 @@ module hme_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Core reset cases with exact results
+  // ==========================================================================
+
+  function result_t single_candidate(input int vx, input int vy, input int cost);
+    result_t value;
+    value          = '0;
+    value.valid[0] = 1'b1;
+    value.mv_x[0]  = 10'(vx);
+    value.mv_y[0]  = 10'(vy);
+    value.cost[0]  = 11'(cost);
+    return value;
+  endfunction
+
+  function void expect_lane(input int tag, input int lane, input result_t wanted, input string where);
+    int slot;
+    slot = tag % 256;
+    if (tag_lane_cycle[slot][lane] < 0)
+      fail($sformatf("%s: bundle tag %0d lane %0d not answered", where, slot, lane));
+    else if (tag_lane_result[slot][lane] != wanted)
+      fail($sformatf("%s: bundle tag %0d lane %0d returned %s, %s expected", where, slot, lane,
+                     result_text(tag_lane_result[slot][lane]), result_text(wanted)));
+  endfunction
+
+  // A core reset from a drained engine, after which a case numbers its CUs
+  // from 0 again
+  task automatic restart_stream(input string where);
+    wait_drained(3000, where);
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+    wait_core_running();
+    wait_status(ST_CORE_RESET, 1'b0, 20, where);
+    wait_status(ST_ENABLED, 1'b1, 40, where);
+    forget_cus();
+  endtask
+
+  task automatic wait_enable_resent(input string where);
+    wait_core_running();
+    wait_status(ST_CORE_RESET, 1'b0, 20, where);
+    wait_status(ST_ENABLED, 1'b1, 40, where);
+  endtask
+
+  // CU 0: a start bundle without lanes and one block
+  task automatic play_first_cu(input string where);
+    logic [511:0] data;
+    begin_frame(0, 0);
+    set_geometry(0, 0, 0, 1, 1);
+    push_empty_start(0);
+    data = random_block();
+    push_recon_block(0, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(500, where);
+  endtask
+
+  // One probe from the CU's corner with no predicted vector
+  function int push_corner_probe(input int cu, input int lane, input logic [31:0] hash);
+    bundle_item_t item;
+    item        = new_bundle(cu);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    set_lane_at(item, lane, hash, int'(cu_x_of[cu]), int'(cu_y_of[cu]));
+    push_bundle(item);
+    return int'(item.tag);
+  endfunction
+
+  // One probe from the corner of a later CU for each of the first eight
+  // blocks of a CU, each of which must come back as the only candidate
+  task automatic probe_blocks(input int source_cu, input int probe_cu, input string where);
+    bundle_item_t item;
+    int           first;
+    int           count;
+    int           tag;
+    int           vx;
+    int           vy;
+    count = (cu_blocks_taken[source_cu] < 8) ? cu_blocks_taken[source_cu] : 8;
+    first = cu_end[source_cu] - cu_blocks_taken[source_cu];
+    if (count == 0) begin
+      fail($sformatf("%s: no block of CU %0d taken", where, source_cu));
+      return;
+    end
+    item        = new_bundle(probe_cu);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    for (int lane = 0; lane < count; lane++)
+      set_lane_at(item, lane, stream_hash[first + lane], int'(cu_x_of[probe_cu]), int'(cu_y_of[probe_cu]));
+    tag = int'(item.tag);
+    push_bundle(item);
+    wait_drained(500, where);
+    for (int lane = 0; lane < count; lane++) begin
+      vx = int'(stream_x[first + lane]) - int'(cu_x_of[probe_cu]);
+      vy = int'(stream_y[first + lane]) - int'(cu_y_of[probe_cu]);
+      expect_lane(tag, lane, single_candidate(vx, vy, abs_int(vx) + abs_int(vy)),
+                  $sformatf("%s, block (%0d,%0d)", where, stream_x[first + lane], stream_y[first + lane]));
+    end
+  endtask
+
+  // CU 1's block is held back over a core reset while CU 2 continues the
+  // stream. CU 2's first bundle goes at once against the unknown front, and
+  // its second, taken one edge later, must wait for CU 1's block 200 cycles
+  // on and then find it.
+  task automatic reset_stream_continued();
+    logic [31:0]  hash;
+    logic [511:0] data;
+    int           second_tag;
+    int           bundles;
+    int           blocks;
+    int           first_cycle;
+    int           second_cycle;
+    int           block_cycle;
+    int           waited;
+    hash = {8'd0, 14'h1234, 7'd77, 3'd3};
+    restart_stream("stream continued, restart");
+    play_first_cu("stream continued, CU 0");
+    set_geometry(1, 30, 30, 1, 1);
+    void'(push_corner_probe(1, 0, hash));
+    wait_drained(500, "stream continued, bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+
+    // Both bundles wait at the port for the enable
+    set_geometry(2, 400, 400, 1, 1);
+    bundles = bundles_taken;
+    void'(push_corner_probe(2, 0, hash));
+    second_tag   = push_corner_probe(2, 0, hash);
+    first_cycle  = -1;
+    second_cycle = -1;
+    waited       = 0;
+    while (second_cycle < 0 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+      if (first_cycle < 0 && bundles_taken > bundles)
+        first_cycle = core_cycle;
+      if (bundles_taken > bundles + 1)
+        second_cycle = core_cycle;
+    end
+    if (second_cycle < 0)
+      fail("case setup: the bundles of CU 2 were not taken after the core reset");
+    else if (second_cycle != first_cycle + 1)
+      fail($sformatf("case setup: the bundles of CU 2 were taken %0d cycles apart, 1 planned",
+                     second_cycle - first_cycle));
+
+    wait_cycles(200);
+    if (tag_lane_cycle[second_tag][0] >= 0)
+      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, before the last block of CU 1 was offered (bundle taken in cycle %0d)",
+                     tag_lane_cycle[second_tag][0], second_cycle));
+    blocks = recon_taken;
+    data   = block_with_hash(random_block(), hash);
+    push_recon_block(1, 30, 30, data, hash, 1'b1, 1'b1);
+    data   = random_block();
+    push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_taken(blocks + 1, 200, "stream continued, last block of CU 1");
+    block_cycle = core_cycle;
+    wait_drained(1000, "stream continued, blocks after the core reset");
+    if (tag_lane_cycle[second_tag][0] >= 0 && tag_lane_cycle[second_tag][0] <= block_cycle)
+      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, the last block of CU 1 taken in cycle %0d",
+                     tag_lane_cycle[second_tag][0], block_cycle));
+    expect_lane(second_tag, 0, single_candidate(-370, -370, 740), "stream continued, second bundle of CU 2");
+  endtask
+
+  // CU 1's block is held back over a core reset while CU 2 starts a new
+  // frame. The block reaches the engine after the new frame's clear, and
+  // CU 2's second bundle must not match it.
+  task automatic reset_frame_change();
+    logic [31:0]  hash;
+    logic [511:0] data;
+    int           second_tag;
+    int           blocks;
+    hash = {8'd0, 14'h0ABC, 7'd41, 3'd6};
+    restart_stream("frame change, restart");
+    play_first_cu("frame change, CU 0");
+    set_geometry(1, 30, 30, 1, 1);
+    void'(push_corner_probe(1, 2, hash));
+    wait_drained(500, "frame change, bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+
+    begin_frame(0, 0);
+    set_geometry(2, 400, 400, 1, 1);
+    push_empty_start(2);
+    wait_core_running();
+    wait_accepted(2000, "frame change, start bundle after the core reset");
+    wait_cycles(100);
+    blocks = recon_taken;
+    data   = block_with_hash(random_block(), hash);
+    push_recon_block(1, 30, 30, data, hash, 1'b1, 1'b1);
+    wait_taken(blocks + 1, 200, "frame change, block of the old frame");
+    wait_cycles(100);
+    second_tag = push_corner_probe(2, 2, hash);
+    wait_accepted(200, "frame change, second bundle of CU 2");
+    data = random_block();
+    push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(1000, "frame change, start block of CU 2");
+    expect_lane(second_tag, 2, '0, "frame change, second bundle of CU 2");
+  endtask
+
+  // CU 1 starts a frame and ends the stream. Its start bundle is answered,
+  // then a core reset comes before its two blocks. No bundle follows, so
+  // the start block must pass on its own and both blocks be inserted.
+  task automatic reset_before_start_block();
+    bundle_item_t item;
+    logic [31:0]  start_hash;
+    logic [31:0]  last_hash;
+    int           blocks;
+    int           stalled;
+    int           waited;
+    int           tag;
+    start_hash = {8'd0, 14'h0155, 7'd20, 3'd5};
+    last_hash  = {8'd0, 14'h02AA, 7'd21, 3'd1};
+    restart_stream("start block, restart");
+    play_first_cu("start block, CU 0");
+    begin_frame(0, 0);
+    set_geometry(1, 20, 20, 2, 1);
+    void'(push_corner_probe(1, 0, start_hash));
+    wait_drained(500, "start block, start bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+    wait_enable_resent("start block, enable after the core reset");
+
+    blocks = recon_taken;
+    push_recon_block(1, 20, 20, block_with_hash(random_block(), start_hash), start_hash, 1'b0, 1'b1);
+    push_recon_block(1, 21, 20, block_with_hash(random_block(), last_hash), last_hash, 1'b1, 1'b0);
+    stalled = 0;
+    waited  = 0;
+    while (recon_taken < blocks + 2 && stalled < 200 && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+      stalled = (recon_valid === 1'b1 && recon_ready !== 1'b1) ? stalled + 1 : 0;
+    end
+    if (recon_taken < blocks + 2) begin
+      fail($sformatf("start block after a core reset: recon_ready stayed 0 for %0d cycles with block %0d of 2 of CU 1 offered and no bundle to follow",
+                     stalled, recon_taken - blocks + 1));
+      return;
+    end
+
+    // A later probe finds both blocks
+    wait_cycles(2 * DISPATCH_MARGIN);
+    set_geometry(2, 400, 400, 1, 1);
+    item        = new_bundle(2);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    set_lane_at(item, 0, start_hash, 400, 400);
+    set_lane_at(item, 1, last_hash, 400, 400);
+    tag = int'(item.tag);
+    push_bundle(item);
+    wait_drained(500, "start block, probe of CU 1");
+    expect_lane(tag, 0, single_candidate(-380, -380, 760), "start block after a core reset");
+    expect_lane(tag, 1, single_candidate(-379, -380, 759), "last block after a core reset");
+  endtask
+
+  // CU 1 ends before a core reset, and CU 2 then sends twelve bundles, more
+  // than the engine holds, ahead of its blocks
+  task automatic reset_many_bundles();
+    int first_tag;
+    restart_stream("twelve bundles, restart");
+    play_first_cu("twelve bundles, CU 0");
+    set_geometry(1, 8, 0, 2, 2);
+    push_bundles(1, 1, PLAN_RANDOM, 100, 60);
+    push_recon_cu(1, 0);
+    wait_drained(500, "twelve bundles, CU 1");
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    set_geometry(2, 16, 0, 2, 2);
+    first_tag = gen_tag;
+    push_bundles(2, 12, PLAN_RANDOM, 100, 60);
+    push_recon_cu(2, 0);
+    wait_core_running();
+    wait_accepted(1000, "twelve bundles of one CU after a core reset");
+    wait_drained(1000, "twelve bundles of one CU after a core reset");
+    for (int tag = first_tag; tag < first_tag + 12; tag++)
+      if (tag_results[tag % 256] != 8)
+        fail($sformatf("twelve bundles: bundle %0d of CU 2 gave %0d results, 8 expected", tag - first_tag + 1,
+                       tag_results[tag % 256]));
+    set_geometry(3, 400, 400, 1, 1);
+    probe_blocks(2, 3, "twelve bundles, blocks of CU 2");
+  endtask
+
+  // CU 2's first bundle after a core reset is answered and its second held
+  // behind the unknown front. The enable is cleared before the rest come,
+  // and the core must still go idle.
+  task automatic reset_disable_held_bundle();
+    int first_tag;
+    restart_stream("disable, restart");
+    play_first_cu("disable, CU 0");
+    set_geometry(1, 8, 0, 2, 2);
+    push_bundles(1, 1, PLAN_RANDOM, 100, 60);
+    push_recon_cu(1, 0);
+    wait_drained(500, "disable, CU 1");
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    set_geometry(2, 16, 0, 2, 2);
+    first_tag = gen_tag;
+    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
+    wait_core_running();
+    wait_drained(1000, "disable, first bundle of CU 2");
+    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
+    wait_accepted(200, "disable, second bundle of CU 2");
+    wait_cycles(60);
+    if (tag_results[(first_tag + 1) % 256] != 0)
+      fail("disable: the second bundle of CU 2 was answered while the front was unknown");
+    set_enable(1'b0);
+    wait_status(ST_IDLE, 1'b1, 60, "disable with a bundle held behind an unknown front");
+    if (tag_results[(first_tag + 1) % 256] != 8)
+      fail($sformatf("disable: the held bundle of CU 2 gave %0d results at idle, 8 expected",
+                     tag_results[(first_tag + 1) % 256]));
+
+    // The stream goes on after the enable
+    set_enable(1'b1);
+    push_bundles(2, 2, PLAN_RANDOM, 100, 60);
+    push_recon_cu(2, 0);
+    wait_drained(1000, "disable, rest of CU 2");
+    set_geometry(3, 400, 400, 1, 1);
+    probe_blocks(2, 3, "disable, blocks of CU 2");
+    push_recon_cu(3, 0);
+    run_traffic(4, 8, 0, 2, 2, 2, PLAN_RANDOM, 80, 60);
+    wait_drained(2000, "disable, traffic after the enable");
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -2827,6 +3145,18 @@ module hme_tb;
     clear_stuck("the late bundle that meets the last block");
     reset_before_late_blocks(cu);
     clear_stuck("the late blocks after a core reset");
+
+    // Cases that number their CUs from 0 after a core reset of their own
+    reset_stream_continued();
+    clear_stuck("the stream continued over a core reset");
+    reset_frame_change();
+    clear_stuck("the frame change over a core reset");
+    reset_before_start_block();
+    clear_stuck("the start block after a core reset");
+    reset_many_bundles();
+    clear_stuck("twelve bundles after a core reset");
+    reset_disable_held_bundle();
+    clear_stuck("the disable with a bundle held after a core reset");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

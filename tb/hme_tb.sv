@@ -1168,6 +1168,53 @@ module hme_tb;
     endcase
   endtask
 
+  // ==========================================================================
+  // Virus steady section
+  // ==========================================================================
+
+  // The steady section starts at the first edge at which both buckets of
+  // every bank are full, every bank reads and an insert reaches a bank, and
+  // ends at the last. The edges are found at the ports: a bank takes an
+  // insert four edges after the recon port and reads for a bundle nine edges
+  // after the probe port, as measured on the RTL, and reads see a bucket
+  // full one edge after the insert that fills it.
+  localparam int VIRUS_EDGES      = 2048;
+  localparam int INSERT_EDGES     = 4;
+  localparam int READ_EDGES       = 9;
+  localparam int VIRUS_STEADY_MIN = 400;
+
+  bit  virus_watching  = 1'b0;
+  bit  virus_insert    [VIRUS_EDGES];
+  bit  virus_read      [VIRUS_EDGES];
+  real virus_time      [VIRUS_EDGES];
+  int  virus_fill      [8][128];
+  int  virus_full_edge = -1;
+
+  function void watch_virus();
+    logic [7:0] banks;
+    int         bank;
+    int         bucket;
+    if (core_cycle + READ_EDGES >= VIRUS_EDGES)
+      return;
+    virus_time[core_cycle] = $realtime;
+    if (recon_valid === 1'b1 && recon_ready === 1'b1) begin
+      bank   = int'(recon_current.hash[2:0]);
+      bucket = int'(recon_current.hash[9:3]);
+      virus_fill[bank][bucket]++;
+      if (virus_fill[bank][bucket] == WAYS)
+        virus_full_edge = core_cycle + INSERT_EDGES + 1;
+      virus_insert[core_cycle + INSERT_EDGES] = 1'b1;
+    end
+    if (probe_valid === 1'b1 && probe_ready === 1'b1) begin
+      banks = '0;
+      for (int lane = 0; lane < 8; lane++)
+        if (probe_lane_valid[lane] === 1'b1)
+          banks[probe_hash[32*lane +: 3]] = 1'b1;
+      if (banks == 8'hFF)
+        virus_read[core_cycle + READ_EDGES] = 1'b1;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit gated;
     bit quiet;
@@ -1180,6 +1227,8 @@ module hme_tb;
     check_core_outputs(gated, quiet);
     if (!core_initial) begin
       watch_results(gated);
+      if (virus_watching)
+        watch_virus();
       watch_core_inputs();
     end
     if (gated && core_sync4)
@@ -2154,7 +2203,7 @@ module hme_tb;
   // cost of every way differ in 19 of 20, 18 of 22 and all 11 bits. Every
   // candidate of both phases passes the filter.
   localparam int VIRUS_LEAD       = 32;
-  localparam int VIRUS_CUS        = 640;
+  localparam int VIRUS_CUS        = 660;
   localparam int VIRUS_CU_X   [2] = '{138, 353};
   localparam int VIRUS_CU_Y   [2] = '{373, 450};
   localparam int VIRUS_CU_W   [2] = '{5, 3};
@@ -2190,7 +2239,8 @@ module hme_tb;
     int           bank;
     int           cu;
     start_up();
-    ref_mode = 2;
+    ref_mode       = 2;
+    virus_watching = 1'b1;
     begin_frame(0, 0);
 
     // One block for each bank and phase, with phase 1 built on the inverted
@@ -2241,7 +2291,43 @@ module hme_tb;
       end
     join
     wait_drained(3000, "virus");
+    virus_watching = 1'b0;
+    report_virus_window();
   endtask
+
+  function void report_virus_window();
+    int first;
+    int last;
+    first = -1;
+    last  = -1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int bucket = 0; bucket < 128; bucket++)
+        if (virus_fill[bank][bucket] > 0 && virus_fill[bank][bucket] < WAYS)
+          fail($sformatf("virus: bucket %0d of bank %0d holds %0d entries, never full", bucket, bank,
+                         virus_fill[bank][bucket]));
+    if (virus_full_edge >= 0)
+      for (int point = virus_full_edge; point < VIRUS_EDGES; point++)
+        if (virus_insert[point] && virus_read[point]) begin
+          if (first < 0)
+            first = point;
+          last = point;
+        end
+    if (first < 0) begin
+      fail("virus: no edge with the table full, every bank reading and an insert");
+      return;
+    end
+    for (int point = first; point <= last; point++)
+      if (!virus_insert[point] || !virus_read[point]) begin
+        fail($sformatf("virus: steady section from edge %0d to %0d broken at edge %0d", first, last, point));
+        break;
+      end
+    if (last - first < VIRUS_STEADY_MIN)
+      fail($sformatf("virus: steady section of %0d cycles, at least %0d expected", last - first,
+                     VIRUS_STEADY_MIN));
+    $display("Virus steady from core edge %0d to %0d", first, last);
+    $display("FIGURE virus_from_ns %0.3f", virus_time[first]);
+    $display("FIGURE virus_to_ns %0.3f", virus_time[last]);
+  endfunction
 
   // Uniform random banks, then random lanes, gaps and back-pressure
   task automatic run_random();

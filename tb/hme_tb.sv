@@ -1190,6 +1190,20 @@ module hme_tb;
   int  virus_fill      [8][128];
   int  virus_full_edge = -1;
 
+  // Cleared by hand, because gate-level runs start the bench's variables at
+  // random values
+  function void start_virus_watch();
+    for (int point = 0; point < VIRUS_EDGES; point++) begin
+      virus_insert[point] = 1'b0;
+      virus_read[point]   = 1'b0;
+    end
+    for (int bank = 0; bank < 8; bank++)
+      for (int bucket = 0; bucket < 128; bucket++)
+        virus_fill[bank][bucket] = 0;
+    virus_full_edge = -1;
+    virus_watching  = 1'b1;
+  endfunction
+
   function void watch_virus();
     logic [7:0] banks;
     int         bank;
@@ -2239,8 +2253,8 @@ module hme_tb;
     int           bank;
     int           cu;
     start_up();
-    ref_mode       = 2;
-    virus_watching = 1'b1;
+    ref_mode = 2;
+    start_virus_watch();
     begin_frame(0, 0);
 
     // One block for each bank and phase, with phase 1 built on the inverted

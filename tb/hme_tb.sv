@@ -107,6 +107,7 @@ module hme_tb;
     logic [7:0]  tag;
     logic [2:0]  lane;
     logic [31:0] accept_cycle;
+    logic [31:0] bundle;
   } probe_record_t;
 
   typedef struct packed {
@@ -388,13 +389,29 @@ module hme_tb;
   int          table_floor   = 0;
 
   // Reconstruction front, in unwrapped CU numbers. After a core reset the
-  // front becomes known at the first last block dispatched or at the first
-  // bundle released, whichever comes first.
+  // front stays unknown until the first last block is dispatched, and the
+  // first bundle released against it is released at once and loads nothing.
   localparam int DISPATCH_MARGIN = 8;
+
+  // A result that waits for the front comes at least 14 cycles after the
+  // last block that moved the front was taken: 13 from release to result,
+  // and the front moves one edge after the block at the earliest.
+  localparam int FRONT_TO_RESULT = 14;
 
   int front_cu              = -1000000;
   bit front_unknown_pending = 1'b1;
   int front_block_cycle     = -1;
+  int front_reach_cycle     [CU_SIZE];
+
+  // Bundles since the last core reset. While every one belongs to the first
+  // bundle's CU and the front is unknown, the later ones are held, and the
+  // oldest is released without a front once eight are held or the enable
+  // is cleared.
+  int reset_first_cu   = -1;
+  bit reset_one_cu     = 1'b0;
+  int held_unknown [$];
+  bit disable_pending  = 1'b0;
+  int bundles_recorded = 0;
 
   // Blocks of a CU follow its bundles, except in runs and cases that say so
   bit recon_may_lead = 1'b0;
@@ -427,8 +444,11 @@ module hme_tb;
   int            lane_upper [8];
   int            lane_first [8];
 
-  // Results taken for each bundle tag since the tag was last issued
-  int tag_results [256];
+  // Results taken for each bundle tag since the tag was last issued, and
+  // each lane's last result with the cycle it appeared
+  int      tag_results     [256];
+  result_t tag_lane_result [256][8];
+  int      tag_lane_cycle  [256][8];
 
   // Counters since the last core reset
   int unsigned count_probes  = 0;
@@ -458,9 +478,10 @@ module hme_tb;
   // The bench's record of every CU's order
   function void forget_cus();
     for (int c = 0; c < CU_SIZE; c++) begin
-      cu_end[c]          = -1;
-      cu_may_lead[c]     = 1'b0;
-      cu_blocks_taken[c] = 0;
+      cu_end[c]            = -1;
+      front_reach_cycle[c] = -1000000;
+      cu_may_lead[c]       = 1'b0;
+      cu_blocks_taken[c]   = 0;
     end
   endfunction
 
@@ -473,8 +494,11 @@ module hme_tb;
       lane_seen[b] = 1'b0;
     end
     forget_cus();
-    for (int t = 0; t < 256; t++)
+    for (int t = 0; t < 256; t++) begin
       tag_results[t] = 0;
+      for (int lane = 0; lane < 8; lane++)
+        tag_lane_cycle[t][lane] = -1;
+    end
     for (int f = 0; f < FRAME_SIZE; f++)
       frame_clear[f] = -1;
     shadow_set[0]   = TILE_RESET;
@@ -567,12 +591,16 @@ module hme_tb;
     bucket_newest[bank][bucket] = index;
     cu_end[cu] = index + 1;
     cu_blocks_taken[cu]++;
-    if (item.last && cu > front_cu)
+    if (item.last && cu > front_cu) begin
+      for (int c = (front_cu + 1 > cu - 127) ? front_cu + 1 : cu - 127; c <= cu; c++)
+        if (c >= 0)
+          front_reach_cycle[c] = core_cycle;
       front_cu = cu;
+    end
 
     // A start block may be held at the input, so only other last blocks
     // are sure to be dispatched within the margin
-    if (front_unknown_pending && item.last && !item.start && front_block_cycle < 0)
+    if (item.last && !item.start && front_block_cycle < 0)
       front_block_cycle = core_cycle;
     stream_count++;
     count_inserts++;
@@ -580,17 +608,49 @@ module hme_tb;
       measure_inserts++;
   endfunction
 
+  function bit front_may_be_unknown();
+    return !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
+  endfunction
+
+  // Probes of a held bundle that the engine may release without a front
+  function void release_unguarded(input int bundle);
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = fifo_head[bank]; i < fifo_tail[bank]; i++)
+        if (int'(probe_fifo[bank][i % FIFO_SIZE].bundle) == bundle)
+          probe_fifo[bank][i % FIFO_SIZE].unknown_front = 1'b1;
+  endfunction
+
+  function void escape_held(input bit all_held);
+    if (!reset_one_cu || !front_may_be_unknown()) begin
+      held_unknown.delete();
+      return;
+    end
+    while (held_unknown.size() >= (all_held ? 1 : HELD_BUNDLES))
+      release_unguarded(held_unknown.pop_front());
+  endfunction
+
   function void record_bundle(input bundle_item_t item);
     bit            first;
     bit            unknown;
+    bit            held;
     probe_record_t record;
     int            bank;
     int            slot;
     first   = front_unknown_pending;
-    unknown = first && !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
-    if (unknown && int'(item.cu) - 1 > front_cu)
-      front_cu = int'(item.cu) - 1;
+    unknown = first && front_may_be_unknown();
     front_unknown_pending = 1'b0;
+    if (first) begin
+      reset_first_cu = int'(item.cu);
+      reset_one_cu   = 1'b1;
+    end else if (int'(item.cu) != reset_first_cu) begin
+      reset_one_cu = 1'b0;
+    end
+
+    // Later bundles of the first CU wait behind an unknown front, or go at
+    // once while the enable is being cleared
+    held = !first && reset_one_cu && front_may_be_unknown();
+    if (held && disable_pending)
+      unknown = 1'b1;
     if (item.start || first)
       open_epoch();
     if (!recon_may_lead && !cu_may_lead[int'(item.cu)] && cu_blocks_taken[int'(item.cu)] > 0)
@@ -614,6 +674,7 @@ module hme_tb;
         record.tag           = item.tag;
         record.lane          = lane[2:0];
         record.accept_cycle  = core_cycle;
+        record.bundle        = bundles_recorded;
         bank = int'(record.hash[2:0]);
         if (fifo_tail[bank] - fifo_head[bank] >= FIFO_SIZE) begin
           fail($sformatf("more than %0d probes outstanding on bank %0d", FIFO_SIZE, bank));
@@ -628,6 +689,10 @@ module hme_tb;
           measure_probes++;
       end
     end
+    if (held && !unknown)
+      held_unknown.push_back(bundles_recorded);
+    bundles_recorded++;
+    escape_held(1'b0);
   endfunction
 
   // ==========================================================================
@@ -734,6 +799,11 @@ module hme_tb;
       if (front_cu < int'(record.cu) - 1)
         fail($sformatf("result on lane %0d before the front reached CU %0d: %s",
                        bank, int'(record.cu) - 1, record_text(record)));
+      else if (int'(record.cu) >= 1 &&
+               core_cycle - front_reach_cycle[int'(record.cu) - 1] < FRONT_TO_RESULT)
+        fail($sformatf("result on lane %0d %0d cycles after the front reached CU %0d, at least %0d expected: %s",
+                       bank, core_cycle - front_reach_cycle[int'(record.cu) - 1], int'(record.cu) - 1,
+                       FRONT_TO_RESULT, record_text(record)));
       for (int cu = int'(record.cu) - 1; cu >= 0 && cu >= int'(record.cu) - 64; cu--) begin
         if (cu_end[cu] > floor) begin
           lower = cu_end[cu];
@@ -866,6 +936,8 @@ module hme_tb;
             record = probe_fifo[bank][fifo_head[bank] % FIFO_SIZE];
             evaluate_result(bank, record, lane_held[bank]);
             tag_results[int'(record.tag)]++;
+            tag_lane_result[int'(record.tag)][int'(record.lane)] = lane_held[bank].result;
+            tag_lane_cycle[int'(record.tag)][int'(record.lane)]  = lane_first[bank];
             latency = lane_first[bank] - int'(record.accept_cycle);
             if (latency_tracking) begin
               latency_count++;
@@ -1005,6 +1077,9 @@ module hme_tb;
     front_cu              = -1000000;
     front_unknown_pending = 1'b1;
     front_block_cycle     = -1;
+    reset_first_cu        = -1;
+    reset_one_cu          = 1'b0;
+    held_unknown.delete();
     count_probes          = 0;
     count_inserts         = 0;
     count_results         = 0;
@@ -1093,6 +1168,67 @@ module hme_tb;
     endcase
   endtask
 
+  // ==========================================================================
+  // Virus steady section
+  // ==========================================================================
+
+  // The steady section starts at the first edge at which both buckets of
+  // every bank are full, every bank reads and an insert reaches a bank, and
+  // ends at the last. The edges are found at the ports: a bank takes an
+  // insert four edges after the recon port and reads for a bundle nine edges
+  // after the probe port, as measured on the RTL, and reads see a bucket
+  // full one edge after the insert that fills it.
+  localparam int VIRUS_EDGES      = 2048;
+  localparam int INSERT_EDGES     = 4;
+  localparam int READ_EDGES       = 9;
+  localparam int VIRUS_STEADY_MIN = 400;
+
+  bit  virus_watching  = 1'b0;
+  bit  virus_insert    [VIRUS_EDGES];
+  bit  virus_read      [VIRUS_EDGES];
+  real virus_time      [VIRUS_EDGES];
+  int  virus_fill      [8][128];
+  int  virus_full_edge = -1;
+
+  // Cleared by hand, because gate-level runs start the bench's variables at
+  // random values
+  function void start_virus_watch();
+    for (int point = 0; point < VIRUS_EDGES; point++) begin
+      virus_insert[point] = 1'b0;
+      virus_read[point]   = 1'b0;
+    end
+    for (int bank = 0; bank < 8; bank++)
+      for (int bucket = 0; bucket < 128; bucket++)
+        virus_fill[bank][bucket] = 0;
+    virus_full_edge = -1;
+    virus_watching  = 1'b1;
+  endfunction
+
+  function void watch_virus();
+    logic [7:0] banks;
+    int         bank;
+    int         bucket;
+    if (core_cycle + READ_EDGES >= VIRUS_EDGES)
+      return;
+    virus_time[core_cycle] = $realtime;
+    if (recon_valid === 1'b1 && recon_ready === 1'b1) begin
+      bank   = int'(recon_current.hash[2:0]);
+      bucket = int'(recon_current.hash[9:3]);
+      virus_fill[bank][bucket]++;
+      if (virus_fill[bank][bucket] == WAYS)
+        virus_full_edge = core_cycle + INSERT_EDGES + 1;
+      virus_insert[core_cycle + INSERT_EDGES] = 1'b1;
+    end
+    if (probe_valid === 1'b1 && probe_ready === 1'b1) begin
+      banks = '0;
+      for (int lane = 0; lane < 8; lane++)
+        if (probe_lane_valid[lane] === 1'b1)
+          banks[probe_hash[32*lane +: 3]] = 1'b1;
+      if (banks == 8'hFF)
+        virus_read[core_cycle + READ_EDGES] = 1'b1;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit gated;
     bit quiet;
@@ -1105,6 +1241,8 @@ module hme_tb;
     check_core_outputs(gated, quiet);
     if (!core_initial) begin
       watch_results(gated);
+      if (virus_watching)
+        watch_virus();
       watch_core_inputs();
     end
     if (gated && core_sync4)
@@ -1457,6 +1595,9 @@ module hme_tb;
 
   task automatic set_enable(input bit on);
     logic [1:0] status;
+    disable_pending = !on;
+    if (!on)
+      escape_held(1'b1);
     settings_write(REG_CTRL, {31'd0, on}, 0, status);
     wait_transfer_done();
     wait_status(ST_ENABLED, on, 40, on ? "enable" : "disable");
@@ -1714,6 +1855,8 @@ module hme_tb;
     item.start      = cu_first_of[cu] && cu_bundles[cu] == 0;
     item.tag        = gen_tag[7:0];
     tag_results[gen_tag % 256] = 0;
+    for (int lane = 0; lane < 8; lane++)
+      tag_lane_cycle[gen_tag % 256][lane] = -1;
     gen_tag++;
     return item;
   endfunction
@@ -2074,7 +2217,7 @@ module hme_tb;
   // cost of every way differ in 19 of 20, 18 of 22 and all 11 bits. Every
   // candidate of both phases passes the filter.
   localparam int VIRUS_LEAD       = 32;
-  localparam int VIRUS_CUS        = 640;
+  localparam int VIRUS_CUS        = 660;
   localparam int VIRUS_CU_X   [2] = '{138, 353};
   localparam int VIRUS_CU_Y   [2] = '{373, 450};
   localparam int VIRUS_CU_W   [2] = '{5, 3};
@@ -2111,6 +2254,7 @@ module hme_tb;
     int           cu;
     start_up();
     ref_mode = 2;
+    start_virus_watch();
     begin_frame(0, 0);
 
     // One block for each bank and phase, with phase 1 built on the inverted
@@ -2161,7 +2305,43 @@ module hme_tb;
       end
     join
     wait_drained(3000, "virus");
+    virus_watching = 1'b0;
+    report_virus_window();
   endtask
+
+  function void report_virus_window();
+    int first;
+    int last;
+    first = -1;
+    last  = -1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int bucket = 0; bucket < 128; bucket++)
+        if (virus_fill[bank][bucket] > 0 && virus_fill[bank][bucket] < WAYS)
+          fail($sformatf("virus: bucket %0d of bank %0d holds %0d entries, never full", bucket, bank,
+                         virus_fill[bank][bucket]));
+    if (virus_full_edge >= 0)
+      for (int point = virus_full_edge; point < VIRUS_EDGES; point++)
+        if (virus_insert[point] && virus_read[point]) begin
+          if (first < 0)
+            first = point;
+          last = point;
+        end
+    if (first < 0) begin
+      fail("virus: no edge with the table full, every bank reading and an insert");
+      return;
+    end
+    for (int point = first; point <= last; point++)
+      if (!virus_insert[point] || !virus_read[point]) begin
+        fail($sformatf("virus: steady section from edge %0d to %0d broken at edge %0d", first, last, point));
+        break;
+      end
+    if (last - first < VIRUS_STEADY_MIN)
+      fail($sformatf("virus: steady section of %0d cycles, at least %0d expected", last - first,
+                     VIRUS_STEADY_MIN));
+    $display("Virus steady from core edge %0d to %0d", first, last);
+    $display("FIGURE virus_from_ns %0.3f", virus_time[first]);
+    $display("FIGURE virus_to_ns %0.3f", virus_time[last]);
+  endfunction
 
   // Uniform random banks, then random lanes, gaps and back-pressure
   task automatic run_random();
@@ -2463,8 +2643,9 @@ module hme_tb;
   endtask
 
   // Core reset while a start bundle is held. After the reset the old CU
-  // ends first, so the front is known, then the start block waits and the
-  // next bundle waits for the start block's CU.
+  // ends first, so the front is known. No bundle has been taken since the
+  // reset, so the start block passes, and the next bundle waits for the
+  // start block's CU.
   task automatic reset_held_start_bundle(inout int cu);
     int old_cu;
     int pattern;
@@ -2610,6 +2791,371 @@ module hme_tb;
     end
   endtask
 
+  // Core resets that fall between a CU's bundle and its last blocks, after
+  // random delays, with the stream continued or a new frame started. The
+  // next CU probes the old CU's pattern, so its bundles after the first see
+  // the late blocks when the stream continues and none at a frame change.
+  task automatic reset_before_late_blocks(inout int cu);
+    int old_cu;
+    int next_cu;
+    int pattern;
+    int part;
+    int bundles;
+    bit new_frame;
+    for (int round = 0; round < 8; round++) begin
+      old_cu    = cu;
+      next_cu   = cu + 1;
+      new_frame = round % 2;
+      pattern   = bank_patterns[test_below(8)][test_below(8)];
+      part      = 1 + test_below(3);
+      set_geometry(old_cu, 0, 0, 2, 2);
+      push_bundles(old_cu, 1, PLAN_RANDOM, 80, 60);
+      push_pattern_part(old_cu, pattern, 0, part);
+      wait_accepted(1000, $sformatf("old CU before the core reset, round %0d", round));
+      wait_cycles(10);
+      reset_point();
+      pulse_core_reset(RESET_MIN + real'(test_below(40)));
+
+      if (new_frame)
+        begin_frame(0, 0);
+      set_geometry(next_cu, 400, 400, 1, 1);
+      check_visible(old_cu, next_cu, part, 4 - part);
+      bundles = 2 + test_below(3);
+      for (int n = 0; n < bundles; n++) begin
+        if (new_frame && n == 0)
+          push_empty_start(next_cu);
+        else
+          push_pattern_bundle(next_cu, pattern, 1 + test_below(4));
+      end
+      wait_core_running();
+      wait_accepted(1000, $sformatf("bundles after the core reset, round %0d", round));
+      wait_cycles(test_below(40));
+      push_pattern_part(old_cu, pattern, part, 4 - part);
+      push_recon_cu(next_cu, 0);
+      run_traffic(next_cu + 1, 4, 0, 2, 2, 1, PLAN_RANDOM, 80, 60);
+      wait_drained(3000, $sformatf("late blocks after a core reset, round %0d", round));
+      cu = next_cu + 5;
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset cases with exact results
+  // ==========================================================================
+
+  function result_t single_candidate(input int vx, input int vy, input int cost);
+    result_t value;
+    value          = '0;
+    value.valid[0] = 1'b1;
+    value.mv_x[0]  = 10'(vx);
+    value.mv_y[0]  = 10'(vy);
+    value.cost[0]  = 11'(cost);
+    return value;
+  endfunction
+
+  function void expect_lane(input int tag, input int lane, input result_t wanted, input string where);
+    int slot;
+    slot = tag % 256;
+    if (tag_lane_cycle[slot][lane] < 0)
+      fail($sformatf("%s: bundle tag %0d lane %0d not answered", where, slot, lane));
+    else if (tag_lane_result[slot][lane] != wanted)
+      fail($sformatf("%s: bundle tag %0d lane %0d returned %s, %s expected", where, slot, lane,
+                     result_text(tag_lane_result[slot][lane]), result_text(wanted)));
+  endfunction
+
+  // A core reset from a drained engine, after which a case numbers its CUs
+  // from 0 again
+  task automatic restart_stream(input string where);
+    wait_drained(3000, where);
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+    wait_core_running();
+    wait_status(ST_CORE_RESET, 1'b0, 20, where);
+    wait_status(ST_ENABLED, 1'b1, 40, where);
+    forget_cus();
+  endtask
+
+  task automatic wait_enable_resent(input string where);
+    wait_core_running();
+    wait_status(ST_CORE_RESET, 1'b0, 20, where);
+    wait_status(ST_ENABLED, 1'b1, 40, where);
+  endtask
+
+  // CU 0: a start bundle without lanes and one block
+  task automatic play_first_cu(input string where);
+    logic [511:0] data;
+    begin_frame(0, 0);
+    set_geometry(0, 0, 0, 1, 1);
+    push_empty_start(0);
+    data = random_block();
+    push_recon_block(0, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(500, where);
+  endtask
+
+  // One probe from the CU's corner with no predicted vector
+  function int push_corner_probe(input int cu, input int lane, input logic [31:0] hash);
+    bundle_item_t item;
+    item        = new_bundle(cu);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    set_lane_at(item, lane, hash, int'(cu_x_of[cu]), int'(cu_y_of[cu]));
+    push_bundle(item);
+    return int'(item.tag);
+  endfunction
+
+  // One probe from the corner of a later CU for each of the first eight
+  // blocks of a CU, each of which must come back as the only candidate
+  task automatic probe_blocks(input int source_cu, input int probe_cu, input string where);
+    bundle_item_t item;
+    int           first;
+    int           count;
+    int           tag;
+    int           vx;
+    int           vy;
+    count = (cu_blocks_taken[source_cu] < 8) ? cu_blocks_taken[source_cu] : 8;
+    first = cu_end[source_cu] - cu_blocks_taken[source_cu];
+    if (count == 0) begin
+      fail($sformatf("%s: no block of CU %0d taken", where, source_cu));
+      return;
+    end
+    item        = new_bundle(probe_cu);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    for (int lane = 0; lane < count; lane++)
+      set_lane_at(item, lane, stream_hash[first + lane], int'(cu_x_of[probe_cu]), int'(cu_y_of[probe_cu]));
+    tag = int'(item.tag);
+    push_bundle(item);
+    wait_drained(500, where);
+    for (int lane = 0; lane < count; lane++) begin
+      vx = int'(stream_x[first + lane]) - int'(cu_x_of[probe_cu]);
+      vy = int'(stream_y[first + lane]) - int'(cu_y_of[probe_cu]);
+      expect_lane(tag, lane, single_candidate(vx, vy, abs_int(vx) + abs_int(vy)),
+                  $sformatf("%s, block (%0d,%0d)", where, stream_x[first + lane], stream_y[first + lane]));
+    end
+  endtask
+
+  // CU 1's block is held back over a core reset while CU 2 continues the
+  // stream. CU 2's first bundle goes at once against the unknown front, and
+  // its second, taken one edge later, must wait for CU 1's block 200 cycles
+  // on and then find it.
+  task automatic reset_stream_continued();
+    logic [31:0]  hash;
+    logic [511:0] data;
+    int           second_tag;
+    int           bundles;
+    int           blocks;
+    int           first_cycle;
+    int           second_cycle;
+    int           block_cycle;
+    int           waited;
+    hash = {8'd0, 14'h1234, 7'd77, 3'd3};
+    restart_stream("stream continued, restart");
+    play_first_cu("stream continued, CU 0");
+    set_geometry(1, 30, 30, 1, 1);
+    void'(push_corner_probe(1, 0, hash));
+    wait_drained(500, "stream continued, bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+
+    // Both bundles wait at the port for the enable
+    set_geometry(2, 400, 400, 1, 1);
+    bundles = bundles_taken;
+    void'(push_corner_probe(2, 0, hash));
+    second_tag   = push_corner_probe(2, 0, hash);
+    first_cycle  = -1;
+    second_cycle = -1;
+    waited       = 0;
+    while (second_cycle < 0 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+      if (first_cycle < 0 && bundles_taken > bundles)
+        first_cycle = core_cycle;
+      if (bundles_taken > bundles + 1)
+        second_cycle = core_cycle;
+    end
+    if (second_cycle < 0)
+      fail("case setup: the bundles of CU 2 were not taken after the core reset");
+    else if (second_cycle != first_cycle + 1)
+      fail($sformatf("case setup: the bundles of CU 2 were taken %0d cycles apart, 1 planned",
+                     second_cycle - first_cycle));
+
+    wait_cycles(200);
+    if (tag_lane_cycle[second_tag][0] >= 0)
+      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, before the last block of CU 1 was offered (bundle taken in cycle %0d)",
+                     tag_lane_cycle[second_tag][0], second_cycle));
+    blocks = recon_taken;
+    data   = block_with_hash(random_block(), hash);
+    push_recon_block(1, 30, 30, data, hash, 1'b1, 1'b1);
+    data   = random_block();
+    push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_taken(blocks + 1, 200, "stream continued, last block of CU 1");
+    block_cycle = core_cycle;
+    wait_drained(1000, "stream continued, blocks after the core reset");
+    if (tag_lane_cycle[second_tag][0] >= 0 && tag_lane_cycle[second_tag][0] <= block_cycle)
+      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, the last block of CU 1 taken in cycle %0d",
+                     tag_lane_cycle[second_tag][0], block_cycle));
+    expect_lane(second_tag, 0, single_candidate(-370, -370, 740), "stream continued, second bundle of CU 2");
+  endtask
+
+  // CU 1's block is held back over a core reset while CU 2 starts a new
+  // frame. The block reaches the engine after the new frame's clear, and
+  // CU 2's second bundle must not match it.
+  task automatic reset_frame_change();
+    logic [31:0]  hash;
+    logic [511:0] data;
+    int           second_tag;
+    int           blocks;
+    hash = {8'd0, 14'h0ABC, 7'd41, 3'd6};
+    restart_stream("frame change, restart");
+    play_first_cu("frame change, CU 0");
+    set_geometry(1, 30, 30, 1, 1);
+    void'(push_corner_probe(1, 2, hash));
+    wait_drained(500, "frame change, bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+
+    begin_frame(0, 0);
+    set_geometry(2, 400, 400, 1, 1);
+    push_empty_start(2);
+    wait_core_running();
+    wait_accepted(2000, "frame change, start bundle after the core reset");
+    wait_cycles(100);
+    blocks = recon_taken;
+    data   = block_with_hash(random_block(), hash);
+    push_recon_block(1, 30, 30, data, hash, 1'b1, 1'b1);
+    wait_taken(blocks + 1, 200, "frame change, block of the old frame");
+    wait_cycles(100);
+    second_tag = push_corner_probe(2, 2, hash);
+    wait_accepted(200, "frame change, second bundle of CU 2");
+    data = random_block();
+    push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(1000, "frame change, start block of CU 2");
+    expect_lane(second_tag, 2, '0, "frame change, second bundle of CU 2");
+  endtask
+
+  // CU 1 starts a frame and ends the stream. Its start bundle is answered,
+  // then a core reset comes before its two blocks. No bundle follows, so
+  // the start block must pass on its own and both blocks be inserted.
+  task automatic reset_before_start_block();
+    bundle_item_t item;
+    logic [31:0]  start_hash;
+    logic [31:0]  last_hash;
+    int           blocks;
+    int           stalled;
+    int           waited;
+    int           tag;
+    start_hash = {8'd0, 14'h0155, 7'd20, 3'd5};
+    last_hash  = {8'd0, 14'h02AA, 7'd21, 3'd1};
+    restart_stream("start block, restart");
+    play_first_cu("start block, CU 0");
+    begin_frame(0, 0);
+    set_geometry(1, 20, 20, 2, 1);
+    void'(push_corner_probe(1, 0, start_hash));
+    wait_drained(500, "start block, start bundle of CU 1");
+    reset_point();
+    pulse_core_reset(100.0);
+    wait_enable_resent("start block, enable after the core reset");
+
+    blocks = recon_taken;
+    push_recon_block(1, 20, 20, block_with_hash(random_block(), start_hash), start_hash, 1'b0, 1'b1);
+    push_recon_block(1, 21, 20, block_with_hash(random_block(), last_hash), last_hash, 1'b1, 1'b0);
+    stalled = 0;
+    waited  = 0;
+    while (recon_taken < blocks + 2 && stalled < 200 && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+      stalled = (recon_valid === 1'b1 && recon_ready !== 1'b1) ? stalled + 1 : 0;
+    end
+    if (recon_taken < blocks + 2) begin
+      fail($sformatf("start block after a core reset: recon_ready stayed 0 for %0d cycles with block %0d of 2 of CU 1 offered and no bundle to follow",
+                     stalled, recon_taken - blocks + 1));
+      return;
+    end
+
+    // A later probe finds both blocks
+    wait_cycles(2 * DISPATCH_MARGIN);
+    set_geometry(2, 400, 400, 1, 1);
+    item        = new_bundle(2);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    set_lane_at(item, 0, start_hash, 400, 400);
+    set_lane_at(item, 1, last_hash, 400, 400);
+    tag = int'(item.tag);
+    push_bundle(item);
+    wait_drained(500, "start block, probe of CU 1");
+    expect_lane(tag, 0, single_candidate(-380, -380, 760), "start block after a core reset");
+    expect_lane(tag, 1, single_candidate(-379, -380, 759), "last block after a core reset");
+  endtask
+
+  // CU 1 ends before a core reset, and CU 2 then sends twelve bundles, more
+  // than the engine holds, ahead of its blocks
+  task automatic reset_many_bundles();
+    int first_tag;
+    restart_stream("twelve bundles, restart");
+    play_first_cu("twelve bundles, CU 0");
+    set_geometry(1, 8, 0, 2, 2);
+    push_bundles(1, 1, PLAN_RANDOM, 100, 60);
+    push_recon_cu(1, 0);
+    wait_drained(500, "twelve bundles, CU 1");
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    set_geometry(2, 16, 0, 2, 2);
+    first_tag = gen_tag;
+    push_bundles(2, 12, PLAN_RANDOM, 100, 60);
+    push_recon_cu(2, 0);
+    wait_core_running();
+    wait_accepted(1000, "twelve bundles of one CU after a core reset");
+    wait_drained(1000, "twelve bundles of one CU after a core reset");
+    for (int tag = first_tag; tag < first_tag + 12; tag++)
+      if (tag_results[tag % 256] != 8)
+        fail($sformatf("twelve bundles: bundle %0d of CU 2 gave %0d results, 8 expected", tag - first_tag + 1,
+                       tag_results[tag % 256]));
+    set_geometry(3, 400, 400, 1, 1);
+    probe_blocks(2, 3, "twelve bundles, blocks of CU 2");
+  endtask
+
+  // CU 2's first bundle after a core reset is answered and its second held
+  // behind the unknown front. The enable is cleared before the rest come,
+  // and the core must still go idle.
+  task automatic reset_disable_held_bundle();
+    int first_tag;
+    restart_stream("disable, restart");
+    play_first_cu("disable, CU 0");
+    set_geometry(1, 8, 0, 2, 2);
+    push_bundles(1, 1, PLAN_RANDOM, 100, 60);
+    push_recon_cu(1, 0);
+    wait_drained(500, "disable, CU 1");
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    set_geometry(2, 16, 0, 2, 2);
+    first_tag = gen_tag;
+    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
+    wait_core_running();
+    wait_drained(1000, "disable, first bundle of CU 2");
+    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
+    wait_accepted(200, "disable, second bundle of CU 2");
+    wait_cycles(60);
+    if (tag_results[(first_tag + 1) % 256] != 0)
+      fail("disable: the second bundle of CU 2 was answered while the front was unknown");
+    set_enable(1'b0);
+    wait_status(ST_IDLE, 1'b1, 60, "disable with a bundle held behind an unknown front");
+    if (tag_results[(first_tag + 1) % 256] != 8)
+      fail($sformatf("disable: the held bundle of CU 2 gave %0d results at idle, 8 expected",
+                     tag_results[(first_tag + 1) % 256]));
+
+    // The stream goes on after the enable
+    set_enable(1'b1);
+    push_bundles(2, 2, PLAN_RANDOM, 100, 60);
+    push_recon_cu(2, 0);
+    wait_drained(1000, "disable, rest of CU 2");
+    set_geometry(3, 400, 400, 1, 1);
+    probe_blocks(2, 3, "disable, blocks of CU 2");
+    push_recon_cu(3, 0);
+    run_traffic(4, 8, 0, 2, 2, 2, PLAN_RANDOM, 80, 60);
+    wait_drained(2000, "disable, traffic after the enable");
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -2697,6 +3243,20 @@ module hme_tb;
     clear_stuck("the held start bundle");
     reset_bundle_meets_last_block(cu);
     clear_stuck("the late bundle that meets the last block");
+    reset_before_late_blocks(cu);
+    clear_stuck("the late blocks after a core reset");
+
+    // Cases that number their CUs from 0 after a core reset of their own
+    reset_stream_continued();
+    clear_stuck("the stream continued over a core reset");
+    reset_frame_change();
+    clear_stuck("the frame change over a core reset");
+    reset_before_start_block();
+    clear_stuck("the start block after a core reset");
+    reset_many_bundles();
+    clear_stuck("twelve bundles after a core reset");
+    reset_disable_held_bundle();
+    clear_stuck("the disable with a bundle held after a core reset");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

@@ -79,6 +79,12 @@ plusargs = ["+test=bist", "+test=bist_twice", "+test=lookup"]
 [power]
 mode     = "func"
 workload = "test=virus"
+# Power is averaged over the virus's steady section only, from the first
+# edge at which the table is full and every bank reads and inserts each
+# cycle to the last, as the run prints them. Reset, start-up, fill and
+# drain would otherwise pull the average below the virus's power.
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
 
 # ----------------------------------------------------------------------------
 # Power sources of the bank

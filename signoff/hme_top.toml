@@ -142,6 +142,12 @@ reason = "with WAYS = 16 the 14-bit tag takes hash bits 10 to 23, and bits 24 to
 [power]
 mode     = "func"
 workload = "test=virus"
+# Power is averaged over the virus's steady section only, from the first
+# edge at which the table is full and every bank reads and inserts each
+# cycle to the last, as the run prints them. Reset, start-up, fill and
+# drain would otherwise pull the average below the virus's power.
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
 # Each bank counts its own sign-off figure at the virus (run bank-ir3),
 # so that the top's drop carries the banks' current also where that run's
 # folder is absent.

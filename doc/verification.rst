@@ -45,15 +45,20 @@ barrier. Where a settings transfer can meet the barrier, either value is
 allowed, but every result after one barrier must fit the same value.
 
 After a core reset the front becomes known at the first last block
-dispatched or at the first bundle released. The first bundle after a core
-reset is taken as released with the front known when a last block other than
-a start block was accepted at least 8 cycles before it, which covers the
-dispatch latency, and as released with the front unknown otherwise. A bundle
-released with the front unknown has no visibility guarantee. It may see any
-run of consecutive inserts made since the reset, of its own frame or of the
-frame before, so a clear inside its window is allowed for. Every later
-bundle has the bounds above, with the reset as the oldest floor. Setting
-``enable`` changes nothing in the model.
+dispatched. The first bundle after a core reset is taken as released with
+the front known when a last block other than a start block was accepted at
+least 8 cycles before it, which covers the dispatch latency, and as released
+with the front unknown otherwise, in which case the model's front does not
+move. While every bundle since the reset belongs to that first bundle's CU,
+the model counts the bundles held behind the unknown front, and the oldest
+may go without a front once eight are held or the enable is being cleared.
+A bundle released with the front unknown has no visibility guarantee. It may
+see any run of consecutive inserts made since the reset, of its own frame or
+of the frame before, so a clear inside its window is allowed for. Every
+other bundle has the bounds above, with the reset as the oldest floor, and a
+result that waits for the front must come at least 14 cycles after the last
+block that moved it (13 cycles from release to result, and one edge for the
+front). Setting ``enable`` changes nothing in the model.
 
 The bench offers the blocks of a CU only after every bundle of that CU has
 been accepted, and a run fails when a bundle is accepted after a block of
@@ -155,9 +160,9 @@ cover and the figure each one measured at 0.714 ns.
      - see ``frame``
    * - ``virus``
      - Eight probes and one insert every cycle. Each bank's probes alternate between two buckets with complementary hashes and tags, and between two CUs, lanes and predicted vectors, so that the vectors and costs of every way change almost every bit. Inserts alternate between a block and its inverse, and every reference bus bit toggles every cycle
-     - Every result with 16 hits, and the reference bus
+     - Every result with 16 hits, the reference bus, and a steady section of at least 400 cycles with the table full, every bank reading and an insert every cycle, whose bounds it prints as ``virus_from_ns`` and ``virus_to_ns`` for the power analysis
      - None
-     - 1,214 cycles
+     - 1,228 cycles, steady from 353.787 to 641.529 ns (403 cycles)
    * - ``random``
      - Uniformly random banks with every lane valid, then random CU sizes and lane valids, gaps on recon and probe, random ``result_ready`` per lane, passing ring packets and a frame change
      - Every result, ring packets in order, and ``random_probe_rate`` over 900 cycles of the first part
@@ -169,10 +174,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-01, DR-13
      - 7,068 cycles with the first part
    * - ``core_reset``
-     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, and thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block
-     - No deadlock, an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
+     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block, eight resets between a CU's bundle and its late blocks with the stream continued or a new frame, and five cases with exact results: a CU's block held over a reset while the next CU's second bundle waits for it (stream continued) or must not match it (new frame), a start block whose start bundle came before the reset at the end of a stream, twelve bundles of one CU after a reset ahead of its blocks, and a disable with a bundle held behind the unknown front
+     - No deadlock, the exact candidates of the five cases (the held block found at (-370,-370) with cost 740, no candidate across the frame change, both blocks of the ended stream inserted, every result of the twelve bundles, ``idle`` after the disable), an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
      - DR-02, DR-15, model findings
-     - 6,859 cycles, 21 resets
+     - 12,209 cycles, 39 resets
    * - ``ring_reset``
      - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer, with tiles narrower than the reset value and a frame of four superblocks after each ring reset
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset

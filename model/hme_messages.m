@@ -13,15 +13,22 @@ const
   POSITIONS       : 8;      -- CUs in one lap of the sources
   FRAMES          : 4;      -- POSITIONS / CUS_PER_FRAME
   BLOCKS_MAX      : 2;      -- blocks in one CU
+  BUNDLES_MAX     : 1;      -- bundles in one CU
   LANES           : 2;      -- probe lanes in one bundle
   BANKS           : 2;
+  HOLD_SLOTS      : 1;      -- bundles in the sequencer, the oldest at release (8 in the design)
   DEPTH           : 2;      -- probe queue and result FIFO of a bank
-  EXPECT_DEPTH    : 6;      -- held lanes, queue and FIFO of a bank
+  EXPECT_DEPTH    : HOLD_SLOTS * LANES + 2 * DEPTH;
   MAX_LEAD        : 3;      -- CUs in flight, CU_MOD / 2 - 1
   RESETS          : 1;
 
   -- Sources: a CU's blocks follow its bundles unless RECON_MAY_LEAD is set.
   RECON_MAY_LEAD            : false;
+
+  -- Bundles of a frame's first CU that follow a reset inside that CU can
+  -- match old-frame blocks inserted after the reset. CUT_START_EXEMPT takes
+  -- them out of the data check, so that the other rules can be checked.
+  CUT_START_EXEMPT          : false;
 
   -- Earlier rule sets. Each switch restores one rule as first written.
   FAULT_NO_FRONT_RELOAD     : false;
@@ -33,10 +40,19 @@ const
   FAULT_ENABLE_FORGETS      : false;
   FAULT_FRONT_WAITS_BUNDLE  : false;
   FAULT_START_WAITS_RELEASE : false;
+  FAULT_UNKNOWN_LOADS_FRONT : false;
+  FAULT_NO_ESCAPE           : false;
+  FAULT_OLD_BLOCKS_INSERTED : false;
+  FAULT_START_WAITS_BUNDLE  : false;
 
   -- The first two switches restart the CU numbers in every frame, and with
   -- them the start block waits for the clear as the plan first had it.
   CU_RESTART                : FAULT_NO_FRONT_RELOAD | FAULT_CLEAR_OVERTAKES;
+
+  -- These rule sets were written when the first bundle released with the
+  -- front unknown loaded it, and their faults need that load.
+  UNKNOWN_LOADS_FRONT       : FAULT_UNKNOWN_LOADS_FRONT | FAULT_CLEAR_OVERTAKES
+                              | FAULT_ENABLE_FORGETS | FAULT_FRONT_WAITS_BUNDLE;
 
 -- ============================================================================
 -- Types
@@ -48,11 +64,17 @@ type
   frame_t   : 0..FRAMES-1;
   block_t   : 0..BLOCKS_MAX-1;
   count_t   : 0..BLOCKS_MAX;
+  bundle_t  : 0..BUNDLES_MAX-1;
   lane_t    : 0..LANES-1;
   lanes_t   : 0..LANES;
+  slot_t    : 0..HOLD_SLOTS-1;
   lead_t    : -MAX_LEAD..MAX_LEAD;
   reset_t   : 0..RESETS;
   bank_t    : scalarset(BANKS);
+
+  -- Released with the front unknown: the first bundle, or one let out of a
+  -- full or disabled probe input. Neither has a visibility guarantee.
+  exemption_t : enum { ORDERED, FIRST_UNKNOWN, ESCAPED, CUT_START };
 
   block_r : record
     pos     : pos_t;
@@ -62,15 +84,18 @@ type
 
   bundle_r : record
     pos     : pos_t;
+    index   : bundle_t;
     start   : boolean;
+    cut     : boolean;
     lanes   : lanes_t;
     bank    : array [lane_t] of bank_t;
   end;
 
   probe_r : record
     pos     : pos_t;
+    index   : bundle_t;
     lane    : lane_t;
-    exempt  : boolean;      -- released with the front unknown
+    exempt  : exemption_t;
   end;
 
   queue_r : record
@@ -92,9 +117,14 @@ var
   recon_pos         : pos_t;
   recon_block       : block_t;
   probe_pos         : pos_t;
+  probe_bundle      : bundle_t;
+  cut_start         : boolean;
   lead              : lead_t;
   resets_left       : reset_t;
   expect            : array [bank_t] of expect_r;
+
+  -- mode decision that waits for the reconstruction of its bundles
+  encoder_waiting   : boolean;
 
   -- ring node
   ring_enable       : boolean;
@@ -109,13 +139,19 @@ var
   bist_running      : boolean;
   front_known       : boolean;
   front             : cu_t;
+  unknown_released  : boolean;
   released_known    : boolean;
   released_cu       : cu_t;
+  bundle_seen       : boolean;
+  one_cu_only       : boolean;
+  first_cu          : cu_t;
   cleared           : boolean;      -- start rule of the plan only
   recon_full        : boolean;
   recon_reg         : block_r;
-  held_full         : boolean;
-  held              : bundle_r;
+  stale_open        : boolean;
+  stale_cu          : cu_t;
+  hold_count        : 0..HOLD_SLOTS;
+  hold              : array [slot_t] of bundle_r;
 
   -- crossbar and banks
   queue             : array [bank_t] of queue_r;
@@ -154,9 +190,10 @@ begin
 end;
 
 -- A start block of CU k passes once a bundle of CU k or later has been
--- released since the reset, or a bundle is held that is later than the
--- start bundle of CU k. The second case covers a start bundle lost in a
--- reset.
+-- released since the reset, or the bundle waiting for release is later
+-- than the start bundle of CU k, or no bundle has been accepted since the
+-- reset. The second case lets traffic resume after a reset that lost the
+-- start bundle, and the third lets a stream end after such a reset.
 function start_may_pass(): boolean;
 var
   k : cu_t;
@@ -164,10 +201,13 @@ begin
   if FAULT_START_WAITS_CLEAR | CU_RESTART then
     return cleared;
   endif;
+  if !bundle_seen & !FAULT_START_WAITS_BUNDLE then
+    return true;
+  endif;
   k := cu_of(recon_reg.pos);
-  if held_full & !FAULT_START_WAITS_RELEASE then
-    if (cu_of(held.pos) + CU_MOD - k) % CU_MOD < HALF
-       & !(cu_of(held.pos) = k & held.start) then
+  if hold_count > 0 & !FAULT_START_WAITS_RELEASE then
+    if (cu_of(hold[0].pos) + CU_MOD - k) % CU_MOD < HALF
+       & !(cu_of(hold[0].pos) = k & hold[0].start) then
       return true;
     endif;
   endif;
@@ -175,6 +215,14 @@ begin
     return false;
   endif;
   return (released_cu + CU_MOD - k) % CU_MOD < HALF;
+end;
+
+-- A block of a CU before the CU of a clear sent with the front unknown
+-- belongs to the old frame.
+function recon_stale(): boolean;
+begin
+  return stale_open
+         & (stale_cu + CU_MOD - 1 - cu_of(recon_reg.pos)) % CU_MOD < HALF;
 end;
 
 function outstanding(): boolean;
@@ -194,13 +242,13 @@ end;
 
 function idle(): boolean;
 begin
-  return !enabled & !bist_running & !held_full & !outstanding()
+  return !enabled & !bist_running & hold_count = 0 & !outstanding()
          & (!recon_full | start_block_held());
 end;
 
 function probe_open(): boolean;
 begin
-  return enabled & !bist_running & !held_full;
+  return enabled & !bist_running & hold_count < HOLD_SLOTS;
 end;
 
 function recon_open(): boolean;
@@ -211,7 +259,15 @@ begin
   if FAULT_DISABLE_HANG then
     return enabled;
   endif;
-  return enabled | held_full;
+  return enabled | hold_count > 0;
+end;
+
+-- The blocks of the one CU seen since the reset cannot come while the
+-- probe input takes none of its bundles.
+function escape(): boolean;
+begin
+  return !FAULT_NO_ESCAPE & one_cu_only
+         & (hold_count = HOLD_SLOTS | !enabled);
 end;
 
 function room_for(n: bundle_r): boolean;
@@ -240,21 +296,25 @@ end;
 function old_frame_dispatched(): boolean;
 begin
   return lead <= 1
-         & (!recon_full | frame_of(recon_reg.pos) = frame_of(held.pos));
+         & (!recon_full | frame_of(recon_reg.pos) = frame_of(hold[0].pos));
 end;
 
 function release_ready(): boolean;
 var
   front_ok : boolean;
 begin
-  front_ok := !front_known | front_reached(cu_of(held.pos));
-  if !room_for(held) then
+  if front_known then
+    front_ok := front_reached(cu_of(hold[0].pos));
+  else
+    front_ok := !unknown_released | escape();
+  endif;
+  if !room_for(hold[0]) then
     return false;
   endif;
-  if held.start & FAULT_NO_FRONT_RELOAD then
+  if hold[0].start & FAULT_NO_FRONT_RELOAD then
     return !outstanding() & old_frame_dispatched();
   endif;
-  if held.start then
+  if hold[0].start then
     return front_ok & !outstanding();
   endif;
   return front_ok;
@@ -300,6 +360,33 @@ begin
   endfor;
   q.count := q.count - 1;
   undefine q.entry[q.count];
+end;
+
+procedure hold_pop();
+begin
+  for i: slot_t do
+    if i + 1 < hold_count then
+      hold[i] := hold[i + 1];
+    endif;
+  endfor;
+  hold_count := hold_count - 1;
+  undefine hold[hold_count];
+end;
+
+-- ============================================================================
+-- Front
+-- ============================================================================
+
+-- The record of the bundles since the reset matters only while the front
+-- is unknown, so it is dropped once the front is known to keep the states
+-- down.
+procedure front_load(k: cu_t);
+begin
+  front := k;
+  front_known := true;
+  unknown_released := false;
+  one_cu_only := false;
+  undefine first_cu;
 end;
 
 -- ============================================================================
@@ -362,14 +449,14 @@ end;
 
 -- A probe of CU k sees every insert of the earlier CUs of its frame made
 -- since the last reset or BIST, and no entry of another frame. A frame that
--- was cut by a reset is checked only for entries of other frames, and the
--- first bundle after a reset, released with the front unknown, not at all.
+-- was cut by a reset is checked only for entries of other frames, and a
+-- bundle released with the front unknown not at all.
 procedure check_probe(q: probe_r);
 var
   f     : frame_t;
   c     : pos_t;
 begin
-  if q.exempt then
+  if q.exempt != ORDERED then
     return;
   endif;
   f := frame_of(q.pos);
@@ -414,6 +501,7 @@ begin
   enable_stored := false;
   bist_running := false;
   transfer_busy := true;
+  unknown_released := false;
   if FAULT_RESET_FRONT_ZERO then
     front_known := true;
     front := 0;
@@ -423,11 +511,16 @@ begin
   endif;
   released_known := false;
   undefine released_cu;
+  bundle_seen := false;
+  one_cu_only := false;
+  undefine first_cu;
   cleared := false;
   recon_full := false;
   undefine recon_reg;
-  held_full := false;
-  undefine held;
+  stale_open := false;
+  undefine stale_cu;
+  hold_count := 0;
+  undefine hold;
   for b: bank_t do
     undefine queue[b];
     queue[b].count := 0;
@@ -443,6 +536,8 @@ begin
   endfor;
   probe_frame_known := false;
   undefine probe_frame;
+  cut_start := CUT_START_EXEMPT & probe_bundle > 0
+               & probe_pos % CUS_PER_FRAME = 0;
 end;
 
 -- ============================================================================
@@ -454,8 +549,10 @@ begin
   recon_pos := 0;
   recon_block := 0;
   probe_pos := 0;
+  probe_bundle := 0;
   lead := 0;
   resets_left := RESETS;
+  encoder_waiting := false;
   ring_enable := false;
   waiting_idle := false;
   for c: pos_t do
@@ -520,43 +617,88 @@ endruleset;
 -- Probe source
 -- ============================================================================
 
-ruleset lanes: lanes_t; first: bank_t; second: bank_t do
+-- A CU's blocks are offered once its last bundle is accepted, so the lead
+-- counts a CU from that bundle on.
+ruleset lanes: lanes_t; first: bank_t; second: bank_t; last: boolean do
   rule "bundle accepted"
     probe_open()
-    & lead < MAX_LEAD
-    & (lanes > 0 | probe_pos % CUS_PER_FRAME = 0)
+    & !encoder_waiting
+    & (probe_bundle > 0 | lead < MAX_LEAD)
+    & (last | probe_bundle < BUNDLES_MAX - 1)
+    & (lanes > 0 | probe_bundle = 0 & probe_pos % CUS_PER_FRAME = 0)
     & (lanes = LANES | first = second)
   ==>
   var
     p : probe_r;
+    n : bundle_r;
   begin
-    held_full := true;
-    held.pos := probe_pos;
-    held.start := probe_pos % CUS_PER_FRAME = 0;
-    held.lanes := lanes;
-    undefine held.bank;
+    n.pos := probe_pos;
+    n.index := probe_bundle;
+    n.start := probe_bundle = 0 & probe_pos % CUS_PER_FRAME = 0;
+    n.cut := cut_start;
+    n.lanes := lanes;
+    undefine n.bank;
     if lanes >= 1 then
-      held.bank[0] := first;
+      n.bank[0] := first;
     endif;
     if lanes >= 2 then
-      held.bank[1] := second;
+      n.bank[1] := second;
     endif;
+    hold[hold_count] := n;
+    hold_count := hold_count + 1;
+
     for i: lane_t do
       if i < lanes then
         p.pos := probe_pos;
+        p.index := probe_bundle;
         p.lane := i;
-        p.exempt := false;
-        expect_push(expect[held.bank[i]], p);
+        p.exempt := ORDERED;
+        expect_push(expect[n.bank[i]], p);
       endif;
     endfor;
-    if held.start then
+
+    if n.start then
       probe_frame_known := true;
       probe_frame := frame_of(probe_pos);
     endif;
-    probe_pos := (probe_pos + 1) % POSITIONS;
-    lead := lead + 1;
+
+    if !front_known & !UNKNOWN_LOADS_FRONT then
+      one_cu_only := !bundle_seen | one_cu_only & cu_of(probe_pos) = first_cu;
+      if !bundle_seen then
+        first_cu := cu_of(probe_pos);
+      elsif !one_cu_only then
+        undefine first_cu;
+      endif;
+    endif;
+    bundle_seen := true;
+
+    if last then
+      cut_start := false;
+      probe_pos := (probe_pos + 1) % POSITIONS;
+      probe_bundle := 0;
+      lead := lead + 1;
+    else
+      probe_bundle := probe_bundle + 1;
+    endif;
   end;
 endruleset;
+
+-- Mode decision may stop after the last bundle of a CU and send no more
+-- until every block of the CUs already sent has been dispatched. This is
+-- only checked after the reset, so it starts only then.
+rule "encoder waits for reconstruction"
+  !encoder_waiting & probe_bundle = 0 & resets_left = 0
+==>
+begin
+  encoder_waiting := true;
+end;
+
+rule "reconstruction seen"
+  encoder_waiting & lead <= 0 & !recon_full
+==>
+begin
+  encoder_waiting := false;
+end;
 
 -- ============================================================================
 -- Result sink
@@ -571,6 +713,7 @@ ruleset b: bank_t do
       error "result that no probe asked for";
     endif;
     if expect[b].entry[0].pos != fifo[b].entry[0].pos
+       | expect[b].entry[0].index != fifo[b].entry[0].index
        | expect[b].entry[0].lane != fifo[b].entry[0].lane then
       error "result out of probe order";
     endif;
@@ -671,11 +814,16 @@ begin
     table_frame := frame_of(recon_reg.pos);
   endif;
 
-  insert(recon_reg.pos);
-  if recon_reg.last & (front_known | !FAULT_FRONT_WAITS_BUNDLE) then
-    front := cu_of(recon_reg.pos);
-    front_known := true;
+  -- A block of the old frame updates the front but is not inserted.
+  if !recon_stale() then
+    stale_open := false;
+    undefine stale_cu;
+    insert(recon_reg.pos);
   endif;
+  if recon_reg.last & (front_known | !FAULT_FRONT_WAITS_BUNDLE) then
+    front_load(cu_of(recon_reg.pos));
+  endif;
+
   if recon_reg.start & (FAULT_START_WAITS_CLEAR | CU_RESTART) then
     cleared := false;
   endif;
@@ -684,47 +832,63 @@ begin
 end;
 
 rule "bundle released"
-  held_full & release_ready()
+  hold_count > 0 & release_ready()
 ==>
 var
   p      : probe_r;
-  exempt : boolean;
+  exempt : exemption_t;
 begin
   if bist_running then
     error "bundle released during BIST";
   endif;
-  exempt := !front_known;
+  if front_known & hold[0].cut then
+    exempt := CUT_START;
+  elsif front_known then
+    exempt := ORDERED;
+  elsif !unknown_released then
+    exempt := FIRST_UNKNOWN;
+  else
+    exempt := ESCAPED;
+  endif;
 
-  if held.start then
+  -- A clear sent with the front unknown can come ahead of the old frame's
+  -- last blocks, which are then kept out of the table. The old rule set
+  -- promised no order for such a clear, so its run checks data only.
+  if hold[0].start then
     if outstanding() then
       error "frame clear overtakes a probe of the old frame";
     endif;
-    frame_clear(frame_of(held.pos), front_known);
+    frame_clear(frame_of(hold[0].pos), front_known | !FAULT_OLD_BLOCKS_INSERTED);
+    if !front_known & !FAULT_OLD_BLOCKS_INSERTED then
+      stale_open := true;
+      stale_cu := cu_of(hold[0].pos);
+    else
+      stale_open := false;
+      undefine stale_cu;
+    endif;
   endif;
 
-  if FAULT_NO_FRONT_RELOAD then
-    if !front_known then
-      front := (cu_of(held.pos) + CU_MOD - 1) % CU_MOD;
-      front_known := true;
-    endif;
-  elsif held.start | !front_known then
-    front := (cu_of(held.pos) + CU_MOD - 1) % CU_MOD;
-    front_known := true;
+  if !front_known & UNKNOWN_LOADS_FRONT then
+    front_load((cu_of(hold[0].pos) + CU_MOD - 1) % CU_MOD);
+  elsif !front_known then
+    unknown_released := true;
+  elsif hold[0].start & !FAULT_NO_FRONT_RELOAD then
+    front := (cu_of(hold[0].pos) + CU_MOD - 1) % CU_MOD;
   endif;
 
   released_known := true;
-  released_cu := cu_of(held.pos);
+  released_cu := cu_of(hold[0].pos);
 
   for i: lane_t do
-    if i < held.lanes then
-      p.pos := held.pos;
+    if i < hold[0].lanes then
+      p.pos := hold[0].pos;
+      p.index := hold[0].index;
       p.lane := i;
       p.exempt := exempt;
-      push(queue[held.bank[i]], p);
+      push(queue[hold[0].bank[i]], p);
     endif;
   endfor;
-  held_full := false;
-  undefine held;
+  hold_pop();
 end;
 
 -- ============================================================================
@@ -750,7 +914,7 @@ endruleset;
 -- ============================================================================
 
 invariant "BIST runs only on an empty engine"
-  bist_running -> (!held_full & !outstanding() & !enabled);
+  bist_running -> (hold_count = 0 & !outstanding() & !enabled);
 
 -- From every state, every accepted bundle and block can complete and the
 -- engine can stop with nothing held. A reset ends every wait, so this is
@@ -761,21 +925,32 @@ liveness "traffic completes and the engine reaches idle"
 liveness "disable reaches idle without a further enable"
   resets_left > 0 | !waiting_idle;
 
+liveness "blocks complete without a further bundle"
+  resets_left > 0 | !encoder_waiting;
+
 cover "BIST runs"
   bist_running;
 
 cover "start block and start bundle wait together"
-  recon_full & recon_reg.start & held_full & held.start;
+  recon_full & recon_reg.start & hold_count > 0 & hold[0].start;
 
 cover "engine disabled with a bundle held"
-  !enabled & held_full & !bist_running;
+  !enabled & hold_count > 0 & !bist_running;
 
 cover "probes of two bundles queued in one bank"
   exists b: bank_t do
-    queue[b].count = DEPTH & queue[b].entry[0].pos != queue[b].entry[1].pos
+    queue[b].count = DEPTH
+    & (queue[b].entry[0].pos != queue[b].entry[1].pos
+       | queue[b].entry[0].index != queue[b].entry[1].index)
   endexists;
 
 cover "probe released with the front unknown"
   exists b: bank_t do
-    queue[b].count > 0 & queue[b].entry[0].exempt
+    queue[b].count > 0 & queue[b].entry[0].exempt = FIRST_UNKNOWN
   endexists;
+
+cover "old-frame block kept out of the table"
+  recon_full & recon_stale();
+
+cover "start block passes with no bundle since the reset"
+  recon_full & recon_reg.start & !bundle_seen & resets_left = 0;

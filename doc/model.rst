@@ -209,7 +209,7 @@ sizes in ``MODEL_SET`` where the table gives them, and keeps its trace in
 (``MODEL_THREADS=1``), which give the shortest trace of an error. A liveness
 failure is reported after the whole state space, and its trace is not the
 shortest. A step is one rule of the trace, the start state included. The
-runs at ``BUNDLES_MAX=2`` also set ``CUT_START_EXEMPT`` so that the fault of
+runs at ``BUNDLES_MAX=2`` also set ``CUT_START_EXEMPT`` so that the case of
 section 5.1 does not come first. The message model gives the counterexamples
 in the following table.
 
@@ -380,8 +380,8 @@ The bank cycle model gives the counterexamples in the following table.
      - ``res_ready`` low and a probe in every allowed cycle. The FIFO may
        never overflow.
 
-5.1 Open fault
---------------
+5.1 Start bundle lost in a reset
+--------------------------------
 
 With ``BUNDLES_MAX=2 HOLD_SLOTS=2`` and no constant set, the message model
 fails the data property in 15 steps (2,194,807 states). A core reset comes
@@ -411,19 +411,24 @@ with the fields that change, reads as follows.
    "bundle released"                released_cu:2 exempt:ORDERED
    "probe reads its bank"           probe sees an entry of another frame
 
-The rules of decisions 1 to 13 do not prevent this, so the sequencer and
-hash generator have the fault. ``CUT_START_EXEMPT`` takes the bundles of a
-frame's first CU that follow a core reset inside that CU out of the data
-check, so that the other rules can be checked past it. It is not set by
-``make model``.
+After the reset the engine sees a block of CU 1 and a bundle of CU 2
+without the start flag, exactly as in a stream that continues across the
+reset, where the bundle must see that block (decision 7). No rule at the
+ports can tell the two apart, so the specification (section 4.1) exempts
+the bundles of CU ``k`` that follow a reset which discarded the start
+bundle of CU ``k``, until the start block's own clear (decision 14).
+``CUT_START_EXEMPT`` states that exemption in the data check. It is not
+set by ``make model``, whose single bundle per CU never meets the case, and
+every run of two bundles per CU sets it.
 
 6 Decisions
 ===========
 
 The specification left the following points open or stated them in a way
 that the models found to fail. Each was decided as below and is kept in the
-models. The sequencer and hash generator implement items 1 to 4 and 11 to
-13.
+models. The specification (sections 4.1, 4.3 and 4.4) and the interface
+document (sections 2.2, 4.2 and 4.3) state them, and the sequencer and hash
+generator implement items 1 to 4 and 11 to 13.
 
 1. The front becomes known at the first last block dispatched after a core
    reset. A bundle released with the front unknown leaves it unknown, and
@@ -444,8 +449,9 @@ models. The sequencer and hash generator implement items 1 to 4 and 11 to
    reset.
 5. The blocks of a CU are offered only after its bundles have been accepted,
    as reconstruction follows mode decision. A CU is in flight from the
-   acceptance of its first bundle to the acceptance of its last block, and
-   at most 127 CUs are in flight (3 in the model).
+   acceptance of the first bundle of its own or of any later CU to the
+   acceptance of its last block, and at most 127 CUs are in flight (3 in
+   the model).
 6. The order of inserts and clear holds for every clear. Old-frame blocks
    that follow a clear sent with the front unknown stay out of the table
    (decision 12). Where a reset lost the start bundle, old-frame blocks
@@ -457,7 +463,7 @@ models. The sequencer and hash generator implement items 1 to 4 and 11 to
    it, and at a frame change it may match entries of the old frame. While
    the front stays unknown, every later bundle waits for the first last
    block, and then a bundle of CU ``k`` waits for the front to reach
-   ``k-1``. Apart from decision 11 and the fault of section 5.1, every
+   ``k-1``. Apart from decisions 11 and 14, every
    later bundle is fully ordered, and until the next frame start it sees
    only inserts made since the reset.
 8. BIST empties the table, so a frame that continues after BIST has lost
@@ -488,6 +494,9 @@ models. The sequencer and hash generator implement items 1 to 4 and 11 to
     reset. Its start bundle then came before the reset, and no clear of it
     is still to come. A start bundle accepted after the reset keeps the
     wait of decision 2, which DR-13 and DR-15 need.
+14. When a core reset discards the start bundle of CU ``k``, the bundles of
+    CU ``k`` after the reset may match blocks of the old frame inserted
+    after the reset, until the start block's own clear (section 5.1).
 
 7 What the models leave out
 ===========================

@@ -148,10 +148,10 @@ workload = "test=virus"
 # drain would otherwise pull the average below the virus's power.
 from_ns  = "virus_from_ns"
 to_ns    = "virus_to_ns"
-# Each bank counts its own sign-off figure at the virus (run bank-ir3),
-# so that the top's drop carries the banks' current also where that run's
-# folder is absent.
-macro_mw.hme_bank = 44.90
+# Each bank counts its own sign-off figure at the virus over the steady
+# section (run bank-power-window), so that the top's drop carries the banks'
+# current also where that run's folder is absent.
+macro_mw.hme_bank = 63.59
 
 # ----------------------------------------------------------------------------
 # Power sources of the top

@@ -5,8 +5,14 @@
 # Usage: equivalence.sh TOP NETLIST WORKDIR LIB... -- RTL...
 # The reference is written by gatesyn, the proof is eqcheck's, in functional
 # mode (scan_en and test_mode held low, scan outputs left out). Only exit 0
-# of eqcheck passes.
+# of eqcheck passes. Any fault before eqcheck ends the script with 5, so
+# that exit 1 is only ever eqcheck's difference. CLOCKS and BOXES name the
+# clocks and the black boxes, which are compared at their pins, and
+# EQUIV_THREADS pins eqcheck's threads.
 set -euo pipefail
+trap 'exit 5' ERR
+clocks=(${CLOCKS:-core_clk})
+boxes=(${BOXES:-fakeregfile_128x64})
 top=$1 netlist=$2 work=$3
 shift 3
 libs=()
@@ -26,8 +32,13 @@ for lib in "${libs[@]}"; do
     esac
     lib_args+=(--lib "$work/in/$(basename "${lib%.gz}")")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --blackbox fakeregfile_128x64 \
-    --remove-port scan_out -o "$work/in/reference.v" "${rtl[@]}" > "$work/ref.log" 2>&1
+box_args=()
+for box in "${boxes[@]}"; do
+    box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" \
+    --remove-port scan_out -o "$work/in/reference.v" "${rtl[@]}" > "$work/ref.log" 2>&1 \
+    || { echo "no reference, see $work/ref.log"; exit 5; }
 
 # The netlist's scan outputs become inner wires, as the reference lacks them
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
@@ -46,6 +57,11 @@ libraries=""
 for lib in "${libs[@]}"; do
     libraries="$libraries${libraries:+, }'in/$(basename "${lib%.gz}")'"
 done
+clock_list=""
+for clock in "${clocks[@]}"; do
+    clock_list="$clock_list${clock_list:+, }'$clock'"
+done
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -56,12 +72,23 @@ liberty_files: [$libraries]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [$clock_list]
 constants: {scan_en: 0, test_mode: 0}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 1500
 JOB
+if [ -n "${EQUIV_THREADS:-}" ]; then
+    echo "threads: $EQUIV_THREADS" >> "$work/job.yaml"
+fi
+
+# With several clocks the guard against pulses is off, so glitches and
+# crossings are left to the timing and crossing checks.
+if [ ${#clocks[@]} -gt 1 ]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+exit $status

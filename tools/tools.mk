@@ -50,11 +50,17 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence: gatesyn writes the reference, eqcheck proves it
 # ----------------------------------------------------------------------------
-# $(call prove_equal,TOP,NETLIST,WORKDIR,LIBS,RTL)
+# The clocks default to core_clk and the black boxes to the memory macro.
+# The exit code of eqcheck, 1 for a difference, is left in WORKDIR.status.
+# $(call prove_equal,TOP,NETLIST,WORKDIR,LIBS,RTL[,CLOCKS,BOXES])
+EQUIV_THREADS    ?= 4
+
 define prove_equal
 	@echo "equivalence: $(1)"
-	@bash tools/equivalence.sh $(1) $(2) $(3) $(4) -- $(5) \
-	  || { tail -20 $(3)/eqcheck.log 2>/dev/null; tail -5 $(3)/ref.log 2>/dev/null; exit 1; }
+	@CLOCKS='$(or $(6),core_clk)' BOXES='$(or $(7),fakeregfile_128x64)' EQUIV_THREADS='$(EQUIV_THREADS)' \
+	  bash tools/equivalence.sh $(1) $(2) $(3) $(4) -- $(5); status=$$?; \
+	  mkdir -p $(dir $(3)) && echo $$status > $(3).status; \
+	  [ $$status -eq 0 ] || { tail -20 $(3)/eqcheck.log 2>/dev/null; tail -5 $(3)/ref.log 2>/dev/null; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------

@@ -94,6 +94,33 @@ flipped_macro_fails() {
     ! python3 scripts/check_floorplan.py bank "$OUT/flipped.def" "$@"
 }
 
+# Negative run: the routing check must fail on a copy of the bank's fill
+# report with one router marker, and on a copy of its route report without
+# the wiring faults.
+routing_fails() {
+    local reports=build/hme_bank/reports copies=$OUT/routing_negative
+    mkdir -p "$copies"
+    sed 's/^router_markers .*/router_markers    1/' "$reports/6_1_fill.route_checks" > "$copies/marker.route_checks"
+    grep -v '^wiring_faults' "$reports/5_2_route.route_checks" > "$copies/no_faults.route_checks"
+    grep -qx "router_markers    1" "$copies/marker.route_checks" || return 1
+    grep -q "^router_markers" "$copies/no_faults.route_checks" || return 1
+
+    routing_listed hme_bank --route "$reports/5_2_route.route_checks" \
+        --fill "$copies/marker.route_checks" > "$copies/marker.out" 2>&1
+    local status=$?
+    cat "$copies/marker.out"
+    [ $status -ne 0 ] && grep -q "^1 router markers or wiring faults, not in signoff/pending" "$copies/marker.out" \
+        || { echo "the marker passed"; return 1; }
+
+    routing_listed hme_bank --route "$copies/no_faults.route_checks" \
+        --fill "$reports/6_1_fill.route_checks" > "$copies/no_faults.out" 2>&1
+    status=$?
+    cat "$copies/no_faults.out"
+    [ $status -ne 0 ] && grep -q "^no wiring_faults in " "$copies/no_faults.out" \
+        || { echo "the missing figure passed"; return 1; }
+    echo "routing check failed on both copies"
+}
+
 # ----------------------------------------------------------------------------
 # Reference model and function, beside the flow
 # ----------------------------------------------------------------------------
@@ -160,13 +187,26 @@ step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
 step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
 step slack_top_slow slack_listed hme_top build/hme_top/reports/6_3_slow.summary
 step slack_top_fast slack_listed hme_top build/hme_top/reports/6_3_fast.summary
+
+# Router markers and wiring faults of every routing stage and of the fill
+BANK_REPORTS=build/hme_bank/reports
+TOP_REPORTS=build/hme_top/reports
+step routing_bank routing_listed hme_bank \
+    --route $BANK_REPORTS/5_2_route.route_checks --fill $BANK_REPORTS/6_1_fill.route_checks
+step routing_top routing_listed hme_top \
+    --route $TOP_REPORTS/5_2_route.route_checks --route $TOP_REPORTS/5_3_eco.route_checks \
+    --route $TOP_REPORTS/5_4_hold.route_checks --route $TOP_REPORTS/5_5_setup.route_checks \
+    --route $TOP_REPORTS/5_6_balance.route_checks --fill $TOP_REPORTS/6_1_fill.route_checks
+step routing_negative routing_fails
+
 step floorplan_bank python3 scripts/check_floorplan.py bank "$BANK_DEF" $KIT_LEFS \
     --settings flow/bank/settings.tcl
 step floorplan_bank_flipped flipped_macro_fails "$BANK_DEF" $KIT_LEFS
 step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS build/hme_bank/views/hme_bank.lef \
     --settings flow/top/settings.tcl
 wait
-show slack_bank slack_top slack_top_slow slack_top_fast early_bank early_top \
+show slack_bank slack_top slack_top_slow slack_top_fast routing_bank routing_top routing_negative \
+    early_bank early_top \
     floorplan_bank floorplan_bank_flipped floorplan_top \
     gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
     prove_equiv_negative flat_timing figures equivalence_bank

@@ -44,3 +44,40 @@ flat_listed() {
     grep -qE "^flat_port_paths " signoff/pending || { echo "port paths not in signoff/pending"; return 1; }
     echo "setup or hold of port paths fails, listed in signoff/pending"
 }
+
+# The router's markers and wiring faults, read from the checks that follow
+# detailed routing (--route, both figures) and fill (--fill, markers only),
+# must all be 0, or signoff/pending must list the level's routing. A
+# report that is missing, lacks a figure or holds any other line fails.
+routing_listed() {
+    local level=$1
+    shift
+    local figures report total=0 count
+    while [ $# -gt 0 ]; do
+        case "$1" in
+            --route) figures="wiring_faults router_markers" ;;
+            --fill) figures="router_markers" ;;
+            *) echo "unknown option $1"; return 1 ;;
+        esac
+        report=$2
+        shift 2
+        [ -s "$report" ] || { echo "no report $report"; return 1; }
+        count=$(awk -v figures="$figures" '
+            BEGIN { split(figures, names, " "); for (i in names) wanted[names[i]] = 0 }
+            NF == 0 { next }
+            NF != 2 || !($1 in wanted) || $2 !~ /^[0-9]+$/ || seen[$1]++ {
+                print "unparsed line in " FILENAME ": " $0 > "/dev/stderr"; bad = 1; next
+            }
+            { sum += $2 }
+            END {
+                for (name in wanted) if (!(name in seen)) { print "no " name " in " FILENAME > "/dev/stderr"; bad = 1 }
+                if (bad) exit 1
+                print sum
+            }' "$report") || return 1
+        echo "$report: $(tr -s " \n" " " < "$report")"
+        total=$((total + count))
+    done
+    [ "$total" -eq 0 ] && return 0
+    grep -qE "^$level:routing" signoff/pending || { echo "$total router markers or wiring faults, not in signoff/pending"; return 1; }
+    echo "$total router markers or wiring faults, listed in signoff/pending"
+}

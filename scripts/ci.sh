@@ -121,6 +121,33 @@ routing_fails() {
     echo "routing check failed on both copies"
 }
 
+# Negative run: the early sign-off of the stitched bank must fail on a copy
+# of its functional constraints with two exceptions added, one from a pin
+# that does not exist and one between scan ports that only registers join.
+early_unmatched_fails() {
+    local def=$1 copies=$OUT/early_negative
+    rm -rf "$copies"
+    mkdir -p "$copies"
+    cp constraints/hme_bank.func.sdc "$copies/hme_bank.func.sdc"
+    cat >> "$copies/hme_bank.func.sdc" <<'SDC'
+
+# Hold from a register that the bank lacks
+set_false_path -hold -from [get_pins u_missing_reg/CLK]
+# Scan input to scan output, with the chain's registers between them
+set_false_path -setup -from [get_ports scan_in] -to [get_ports scan_out]
+SDC
+    sed "s|\"constraints/hme_bank.func.sdc\"|\"$copies/hme_bank.func.sdc\"|" signoff/hme_bank.toml \
+        > "$copies/hme_bank.toml"
+    grep -q "\"$copies/hme_bank.func.sdc\"" "$copies/hme_bank.toml" || return 1
+    if signoff_step "$copies/early" "$copies/hme_bank.toml" -j "$JOBS" --early "$def" \
+        --out build/signoff/ci-hme_bank-early-negative; then
+        echo "the early sign-off passed both exceptions"
+        return 1
+    fi
+    grep -E "^ +fail read/func: .*'u_missing_reg/CLK' not found" "$copies/early.out" \
+        && grep -E "^ +fail paths: 2 of .* match no path" "$copies/early.out"
+}
+
 # ----------------------------------------------------------------------------
 # Reference model and function, beside the flow
 # ----------------------------------------------------------------------------
@@ -156,16 +183,21 @@ show model_tests release_space bench_seeds bench_seeds_negative prove_survivors 
 # Checks of the layouts
 # ----------------------------------------------------------------------------
 # The early sign-off of both levels runs in one lane and the own checks in
-# another, while the file checks run here.
+# another, while the file checks run here. The early sign-off reads the
+# first DEF after the scan chains are stitched, because only there does it
+# judge whether every exception matches a path.
 BANK_DEF=build/hme_bank/3_3_dplace.def
 TOP_DEF=build/hme_top/3_3_dplace.def
+BANK_CHAINS_DEF=build/hme_bank/3_4_chains.def
+TOP_CHAINS_DEF=build/hme_top/3_4_chains.def
 KIT_LEFS=$(make -s print-lefs 2>/dev/null)
 
 {
     step early_bank signoff_step "$OUT/early_bank" signoff/hme_bank.toml -j "$JOBS" \
-        --early "$BANK_DEF" --out build/signoff/ci-hme_bank-early
+        --early "$BANK_CHAINS_DEF" --out build/signoff/ci-hme_bank-early
     step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
-        --early "$TOP_DEF" --out build/signoff/ci-hme_top-early
+        --early "$TOP_CHAINS_DEF" --out build/signoff/ci-hme_top-early
+    step early_negative early_unmatched_fails "$BANK_CHAINS_DEF"
 } &
 
 # Own checks on the final netlists and layouts, and the equivalence of the
@@ -206,7 +238,7 @@ step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS b
     --settings flow/top/settings.tcl
 wait
 show slack_bank slack_top slack_top_slow slack_top_fast routing_bank routing_top routing_negative \
-    early_bank early_top \
+    early_bank early_top early_negative \
     floorplan_bank floorplan_bank_flipped floorplan_top \
     gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
     prove_equiv_negative flat_timing figures equivalence_bank

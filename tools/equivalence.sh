@@ -7,8 +7,8 @@
 # mode (scan_en and test_mode held low, scan outputs left out). Only exit 0
 # of eqcheck passes. Any fault before eqcheck ends the script with 5, so
 # that exit 1 is only ever eqcheck's difference. CLOCKS and BOXES name the
-# clocks and the black boxes, which are compared at their pins, and
-# EQUIV_THREADS pins eqcheck's threads.
+# clocks and the black boxes, which are compared at their pins, HINTS a
+# folder of gatesyn's write_hints, and EQUIV_THREADS pins eqcheck's threads.
 set -euo pipefail
 trap 'exit 5' ERR
 clocks=(${CLOCKS:-core_clk})
@@ -86,6 +86,14 @@ fi
 # crossings are left to the timing and crossing checks.
 if [ ${#clocks[@]} -gt 1 ]; then
     echo "control_rule: off" >> "$work/job.yaml"
+fi
+
+# Hints guide the search and prove nothing. Their file names the keys that
+# the job must then carry (clock_gates: as_enables for inferred gates).
+if [ -n "${HINTS:-}" ]; then
+    cp -r "$HINTS" "$work/in/hints"
+    sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec" >> "$work/job.yaml"
+    echo "hints: ['in/hints']" >> "$work/job.yaml"
 fi
 
 cd "$work"

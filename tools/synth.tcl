@@ -53,9 +53,18 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages and register moves are kept for eqcheck when asked for.
+set hints [expr {[info exists ::env(SYNTH_HINTS)] ? $::env(SYNTH_HINTS) : ""}]
+if {$hints ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $hints/stages
+} else {
+  synthesize -effort $::env(SYNTH_EFFORT)
+}
 
 write_netlist $netlist
+if {$hints ne ""} {
+  write_hints $hints
+}
 write_register_record $reports/1_synth_registers.tsv
 report_cell_usage            > $reports/1_synth_cells.rpt
 report_design_area           > $reports/1_synth_area.rpt

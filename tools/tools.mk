@@ -17,7 +17,8 @@ SYNTH_SDC_DIR     = /opt/signoff
 # tool's default of 0.04).
 SYNTH_LEAK_PRICE ?= 0.2
 
-# $(call synthesize,TOP,FILES,SDC,BLACKBOXES,PARAMETERS,NETLIST)
+# HINTS, when given, is a folder for the inner stages that guide eqcheck.
+# $(call synthesize,TOP,FILES,SDC,BLACKBOXES,PARAMETERS,NETLIST[,HINTS])
 define synthesize
 	@mkdir -p $(dir $(6))logs
 	@echo "synthesis: $(1)"
@@ -27,7 +28,7 @@ define synthesize
 	SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIB)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(CELL_LEFS) $(MACRO_LEF)' \
 	SYNTH_CLOCK_GATE='$(CLOCK_GATE)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
-	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_HINTS='$(7)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(dir $(6))logs/1_synth.log 2>&1 \
 	  || { tail -20 $(dir $(6))logs/1_synth.log; exit 1; }
 endef
@@ -51,13 +52,15 @@ endef
 # Equivalence: gatesyn writes the reference, eqcheck proves it
 # ----------------------------------------------------------------------------
 # The clocks default to core_clk and the black boxes to the memory macro.
-# The exit code of eqcheck, 1 for a difference, is left in WORKDIR.status.
-# $(call prove_equal,TOP,NETLIST,WORKDIR,LIBS,RTL[,CLOCKS,BOXES])
+# HINTS is a folder that synthesize wrote. The exit code of eqcheck, 1 for
+# a difference, is left in WORKDIR.status.
+# $(call prove_equal,TOP,NETLIST,WORKDIR,LIBS,RTL[,CLOCKS,BOXES,HINTS])
 EQUIV_THREADS    ?= 4
 
 define prove_equal
 	@echo "equivalence: $(1)"
-	@CLOCKS='$(or $(6),core_clk)' BOXES='$(or $(7),fakeregfile_128x64)' EQUIV_THREADS='$(EQUIV_THREADS)' \
+	@CLOCKS='$(or $(6),core_clk)' BOXES='$(or $(7),fakeregfile_128x64)' HINTS='$(8)' \
+	  EQUIV_THREADS='$(EQUIV_THREADS)' \
 	  bash tools/equivalence.sh $(1) $(2) $(3) $(4) -- $(5); status=$$?; \
 	  mkdir -p $(dir $(3)) && echo $$status > $(3).status; \
 	  [ $$status -eq 0 ] || { tail -20 $(3)/eqcheck.log 2>/dev/null; tail -5 $(3)/ref.log 2>/dev/null; exit 1; }

@@ -214,9 +214,46 @@ reports-negative:
 # Equivalence and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: equivalence-bank print-lefs ci signoff
+.PHONY: equivalence-bank equivalence-top equivalence-top-negative print-lefs ci signoff
 equivalence-bank: $(BANK)/final/hme_bank.v $(MACRO_LIB)
 	$(call prove_equal,hme_bank,$(BANK)/final/hme_bank.v,$(BUILD)/equivalence/hme_bank,$(SLOW_LIBS) $(MACRO_LIB),$(BANK_RTL))
+
+# The top is compared with every bank as a black box at its pins, on both
+# clocks, since the ring node and its crossings belong to the top. The
+# netlist is read as it stands and never rebuilt from here, which is the
+# top's own target (route-top), so that the check can run beside other make
+# calls. Synthesis runs again with its inner stages kept, which guide the
+# checker to the registers and prove nothing. Without them the checker gave
+# no answer in 11 minutes.
+TOP_CLOCKS      = core_clk ring_clk
+TOP_BOXES       = hme_bank
+TOP_FINAL       = $(TOP)/final/hme_top.v
+TOP_EQUIVALENCE = $(BUILD)/equivalence/hme_top
+TOP_HINTS       = $(TOP_EQUIVALENCE)-hints
+top_equal       = $(call prove_equal,hme_top,$(1),$(2),$(SLOW_LIBS),$(TOP_RTL),$(TOP_CLOCKS),$(TOP_BOXES),$(TOP_HINTS)/hints)
+
+.PHONY: equivalence-top-hints equivalence-top-tied
+equivalence-top-hints: $(MACRO_LIB)
+	@rm -rf $(TOP_HINTS)
+	$(call synthesize,hme_top,$(TOP_RTL),$(TOP_SDC),hme_bank,,$(TOP_HINTS)/hme_top.v,$(TOP_HINTS)/hints)
+
+equivalence-top: equivalence-top-hints
+	$(call top_equal,$(TOP_FINAL),$(TOP_EQUIVALENCE))
+
+# Negative run: a copy of the netlist with the input of the ring_out_valid
+# driver tied to 1 must be found unequal.
+equivalence-top-negative: equivalence-top-hints scripts/gate_break.py
+	@mkdir -p $(TOP_EQUIVALENCE)-negative
+	python3 scripts/gate_break.py $(TOP_FINAL) $(TOP_EQUIVALENCE)-negative/hme_top_tied.v \
+	  --driver-of ring_out_valid --pin A --value "1'b1"
+	@if $(MAKE) --no-print-directory equivalence-top-tied; then \
+	  echo "equivalence-top-negative: the tied netlist was proved equal"; exit 1; fi
+	test "$$(cat $(TOP_EQUIVALENCE)-negative/work.status)" = 1
+	grep -q ring_out_valid $(TOP_EQUIVALENCE)-negative/work/report.json
+	@echo "equivalence-top-negative: a difference, as expected"
+
+equivalence-top-tied:
+	$(call top_equal,$(TOP_EQUIVALENCE)-negative/hme_top_tied.v,$(TOP_EQUIVALENCE)-negative/work)
 
 print-lefs:
 	@echo $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)

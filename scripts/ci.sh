@@ -182,10 +182,10 @@ show model_tests release_space bench_seeds bench_seeds_negative prove_survivors 
 # ----------------------------------------------------------------------------
 # Checks of the layouts
 # ----------------------------------------------------------------------------
-# The early sign-off of both levels runs in one lane and the own checks in
-# another, while the file checks run here. The early sign-off reads the
-# first DEF after the scan chains are stitched, because only there does it
-# judge whether every exception matches a path.
+# The early sign-off of both levels and the top's equivalence run in one
+# lane and the own checks in another, while the file checks run here. The
+# early sign-off reads the first DEF after the scan chains are stitched,
+# because only there does it judge whether every exception matches a path.
 BANK_DEF=build/hme_bank/3_3_dplace.def
 TOP_DEF=build/hme_top/3_3_dplace.def
 BANK_CHAINS_DEF=build/hme_bank/3_4_chains.def
@@ -198,6 +198,8 @@ KIT_LEFS=$(make -s print-lefs 2>/dev/null)
     step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
         --early "$TOP_CHAINS_DEF" --out build/signoff/ci-hme_top-early
     step early_negative early_unmatched_fails "$BANK_CHAINS_DEF"
+    step equivalence_top make equivalence-top
+    step equivalence_top_negative make equivalence-top-negative
 } &
 
 # Own checks on the final netlists and layouts, and the equivalence of the
@@ -241,7 +243,7 @@ show slack_bank slack_top slack_top_slow slack_top_fast routing_bank routing_top
     early_bank early_top early_negative \
     floorplan_bank floorplan_bank_flipped floorplan_top \
     gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
-    prove_equiv_negative flat_timing figures equivalence_bank
+    prove_equiv_negative flat_timing figures equivalence_bank equivalence_top equivalence_top_negative
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

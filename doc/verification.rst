@@ -690,3 +690,44 @@ that its trace ends at a difference of the outputs.
 the enable change while BIST runs. Against the top's synthesized netlist the
 equivalence checker gave no answer for either mutant after 11 minutes, which
 is why the boundaries are kept small.
+
+6 Layout checks in CI
+=====================
+
+At each landing ``make ci`` also checks the routing, the constraints and
+the final netlists of both layouts. The checks and the bad input on which
+each must fail are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Steps
+     - Fails on
+     - Negative run and its bad input
+   * - ``routing_bank``, ``routing_top``
+     - A router marker or wiring fault that ``signoff/pending`` does not list as ``LEVEL:routing``, or a missing report, figure or line that does not parse
+     - ``routing_negative``: the bank's fill report with one marker, and its route report without ``wiring_faults``
+   * - ``early_bank``, ``early_top``
+     - A FAIL of the early sign-off on ``3_4_chains.def``
+     - ``early_negative``: the bank's functional SDC with a false path from ``u_missing_reg/CLK`` and one from ``scan_in`` to ``scan_out``
+   * - ``equivalence_top``
+     - Any result of the equivalence checker but equal
+     - ``equivalence_top_negative``: the top's netlist with the input of the ``ring_out_valid`` driver tied to 1
+
+The routing step reads the reports written after detailed routing, after
+each incremental routing of the top (``5_3_eco`` to ``5_6_balance``) and
+after the fill, whose rule check sees the filled layout.
+
+The early sign-off reads the first DEF after the scan chains are stitched,
+because on an unstitched layout it does not judge whether an exception
+matches a path.
+
+The top's final netlist is compared with its RTL on ``core_clk`` and
+``ring_clk``, with ``scan_en`` and ``test_mode`` at 0 and the scan outputs
+removed. Each bank is a black box, compared at its pins, and the bank's
+own netlist is proved by ``equivalence_bank``. The top is synthesized
+again with its inner stages kept, which guide the checker to the
+registers but prove nothing. The checker's guard against pulses on clocks
+and resets is off with two clocks, so glitches and crossings between them
+are left to the timing and crossing checks.

@@ -94,6 +94,60 @@ flipped_macro_fails() {
     ! python3 scripts/check_floorplan.py bank "$OUT/flipped.def" "$@"
 }
 
+# Negative run: the routing check must fail on a copy of the bank's fill
+# report with one router marker, and on a copy of its route report without
+# the wiring faults.
+routing_fails() {
+    local reports=build/hme_bank/reports copies=$OUT/routing_negative
+    mkdir -p "$copies"
+    sed 's/^router_markers .*/router_markers    1/' "$reports/6_1_fill.route_checks" > "$copies/marker.route_checks"
+    grep -v '^wiring_faults' "$reports/5_2_route.route_checks" > "$copies/no_faults.route_checks"
+    grep -qx "router_markers    1" "$copies/marker.route_checks" || return 1
+    grep -q "^router_markers" "$copies/no_faults.route_checks" || return 1
+
+    routing_listed hme_bank --route "$reports/5_2_route.route_checks" \
+        --fill "$copies/marker.route_checks" > "$copies/marker.out" 2>&1
+    local status=$?
+    cat "$copies/marker.out"
+    [ $status -ne 0 ] && grep -q "^1 router markers or wiring faults, not in signoff/pending" "$copies/marker.out" \
+        || { echo "the marker passed"; return 1; }
+
+    routing_listed hme_bank --route "$copies/no_faults.route_checks" \
+        --fill "$reports/6_1_fill.route_checks" > "$copies/no_faults.out" 2>&1
+    status=$?
+    cat "$copies/no_faults.out"
+    [ $status -ne 0 ] && grep -q "^no wiring_faults in " "$copies/no_faults.out" \
+        || { echo "the missing figure passed"; return 1; }
+    echo "routing check failed on both copies"
+}
+
+# Negative run: the early sign-off of the stitched bank must fail on a copy
+# of its functional constraints with two exceptions added, one from a pin
+# that does not exist and one between scan ports that only registers join.
+early_unmatched_fails() {
+    local def=$1 copies=$OUT/early_negative
+    rm -rf "$copies"
+    mkdir -p "$copies"
+    cp constraints/hme_bank.func.sdc "$copies/hme_bank.func.sdc"
+    cat >> "$copies/hme_bank.func.sdc" <<'SDC'
+
+# Hold from a register that the bank lacks
+set_false_path -hold -from [get_pins u_missing_reg/CLK]
+# Scan input to scan output, with the chain's registers between them
+set_false_path -setup -from [get_ports scan_in] -to [get_ports scan_out]
+SDC
+    sed "s|\"constraints/hme_bank.func.sdc\"|\"$copies/hme_bank.func.sdc\"|" signoff/hme_bank.toml \
+        > "$copies/hme_bank.toml"
+    grep -q "\"$copies/hme_bank.func.sdc\"" "$copies/hme_bank.toml" || return 1
+    if signoff_step "$copies/early" "$copies/hme_bank.toml" -j "$JOBS" --early "$def" \
+        --out build/signoff/ci-hme_bank-early-negative; then
+        echo "the early sign-off passed both exceptions"
+        return 1
+    fi
+    grep -E "^ +fail read/func: .*'u_missing_reg/CLK' not found" "$copies/early.out" \
+        && grep -E "^ +fail paths: 2 of .* match no path" "$copies/early.out"
+}
+
 # ----------------------------------------------------------------------------
 # Reference model and function, beside the flow
 # ----------------------------------------------------------------------------
@@ -128,17 +182,24 @@ show model_tests release_space bench_seeds bench_seeds_negative prove_survivors 
 # ----------------------------------------------------------------------------
 # Checks of the layouts
 # ----------------------------------------------------------------------------
-# The early sign-off of both levels runs in one lane and the own checks in
-# another, while the file checks run here.
+# The early sign-off of both levels and the top's equivalence run in one
+# lane and the own checks in another, while the file checks run here. The
+# early sign-off reads the first DEF after the scan chains are stitched,
+# because only there does it judge whether every exception matches a path.
 BANK_DEF=build/hme_bank/3_3_dplace.def
 TOP_DEF=build/hme_top/3_3_dplace.def
+BANK_CHAINS_DEF=build/hme_bank/3_4_chains.def
+TOP_CHAINS_DEF=build/hme_top/3_4_chains.def
 KIT_LEFS=$(make -s print-lefs 2>/dev/null)
 
 {
     step early_bank signoff_step "$OUT/early_bank" signoff/hme_bank.toml -j "$JOBS" \
-        --early "$BANK_DEF" --out build/signoff/ci-hme_bank-early
+        --early "$BANK_CHAINS_DEF" --out build/signoff/ci-hme_bank-early
     step early_top signoff_step "$OUT/early_top" signoff/hme_top.toml -j "$JOBS" \
-        --early "$TOP_DEF" --out build/signoff/ci-hme_top-early
+        --early "$TOP_CHAINS_DEF" --out build/signoff/ci-hme_top-early
+    step early_negative early_unmatched_fails "$BANK_CHAINS_DEF"
+    step equivalence_top make equivalence-top
+    step equivalence_top_negative make equivalence-top-negative
 } &
 
 # Own checks on the final netlists and layouts, and the equivalence of the
@@ -160,16 +221,29 @@ step slack_bank slack_listed hme_bank build/hme_bank/reports/6_2_final.summary
 step slack_top slack_listed hme_top build/hme_top/reports/6_2_final.summary
 step slack_top_slow slack_listed hme_top build/hme_top/reports/6_3_slow.summary
 step slack_top_fast slack_listed hme_top build/hme_top/reports/6_3_fast.summary
+
+# Router markers and wiring faults of every routing stage and of the fill
+BANK_REPORTS=build/hme_bank/reports
+TOP_REPORTS=build/hme_top/reports
+step routing_bank routing_listed hme_bank \
+    --route $BANK_REPORTS/5_2_route.route_checks --fill $BANK_REPORTS/6_1_fill.route_checks
+step routing_top routing_listed hme_top \
+    --route $TOP_REPORTS/5_2_route.route_checks --route $TOP_REPORTS/5_3_eco.route_checks \
+    --route $TOP_REPORTS/5_4_hold.route_checks --route $TOP_REPORTS/5_5_setup.route_checks \
+    --route $TOP_REPORTS/5_6_balance.route_checks --fill $TOP_REPORTS/6_1_fill.route_checks
+step routing_negative routing_fails
+
 step floorplan_bank python3 scripts/check_floorplan.py bank "$BANK_DEF" $KIT_LEFS \
     --settings flow/bank/settings.tcl
 step floorplan_bank_flipped flipped_macro_fails "$BANK_DEF" $KIT_LEFS
 step floorplan_top python3 scripts/check_floorplan.py top "$TOP_DEF" $KIT_LEFS build/hme_bank/views/hme_bank.lef \
     --settings flow/top/settings.tcl
 wait
-show slack_bank slack_top slack_top_slow slack_top_fast early_bank early_top \
+show slack_bank slack_top slack_top_slow slack_top_fast routing_bank routing_top routing_negative \
+    early_bank early_top early_negative \
     floorplan_bank floorplan_bank_flipped floorplan_top \
     gate_checks mutants_top mutants_top_negative prove_bist_enable prove_bist_enable_negative \
-    prove_equiv_negative flat_timing figures equivalence_bank
+    prove_equiv_negative flat_timing figures equivalence_bank equivalence_top equivalence_top_negative
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -104,3 +104,11 @@ hme_release_6/hme_bank,59f8b65 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0
 hme_release_6/hme_top,59f8b65 (fresh clone),hme_top,signoff,0.0085,0,0.0106,,0,54444,,"SIGNOFF PASS 29 passed in 7,224 s incl. mutants (28/30, 19/20; survivors 18, 24, 105), drc, levels and goals; timing audit 33.3 min (func) and 31.1 min (shift) with patience 4; figures equal to hme_release_5; make handoff (190 read-back checks, clean manifest), activity and reports in the same clone"
 ci-trial-f6d42d9,f6d42d9 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME: 28 of 28 steps passed in 26.4 min, with bench seeds, the survivor proofs and the release stop on a full disk"
 ci-trial-0270133,0270133 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME after the equivalence scripts and the mutant check's sub-make calls were folded into one each: 28 of 28 steps passed in 27.7 min"
+core_reset_cases_1,6fd3756 (RTL fbb5654; old RTL 0e9c5e4),hme_top,bench,,,,,,,,"five exact core-reset cases: the three of stream continued, frame change and end of stream fail on the RTL of 0e9c5e4 and pass on fbb5654; twelve bundles of one CU and a disable behind the unknown front pass; core_reset at seed 1 12,209 cycles with 39 resets"
+top_route_8a,a514fc8 (RTL fbb5654),hme_top,eco,,,,,1,,,"stopped in 5_3_eco: one M4 short left by the incremental route, extraction refused the layout (RCX-0577)"
+top_route_8b,22e9ff0,hme_top,final,-0.0049,-0.0049,0.0111,,0,,,"ECO marker routed again in one round; setup -4.9 ps at SS from result_ready[3] to slice 3 entry 0 gate enable"
+top_route_8c,22e9ff0 + working tree (move margin 0 ps),hme_top,final,0.0013,0,0.0111,,0,,,"one gate moved beside its port end; worst setup +1.3 ps at SS"
+top_route_8,b846629,hme_top,final,0.0016,0,0.0111,,0,93347,14640.5,"three gates moved beside port ends (margin 5 ps); 17.3% SLVT, 82.7% utilization; flat-top 16 of 16 (setup +4.2 ps SS, hold +7.8 ps FF)"
+bank-power-window,d058eeb (bank layout unchanged since release 1.0),hme_bank,signoff,,,,,,,,"--only power,ir over the virus's steady section (353.787 to 641.529 ns): 63.59 mW; drop 0.42% VDD and 0.46% VSS against 0.6%"
+top-power-window,d058eeb + bank at 63.59 mW (layout top_route_8),hme_top,signoff,,,,,,,,"--only power,ir over the steady section: 646.67 mW (cells 137.95 mW); drop 2.13% VDD and 1.98% VSS against 1.8%: FAIL, listed in signoff/pending"
+mutants-top-8,c09256d (build of top_route_8),hme_top,own,,,,,,,,"own mutant check on the mended sequencer: 14 of 19 killed, 2 proved equivalent, 3 survived (hash_skid_full, seq_barrier_results, seq_front_priority); the same with the bench of 0e9c5e4"

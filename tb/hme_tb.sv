@@ -3156,6 +3156,96 @@ module hme_tb;
     wait_drained(2000, "disable, traffic after the enable");
   endtask
 
+  // CU 2 ends a frame with eight probes queued on one bank, its block right
+  // behind them and CU 3's start bundle behind that. The clear must wait for
+  // the last of those probes, which must all find CU 1's blocks.
+  task automatic barrier_after_queued_probes();
+    bundle_item_t item;
+    logic [31:0]  hash [8];
+    int           tag;
+    int           vx;
+    int           vy;
+    logic [511:0] data;
+    restart_stream("queued probes, restart");
+    play_first_cu("queued probes, CU 0");
+
+    // Eight blocks of CU 1 in eight buckets of bank 4
+    set_geometry(1, 16, 16, 4, 2);
+    for (int i = 0; i < 8; i++) begin
+      hash[i] = {8'd0, 14'(14'h0300 + i), 7'(11 + 13 * i), 3'd4};
+      push_recon_block(1, 16 + i % 4, 16 + i / 4, block_with_hash(random_block(), hash[i]), hash[i],
+                       i == 7, i == 0);
+    end
+    wait_drained(500, "queued probes, blocks of CU 1");
+    wait_cycles(2 * DISPATCH_MARGIN);
+
+    // Bundle, block and the next frame's start bundle back to back
+    set_geometry(2, 400, 400, 1, 1);
+    item        = new_bundle(2);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    for (int lane = 0; lane < 8; lane++)
+      set_lane_at(item, lane, hash[lane], 400, 400);
+    tag = int'(item.tag);
+    push_bundle(item);
+    data = random_block();
+    push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
+    begin_frame(0, 64);
+    set_geometry(3, 0, 64, 1, 1);
+    push_empty_start(3);
+    data = random_block();
+    push_recon_block(3, 0, 64, data, crc32c_block(data), 1'b1, 1'b1);
+    wait_drained(1000, "queued probes, frame change");
+
+    for (int lane = 0; lane < 8; lane++) begin
+      vx = 16 + lane % 4 - 400;
+      vy = 16 + lane / 4 - 400;
+      expect_lane(tag, lane, single_candidate(vx, vy, abs_int(vx) + abs_int(vy)),
+                  $sformatf("queued probes, lane %0d ahead of the frame clear", lane));
+    end
+  endtask
+
+  // CU 1's two blocks are held over a core reset, and CU 2's start bundle
+  // then clears against the unknown front. The old blocks and CU 2's eight
+  // follow one a cycle from the given delay after that bundle was taken, so
+  // that at some delay the clear stops a block in the input register while
+  // the next one is taken. Every block of CU 2 must then be found.
+  task automatic reset_clear_meets_blocks(input int delay);
+    string where;
+    int    bundles;
+    int    waited;
+    where = $sformatf("clear meets blocks, delay %0d", delay);
+    restart_stream({where, ", restart"});
+    play_first_cu({where, ", CU 0"});
+    set_geometry(1, 30, 30, 2, 1);
+    void'(push_corner_probe(1, 0, test_random()));
+    wait_drained(500, {where, ", bundle of CU 1"});
+    reset_point();
+    pulse_core_reset(RESET_MIN);
+
+    begin_frame(0, 32);
+    set_geometry(2, 20, 20, 4, 2);
+    bundles = bundles_taken;
+    push_empty_start(2);
+    wait_core_running();
+    waited = 0;
+    while (bundles_taken == bundles && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (bundles_taken == bundles) begin
+      fail($sformatf("%s: the start bundle of CU 2 was not taken", where));
+      return;
+    end
+
+    wait_cycles(delay);
+    push_recon_cu(1, 0);
+    push_recon_cu(2, 0);
+    wait_drained(1000, {where, ", blocks"});
+    set_geometry(3, 400, 400, 1, 1);
+    probe_blocks(2, 3, {where, ", blocks of CU 2"});
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -3257,6 +3347,12 @@ module hme_tb;
     clear_stuck("twelve bundles after a core reset");
     reset_disable_held_bundle();
     clear_stuck("the disable with a bundle held after a core reset");
+    barrier_after_queued_probes();
+    clear_stuck("the frame clear behind queued probes");
+    for (int delay = 0; delay <= 8; delay++) begin
+      reset_clear_meets_blocks(delay);
+      clear_stuck($sformatf("the clear that meets blocks at delay %0d", delay));
+    end
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

@@ -174,10 +174,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-01, DR-13
      - 7,068 cycles with the first part
    * - ``core_reset``
-     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block, eight resets between a CU's bundle and its late blocks with the stream continued or a new frame, and five cases with exact results: a CU's block held over a reset while the next CU's second bundle waits for it (stream continued) or must not match it (new frame), a start block whose start bundle came before the reset at the end of a stream, twelve bundles of one CU after a reset ahead of its blocks, and a disable with a bundle held behind the unknown front
-     - No deadlock, the exact candidates of the five cases (the held block found at (-370,-370) with cost 740, no candidate across the frame change, both blocks of the ended stream inserted, every result of the twelve bundles, ``idle`` after the disable), an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
+     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block, eight resets between a CU's bundle and its late blocks with the stream continued or a new frame, and five cases with exact results: a CU's block held over a reset while the next CU's second bundle waits for it (stream continued) or must not match it (new frame), a start block whose start bundle came before the reset at the end of a stream, twelve bundles of one CU after a reset ahead of its blocks, and a disable with a bundle held behind the unknown front. Two more exact cases follow: a frame ends with eight probes queued on one bank, directly followed by the CU's last block and the next start bundle, and after a reset a start bundle clears against the unknown front while the old CU's two blocks and the new CU's eight arrive one a cycle, starting 0 to 8 cycles after that bundle was taken
+     - No deadlock, the exact candidates of the seven cases (the held block found at (-370,-370) with cost 740, no candidate across the frame change, both blocks of the ended stream inserted, every result of the twelve bundles, ``idle`` after the disable, the eight candidates of the queued probes, and every block of the new CU found by a later probe at each delay), an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
      - DR-02, DR-15, model findings
-     - 12,209 cycles, 39 resets
+     - 16,467 cycles, 58 resets
    * - ``ring_reset``
      - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer, with tiles narrower than the reset value and a frame of four superblocks after each ring reset
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset

@@ -599,7 +599,7 @@ check. The result is listed in the following table.
 =========== ========= ========== ==============================================
 Draw        Killed    Equivalent Survivors
 =========== ========= ========== ==============================================
-Top modules 17 of 19  2          None
+Top modules 16 of 19  2          ``seq_front_priority``
 =========== ========= ========== ==============================================
 
 A map that names the reference stages' proof for ``seq_probe_bist`` was
@@ -608,14 +608,22 @@ stage in that mutant and failed, so the check ended with ``MUTANTS FAIL 0
 of 2 killed, 1 proved equivalent, 1 survived, 0 could not run``.
 
 The mutant ``seq_front_priority`` (the last block's dispatch loses to a
-bundle's front load in the same cycle) survived until the late-bundle sweep
-of ``core_reset`` was added. At a delay of 0 cycles the front stays at the
-earlier CU and the bundles of the next CU wait for a block that never comes::
+bundle's front load in the same cycle) survives. Only a start bundle
+released against a known front loads the front, and the barrier releases it
+only after the front has reached its CU less one, while that CU's start
+block waits for the release. No last block can then be dispatched at the
+edge of the load under the interface's order, which was reasoned from the
+sequencer and not proved, so ``signoff/pending`` lists the mutant.
 
-   ERROR 3191.580 ns core cycle 4470: bundles up to CU 447 not answered 55
-   cycles after they were offered (24 probes outstanding, 0 bundles not
-   accepted), with a delay of 0 cycles from the last block of CU 446 to the
-   late bundle after the core reset
+``hash_skid_full`` (the recon input stays ready with its skid full) is
+killed only by the case of ``core_reset`` whose blocks start in the cycle
+after the start bundle's clear against an unknown front (delay 0). The
+block taken after the clear is then the start block of the new frame, and
+it is lost::
+
+   ERROR ... core cycle 12599: clear meets blocks, delay 0, blocks of CU 2,
+   block (20,20): bundle tag 24 lane 0 returned valid=0000, valid=0001
+   (-380,-380 c760) expected
 
 5.1 Equivalent mutants
 ----------------------

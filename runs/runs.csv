@@ -112,3 +112,6 @@ top_route_8,b846629,hme_top,final,0.0016,0,0.0111,,0,93347,14640.5,"three gates 
 bank-power-window,d058eeb (bank layout unchanged since release 1.0),hme_bank,signoff,,,,,,,,"--only power,ir over the virus's steady section (353.787 to 641.529 ns): 63.59 mW; drop 0.42% VDD and 0.46% VSS against 0.6%"
 top-power-window,d058eeb + bank at 63.59 mW (layout top_route_8),hme_top,signoff,,,,,,,,"--only power,ir over the steady section: 646.67 mW (cells 137.95 mW); drop 2.13% VDD and 1.98% VSS against 1.8%: FAIL, listed in signoff/pending"
 mutants-top-8,c09256d (build of top_route_8),hme_top,own,,,,,,,,"own mutant check on the mended sequencer: 14 of 19 killed, 2 proved equivalent, 3 survived (hash_skid_full, seq_barrier_results, seq_front_priority); the same with the bench of 0e9c5e4"
+mutants-top-9,85f6871 (bench worktree at the same content),hme_top,own,,,,,,,,"own mutant check with the queued-probes and clear-meets-blocks cases: 16 of 19 killed, 2 proved equivalent, seq_front_priority survives (listed)"
+ci-trial-85f6871,85f6871 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME beside the release run hme_release_7: 34 of 34 steps passed in 2,126 s, with the routing checks, the early sign-off on the stitched DEF and the top's equivalence and their negative runs"
+top_route_9a,85f6871 + port balance walking back one more single-load gate (not kept),hme_top,final,0.0041,0,0.0111,,0,,,"trial: entry 0 gate end +5.7 ps in the flow; fix-slack: command's setup at SS -0.46 ps on slice 3's output gate enable, so the change was not kept"

@@ -96,7 +96,7 @@ failing on an abstract with one pin moved to another edge and on one with
 a pin moved to another layer.
 
 The read-back of the views written from the routed databases of run
-``hme_release_6`` (``make handoff`` in its clone) gave the results in the
+``hme_release_7`` (``make handoff`` in its clone) gave the results in the
 following table. The negative run was made on the views of run
 ``hme_release_2``.
 
@@ -107,7 +107,7 @@ Signal pins, edge, layer, span  3,309 pins, 6 table rows  every pin as in the ta
 Outline and obstructions        M1 to M7                  520.56 x 260.28 um, closed
 Supply pins under the bumps     28 VDD, 27 VSS bumps      60 and 67 pieces on M9
 Port names                      LEF, netlist, SS and FF   3,309 ports in each
-Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 3.3 ps
+Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 2.5 ps
 Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 2.7 ps
 Negative run                    pin moved to the south    fails, as it must
                                 edge, pin moved to M6
@@ -155,24 +155,24 @@ cannot change them, and the sign-off configuration declares these arcs as
 a crossing with that reason.
 
 The clock arrivals at the engine's registers, measured in run
-hme_release_6 with the extracted wires, are listed in the following table
+hme_release_7 with the extracted wires, are listed in the following table
 in ns. They are the top's own registers, and the banks' clock pins are
 not counted.
 
 ======= ============ ====== ======= ======= ======= =======
 Corner  Clock        Sinks  Minimum Mean    Maximum Skew
 ======= ============ ====== ======= ======= ======= =======
-SS      ``core_clk`` 18,631 0.4902  0.5093  0.5236  0.0334
-SS      ``ring_clk`` 264    0.2333  0.2377  0.2512  0.0180
-TT      ``core_clk`` 18,631 0.3678  0.3843  0.3962  0.0284
-TT      ``ring_clk`` 264    0.1706  0.1743  0.1867  0.0161
-FF      ``core_clk`` 18,631 0.2988  0.3142  0.3245  0.0257
-FF      ``ring_clk`` 264    0.1359  0.1393  0.1506  0.0147
+SS      ``core_clk`` 18,661 0.4698  0.4964  0.5216  0.0518
+SS      ``ring_clk`` 264    0.2219  0.2236  0.2284  0.0065
+TT      ``core_clk`` 18,661 0.3525  0.3741  0.3951  0.0426
+TT      ``ring_clk`` 264    0.1594  0.1615  0.1687  0.0093
+FF      ``core_clk`` 18,661 0.2869  0.3062  0.3265  0.0396
+FF      ``ring_clk`` 264    0.1249  0.1273  0.1355  0.0106
 ======= ============ ====== ======= ======= ======= =======
 
 Across the hierarchy, flat timing of both netlists with every bank on its
-own parasitics read a skew of 59.2 ps at SS over 78,615 ``core_clk``
-flip-flops, and 38.0 ps inside a bank (run hme_release_6).
+own parasitics read a skew of 56.4 ps at SS over 78,645 ``core_clk``
+flip-flops, and 38.0 ps inside a bank (run hme_release_7).
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
@@ -215,8 +215,8 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the release layout (run hme_release_6, whose top layout
-gives the figures of top_route_7) are listed in the following table, from its chain
+The chains of the release layout (run hme_release_7, whose top layout
+is that of run top_route_8) are listed in the following table, from its chain
 report and that of the bank. The span is that of the top's share without
 its last flip-flop. The north half lies at y 126 to 159 um and the south
 half at y 101 to 131 um.
@@ -224,33 +224,33 @@ half at y 101 to 131 um.
 ====== ============ ============== ====== ====== ====== ======= =================
 Chain  Clock        Bank, chain    Bank   Top    Total  Inverts Span, x (um)
 ====== ============ ============== ====== ====== ====== ======= =================
-0      ``core_clk`` ``u_bank0``, 0 3,749  1,163  4,912  no      North, 16 to 81
-1      ``core_clk`` ``u_bank0``, 1 3,749  1,164  4,913  yes     North, 81 to 154
-2      ``core_clk`` ``u_bank1``, 0 3,749  1,164  4,913  yes     North, 154 to 203
-3      ``core_clk`` ``u_bank1``, 1 3,749  1,163  4,912  no      North, 203 to 257
-4      ``core_clk`` ``u_bank2``, 0 3,749  1,164  4,913  yes     North, 258 to 320
-5      ``core_clk`` ``u_bank2``, 1 3,749  1,164  4,913  yes     North, 320 to 367
-6      ``core_clk`` ``u_bank3``, 0 3,749  1,164  4,913  yes     North, 367 to 402
-7      ``core_clk`` ``u_bank3``, 1 3,749  1,164  4,913  yes     North, 402 to 477
-8      ``core_clk`` ``u_bank4``, 0 3,749  1,164  4,913  yes     South, 15 to 80
-9      ``core_clk`` ``u_bank4``, 1 3,749  1,164  4,913  yes     South, 80 to 154
-10     ``core_clk`` ``u_bank5``, 0 3,749  1,164  4,913  yes     South, 154 to 215
-11     ``core_clk`` ``u_bank5``, 1 3,749  1,164  4,913  yes     South, 215 to 257
-12     ``core_clk`` ``u_bank6``, 0 3,749  1,163  4,912  no      South, 258 to 307
-13     ``core_clk`` ``u_bank6``, 1 3,749  1,164  4,913  yes     South, 307 to 367
-14     ``core_clk`` ``u_bank7``, 0 3,749  1,164  4,913  yes     South, 367 to 444
-15     ``core_clk`` ``u_bank7``, 1 3,749  1,164  4,913  yes     South, 444 to 497
-16     ``ring_clk`` \-             0      244    244    no      Ring node, 11 to 35
+0      ``core_clk`` ``u_bank0``, 0 3,749  1,165  4,914  no      North, 14 to 83
+1      ``core_clk`` ``u_bank0``, 1 3,749  1,166  4,915  yes     North, 83 to 161
+2      ``core_clk`` ``u_bank1``, 0 3,749  1,166  4,915  yes     North, 161 to 202
+3      ``core_clk`` ``u_bank1``, 1 3,749  1,166  4,915  yes     North, 202 to 260
+4      ``core_clk`` ``u_bank2``, 0 3,749  1,166  4,915  yes     North, 260 to 310
+5      ``core_clk`` ``u_bank2``, 1 3,749  1,165  4,914  no      North, 310 to 361
+6      ``core_clk`` ``u_bank3``, 0 3,749  1,165  4,914  no      North, 361 to 400
+7      ``core_clk`` ``u_bank3``, 1 3,749  1,166  4,915  yes     North, 400 to 477
+8      ``core_clk`` ``u_bank4``, 0 3,749  1,166  4,915  yes     South, 12 to 80
+9      ``core_clk`` ``u_bank4``, 1 3,749  1,165  4,914  no      South, 80 to 161
+10     ``core_clk`` ``u_bank5``, 0 3,749  1,165  4,914  no      South, 161 to 220
+11     ``core_clk`` ``u_bank5``, 1 3,749  1,166  4,915  yes     South, 220 to 260
+12     ``core_clk`` ``u_bank6``, 0 3,749  1,166  4,915  yes     South, 260 to 302
+13     ``core_clk`` ``u_bank6``, 1 3,749  1,166  4,915  yes     South, 302 to 360
+14     ``core_clk`` ``u_bank7``, 0 3,749  1,166  4,915  yes     South, 361 to 442
+15     ``core_clk`` ``u_bank7``, 1 3,749  1,166  4,915  yes     South, 442 to 499
+16     ``ring_clk`` \-             0      244    244    no      Ring node, 9 to 35
 ====== ============ ============== ====== ====== ====== ======= =================
 
 Each bank's 7,498 flip-flops form its two chains, and the bank has no
-synchronizer. The top's 18,865 scan flip-flops are 18,621 on ``core_clk``
+synchronizer. The top's 18,895 scan flip-flops are 18,651 on ``core_clk``
 and 244 on ``ring_clk``, the core reset's twelve copies (Hash Match Engine:
 Specification, section 7) included. The kit's scan flip-flop has only an
 inverted output, and each stage takes the QN of the one before, so a chain
 of odd length returns the complement of the data shifted in.
 
-A full load or unload of the longest chain takes 4,913 shift cycles
+A full load or unload of the longest chain takes 4,915 shift cycles
 (24.6 us). The release run's shift simulation of the routed netlists ran
 10,000 cycles at 5.0 ns with ``scan_en`` and ``test_mode`` at 1 and found
 every chain whole.
@@ -395,31 +395,35 @@ in section 5.
 
 Power is computed at the typical corner (TT, 0.70 V) from the gate-level
 activity of the testbench's ``virus`` run on the final netlists, with every
-bank's own netlist in place. The sign-off command averages the activity over
-the whole run of 866.99 ns and finds every pin annotated. The virus reads in every bank on every cycle with an insert
-every cycle, hits the tag in all ways and toggles the reference bus every
-cycle.
+bank's own netlist in place. The virus reads in every bank on every cycle
+with an insert every cycle, hits the tag in all ways and toggles the
+reference bus every cycle. The run prints the bounds of its steady section,
+from the first edge at which the table is full and every bank reads and
+takes an insert to the last (353.787 to 641.529 ns, 403 core cycles of a
+run of 876.99 ns). The sign-off command averages the activity over that
+section only, so reset, start-up, fill and drain do not lower the figure,
+and finds every pin annotated.
 
 The macro has no power model. Its Liberty view is used without the
 placeholder energy tables, and each macro counts 3 mW with both ports busy,
 which is an estimate. Every power and drop figure below rests on it. The top
-counts each bank as a macro of 44.90 mW, the bank's own sign-off figure at
-the virus (run bank-ir3, and 44.905 mW again in run hme_release_6), so that
+counts each bank as a macro of 63.59 mW, the bank's own sign-off figure at
+the virus (run bank-power-window, and again in run hme_release_7), so that
 the top's drop analysis draws the banks' current at their landing points.
 The power of each level at the virus is listed in the following table (run
-hme_release_6).
+hme_release_7).
 
 ========== ========== ============= ======= ======= =======
 Level      Sequential Combinational Clock   Macros  Total
            (mW)       (mW)          (mW)    (mW)    (mW)
 ========== ========== ============= ======= ======= =======
-hme_bank   10.59      6.72          3.34    24.27   44.90
-hme_top    19.25      62.19         7.14    359.20  447.77
+hme_bank   20.31      13.86         4.79    24.63   63.59
+hme_top    30.48      97.69         9.78    508.72  646.67
 ========== ========== ============= ======= ======= =======
 
-The bank's macro group reads 24.27 mW, which is 0.27 mW above eight times
+The bank's macro group reads 24.63 mW, which is 0.63 mW above eight times
 3 mW. The report does not break that difference down. The top's macro
-group is eight times 44.90 mW.
+group is eight times 63.59 mW.
 
 The limit of 3% per rail holds at 1.25 times the virus power. The drop is
 computed at the virus power itself, and static drop is linear in current,
@@ -427,22 +431,29 @@ so the limit there is 3% / 1.25 = 2.4% of 0.70 V. The top's analysis feeds
 each bank at the same landing points that are the sources of the bank's own
 analysis, so the two drops add. The 2.4% is shared as 0.6% in a bank and
 1.8% at the top. The drops are listed in the following table (run
-hme_release_6).
+hme_release_7).
 
 ========== ====== ======= ======= ======== ======================================
 Level      Rail   Limit   Drop    Drop     Worst instance
                   (%)     (%)     (mV)
 ========== ====== ======= ======= ======== ======================================
-hme_bank   VDD    0.6     0.35    2.43     ``macro_clock_buffer_3``
-hme_bank   VSS    0.6     0.32    2.27     ``macro_clock_buffer_3``
-hme_top    VDD    1.8     1.39    9.76     ``_059158_``
-hme_top    VSS    1.8     1.19    8.34     ``rebuffer36784``
+hme_bank   VDD    0.6     0.42    2.97     ``clkbuf_leaf_4__08032_``
+hme_bank   VSS    0.6     0.46    3.21     ``rebuffer1737``
+hme_top    VDD    1.8     2.13    14.9     ``output24343``
+hme_top    VSS    1.8     1.98    13.9     ``rebuffer31619``
 ========== ====== ======= ======= ======== ======================================
 
-The worst drops of the two levels add to 1.74% on VDD and 1.51% on VSS at
-the virus power, or 2.17% and 1.89% at 1.25 times it, against 3%. The
-percentages are of the typical supply of 0.70 V. No drop was computed at
-the slow corner's 0.63 V.
+The top misses its share on both rails. Its worst cells are the output
+buffers of the result ports in the spine's southern rows, below the
+spine's first M6 strap, and the spine's middle rows reach 13 mV. The worst
+drops of the two levels add to 2.55% on VDD and 2.44% on VSS at the virus
+power, or 3.19% and 3.05% at 1.25 times it, against 3%. A spine cell's
+supply does not pass through a bank's grid, so the worst drop that one
+cell sees is the top's figure, 2.66% at 1.25 times the virus power, but
+the shares add by the specification's rule, and the limit is therefore
+not met. ``signoff/pending`` lists the top's drop. The percentages are of
+the typical supply of 0.70 V. No drop was computed at the slow corner's
+0.63 V.
 
 5.1 Activity files
 ------------------
@@ -459,17 +470,17 @@ every pin is annotated. The results are listed in the following table.
 ========================= ======== ========== ================
 File                      Size     Pins       Cell power (mW)
 ========================= ======== ========== ================
-``hme_top_virus.vcd``     1,735 MB 1,304,010  347.65
-``hme_top_workload.vcd``  736 MB   1,304,010  170.98
+``hme_top_virus.vcd``     1,732 MB 1,306,611  346.02
+``hme_top_workload.vcd``  734 MB   1,306,611  170.38
 ``hme_bank_virus.vcd``    147 MB   119,217    33.21
-``hme_bank_workload.vcd`` 57 MB    119,217    15.32
+``hme_bank_workload.vcd`` 57 MB    119,217    15.30
 ========================= ======== ========== ================
 
 The virus draws 2.03 times the cell power of the workload at the top and
-2.17 times in the bank, against at least 1.4. The bank's cell power in the
-window is higher than the sign-off's average over the whole run (20.64 mW,
-the total less the macro group), because the window holds steady traffic
-only. The cell power leaves out the 3 mW macro estimate. No SAIF file is
+2.17 times in the bank, against at least 1.4. The window of these files
+lies inside the virus's steady section, over which the sign-off averages
+the bank's cells at 38.96 mW (the total less the macro group). The two
+figures come from different tools and windows and are not compared. The cell power leaves out the 3 mW macro estimate. No SAIF file is
 delivered, since the timer cannot write one and the simulator's activity
 count did not finish on one bank over the window in more than 30 minutes.
 

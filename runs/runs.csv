@@ -115,3 +115,5 @@ mutants-top-8,c09256d (build of top_route_8),hme_top,own,,,,,,,,"own mutant chec
 mutants-top-9,85f6871 (bench worktree at the same content),hme_top,own,,,,,,,,"own mutant check with the queued-probes and clear-meets-blocks cases: 16 of 19 killed, 2 proved equivalent, seq_front_priority survives (listed)"
 ci-trial-85f6871,85f6871 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME beside the release run hme_release_7: 34 of 34 steps passed in 2,126 s, with the routing checks, the early sign-off on the stitched DEF and the top's equivalence and their negative runs"
 top_route_9a,85f6871 + port balance walking back one more single-load gate (not kept),hme_top,final,0.0041,0,0.0111,,0,,,"trial: entry 0 gate end +5.7 ps in the flow; fix-slack: command's setup at SS -0.46 ps on slice 3's output gate enable, so the change was not kept"
+hme_release_7/hme_bank,85f6871 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed; power over the virus's steady section 63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20"
+hme_release_7/hme_top,85f6871 (fresh clone),hme_top,signoff,-0.0036,-0.0036,0.0103,,0,54551,,"SIGNOFF FAIL 27 passed, slack failed (setup -3.6 ps at SS, one end), ir open (2.13% and 1.98% against 1.8%) in 7,413 s; mutants 28/30 and 19/20; RELEASE FAIL: 1 failed, 1 open of 10 steps after 10,187 s; handoff, activity (ratio 2.03 top, 2.17 bank) and reports in the same clone"

@@ -2880,14 +2880,19 @@ module hme_tb;
     wait_status(ST_ENABLED, 1'b1, 40, where);
   endtask
 
-  // CU 0: a start bundle without lanes and one block
-  task automatic play_first_cu(input string where);
+  // A frame's first CU at its origin: a start bundle without lanes and one
+  // block
+  task automatic play_start_cu(input int cu, input int x, input int y);
     logic [511:0] data;
-    begin_frame(0, 0);
-    set_geometry(0, 0, 0, 1, 1);
-    push_empty_start(0);
+    begin_frame(x, y);
+    set_geometry(cu, x, y, 1, 1);
+    push_empty_start(cu);
     data = random_block();
-    push_recon_block(0, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
+    push_recon_block(cu, x, y, data, crc32c_block(data), 1'b1, 1'b1);
+  endtask
+
+  task automatic play_first_cu(input string where);
+    play_start_cu(0, 0, 0);
     wait_drained(500, where);
   endtask
 
@@ -3190,11 +3195,7 @@ module hme_tb;
     push_bundle(item);
     data = random_block();
     push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
-    begin_frame(0, 64);
-    set_geometry(3, 0, 64, 1, 1);
-    push_empty_start(3);
-    data = random_block();
-    push_recon_block(3, 0, 64, data, crc32c_block(data), 1'b1, 1'b1);
+    play_start_cu(3, 0, 64);
     wait_drained(1000, "queued probes, frame change");
 
     for (int lane = 0; lane < 8; lane++) begin
@@ -3942,12 +3943,7 @@ module hme_tb;
     logic [31:0]  hash;
     start_up();
     set_enable(1'b1);
-    begin_frame(0, 0);
-    set_geometry(0, 0, 0, 1, 1);
-    push_empty_start(0);
-    data = random_block();
-    push_recon_block(0, 0, 0, data, crc32c_block(data), 1'b1, 1'b1);
-    wait_drained(500, "forward start");
+    play_first_cu("forward start");
     cu = 1;
     for (int round = 0; round < 8; round++) begin
       bank    = round;

@@ -70,5 +70,11 @@ flat-top``) passed all 16 checks: setup at SS +4.2 ps and hold at FF
 =============
 
 The flow's figures are not sign-off figures. The sign-off of this layout
-is the release run's. The setup aim of +10 ps at the port gates is missed,
+is the release run's, which timed the entry 0 gate's end at -3.6 ps, 5.2 ps
+below the flow. A trial on this layout (top_route_9a) also moved the
+inverter that alone drives the moved OAI21. The flow then read +5.7 ps on
+that end and +4.1 ps as the worst, but the command's slack check (run
+fix-slack) failed slice 3's output gate by 0.46 ps, since the shared
+inverter ahead of both now drove a longer wire, so the change was not
+kept. The setup aim of +10 ps at the port gates is missed,
 as in release 1.0, on the ``result_ready`` ends whose wires cross a bank.

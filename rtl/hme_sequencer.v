@@ -492,9 +492,9 @@ module hme_sequencer #(
     reg         barrier_go;
     reg  [63:0] free_at_least;
 
-    // Only a start bundle reloads a known front. The first bundle released
-    // with the front unknown leaves it unknown, because the blocks of the CU
-    // before it can still arrive after a core reset.
+    // Only a start bundle reloads a known front. A bundle released with the
+    // front unknown leaves it unknown, because the blocks of the CU before it
+    // can still arrive after a core reset.
     wire new_front  = stage_start & front_known;
     wire front_open = ~front_known & ~unknown_released;
 
@@ -524,30 +524,30 @@ module hme_sequencer #(
     // ========================================================================
 
     reg        bundle_seen;
-    reg        only_first_cu;
     reg  [7:0] first_cu;
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            bundle_seen   <= 1'b0;
-            only_first_cu <= 1'b0;
-            first_cu      <= 8'd0;
+            bundle_seen <= 1'b0;
+            first_cu    <= 8'd0;
         end else if (accept) begin
-            bundle_seen   <= 1'b1;
-            only_first_cu <= ~bundle_seen | (only_first_cu & (probe_cu == first_cu));
+            bundle_seen <= 1'b1;
             if (!bundle_seen)
                 first_cu <= probe_cu;
         end
     end
 
-    // While the front stays unknown behind the first release, a held bundle
-    // waits for the first last block. When every bundle since the reset
-    // belongs to one CU and the probe input can take no more, that CU's
-    // blocks cannot be offered, so the oldest bundle is released to avoid a
-    // deadlock.
-    wire unknown_escape = only_first_cu & (hold_valid[HOLD_DEPTH-1] | ~enable_applied);
-
     assign start_unlimited = ~bundle_seen;
+
+    // The bundles of the first CU after a core reset wait for no block while
+    // the front is unknown, and after a clear sent against the unknown front
+    // until that CU's own last block. Mode decision offers a CU's blocks only
+    // after its results, and the CU before may have ended ahead of the reset.
+    reg  first_cu_cleared;
+    wire first_cu_free = first_cu_cleared | ~front_known_next;
+
+    (* keep *) wire input_free = first_cu_free & (input_cu == first_cu);
+    (* keep *) wire stage_free = first_cu_free & (stage_cu == first_cu);
 
     // The distances are kept nets formed from flops, so that synthesis
     // shares none of them under a late select. The front test is formed for
@@ -563,10 +563,10 @@ module hme_sequencer #(
     wire input_ahead_held     = dispatch_last ? dispatch_to_input : front_to_input;
     wire stage_ahead_held     = dispatch_last ? dispatch_to_stage : front_to_stage;
 
-    (* keep *) wire reached_released = front_known_next ? ~(input_valid ? input_ahead_released : stage_ahead_released)
-                                                      : unknown_escape;
-    (* keep *) wire reached_held     = front_known_next ? ~((input_valid & ~stage_valid) ? input_ahead_held : stage_ahead_held)
-                                                      : front_open | unknown_escape;
+    (* keep *) wire reached_released = input_valid ? input_free | (front_known_next & ~input_ahead_released)
+                                                   : stage_free | (front_known_next & ~stage_ahead_released);
+    (* keep *) wire reached_held     = (input_valid & ~stage_valid) ? input_free | (front_known_next & ~input_ahead_held)
+                                                                    : stage_free | (front_known_next & ~stage_ahead_held);
 
     // Free entries and lane counts are thermometers (bit k set for at least
     // k), so compares and updates carry no chain. The room is the free
@@ -698,6 +698,16 @@ module hme_sequencer #(
             clear_front_unknown <= ~front_known;
             clear_cu            <= stage_cu;
         end
+    end
+
+    // Only the first CU's start bundle can clear against an unknown front
+    always @(posedge clk) begin
+        if (!reset_n)
+            first_cu_cleared <= 1'b0;
+        else if (barrier_begin & ~front_known)
+            first_cu_cleared <= 1'b1;
+        else if (dispatch_last & (dispatch_cu_plus_one == first_cu + 8'd1))
+            first_cu_cleared <= 1'b0;
     end
 
     // ========================================================================

@@ -391,7 +391,7 @@ module sequencer_equiv (
             assert (`SAME(u_sequencer.front_known));
             assert (`SAME(u_sequencer.unknown_released));
             assert (`SAME(u_sequencer.bundle_seen));
-            assert (`SAME(u_sequencer.only_first_cu));
+            assert (`SAME(u_sequencer.first_cu_cleared));
             assert (`SAME(u_sequencer.first_cu));
             assert (`SAME(u_sequencer.clear_front_unknown));
             assert (`SAME(u_sequencer.clear_cu));

@@ -47,6 +47,24 @@ proc open_single_corner_stage {previous corner} {
   bound_scan_outputs
 }
 
+# The routed stages take their parasitics from the open extractor that
+# sign-off runs, on the stage's DEF. The router's own extraction read the
+# long port wires and the clock's port net a few percent lighter on the
+# same layout, and hid a 5 ps setup miss at a port. This replaces the
+# common procedure for the top's stages.
+proc read_extracted_parasitics {} {
+  set def  $::results_dir/$::stage.extract.def
+  set spef $::results_dir/$::stage.spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/top/extract.tcl \
+    >& $::results_dir/logs/$::stage.extract.log
+  file delete $def
+  read_spef $spef
+}
+
 # Extraction of the routed wires, with the constraints read again on them so
 # that the port budgets count from the routed tree's mean clock arrival
 proc read_extracted_timing {} {

@@ -113,7 +113,7 @@ $(TOP)/bank_routed.stamp: FORCE
 	@sha256sum $(ROUTED_BANK) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ROUTE_COMMON   = $(TOP)/bank_routed.stamp flow/top/corners.tcl
+ROUTE_COMMON   = $(TOP)/bank_routed.stamp flow/top/corners.tcl flow/top/extract.tcl
 
 $(eval $(call top_stage,3_4_chains,scan_chains,$(TOP)/3_3_dplace.odb flow/common/scan.tcl $(TOP)/bank_routed.stamp))
 $(eval $(call top_stage,4_1_cts,clock_tree,$(TOP)/3_4_chains.odb $(ROUTE_COMMON) \

@@ -3247,6 +3247,117 @@ module hme_tb;
     probe_blocks(2, 3, {where, ", blocks of CU 2"});
   endtask
 
+  // Two bundles of one CU with lanes 0 and 5 from (200,200), in banks 3 and 2
+  localparam logic [31:0] FIRST_CU_HASH_0 = 32'h0048_D26B;
+  localparam logic [31:0] FIRST_CU_HASH_5 = 32'h0011_590A;
+  localparam int          ANSWER_LIMIT    = 5000;
+
+  function int push_first_cu_bundle(input int cu);
+    bundle_item_t item;
+    item        = new_bundle(cu);
+    item.pred_x = '0;
+    item.pred_y = '0;
+    set_lane_at(item, 0, FIRST_CU_HASH_0, 200, 200);
+    set_lane_at(item, 5, FIRST_CU_HASH_5, 200, 200);
+    push_bundle(item);
+    return int'(item.tag);
+  endfunction
+
+  function bit bundle_answered(input int tag);
+    return tag_lane_cycle[tag % 256][0] >= 0 && tag_lane_cycle[tag % 256][5] >= 0;
+  endfunction
+
+  // CU 0 and CU 1 end, then a core reset. The first CU after it sends two
+  // bundles at consecutive edges, behind a start bundle when the stream
+  // starts again at CU 100, and as CU 2 when the stream goes on. Mode
+  // decision offers that CU's two blocks only once all four results came,
+  // so nothing after the reset can move the front before they are answered.
+  task automatic reset_first_cu_answered(input bit new_frame);
+    string        where;
+    logic [511:0] data;
+    int           cu;
+    int           count;
+    int           bundles;
+    int           taken [3];
+    int           tags [2];
+    int           started;
+    int           latency;
+    bit           answered;
+    where = new_frame ? "stream starts again at CU 100" : "stream goes on at CU 2";
+    restart_stream({where, ", restart"});
+    play_first_cu({where, ", CU 0"});
+    set_geometry(1, 1, 0, 1, 1);
+    push_empty_start(1);
+    data = random_block();
+    push_recon_block(1, 1, 0, data, crc32c_block(data), 1'b1, 1'b0);
+    wait_drained(500, {where, ", CU 1"});
+    reset_point();
+    pulse_core_reset(100.0);
+    wait_enable_resent({where, ", enable after the core reset"});
+
+    // Bundles at consecutive edges
+    cu = new_frame ? 100 : 2;
+    if (new_frame)
+      begin_frame(0, 0);
+    set_geometry(cu, 200, 200, 2, 1);
+    bundles = bundles_taken;
+    count   = new_frame ? 3 : 2;
+    if (new_frame)
+      push_empty_start(cu);
+    tags[0] = push_first_cu_bundle(cu);
+    tags[1] = push_first_cu_bundle(cu);
+    for (int i = 0; i < 3; i++)
+      taken[i] = -1;
+    started = core_cycle;
+    while (bundles_taken < bundles + count && core_cycle - started < 2000) begin
+      @(negedge core_clk);
+      for (int i = 0; i < count; i++)
+        if (taken[i] < 0 && bundles_taken > bundles + i)
+          taken[i] = core_cycle;
+    end
+    if (bundles_taken < bundles + count) begin
+      fail($sformatf("%s: case setup: %0d of %0d bundles of CU %0d taken", where, bundles_taken - bundles,
+                     count, cu));
+      return;
+    end
+    for (int i = 1; i < count; i++)
+      if (taken[i] != taken[i - 1] + 1)
+        fail($sformatf("%s: case setup: bundles %0d and %0d of CU %0d taken %0d cycles apart, 1 planned",
+                       where, i, i + 1, cu, taken[i] - taken[i - 1]));
+
+    // Mode decision waits for the four results
+    answered = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      while (!bundle_answered(tags[n]) && core_cycle - taken[count - 1] < ANSWER_LIMIT)
+        @(negedge core_clk);
+      if (!bundle_answered(tags[n])) begin
+        fail($sformatf("%s: bundle %0d of CU %0d (tag %0d) not answered %0d cycles after it was taken, so mode decision never offers the CU's blocks",
+                       where, count - 1 + n, cu, tags[n] % 256, core_cycle - taken[count - 2 + n]));
+        answered = 1'b0;
+      end
+    end
+    if (!answered)
+      return;
+    for (int n = 0; n < 2; n++) begin
+      for (int lane = 0; lane < 8; lane += 5) begin
+        latency = tag_lane_cycle[tags[n] % 256][lane] - taken[count - 2 + n];
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("%s: bundle %0d of CU %0d lane %0d answered %0d cycles after it was taken, at most %0d",
+                         where, count - 1 + n, cu, lane, latency, LATENCY_LIMIT));
+        expect_lane(tags[n], lane, '0, $sformatf("%s, bundle %0d of CU %0d", where, count - 1 + n, cu));
+      end
+    end
+
+    // The CU's blocks, then a later CU finds them
+    data = random_block();
+    push_recon_block(cu, 200, 200, data, crc32c_block(data), 1'b0, 1'b1);
+    data = random_block();
+    push_recon_block(cu, 201, 200, data, crc32c_block(data), 1'b1, 1'b0);
+    wait_drained(1000, {where, ", blocks of the first CU"});
+    set_geometry(cu + 1, 400, 400, 1, 1);
+    probe_blocks(cu, cu + 1, {where, ", blocks of the first CU"});
+  endtask
+
   // Core reset alone in mid-traffic, at several CU numbers
   task automatic run_core_reset();
     int          first_cu [4] = '{40, 170, 250, 356};
@@ -3354,6 +3465,10 @@ module hme_tb;
       reset_clear_meets_blocks(delay);
       clear_stuck($sformatf("the clear that meets blocks at delay %0d", delay));
     end
+    reset_first_cu_answered(1'b1);
+    clear_stuck("the stream that starts again after a core reset");
+    reset_first_cu_answered(1'b0);
+    clear_stuck("the stream that goes on after a core reset");
   endtask
 
   // A TILE_X write, then a ring reset a given number of ring cycles after the

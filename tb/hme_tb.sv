@@ -104,10 +104,10 @@ module hme_tb;
     logic [31:0] frame;
     logic [31:0] epoch;
     logic        unknown_front;
+    logic        front_free;
     logic [7:0]  tag;
     logic [2:0]  lane;
     logic [31:0] accept_cycle;
-    logic [31:0] bundle;
   } probe_record_t;
 
   typedef struct packed {
@@ -389,8 +389,8 @@ module hme_tb;
   int          table_floor   = 0;
 
   // Reconstruction front, in unwrapped CU numbers. After a core reset the
-  // front stays unknown until the first last block is dispatched, and the
-  // first bundle released against it is released at once and loads nothing.
+  // front stays unknown until the first last block is dispatched, and no
+  // bundle released against it loads it.
   localparam int DISPATCH_MARGIN = 8;
 
   // A result that waits for the front comes at least 14 cycles after the
@@ -403,15 +403,15 @@ module hme_tb;
   int front_block_cycle     = -1;
   int front_reach_cycle     [CU_SIZE];
 
-  // Bundles since the last core reset. While every one belongs to the first
-  // bundle's CU and the front is unknown, the later ones are held, and the
-  // oldest is released without a front once eight are held or the enable
-  // is cleared.
-  int reset_first_cu   = -1;
-  bit reset_one_cu     = 1'b0;
-  int held_unknown [$];
-  bit disable_pending  = 1'b0;
-  int bundles_recorded = 0;
+  // Bundles since the last core reset. A bundle of the first bundle's CU
+  // goes without a front while the front may be unknown. Without a start
+  // bundle it has no visibility guarantee. After a start bundle that
+  // cleared against the unknown front it keeps the full guarantee, since
+  // no block of an earlier CU is inserted after that clear, and only the
+  // front checks are left out. Bundles of later CUs wait for the front.
+  int reset_first_cu    = -1;
+  bit reset_start_taken = 1'b0;
+  bit reset_start_clear = 1'b0;
 
   // Blocks of a CU follow its bundles, except in runs and cases that say so
   bit recon_may_lead = 1'b0;
@@ -612,45 +612,25 @@ module hme_tb;
     return !(front_block_cycle >= 0 && core_cycle - front_block_cycle >= DISPATCH_MARGIN);
   endfunction
 
-  // Probes of a held bundle that the engine may release without a front
-  function void release_unguarded(input int bundle);
-    for (int bank = 0; bank < 8; bank++)
-      for (int i = fifo_head[bank]; i < fifo_tail[bank]; i++)
-        if (int'(probe_fifo[bank][i % FIFO_SIZE].bundle) == bundle)
-          probe_fifo[bank][i % FIFO_SIZE].unknown_front = 1'b1;
-  endfunction
-
-  function void escape_held(input bit all_held);
-    if (!reset_one_cu || !front_may_be_unknown()) begin
-      held_unknown.delete();
-      return;
-    end
-    while (held_unknown.size() >= (all_held ? 1 : HELD_BUNDLES))
-      release_unguarded(held_unknown.pop_front());
-  endfunction
-
   function void record_bundle(input bundle_item_t item);
     bit            first;
     bit            unknown;
-    bit            held;
+    bit            front_free;
     probe_record_t record;
     int            bank;
     int            slot;
-    first   = front_unknown_pending;
-    unknown = first && front_may_be_unknown();
+    first = front_unknown_pending;
     front_unknown_pending = 1'b0;
-    if (first) begin
+    if (first)
       reset_first_cu = int'(item.cu);
-      reset_one_cu   = 1'b1;
-    end else if (int'(item.cu) != reset_first_cu) begin
-      reset_one_cu = 1'b0;
-    end
+    if (first && item.start)
+      reset_start_clear = front_may_be_unknown();
+    if (item.start)
+      reset_start_taken = 1'b1;
 
-    // Later bundles of the first CU wait behind an unknown front, or go at
-    // once while the enable is being cleared
-    held = !first && reset_one_cu && front_may_be_unknown();
-    if (held && disable_pending)
-      unknown = 1'b1;
+    // Release of the first CU's bundles
+    unknown    = int'(item.cu) == reset_first_cu && !reset_start_taken && front_may_be_unknown();
+    front_free = int'(item.cu) == reset_first_cu && reset_start_clear;
     if (item.start || first)
       open_epoch();
     if (!recon_may_lead && !cu_may_lead[int'(item.cu)] && cu_blocks_taken[int'(item.cu)] > 0)
@@ -671,10 +651,10 @@ module hme_tb;
         record.frame         = item.frame;
         record.epoch         = epoch;
         record.unknown_front = unknown;
+        record.front_free    = front_free;
         record.tag           = item.tag;
         record.lane          = lane[2:0];
         record.accept_cycle  = core_cycle;
-        record.bundle        = bundles_recorded;
         bank = int'(record.hash[2:0]);
         if (fifo_tail[bank] - fifo_head[bank] >= FIFO_SIZE) begin
           fail($sformatf("more than %0d probes outstanding on bank %0d", FIFO_SIZE, bank));
@@ -689,10 +669,6 @@ module hme_tb;
           measure_probes++;
       end
     end
-    if (held && !unknown)
-      held_unknown.push_back(bundles_recorded);
-    bundles_recorded++;
-    escape_held(1'b0);
   endfunction
 
   // ==========================================================================
@@ -795,7 +771,7 @@ module hme_tb;
     if (floor > upper)
       floor = upper;
     lower = floor;
-    if (!record.unknown_front) begin
+    if (!record.unknown_front && !record.front_free) begin
       if (front_cu < int'(record.cu) - 1)
         fail($sformatf("result on lane %0d before the front reached CU %0d: %s",
                        bank, int'(record.cu) - 1, record_text(record)));
@@ -804,6 +780,8 @@ module hme_tb;
         fail($sformatf("result on lane %0d %0d cycles after the front reached CU %0d, at least %0d expected: %s",
                        bank, core_cycle - front_reach_cycle[int'(record.cu) - 1], int'(record.cu) - 1,
                        FRONT_TO_RESULT, record_text(record)));
+    end
+    if (!record.unknown_front) begin
       for (int cu = int'(record.cu) - 1; cu >= 0 && cu >= int'(record.cu) - 64; cu--) begin
         if (cu_end[cu] > floor) begin
           lower = cu_end[cu];
@@ -1078,8 +1056,8 @@ module hme_tb;
     front_unknown_pending = 1'b1;
     front_block_cycle     = -1;
     reset_first_cu        = -1;
-    reset_one_cu          = 1'b0;
-    held_unknown.delete();
+    reset_start_taken     = 1'b0;
+    reset_start_clear     = 1'b0;
     count_probes          = 0;
     count_inserts         = 0;
     count_results         = 0;
@@ -1595,9 +1573,6 @@ module hme_tb;
 
   task automatic set_enable(input bit on);
     logic [1:0] status;
-    disable_pending = !on;
-    if (!on)
-      escape_held(1'b1);
     settings_write(REG_CTRL, {31'd0, on}, 0, status);
     wait_transfer_done();
     wait_status(ST_ENABLED, on, 40, on ? "enable" : "disable");
@@ -2793,8 +2768,9 @@ module hme_tb;
 
   // Core resets that fall between a CU's bundle and its last blocks, after
   // random delays, with the stream continued or a new frame started. The
-  // next CU probes the old CU's pattern, so its bundles after the first see
-  // the late blocks when the stream continues and none at a frame change.
+  // next CU probes the old CU's pattern. When the stream continues, its
+  // bundles go against the unknown front and may miss the late blocks, and
+  // at a frame change they find none.
   task automatic reset_before_late_blocks(inout int cu);
     int old_cu;
     int next_cu;
@@ -2939,18 +2915,16 @@ module hme_tb;
   endtask
 
   // CU 1's block is held back over a core reset while CU 2 continues the
-  // stream. CU 2's first bundle goes at once against the unknown front, and
-  // its second, taken one edge later, must wait for CU 1's block 200 cycles
-  // on and then find it.
+  // stream. Both bundles of CU 2, taken at consecutive edges, go at once
+  // against the unknown front and find nothing, since CU 1's block comes
+  // 200 cycles later. CU 3 then finds that block.
   task automatic reset_stream_continued();
     logic [31:0]  hash;
     logic [511:0] data;
     int           second_tag;
     int           bundles;
-    int           blocks;
     int           first_cycle;
     int           second_cycle;
-    int           block_cycle;
     int           waited;
     hash = {8'd0, 14'h1234, 7'd77, 3'd3};
     restart_stream("stream continued, restart");
@@ -2984,21 +2958,24 @@ module hme_tb;
                      second_cycle - first_cycle));
 
     wait_cycles(200);
-    if (tag_lane_cycle[second_tag][0] >= 0)
-      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, before the last block of CU 1 was offered (bundle taken in cycle %0d)",
-                     tag_lane_cycle[second_tag][0], second_cycle));
-    blocks = recon_taken;
-    data   = block_with_hash(random_block(), hash);
+    if (tag_lane_cycle[second_tag][0] < 0)
+      fail($sformatf("stream continued: the second bundle of CU 2, taken in cycle %0d, was not answered before the last block of CU 1 was offered",
+                     second_cycle));
+    else if (tag_lane_cycle[second_tag][0] - second_cycle > LATENCY_LIMIT)
+      fail($sformatf("stream continued: the second bundle of CU 2 answered %0d cycles after it was taken, at most %0d",
+                     tag_lane_cycle[second_tag][0] - second_cycle, LATENCY_LIMIT));
+    else
+      expect_lane(second_tag, 0, '0, "stream continued, second bundle of CU 2");
+
+    // The late block, then a probe of CU 3 that waits for the front
+    data = block_with_hash(random_block(), hash);
     push_recon_block(1, 30, 30, data, hash, 1'b1, 1'b1);
-    data   = random_block();
+    data = random_block();
     push_recon_block(2, 400, 400, data, crc32c_block(data), 1'b1, 1'b1);
-    wait_taken(blocks + 1, 200, "stream continued, last block of CU 1");
-    block_cycle = core_cycle;
     wait_drained(1000, "stream continued, blocks after the core reset");
-    if (tag_lane_cycle[second_tag][0] >= 0 && tag_lane_cycle[second_tag][0] <= block_cycle)
-      fail($sformatf("stream continued: the second bundle of CU 2 was answered in cycle %0d, the last block of CU 1 taken in cycle %0d",
-                     tag_lane_cycle[second_tag][0], block_cycle));
-    expect_lane(second_tag, 0, single_candidate(-370, -370, 740), "stream continued, second bundle of CU 2");
+    set_geometry(3, 401, 400, 1, 1);
+    check_visible(1, 3, 0, 1);
+    probe_blocks(1, 3, "stream continued, late block of CU 1");
   endtask
 
   // CU 1's block is held back over a core reset while CU 2 starts a new
@@ -3092,9 +3069,12 @@ module hme_tb;
   endtask
 
   // CU 1 ends before a core reset, and CU 2 then sends twelve bundles, more
-  // than the engine holds, ahead of its blocks
+  // than the engine holds. None waits for a block, and CU 2's blocks are
+  // offered only once all twelve have answered.
   task automatic reset_many_bundles();
     int first_tag;
+    int waited;
+    bit answered;
     restart_stream("twelve bundles, restart");
     play_first_cu("twelve bundles, CU 0");
     set_geometry(1, 8, 0, 2, 2);
@@ -3107,23 +3087,36 @@ module hme_tb;
     set_geometry(2, 16, 0, 2, 2);
     first_tag = gen_tag;
     push_bundles(2, 12, PLAN_RANDOM, 100, 60);
-    push_recon_cu(2, 0);
     wait_core_running();
     wait_accepted(1000, "twelve bundles of one CU after a core reset");
-    wait_drained(1000, "twelve bundles of one CU after a core reset");
+    waited = 0;
+    do begin
+      answered = 1'b1;
+      for (int tag = first_tag; tag < first_tag + 12; tag++)
+        if (tag_results[tag % 256] != 8)
+          answered = 1'b0;
+      if (!answered) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end while (!answered && waited < 1000);
     for (int tag = first_tag; tag < first_tag + 12; tag++)
       if (tag_results[tag % 256] != 8)
-        fail($sformatf("twelve bundles: bundle %0d of CU 2 gave %0d results, 8 expected", tag - first_tag + 1,
-                       tag_results[tag % 256]));
+        fail($sformatf("twelve bundles: bundle %0d of CU 2 gave %0d results in %0d cycles with its blocks not yet offered, 8 expected",
+                       tag - first_tag + 1, tag_results[tag % 256], waited));
+    push_recon_cu(2, 0);
+    wait_drained(1000, "twelve bundles, blocks of CU 2");
     set_geometry(3, 400, 400, 1, 1);
     probe_blocks(2, 3, "twelve bundles, blocks of CU 2");
   endtask
 
-  // CU 2's first bundle after a core reset is answered and its second held
-  // behind the unknown front. The enable is cleared before the rest come,
-  // and the core must still go idle.
-  task automatic reset_disable_held_bundle();
-    int first_tag;
+  // The enable is cleared while the first two bundles of CU 2 after a core
+  // reset are in flight, their results held at the lanes. The core must
+  // not be idle before those results are taken and must be idle after, and
+  // the stream goes on after the enable.
+  task automatic reset_disable_first_cu();
+    logic [31:0] value;
+    int          first_tag;
     restart_stream("disable, restart");
     play_first_cu("disable, CU 0");
     set_geometry(1, 8, 0, 2, 2);
@@ -3134,20 +3127,23 @@ module hme_tb;
     pulse_core_reset(RESET_MIN);
 
     set_geometry(2, 16, 0, 2, 2);
-    first_tag = gen_tag;
-    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
-    wait_core_running();
-    wait_drained(1000, "disable, first bundle of CU 2");
-    push_bundles(2, 1, PLAN_RANDOM, 100, 60);
-    wait_accepted(200, "disable, second bundle of CU 2");
-    wait_cycles(60);
-    if (tag_results[(first_tag + 1) % 256] != 0)
-      fail("disable: the second bundle of CU 2 was answered while the front was unknown");
+    first_tag   = gen_tag;
+    ready_block = 8'hFF;
+    push_bundles(2, 2, PLAN_RANDOM, 100, 60);
+    wait_enable_resent("disable, enable after the core reset");
+    wait_transfer_done();
+    wait_accepted(1000, "disable, first two bundles of CU 2");
     set_enable(1'b0);
-    wait_status(ST_IDLE, 1'b1, 60, "disable with a bundle held behind an unknown front");
-    if (tag_results[(first_tag + 1) % 256] != 8)
-      fail($sformatf("disable: the held bundle of CU 2 gave %0d results at idle, 8 expected",
-                     tag_results[(first_tag + 1) % 256]));
+    read_status(value);
+    if (value[ST_IDLE] !== 1'b0)
+      fail($sformatf("disable: STATUS %03h shows idle with %0d results of CU 2 not taken", value[8:0],
+                     outstanding));
+    ready_block = 8'h00;
+    wait_status(ST_IDLE, 1'b1, 60, "disable with the first CU's bundles in flight");
+    for (int tag = first_tag; tag < first_tag + 2; tag++)
+      if (tag_results[tag % 256] != 8)
+        fail($sformatf("disable: bundle %0d of CU 2 gave %0d results at idle, 8 expected", tag - first_tag + 1,
+                       tag_results[tag % 256]));
 
     // The stream goes on after the enable
     set_enable(1'b1);
@@ -3457,8 +3453,8 @@ module hme_tb;
     clear_stuck("the start block after a core reset");
     reset_many_bundles();
     clear_stuck("twelve bundles after a core reset");
-    reset_disable_held_bundle();
-    clear_stuck("the disable with a bundle held after a core reset");
+    reset_disable_first_cu();
+    clear_stuck("the disable with the first CU's bundles in flight after a core reset");
     barrier_after_queued_probes();
     clear_stuck("the frame clear behind queued probes");
     for (int delay = 0; delay <= 8; delay++) begin

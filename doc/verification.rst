@@ -45,20 +45,21 @@ barrier. Where a settings transfer can meet the barrier, either value is
 allowed, but every result after one barrier must fit the same value.
 
 After a core reset the front becomes known at the first last block
-dispatched. The first bundle after a core reset is taken as released with
-the front known when a last block other than a start block was accepted at
-least 8 cycles before it, which covers the dispatch latency, and as released
-with the front unknown otherwise, in which case the model's front does not
-move. While every bundle since the reset belongs to that first bundle's CU,
-the model counts the bundles held behind the unknown front, and the oldest
-may go without a front once eight are held or the enable is being cleared.
-A bundle released with the front unknown has no visibility guarantee. It may
-see any run of consecutive inserts made since the reset, of its own frame or
-of the frame before, so a clear inside its window is allowed for. Every
-other bundle has the bounds above, with the reset as the oldest floor, and a
-result that waits for the front must come at least 14 cycles after the last
-block that moved it (13 cycles from release to result, and one edge for the
-front). Setting ``enable`` changes nothing in the model.
+dispatched. The model takes the front as possibly unknown until a last block
+other than a start block was accepted at least 8 cycles earlier, which
+covers the dispatch latency, and no bundle moves the model's front. Without
+a start bundle since the reset, a bundle of the first CU after the reset
+that is accepted while the front may be unknown is taken as released at
+once and has no visibility guarantee. It may see any run of consecutive
+inserts made since the reset, of its own frame or of the frame before, so a
+clear inside its window is allowed for. When that CU's start bundle was the
+first bundle after the reset and found the front possibly unknown, every
+bundle of the CU may go at once. These bundles keep the bounds above, and
+only the front checks are left out. Every other bundle has the bounds above, with the reset as the
+oldest floor, and a result that waits for the front must come at least 14
+cycles after the last block that moved it (13 cycles from release to result,
+and one edge for the front). Setting ``enable`` changes nothing in the
+model.
 
 The bench offers the blocks of a CU only after every bundle of that CU has
 been accepted, and a run fails when a bundle is accepted after a block of
@@ -174,10 +175,10 @@ cover and the figure each one measured at 0.714 ns.
      - DR-01, DR-13
      - 7,068 cycles with the first part
    * - ``core_reset``
-     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block, eight resets between a CU's bundle and its late blocks with the stream continued or a new frame, and five cases with exact results: a CU's block held over a reset while the next CU's second bundle waits for it (stream continued) or must not match it (new frame), a start block whose start bundle came before the reset at the end of a stream, twelve bundles of one CU after a reset ahead of its blocks, and a disable with a bundle held behind the unknown front. Two more exact cases follow: a frame ends with eight probes queued on one bank, directly followed by the CU's last block and the next start bundle, and after a reset a start bundle clears against the unknown front while the old CU's two blocks and the new CU's eight arrive one a cycle, starting 0 to 8 cycles after that bundle was taken
-     - No deadlock, the exact candidates of the seven cases (the held block found at (-370,-370) with cost 740, no candidate across the frame change, both blocks of the ended stream inserted, every result of the twelve bundles, ``idle`` after the disable, the eight candidates of the queued probes, and every block of the new CU found by a later probe at each delay), an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
+     - Core resets in mid-traffic followed by a bundle in the first cycle after reset at CU 40, 170, 250 and 100, a reset after a start bundle's clear and before its first block, the three reset cases of section 2.1, thirteen resets in mid-CU after which a late bundle of the previous CU is accepted from 2 cycles before to 10 cycles after the CU's last block, eight resets between a CU's bundle and its late blocks with the stream continued or a new frame, and five cases with exact results: a CU's block held over a reset while the next CU's second bundle goes without it (stream continued) or must not match it (new frame), a start block whose start bundle came before the reset at the end of a stream, twelve bundles of one CU after a reset ahead of its blocks, and a disable while the first CU's two bundles after a reset are in flight. Four more exact cases follow: a frame ends with eight probes queued on one bank, directly followed by the CU's last block and the next start bundle, after a reset a start bundle clears against the unknown front while the old CU's two blocks and the new CU's eight arrive one a cycle, starting 0 to 8 cycles after that bundle was taken, and after a reset that follows two ended CUs the first CU sends two bundles of two lanes at consecutive edges, as CU 100 behind a start bundle or as CU 2 continuing the stream, and offers its blocks only once all four results have come
+     - No deadlock, the exact candidates of the nine cases (no candidate for the second bundle within 20 cycles and the held block found later by the next CU, no candidate across the frame change, both blocks of the ended stream inserted, every result of the twelve bundles before their blocks, ``idle`` only after the disable's held results are taken, the eight candidates of the queued probes, every block of the new CU found by a later probe at each delay, and the four results of the first CU's two bundles within 20 cycles with no candidate), an empty table after reset, ``core_in_reset`` with BIST and snapshot refused during reset, the enable back without a write, the results of section 2.1, and, once the last block is dispatched, the bundles up to the next CU answered within the latency limit plus one cycle a bundle and a probe, with no further block
      - DR-02, DR-15, model findings
-     - 16,467 cycles, 58 resets
+     - 17,713 cycles, 62 resets
    * - ``ring_reset``
      - Odd numbers of settings writes and BIST starts, ring resets 0 to 6 ring cycles after the node takes a write, with the engine enabled and disabled, and a core reset during a transfer, with tiles narrower than the reset value and a frame of four superblocks after each ring reset
      - The core keeps its enable, table and settings and sees no BIST start, the ring registers return to their reset values, and writes are accepted after the core reset

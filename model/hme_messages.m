@@ -13,22 +13,18 @@ const
   POSITIONS       : 8;      -- CUs in one lap of the sources
   FRAMES          : 4;      -- POSITIONS / CUS_PER_FRAME
   BLOCKS_MAX      : 2;      -- blocks in one CU
-  BUNDLES_MAX     : 1;      -- bundles in one CU
+  BUNDLES_MAX     : 2;      -- bundles in one CU
   LANES           : 2;      -- probe lanes in one bundle
   BANKS           : 2;
   HOLD_SLOTS      : 1;      -- bundles in the sequencer, the oldest at release (8 in the design)
   DEPTH           : 2;      -- probe queue and result FIFO of a bank
   EXPECT_DEPTH    : HOLD_SLOTS * LANES + 2 * DEPTH;
-  MAX_LEAD        : 3;      -- CUs in flight, CU_MOD / 2 - 1
+  MAX_LEAD        : 2;      -- CUs in flight (127 in the design)
   RESETS          : 1;
 
-  -- Sources: a CU's blocks follow its bundles unless RECON_MAY_LEAD is set.
+  -- Sources: a CU's blocks follow the results of its bundles unless
+  -- RECON_MAY_LEAD is set.
   RECON_MAY_LEAD            : false;
-
-  -- Bundles of a frame's first CU that follow a reset inside that CU can
-  -- match old-frame blocks inserted after the reset. CUT_START_EXEMPT takes
-  -- them out of the data check, so that the other rules can be checked.
-  CUT_START_EXEMPT          : false;
 
   -- Earlier rule sets. Each switch restores one rule as first written.
   FAULT_NO_FRONT_RELOAD     : false;
@@ -38,10 +34,10 @@ const
   FAULT_RESET_FRONT_ZERO    : false;
   FAULT_NO_BLOCK_CLEAR      : false;
   FAULT_ENABLE_FORGETS      : false;
-  FAULT_FRONT_WAITS_BUNDLE  : false;
   FAULT_START_WAITS_RELEASE : false;
   FAULT_UNKNOWN_LOADS_FRONT : false;
-  FAULT_NO_ESCAPE           : false;
+  FAULT_FIRST_CU_WAITS      : false;
+  FAULT_CUT_OWN_CU_ONLY     : false;
   FAULT_OLD_BLOCKS_INSERTED : false;
   FAULT_START_WAITS_BUNDLE  : false;
 
@@ -52,7 +48,7 @@ const
   -- These rule sets were written when the first bundle released with the
   -- front unknown loaded it, and their faults need that load.
   UNKNOWN_LOADS_FRONT       : FAULT_UNKNOWN_LOADS_FRONT | FAULT_CLEAR_OVERTAKES
-                              | FAULT_ENABLE_FORGETS | FAULT_FRONT_WAITS_BUNDLE;
+                              | FAULT_ENABLE_FORGETS;
 
 -- ============================================================================
 -- Types
@@ -72,9 +68,10 @@ type
   reset_t   : 0..RESETS;
   bank_t    : scalarset(BANKS);
 
-  -- Released with the front unknown: the first bundle, or one let out of a
-  -- full or disabled probe input. Neither has a visibility guarantee.
-  exemption_t : enum { ORDERED, FIRST_UNKNOWN, ESCAPED, CUT_START };
+  -- A bundle of the first CU released with the front unknown can miss the
+  -- CU before it. A bundle of a frame whose start bundle the reset discarded
+  -- can match old-frame blocks.
+  exemption_t : enum { ORDERED, UNKNOWN_FRONT, CUT_START, UNKNOWN_CUT };
 
   block_r : record
     pos     : pos_t;
@@ -139,12 +136,12 @@ var
   bist_running      : boolean;
   front_known       : boolean;
   front             : cu_t;
-  unknown_released  : boolean;
+  unknown_released  : boolean;      -- FAULT_FIRST_CU_WAITS only
   released_known    : boolean;
   released_cu       : cu_t;
   bundle_seen       : boolean;
-  one_cu_only       : boolean;
   first_cu          : cu_t;
+  first_cu_cleared  : boolean;
   cleared           : boolean;      -- start rule of the plan only
   recon_full        : boolean;
   recon_reg         : block_r;
@@ -262,12 +259,37 @@ begin
   return enabled | hold_count > 0;
 end;
 
--- The blocks of the one CU seen since the reset cannot come while the
--- probe input takes none of its bundles.
+-- Every bundle since the reset is of the first CU exactly when the newest
+-- one is, because bundles arrive in CU order.
 function escape(): boolean;
+var
+  newest : cu_t;
 begin
-  return !FAULT_NO_ESCAPE & one_cu_only
+  if probe_bundle > 0 then
+    newest := cu_of(probe_pos);
+  else
+    newest := cu_of((probe_pos + POSITIONS - 1) % POSITIONS);
+  endif;
+  return bundle_seen & newest = first_cu
          & (hold_count = HOLD_SLOTS | !enabled);
+end;
+
+-- Every bundle of a CU is answered before mode decision offers its blocks.
+function answered(p: pos_t): boolean;
+begin
+  for i: slot_t do
+    if i < hold_count & hold[i].pos = p then
+      return false;
+    endif;
+  endfor;
+  for b: bank_t do
+    for i := 0 to EXPECT_DEPTH - 1 do
+      if i < expect[b].count & expect[b].entry[i].pos = p then
+        return false;
+      endif;
+    endfor;
+  endfor;
+  return true;
 end;
 
 function room_for(n: bundle_r): boolean;
@@ -301,12 +323,20 @@ end;
 
 function release_ready(): boolean;
 var
+  k        : cu_t;
   front_ok : boolean;
 begin
-  if front_known then
-    front_ok := front_reached(cu_of(hold[0].pos));
-  else
+  k := cu_of(hold[0].pos);
+  if first_cu_cleared & k = first_cu then
+    front_ok := true;
+  elsif front_known then
+    front_ok := front_reached(k);
+  elsif FAULT_FIRST_CU_WAITS then
     front_ok := !unknown_released | escape();
+  elsif UNKNOWN_LOADS_FRONT then
+    front_ok := true;
+  else
+    front_ok := k = first_cu;
   endif;
   if !room_for(hold[0]) then
     return false;
@@ -377,16 +407,16 @@ end;
 -- Front
 -- ============================================================================
 
--- The record of the bundles since the reset matters only while the front
--- is unknown, so it is dropped once the front is known to keep the states
--- down.
+-- The first CU matters only while the front is unknown or its own clear
+-- is open, so it is dropped after that to keep the states down.
 procedure front_load(k: cu_t);
 begin
   front := k;
   front_known := true;
   unknown_released := false;
-  one_cu_only := false;
-  undefine first_cu;
+  if !first_cu_cleared then
+    undefine first_cu;
+  endif;
 end;
 
 -- ============================================================================
@@ -448,29 +478,29 @@ begin
 end;
 
 -- A probe of CU k sees every insert of the earlier CUs of its frame made
--- since the last reset or BIST, and no entry of another frame. A frame that
--- was cut by a reset is checked only for entries of other frames, and a
--- bundle released with the front unknown not at all.
+-- since the last reset or BIST, and no entry of another frame. Inserts of
+-- a frame that started before the reset are not checked, as the reset
+-- emptied the table.
 procedure check_probe(q: probe_r);
 var
   f     : frame_t;
   c     : pos_t;
 begin
-  if q.exempt != ORDERED then
-    return;
-  endif;
   f := frame_of(q.pos);
-  for d: pos_t do
-    if table[d] > 0 & frame_of(d) != f then
-      error "probe sees an entry of another frame";
-    endif;
-  endfor;
+  if q.exempt != CUT_START & q.exempt != UNKNOWN_CUT then
+    for d: pos_t do
+      if table[d] > 0 & frame_of(d) != f then
+        error "probe sees an entry of another frame";
+      endif;
+    endfor;
+  endif;
   if !live[f] then
     return;
   endif;
   for i := 0 to CUS_PER_FRAME - 1 do
     c := f * CUS_PER_FRAME + i;
-    if c < q.pos then
+    if c < q.pos
+       & !(c + 1 = q.pos & (q.exempt = UNKNOWN_FRONT | q.exempt = UNKNOWN_CUT)) then
       if !complete[c] | table[c] != accepted[c] then
         error "probe misses an insert of an earlier CU";
       endif;
@@ -497,6 +527,17 @@ end;
 
 procedure core_reset();
 begin
+  -- frame whose start bundle is lost
+  cut_start := false;
+  for i: slot_t do
+    if i < hold_count then
+      if hold[i].start & frame_of(hold[i].pos) = frame_of(probe_pos)
+         & (hold[i].pos = probe_pos | !FAULT_CUT_OWN_CU_ONLY) then
+        cut_start := true;
+      endif;
+    endif;
+  endfor;
+
   enabled := false;
   enable_stored := false;
   bist_running := false;
@@ -512,8 +553,8 @@ begin
   released_known := false;
   undefine released_cu;
   bundle_seen := false;
-  one_cu_only := false;
   undefine first_cu;
+  first_cu_cleared := false;
   cleared := false;
   recon_full := false;
   undefine recon_reg;
@@ -536,8 +577,6 @@ begin
   endfor;
   probe_frame_known := false;
   undefine probe_frame;
-  cut_start := CUT_START_EXEMPT & probe_bundle > 0
-               & probe_pos % CUS_PER_FRAME = 0;
 end;
 
 -- ============================================================================
@@ -546,6 +585,7 @@ end;
 
 startstate "power on"
 begin
+  hold_count := 0;      -- read by the reset below
   recon_pos := 0;
   recon_block := 0;
   probe_pos := 0;
@@ -569,7 +609,8 @@ ruleset last: boolean do
   rule "recon block accepted"
     recon_open()
     & (last | recon_block < BLOCKS_MAX - 1)
-    & (RECON_MAY_LEAD & lead > -MAX_LEAD | !RECON_MAY_LEAD & lead >= 1)
+    & (RECON_MAY_LEAD & lead > -MAX_LEAD
+       | !RECON_MAY_LEAD & lead >= 1 & answered(recon_pos))
   ==>
   var
     now : frame_t;
@@ -617,8 +658,8 @@ endruleset;
 -- Probe source
 -- ============================================================================
 
--- A CU's blocks are offered once its last bundle is accepted, so the lead
--- counts a CU from that bundle on.
+-- A CU's blocks are offered once its bundles are answered, so the lead
+-- counts a CU from its last bundle on.
 ruleset lanes: lanes_t; first: bank_t; second: bank_t; last: boolean do
   rule "bundle accepted"
     probe_open()
@@ -662,18 +703,15 @@ ruleset lanes: lanes_t; first: bank_t; second: bank_t; last: boolean do
       probe_frame := frame_of(probe_pos);
     endif;
 
-    if !front_known & !UNKNOWN_LOADS_FRONT then
-      one_cu_only := !bundle_seen | one_cu_only & cu_of(probe_pos) = first_cu;
-      if !bundle_seen then
-        first_cu := cu_of(probe_pos);
-      elsif !one_cu_only then
-        undefine first_cu;
-      endif;
+    if !bundle_seen & !front_known then
+      first_cu := cu_of(probe_pos);
     endif;
     bundle_seen := true;
 
     if last then
-      cut_start := false;
+      if FAULT_CUT_OWN_CU_ONLY | (probe_pos + 1) % CUS_PER_FRAME = 0 then
+        cut_start := false;
+      endif;
       probe_pos := (probe_pos + 1) % POSITIONS;
       probe_bundle := 0;
       lead := lead + 1;
@@ -684,10 +722,16 @@ ruleset lanes: lanes_t; first: bank_t; second: bank_t; last: boolean do
 endruleset;
 
 -- Mode decision may stop after the last bundle of a CU and send no more
--- until every block of the CUs already sent has been dispatched. This is
--- only checked after the reset, so it starts only then.
+-- until every block of the CUs already sent has been dispatched. Software
+-- leaves the engine enabled and writes nothing meanwhile, so that a disable
+-- cannot end a wait that the engine would not end by itself. The wait is
+-- only checked after the reset, so it starts only then. Restarting CU
+-- numbers bring the start rule of FAULT_START_WAITS_CLEAR, whose deadlock
+-- would hide the fault under test, so mode decision never stops in those
+-- runs.
 rule "encoder waits for reconstruction"
   !encoder_waiting & probe_bundle = 0 & resets_left = 0
+  & ring_enable & !waiting_idle & !CU_RESTART
 ==>
 begin
   encoder_waiting := true;
@@ -728,7 +772,7 @@ endruleset;
 
 -- Writes reach the core in the order they are made, so each is one step.
 rule "enable written"
-  !transfer_busy & !waiting_idle
+  !transfer_busy & !waiting_idle & !encoder_waiting
 ==>
 begin
   ring_enable := !ring_enable;
@@ -739,7 +783,7 @@ begin
 end;
 
 rule "enable cleared, idle awaited"
-  !transfer_busy & !waiting_idle & ring_enable
+  !transfer_busy & !waiting_idle & ring_enable & !encoder_waiting
 ==>
 begin
   ring_enable := false;
@@ -769,7 +813,7 @@ begin
 end;
 
 rule "BIST start written"
-  true
+  !encoder_waiting
 ==>
 begin
   if idle() then
@@ -814,13 +858,32 @@ begin
     table_frame := frame_of(recon_reg.pos);
   endif;
 
+  -- end of the lost start bundle's exemption
+  if recon_reg.start then
+    if frame_of(probe_pos) = frame_of(recon_reg.pos) then
+      cut_start := false;
+    endif;
+    for i: slot_t do
+      if i < hold_count then
+        if frame_of(hold[i].pos) = frame_of(recon_reg.pos) then
+          hold[i].cut := false;
+        endif;
+      endif;
+    endfor;
+  endif;
+
   -- A block of the old frame updates the front but is not inserted.
   if !recon_stale() then
     stale_open := false;
     undefine stale_cu;
     insert(recon_reg.pos);
   endif;
-  if recon_reg.last & (front_known | !FAULT_FRONT_WAITS_BUNDLE) then
+  if recon_reg.last & first_cu_cleared then
+    if cu_of(recon_reg.pos) = first_cu then
+      first_cu_cleared := false;
+    endif;
+  endif;
+  if recon_reg.last then
     front_load(cu_of(recon_reg.pos));
   endif;
 
@@ -841,16 +904,6 @@ begin
   if bist_running then
     error "bundle released during BIST";
   endif;
-  if front_known & hold[0].cut then
-    exempt := CUT_START;
-  elsif front_known then
-    exempt := ORDERED;
-  elsif !unknown_released then
-    exempt := FIRST_UNKNOWN;
-  else
-    exempt := ESCAPED;
-  endif;
-
   -- A clear sent with the front unknown can come ahead of the old frame's
   -- last blocks, which are then kept out of the table. The old rule set
   -- promised no order for such a clear, so its run checks data only.
@@ -859,6 +912,7 @@ begin
       error "frame clear overtakes a probe of the old frame";
     endif;
     frame_clear(frame_of(hold[0].pos), front_known | !FAULT_OLD_BLOCKS_INSERTED);
+    first_cu_cleared := !front_known & !UNKNOWN_LOADS_FRONT & !FAULT_FIRST_CU_WAITS;
     if !front_known & !FAULT_OLD_BLOCKS_INSERTED then
       stale_open := true;
       stale_cu := cu_of(hold[0].pos);
@@ -868,10 +922,21 @@ begin
     endif;
   endif;
 
+  -- exemption, after the clear
+  if (front_known | first_cu_cleared) & hold[0].cut then
+    exempt := CUT_START;
+  elsif front_known | first_cu_cleared then
+    exempt := ORDERED;
+  elsif hold[0].cut then
+    exempt := UNKNOWN_CUT;
+  else
+    exempt := UNKNOWN_FRONT;
+  endif;
+
   if !front_known & UNKNOWN_LOADS_FRONT then
     front_load((cu_of(hold[0].pos) + CU_MOD - 1) % CU_MOD);
   elsif !front_known then
-    unknown_released := true;
+    unknown_released := FAULT_FIRST_CU_WAITS;
   elsif hold[0].start & !FAULT_NO_FRONT_RELOAD then
     front := (cu_of(hold[0].pos) + CU_MOD - 1) % CU_MOD;
   endif;
@@ -946,8 +1011,14 @@ cover "probes of two bundles queued in one bank"
 
 cover "probe released with the front unknown"
   exists b: bank_t do
-    queue[b].count > 0 & queue[b].entry[0].exempt = FIRST_UNKNOWN
+    queue[b].count > 0 & queue[b].entry[0].exempt = UNKNOWN_FRONT
   endexists;
+
+cover "second bundle of the first CU released after its clear"
+  first_cu_cleared & !front_known & hold_count = 0
+  & exists b: bank_t do
+      queue[b].count > 0 & queue[b].entry[0].index > 0
+    endexists;
 
 cover "old-frame block kept out of the table"
   recon_full & recon_stale();

@@ -155,6 +155,30 @@ estimate_parasitics -placement
 set cts_nets [concat [lmap net $taps {$net getName}] [$ring_net getName]]
 run_hook clock_tree_nets required
 
+# ----------------------------------------------------------------------------
+# Result slice entry gates
+# ----------------------------------------------------------------------------
+# The enable of a result slice's entry gates comes from result_ready, whose
+# budget counts from the mean clock arrival, while each gate is clocked
+# ahead of its flops by the tree behind it, 70 to 105 ps. Delay cells
+# ahead of the gate's clock pin, placed once the trees stand, give the
+# enable that time back. The entry flops launch only into the slice's
+# output register, with some 300 ps of setup to spare.
+set entry_delays 0
+foreach inst [$block getInsts] {
+  if {![string match $entry_gate_pattern [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach cell $entry_gate_delay_cells {
+    incr entry_delays
+    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name entry_gate_delay_$entry_delays -net_name entry_gate_delay_net_$entry_delays
+    set_dont_touch [get_cells entry_gate_delay_$entry_delays]
+  }
+}
+
 set ::clock_tree_built 1
 read_constraints
 bound_scan_outputs
@@ -176,6 +200,7 @@ for {set column 0} {$column < $bank_columns} {incr column} {
   puts $fp [format "core_clock_tap_%d sinks %d" $column [lindex $tap_sinks $column]]
 }
 puts $fp [format "gated nets %d" [llength $gated]]
+puts $fp [format "entry gate delay cells %d" $entry_delays]
 close $fp
 
 estimate_parasitics -placement

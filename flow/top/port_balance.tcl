@@ -170,35 +170,91 @@ proc balance_ports {inputs scales} {
   return $moves
 }
 
-# Port ends still under the move margin after the swaps: a gate that drives
-# the end alone is moved beside it, since the slew of that wire sets the
-# setup time of a clock gate's enable. Returns the number of gates moved.
-proc move_end_drivers {inputs} {
+# Port ends still under the move margin after the swaps: the gates that
+# drive the end through single-load nets are moved beside it, up to
+# port_move_depth of them, so that the last gate with several loads drives
+# the long wire. The slew of that wire sets the setup time of a clock
+# gate's enable. Moving the end's driver alone can leave a weak gate before
+# it on the long wire, so every move is judged below. Returns a dictionary
+# from each moved end to the old places of its gates.
+proc end_chain {endpoint} {
+  set ends [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1]
+  set chain {}
+  foreach point [lreverse [get_property [lindex $ends 0] points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] != 1 || [llength $chain] >= $::port_move_depth} {
+      break
+    }
+    lappend chain [get_full_name [$pin instance]]
+  }
+  return $chain
+}
+
+proc move_end_chains {inputs} {
   set block [ord::get_db_block]
-  set moved 0
   set ends [find_timing_paths -from $inputs -path_delay max -scenes slow \
     -slack_max [expr {$::port_move_margin - $::offset(slow)}] -group_path_count 100 -endpoint_path_count 1]
+
+  # Slacks and chains first, since a moved gate's wires lose their parasitics
+  set plans {}
   foreach end $ends {
     set endpoint [get_property $end endpoint]
-    set net [get_nets -of_objects $endpoint]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $loads] != 1 || [llength $driver] != 1} {
-      continue
-    }
+    dict set plans [get_full_name $endpoint] [list $endpoint [port_slack $endpoint setup] [end_chain $endpoint]]
+  }
+
+  set moved {}
+  dict for {end_name plan} $plans {
+    lassign $plan endpoint old_slack chain
     set load_inst [$block findInst [get_full_name [$endpoint instance]]]
-    set driver_inst [$block findInst [get_full_name [$driver instance]]]
-    if {$driver_inst eq "NULL" || [$driver_inst isFixed]} {
+    lassign [$load_inst getLocation] x y
+    set places {}
+    foreach name $chain {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isFixed] || [dict exists $::chain_cells $name]} {
+        continue
+      }
+      dict set ::chain_cells $name 1
+      dict set places $name [$inst getLocation]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    if {[dict size $places] == 0} {
       continue
     }
-    lassign [$load_inst getLocation] x y
-    $driver_inst setLocation $x $y
-    $driver_inst setPlacementStatus PLACED
-    incr moved
-    puts "port balance: [$driver_inst getName] moved beside [get_full_name $endpoint]"
+    dict set moved $end_name [list $old_slack $places $endpoint]
+    puts "port balance: [join [dict keys $places] {, }] moved beside $end_name"
   }
   return $moved
 }
+
+# A move stays only where the end's setup grew and its hold kept the margin
+proc restore_worse_moves {moved} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {end_name record} $moved {
+    lassign $record old_slack places endpoint
+    set setup [port_slack $endpoint setup]
+    set hold [port_slack $endpoint hold]
+    if {$setup > $old_slack && $hold >= $::margins(hold)} {
+      puts [format "port balance: move kept at %s, setup %.1f ps from %.1f ps" $end_name $setup $old_slack]
+      continue
+    }
+    dict for {name place} $places {
+      set inst [$block findInst $name]
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+    }
+    incr restored
+    puts [format "port balance: move undone at %s, setup %.1f ps from %.1f ps, hold %.1f ps" \
+      $end_name $setup $old_slack $hold]
+  }
+  return $restored
+}
+set chain_cells {}
 
 measure_offsets
 set moves [balance_ports $inputs {vt drive insert}]
@@ -218,17 +274,28 @@ measure_offsets
 set moves [balance_ports $inputs {vt}]
 puts "port balance: $moves threshold swaps on the routed changes"
 
-set before [cell_states]
-if {[move_end_drivers $inputs] > 0} {
+# Moves, then their routing and extraction, and the same again for the
+# moves that did not help
+proc route_moves {what} {
   global_route -start_incremental
   source $::env(FLOW_DIR)/common/supplies.tcl
   detailed_placement
   check_placement -verbose
-  set rerouted [route_changed_cells $before]
-  puts "port balance: $rerouted nets routed again after the moves"
+  set rerouted [route_changed_cells $::before]
+  puts "port balance: $rerouted nets routed again after the $what"
   save_stage
   read_extracted_timing
   measure_offsets
+}
+
+set before [cell_states]
+set moved [move_end_chains $inputs]
+if {[dict size $moved] > 0} {
+  route_moves moves
+  set before [cell_states]
+  if {[restore_worse_moves $moved] > 0} {
+    route_moves "undone moves"
+  }
   set moves [balance_ports $inputs {vt}]
   puts "port balance: $moves threshold swaps after the moves"
 }

@@ -198,6 +198,10 @@ set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx12_ASAP7_75t_L}
 set cts_max_skew           30
 set cts_max_slew           60
+# Two delay cells, about 35 ps at the slow corner, ahead of the clock pin of
+# every result slice entry gate
+set entry_gate_pattern     {u_probe_xbar.gen_bank*.u_result_slice.gen_entry*.u_clock_gate.u_icg}
+set entry_gate_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -231,9 +235,12 @@ set port_balance_hold_margin 12
 # delay, about 20 ps beside the flip-flop, and the margin.
 set port_hold_buffer         BUFx2_ASAP7_75t_R
 set port_insert_setup_room   25
-# A port end still under this setup slack after the swaps has the gate that
-# drives it alone moved beside it.
-set port_move_margin         5
+# A port end still under this setup slack after the swaps has the gates
+# that drive it through single-load nets, up to the depth, moved beside it.
+# The flow's parasitics are sign-off's, so the margin covers only the
+# routing of the moved gates.
+set port_move_margin         10
+set port_move_depth          3
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -40,9 +40,10 @@ kept there and in the README.
      - A core reset in mid-frame sets the front to a constant, and for half
        of the CU numbers the first bundle after reset waits forever.
      - High
-     - After a core reset or enable the front is unknown. The first bundle
-       is released at once, and the bundles after it wait until a last
-       block makes the front known (enable superseded, see section 2).
+     - After a core reset the front is unknown. The bundles of the first CU
+       after the reset are released without waiting for a block, and the
+       bundles of later CUs wait until a last block makes the front known
+       (enable superseded, see section 2).
      - Message model; bench run ``core_reset``
    * - DR-03
      - A reset of one domain alone flips a toggle and fires a BIST start or
@@ -173,7 +174,7 @@ kept there and in the README.
 2 Findings of the models
 ========================
 
-The message model (Hash Match Engine: Ordering Models, section 5) found four
+The message model (Hash Match Engine: Ordering Models, section 5) found five
 more faults of the ordering rules, all at a core reset or an enable. Each is
 listed in the following table with the decision of that document's section 6
 that fixes it. The decisions are stated in the specification (Hash Match
@@ -198,10 +199,12 @@ kept in the verification plan.
        that block, and the start bundle of CU 2 waits forever.
      - High
      - The front becomes known at the first last block dispatched after a
-       core reset (decision 1). The first bundle released leaves it
-       unknown, and only a start bundle loads a known front.
-     - Message model; bench run ``core_reset`` (core reset, then the last
-       block of a CU before any bundle, then a frame change)
+       core reset (decision 1). A bundle released with the front unknown
+       leaves it unknown, and only a start bundle loads a known front.
+     - Bench run ``core_reset`` (core reset, then the last block of a CU
+       before any bundle, then a frame change). The message model's mode
+       decision offers a CU's blocks only after its results, so the model
+       no longer reaches this case.
    * - ``FAULT_START_WAITS_RELEASE``
      - A core reset discards the start bundle of CU 2. The bundle of CU 3
        waits for the front to reach 2, and the start block of CU 2 waits for
@@ -220,10 +223,25 @@ kept in the verification plan.
      - High
      - A start block that finds blocks dispatched since the last clear or
        core reset dispatches a clear ahead of itself (decision 3). The hash
-       generator keeps one flag for this. The first bundle released with the
-       front unknown has no visibility guarantee (decision 7).
+       generator keeps one flag for this. The first CU's bundles released
+       with the front unknown and no start bundle since the reset have no
+       visibility guarantee (decision 7).
      - Message model; bench run ``core_reset`` (core reset at a frame
        change with the old frame's last CU in reconstruction)
+   * - ``FAULT_FIRST_CU_WAITS``
+     - After a core reset that follows two ended CUs, the first bundle
+       released leaves the front unknown and the next bundle of its CU
+       waits for a last block. The only one still to come is its own CU's,
+       which mode decision offers after the bundle's results. Deadlock.
+     - High
+     - While the front is unknown, every bundle of the first CU after the
+       reset is released at once, and after a clear sent against the
+       unknown front the bundles of that CU wait for no block until its
+       own last block (decisions 7 and 11). Bundles of later CUs wait for
+       the front.
+     - Message model; bench run ``core_reset`` (the first CU's two bundles
+       after a reset, as CU 100 behind a start bundle and as CU 2 going
+       on, with the blocks offered after the four results)
    * - ``FAULT_ENABLE_FORGETS``
      - Enable sets the front unknown. A bundle waits through a disable while
        the last block of its own CU is dispatched, and on enable it loads the

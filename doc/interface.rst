@@ -319,29 +319,33 @@ operation the start bundle's clear comes between, so no such clear is sent.
 After a core reset the front is unknown. It becomes known at the first block
 with ``recon_last`` dispatched after the reset. The settings shadow is
 applied at the first bundle released after the reset, or at that block if
-it comes first. The first bundle that finds the front unknown is released at
-once (after the clear, if it carries the start flag) and leaves the front
-unknown. Every later bundle waits until the front is known and has reached
-its CU number less one, so it sees every insert made since the reset of the
-CUs before its own. Once the front is known, only a start bundle loads it.
-While every bundle accepted since the reset belongs to the first bundle's
-CU and the probe input can take no bundle (eight held, or ``enable``
-cleared), the oldest held bundle is released, because that CU's blocks can
-only follow its last bundle.
+it comes first. The first CU after the reset is the CU of the first bundle
+accepted since the reset. A bundle of the first CU that finds the front
+unknown is released without waiting for any block (after the clear, if it
+carries the start flag) and leaves the front unknown. When the first CU
+starts a frame against the unknown front, the later bundles of that CU wait
+for no block until its own last block. A bundle of a later CU waits until
+the front is known and has reached its CU number less one, so it sees every
+insert made since the reset of the CUs before its own. No bundle after a
+core reset waits for a block of its own CU or of a later one, so mode
+decision may hold a CU's blocks until that CU's results have come. Once the
+front is known, the front test applies to every other bundle, and only a
+start bundle loads the front.
 
-A bundle released with the front unknown (the first after the reset, or one
-released while the probe input is stopped) has no visibility guarantee. It
-may miss inserts of the CU before it, and at a frame change it may match
-entries of the old frame. Every other bundle follows section 4.1, and until
-the next frame start it sees only inserts made since the reset. Blocks of
-CUs before the start bundle's CU that follow a clear sent with the front
-unknown update the front but are not inserted, until the first block of
-that CU or a later one. The order of inserts and clear in section 4 holds
-for every clear whose start bundle is released against a known front. When
-the reset discarded the start bundle of CU ``k``, blocks of the old frame
-can be inserted after the reset, and the bundles of CU ``k`` may match them
-until the start block's own clear removes them before the first insert of
-the new frame.
+When no start bundle has been accepted since the reset, the bundles of the
+first CU released with the front unknown have no visibility guarantee
+towards the CU before them: they may miss its inserts that are accepted
+after the reset. When the reset discarded the start bundle of a frame,
+blocks of the old frame can be inserted after the reset, and every bundle
+of that frame released ahead of its start block may match them, until the
+start block's own clear removes them before the first insert of the new
+frame. Blocks of CUs before the start bundle's CU that follow a clear sent
+with the front unknown update the front but are not inserted, until the
+first block of that CU or a later one, so the bundles of a first CU that
+starts a frame keep the full guarantee. Every other bundle follows section
+4.1, and until the next frame start it sees only inserts made since the
+reset. The order of inserts and clear in section 4 holds for every clear
+whose start bundle is released against a known front.
 
 4.3 Enable and idle
 -------------------

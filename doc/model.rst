@@ -435,9 +435,8 @@ the old block of CU 1 has been inserted, and no clear lies between them.
 The specification left the following points open or stated them in a way
 that the models found to fail. Each was decided as below and is kept in the
 models. The specification (sections 4.1, 4.3 and 4.4) and the interface
-document (sections 2.2, 4.2 and 4.3) state items 1 to 4, 6, 8 to 10, 12
-and 13, and the sequencer and hash generator implement items 1 to 4, 12 and
-13. Section 4.1 of the specification differs from items 5, 7, 11 and 14.
+document (sections 2.2, 4.2 and 4.3) state every item, and the sequencer
+and hash generator implement items 1 to 4, 7 and 11 to 13.
 
 1. The front becomes known at the first last block dispatched after a core
    reset. A bundle released with the front unknown leaves it unknown, and

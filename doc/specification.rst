@@ -137,19 +137,21 @@ CUs may be in flight.
 
 The front is unknown after a core reset and becomes known at the first last
 block dispatched after the reset. The first bundle released after the reset,
-or that block if it comes first, applies the settings shadow. The first
-bundle that finds the front unknown is released at once and leaves the front
-unknown, because blocks of the CU before it can still arrive. Every later
-bundle waits until the front is known and has reached its CU number less
-one. Once the front is known, only a start bundle loads it (section 4.3).
-Enabling the engine changes neither the front nor the record of released
-bundles (section 4.4).
-
-This wait can stop the blocks of a CU only while every bundle accepted since
-the reset belongs to the CU of the first one, because that CU offers its
-blocks after its last bundle. While that holds and the probe input can take
-no bundle (eight held, or ``enable`` cleared), the oldest held bundle is
-released.
+or that block if it comes first, applies the settings shadow. The first CU
+after the reset is the CU of the first bundle accepted since the reset. A
+bundle of the first CU that finds the front unknown is released without
+waiting for any block, because the CU before it may have ended before the
+reset, and mode decision offers the first CU's blocks only after their
+results. Such a release leaves the front unknown, because blocks of the CU
+before can still arrive. When the first CU starts a frame against the
+unknown front, its start bundle clears at once (section 4.3), and the later
+bundles of that CU wait for no block until its own last block is
+dispatched, known front or not. Bundles of later CUs wait until the front is
+known and has reached their CU number less one. No bundle after a core reset
+therefore waits for a block of its own CU or of a later one. Once the front
+is known, the front test applies to every other bundle, and only a start
+bundle loads the front (section 4.3). Enabling the engine changes neither
+the front nor the record of released bundles (section 4.4).
 
 A probe observes a prefix of its bank's insert stream, which holds at least
 every insert of CUs before its own. Any later insert is a position that the
@@ -160,16 +162,19 @@ with its eviction. The release path is at least one cycle longer than the
 insert path, so the probe of CU ``k`` reaches its bank after the last insert
 of CU ``k-1``.
 
-A bundle released with the front unknown, which happens only after a core
-reset, has no visibility guarantee. It is the first bundle after the reset,
-or one that the rule above releases while the probe input is stopped. Such a
-bundle may miss inserts of the CU before it, and at a frame change it may
-match entries of the old frame. Every other bundle follows the rule above,
-and until the next frame start it sees only inserts made since the reset.
-When the reset has discarded the start bundle of CU ``k``, the engine cannot
-tell that CU ``k`` starts a frame, so the bundles of CU ``k`` may also match
-blocks of the old frame that were inserted after the reset, until the start
-block's own clear (section 4.3).
+After a core reset that no start bundle has followed, the bundles of the
+first CU released with the front unknown have no visibility guarantee
+towards the CU before them: they may miss its inserts that are accepted
+after the reset. When the reset has discarded the start bundle of a frame,
+the engine cannot tell that the frame has started, so every bundle of that
+frame released ahead of its start block may also match blocks of the old
+frame that were inserted after the reset. The start block's own clear
+removes them before the first insert of the new frame (section 4.3). The
+bundles of a first CU that starts a frame against the unknown front keep
+the guarantee, since every block of an earlier CU stays out of the table
+after that clear: they see no entry of the old frame and every insert of
+the new frame before them. Every other bundle follows the rule above, and
+until the next frame start it sees only inserts made since the reset.
 
 4.2 Forwarding
 --------------
@@ -191,8 +196,9 @@ the bundle with ``probe_start`` of CU ``k`` reaches the sequencer, the
 sequencer waits until the front has reached ``k-1`` and every result of
 earlier bundles has been delivered. It then dispatches the clear to every
 bank in the insert slot, applies the settings shadow, loads the front with
-``k-1`` and releases the bundle. As the first bundle after a core reset, it
-waits for no front, and it leaves the front unknown (section 4.1).
+``k-1`` and releases the bundle. As a bundle of the first CU after a core
+reset that finds the front unknown, it waits for no front, and it leaves the
+front unknown (section 4.1).
 
 The recon block with ``recon_start`` of CU ``k`` (the start block) waits at
 the recon input until a bundle of CU ``k`` or later has been released since

@@ -233,7 +233,7 @@ other seven runs were not run from a random state.
 2.1 Ordering cases
 ------------------
 
-The message model (Hash Match Engine: Ordering Models, section 5) found four
+The message model (Hash Match Engine: Ordering Models, section 5) found five
 faults of the ordering rules at a core reset or an enable. Each has a case of
 its own, which leaves the engine drained before it starts. The cases are
 listed in the following table.
@@ -265,6 +265,14 @@ listed in the following table.
        start block arrives, then the bundle of the CU after it.
      - The start block passes, traffic completes, and the bundle finds none
        of the old CU's blocks.
+   * - ``FAULT_FIRST_CU_WAITS``
+     - ``core_reset``
+     - Core reset after CU 0 and CU 1 ended. The first CU then sends two
+       bundles with lanes 0 and 5 at consecutive edges, as CU 100 behind a
+       start bundle or as CU 2 going on, and mode decision offers its
+       blocks only once the four results have come.
+     - Each result within 20 cycles of its bundle with no candidate, then
+       a later CU finds the first CU's blocks.
    * - ``FAULT_ENABLE_FORGETS``
      - ``bist``
      - One result lane is stalled until a bundle with seven lanes on that

@@ -52,7 +52,11 @@ foreach line [lrange [split $annotation \n] 1 end] {
     continue
   }
   incr listed
+  # An unused input port has no wire in the extraction
   set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
   if {![llength $pin]} {
     error "unannotated driver $name not found in the design"
   }

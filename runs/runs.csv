@@ -117,3 +117,9 @@ ci-trial-85f6871,85f6871 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOM
 top_route_9a,85f6871 + port balance walking back one more single-load gate (not kept),hme_top,final,0.0041,0,0.0111,,0,,,"trial: entry 0 gate end +5.7 ps in the flow; fix-slack: command's setup at SS -0.46 ps on slice 3's output gate enable, so the change was not kept"
 hme_release_7/hme_bank,85f6871 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed; power over the virus's steady section 63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20"
 hme_release_7/hme_top,85f6871 (fresh clone),hme_top,signoff,-0.0036,-0.0036,0.0103,,0,54551,,"SIGNOFF FAIL 27 passed, slack failed (setup -3.6 ps at SS, one end), ir open (2.13% and 1.98% against 1.8%) in 7,413 s; mutants 28/30 and 19/20; RELEASE FAIL: 1 failed, 1 open of 10 steps after 10,187 s; handoff, activity (ratio 2.03 top, 2.17 bank) and reports in the same clone"
+top_route_10,d3b78cc,hme_top,final,-0.0502,-0.1459,0.0106,,0,,,"sequencer with the first-CU release rule, router's extraction: slice 2's entry gates -17 ps after the setup stage, -50 ps after the balance moved each end's driving buffer beside its gate and left an OAI21x1 on the long wire"
+top_route_11,682bbc5 + chain moves (working tree),hme_top,final,-0.0223,-0.0657,0.0101,,0,,,"routed stages on sign-off's extraction; moving the OAI21 and its buffer beside slice 2's entry gates gave -22.2 ps against -17.6 ps, kept by a slack read after the move"
+top_route_12,3bd18f5,hme_top,final,0.0113,0,0.0113,,0,,,"two BUFx2 ahead of every result slice entry gate's clock pin (48 cells); no port move needed; flat 16/16 (setup SS +23.9 ps, hold FF +7.8 ps, skew 108.6 ps)"
+mutants-top-10,8b0ec7b (bench worktree at the same content),hme_top,own,,,,,,,,"own mutant check with the two first-CU cases: 16 of 19 killed, 2 proved equivalent, seq_front_priority survives (listed)"
+core-reset-first-cu-1,bfb96f5 and 8b0ec7b,hme_top,bench,,,,,,,,"the two first-CU cases fail on bfb96f5 (bundles of CU 100 and the second bundle of CU 2 not answered in 5,000 cycles) and pass with d3b78cc; bench-seeds 12 of 12 at seed 2 and 48 of 48 at seeds 3 to 6"
+model-first-cu-1,2b37277,model,model,,,,,,,,"make model: 5,750,472 states, no deadlock, data property holds (155 s, 2 threads); FAULT_FIRST_CU_WAITS deadlocks in 8 steps with HOLD_SLOTS=2; FAULT_CUT_OWN_CU_ONLY fails the data property in 17 steps"

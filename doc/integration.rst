@@ -66,9 +66,9 @@ typical only, so every figure of a path that touches it is an estimate, at
 every corner of both levels. The macro's placeholder energy tables are
 left out of the power view, and each macro counts 3 mW.
 
-The SPEF is extracted from the final database in each corner's session.
-The kit has one set of extraction rules, so the three files hold the same
-parasitics, apart from the last digit of a few values.
+The SPEF of every corner is that of the final database, extracted with the
+extractor and cut resistances that sign-off uses. The kit has one set of
+extraction rules, so the three files are the same.
 
 The SDC of each mode is the mode's constraints read on the routed database
 with the SS parasitics and written out whole. The port budgets count from

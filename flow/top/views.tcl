@@ -20,9 +20,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_design_context
 
+# The final stage's parasitics come from the extractor that sign-off runs,
+# and the kit has one set of rules, so every corner takes that file.
 set view $results_dir/views/$::env(DESIGN)_$::env(VIEW_TAG)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $view.spef
+file copy -force $results_dir/6_2_final.spef $view.spef
 read_spef $view.spef
 
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_TAG) -cell_name $::env(DESIGN) $view.lib

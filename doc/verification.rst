@@ -594,6 +594,30 @@ also proved equal by the checker, because the element is likewise read only
 while BIST runs, so it cannot serve as the negative run. Only the scan
 chains, which are held in functional mode, can show the address.
 
+The sequencer of the first-CU release rule (commit d3b78cc) changed the
+numbering of the check's mutants. In run hme_release_8 it caught 28 of 30
+in the main draw and 18 of 20 in the control draw, and its survivors were
+18, 24, 94 and 106. Survivor 106 makes the change of survivor 105 above
+(``rtl/hme_bucket_table.v``, line 89, in bank 2), so ``make
+prove-survivor-105`` covers it.
+
+Survivor 94 holds bit 1 of ``pointer + 2'd1`` at 0 in the next state that
+bank 0's result slice forms for no beat and no pop (``state_idle``,
+``rtl/hme_result_slice.v``, line 63). Without a beat the write pointer does
+not step, and the read pointer steps only when the output register is free
+and the buffer holds a beat. The output register is free without a pop only
+while ``out_valid`` is 0, and the buffer is then empty, since a beat that
+finds an empty buffer and a free register goes straight to the register. So
+neither step of that state is ever taken. The check names the adder but not
+the call, so ``make prove-survivor-94`` writes one copy of the slice with the
+read step mutated and one with the write step mutated, each only in
+``state_idle`` (``tb/formal/slice_mutant.py``), and the equivalence checker
+proves each equal to the committed slice in both directions from a reset of
+one cycle, in about one second each. The negative run ``make
+prove-survivor-94-negative`` mutates the read step in the state formed for a
+pop without a beat, where the buffer is read, and the checker finds a
+difference at ``result_beat`` in frame 14.
+
 The top's own modules are also checked by a table of nineteen hand-chosen
 mutants (``tb/mutants/top_mutants.txt``, ``make mutants-top``). Each mutant
 is killed by the first run that ends with ``BENCH FAIL``. A build error, a

@@ -158,9 +158,9 @@ SDC
     step release_space release_space_stops
     step bench_seeds make bench-seeds
     step bench_seeds_negative make bench-seeds-negative
-    step prove_survivors make prove-survivor-18 prove-survivor-24 prove-survivor-105
+    step prove_survivors make prove-survivor-18 prove-survivor-24 prove-survivor-94 prove-survivor-105
     step prove_survivors_negative make prove-survivor-18-negative prove-survivor-24-negative \
-        prove-survivor-105-negative
+        prove-survivor-94-negative prove-survivor-105-negative
     step function_bank signoff_step "$OUT/function_bank" signoff/hme_bank.toml -j "$JOBS" \
         --only lock,design,bench,mutants --out build/signoff/ci-hme_bank-function
     step function_top signoff_step "$OUT/function_top" signoff/hme_top.toml -j "$JOBS" \

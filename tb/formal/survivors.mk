@@ -139,3 +139,48 @@ prove-survivor-24-negative:
 	$(call formal_refuted,$(SURVIVORS)/24_negative/bank)
 	$(call formal_refuted,$(SURVIVORS)/24_negative/pipeline)
 	$(call formal_refuted,$(SURVIVORS)/24_negative/sorter)
+
+# ----------------------------------------------------------------------------
+# Survivor 94: pointer step of a result slice with neither beat nor pop
+# ----------------------------------------------------------------------------
+# The mutant holds bit 1 of 'pointer + 2'd1' at 0 in the next state formed
+# for no beat and no pop (state_idle) of bank 0's slice. That state holds
+# two steps, of the read and of the write pointer, and the draw names only
+# the adder, so each is proved alone.
+S94_RTL          = rtl/hme_result_slice.v rtl/hme_clock_gate.v
+
+# $(call s94_copies,SRC,STATE,STEP) writes the slice with STEP (read or
+# write) mutated in STATE
+define s94_copies
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(S94_RTL) $(1)/
+	@python3 tb/formal/slice_mutant.py --state $(2) --step $(3) rtl/hme_result_slice.v \
+	  > $(1)/hme_result_slice_mutant.v
+endef
+
+S94_GOLDEN       = hme_result_slice.v hme_clock_gate.v
+S94_MUTANT       = hme_result_slice_mutant.v hme_clock_gate.v
+
+# $(call s94_prove,NAME,STATE,STEP) checks both directions
+define s94_prove
+	$(call s94_copies,$(SURVIVORS)/$(1)/src,$(2),$(3))
+	$(call survivor_check,$(SURVIVORS)/$(1)/forward,hme_result_slice,hme_result_slice_mutant,reset_n=0,none,$(addprefix $(SURVIVORS)/$(1)/src/,$(S94_GOLDEN)),$(addprefix $(SURVIVORS)/$(1)/src/,$(S94_MUTANT)))
+	$(call survivor_check,$(SURVIVORS)/$(1)/backward,hme_result_slice_mutant,hme_result_slice,reset_n=0,none,$(addprefix $(SURVIVORS)/$(1)/src/,$(S94_MUTANT)),$(addprefix $(SURVIVORS)/$(1)/src/,$(S94_GOLDEN)))
+endef
+
+.PHONY: prove-survivor-94 prove-survivor-94-negative
+
+prove-survivor-94:
+	$(call s94_prove,94_read,state_idle,read)
+	$(call s94_prove,94_write,state_idle,write)
+	$(call survivor_equal,$(SURVIVORS)/94_read/forward)
+	$(call survivor_equal,$(SURVIVORS)/94_read/backward)
+	$(call survivor_equal,$(SURVIVORS)/94_write/forward)
+	$(call survivor_equal,$(SURVIVORS)/94_write/backward)
+
+# Negative run: the same read step mutated where the output is taken, so the
+# buffer is read, and the checker must show a difference.
+prove-survivor-94-negative:
+	$(call s94_copies,$(SURVIVORS)/94_negative/src,state_taken,read)
+	$(call survivor_check,$(SURVIVORS)/94_negative/forward,hme_result_slice,hme_result_slice_mutant,reset_n=0,none,$(addprefix $(SURVIVORS)/94_negative/src/,$(S94_GOLDEN)),$(addprefix $(SURVIVORS)/94_negative/src/,$(S94_MUTANT)))
+	$(call survivor_differs,$(SURVIVORS)/94_negative/forward)

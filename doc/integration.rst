@@ -96,7 +96,7 @@ failing on an abstract with one pin moved to another edge and on one with
 a pin moved to another layer.
 
 The read-back of the views written from the routed databases of run
-``hme_release_7`` (``make handoff`` in its clone) gave the results in the
+``hme_release_8`` (``make handoff`` in its clone) gave the results in the
 following table. The negative run was made on the views of run
 ``hme_release_2``.
 
@@ -107,8 +107,8 @@ Signal pins, edge, layer, span  3,309 pins, 6 table rows  every pin as in the ta
 Outline and obstructions        M1 to M7                  520.56 x 260.28 um, closed
 Supply pins under the bumps     28 VDD, 27 VSS bumps      60 and 67 pieces on M9
 Port names                      LEF, netlist, SS and FF   3,309 ports in each
-Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 2.5 ps
-Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 2.7 ps
+Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 4.3 ps
+Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 3.0 ps
 Negative run                    pin moved to the south    fails, as it must
                                 edge, pin moved to M6
 =============================== ========================= ===========================
@@ -155,24 +155,26 @@ cannot change them, and the sign-off configuration declares these arcs as
 a crossing with that reason.
 
 The clock arrivals at the engine's registers, measured in run
-hme_release_7 with the extracted wires, are listed in the following table
+hme_release_8 with the extracted wires, are listed in the following table
 in ns. They are the top's own registers, and the banks' clock pins are
-not counted.
+not counted. The clock pin of every result slice entry gate takes two
+buffers more than the other gates, so that the enable from ``result_ready``
+has more time, and the flip-flops behind those gates are clocked later.
 
 ======= ============ ====== ======= ======= ======= =======
 Corner  Clock        Sinks  Minimum Mean    Maximum Skew
 ======= ============ ====== ======= ======= ======= =======
-SS      ``core_clk`` 18,661 0.4698  0.4964  0.5216  0.0518
-SS      ``ring_clk`` 264    0.2219  0.2236  0.2284  0.0065
-TT      ``core_clk`` 18,661 0.3525  0.3741  0.3951  0.0426
-TT      ``ring_clk`` 264    0.1594  0.1615  0.1687  0.0093
-FF      ``core_clk`` 18,661 0.2869  0.3062  0.3265  0.0396
-FF      ``ring_clk`` 264    0.1249  0.1273  0.1355  0.0106
+SS      ``core_clk`` 18,661 0.4730  0.5030  0.5671  0.0941
+SS      ``ring_clk`` 264    0.2288  0.2316  0.2393  0.0106
+TT      ``core_clk`` 18,661 0.3539  0.3767  0.4234  0.0695
+TT      ``ring_clk`` 264    0.1662  0.1685  0.1757  0.0095
+FF      ``core_clk`` 18,661 0.2873  0.3063  0.3426  0.0553
+FF      ``ring_clk`` 264    0.1313  0.1338  0.1402  0.0089
 ======= ============ ====== ======= ======= ======= =======
 
 Across the hierarchy, flat timing of both netlists with every bank on its
-own parasitics read a skew of 56.4 ps at SS over 78,645 ``core_clk``
-flip-flops, and 38.0 ps inside a bank (run hme_release_7).
+own parasitics read a skew of 108.6 ps at SS over 78,645 ``core_clk``
+flip-flops, and 38.0 ps inside a bank (run hme_release_8).
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
@@ -215,32 +217,31 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the release layout (run hme_release_7, whose top layout
-is that of run top_route_8) are listed in the following table, from its chain
-report and that of the bank. The span is that of the top's share without
-its last flip-flop. The north half lies at y 126 to 159 um and the south
-half at y 101 to 131 um.
+The chains of the release layout (run hme_release_8) are listed in the
+following table, from its chain report and that of the bank. The span is
+that of the top's share without its last flip-flop. The north half lies at
+y 125 to 159 um and the south half at y 101 to 129 um.
 
 ====== ============ ============== ====== ====== ====== ======= =================
 Chain  Clock        Bank, chain    Bank   Top    Total  Inverts Span, x (um)
 ====== ============ ============== ====== ====== ====== ======= =================
-0      ``core_clk`` ``u_bank0``, 0 3,749  1,165  4,914  no      North, 14 to 83
-1      ``core_clk`` ``u_bank0``, 1 3,749  1,166  4,915  yes     North, 83 to 161
-2      ``core_clk`` ``u_bank1``, 0 3,749  1,166  4,915  yes     North, 161 to 202
-3      ``core_clk`` ``u_bank1``, 1 3,749  1,166  4,915  yes     North, 202 to 260
-4      ``core_clk`` ``u_bank2``, 0 3,749  1,166  4,915  yes     North, 260 to 310
-5      ``core_clk`` ``u_bank2``, 1 3,749  1,165  4,914  no      North, 310 to 361
-6      ``core_clk`` ``u_bank3``, 0 3,749  1,165  4,914  no      North, 361 to 400
-7      ``core_clk`` ``u_bank3``, 1 3,749  1,166  4,915  yes     North, 400 to 477
-8      ``core_clk`` ``u_bank4``, 0 3,749  1,166  4,915  yes     South, 12 to 80
-9      ``core_clk`` ``u_bank4``, 1 3,749  1,165  4,914  no      South, 80 to 161
-10     ``core_clk`` ``u_bank5``, 0 3,749  1,165  4,914  no      South, 161 to 220
-11     ``core_clk`` ``u_bank5``, 1 3,749  1,166  4,915  yes     South, 220 to 260
-12     ``core_clk`` ``u_bank6``, 0 3,749  1,166  4,915  yes     South, 260 to 302
-13     ``core_clk`` ``u_bank6``, 1 3,749  1,166  4,915  yes     South, 302 to 360
-14     ``core_clk`` ``u_bank7``, 0 3,749  1,166  4,915  yes     South, 361 to 442
-15     ``core_clk`` ``u_bank7``, 1 3,749  1,166  4,915  yes     South, 442 to 499
-16     ``ring_clk`` \-             0      244    244    no      Ring node, 9 to 35
+0      ``core_clk`` ``u_bank0``, 0 3,749  1,165  4,914  no      North, 15 to 83
+1      ``core_clk`` ``u_bank0``, 1 3,749  1,166  4,915  yes     North, 83 to 158
+2      ``core_clk`` ``u_bank1``, 0 3,749  1,166  4,915  yes     North, 158 to 199
+3      ``core_clk`` ``u_bank1``, 1 3,749  1,166  4,915  yes     North, 199 to 261
+4      ``core_clk`` ``u_bank2``, 0 3,749  1,166  4,915  yes     North, 261 to 310
+5      ``core_clk`` ``u_bank2``, 1 3,749  1,165  4,914  no      North, 310 to 360
+6      ``core_clk`` ``u_bank3``, 0 3,749  1,165  4,914  no      North, 360 to 402
+7      ``core_clk`` ``u_bank3``, 1 3,749  1,166  4,915  yes     North, 402 to 477
+8      ``core_clk`` ``u_bank4``, 0 3,749  1,166  4,915  yes     South, 13 to 80
+9      ``core_clk`` ``u_bank4``, 1 3,749  1,165  4,914  no      South, 80 to 158
+10     ``core_clk`` ``u_bank5``, 0 3,749  1,165  4,914  no      South, 160 to 219
+11     ``core_clk`` ``u_bank5``, 1 3,749  1,166  4,915  yes     South, 219 to 261
+12     ``core_clk`` ``u_bank6``, 0 3,749  1,166  4,915  yes     South, 261 to 303
+13     ``core_clk`` ``u_bank6``, 1 3,749  1,166  4,915  yes     South, 303 to 359
+14     ``core_clk`` ``u_bank7``, 0 3,749  1,166  4,915  yes     South, 361 to 443
+15     ``core_clk`` ``u_bank7``, 1 3,749  1,166  4,915  yes     South, 443 to 499
+16     ``ring_clk`` \-             0      244    244    no      Ring node, 9 to 32
 ====== ============ ============== ====== ====== ====== ======= =================
 
 Each bank's 7,498 flip-flops form its two chains, and the bank has no
@@ -408,17 +409,17 @@ The macro has no power model. Its Liberty view is used without the
 placeholder energy tables, and each macro counts 3 mW with both ports busy,
 which is an estimate. Every power and drop figure below rests on it. The top
 counts each bank as a macro of 63.59 mW, the bank's own sign-off figure at
-the virus (run bank-power-window, and again in run hme_release_7), so that
+the virus (run bank-power-window, and again in run hme_release_8), so that
 the top's drop analysis draws the banks' current at their landing points.
 The power of each level at the virus is listed in the following table (run
-hme_release_7).
+hme_release_8).
 
 ========== ========== ============= ======= ======= =======
 Level      Sequential Combinational Clock   Macros  Total
            (mW)       (mW)          (mW)    (mW)    (mW)
 ========== ========== ============= ======= ======= =======
 hme_bank   20.31      13.86         4.79    24.63   63.59
-hme_top    30.48      97.69         9.78    508.72  646.67
+hme_top    31.25      99.95         10.10   508.72  650.03
 ========== ========== ============= ======= ======= =======
 
 The bank's macro group reads 24.63 mW, which is 0.63 mW above eight times
@@ -431,7 +432,7 @@ so the limit there is 3% / 1.25 = 2.4% of 0.70 V. The top's analysis feeds
 each bank at the same landing points that are the sources of the bank's own
 analysis, so the two drops add. The 2.4% is shared as 0.6% in a bank and
 1.8% at the top. The drops are listed in the following table (run
-hme_release_7).
+hme_release_8).
 
 ========== ====== ======= ======= ======== ======================================
 Level      Rail   Limit   Drop    Drop     Worst instance
@@ -439,21 +440,19 @@ Level      Rail   Limit   Drop    Drop     Worst instance
 ========== ====== ======= ======= ======== ======================================
 hme_bank   VDD    0.6     0.42    2.97     ``clkbuf_leaf_4__08032_``
 hme_bank   VSS    0.6     0.46    3.21     ``rebuffer1737``
-hme_top    VDD    1.8     2.13    14.9     ``output24343``
-hme_top    VSS    1.8     1.98    13.9     ``rebuffer31619``
+hme_top    VDD    1.8     2.45    17.2     ``rebuffer32056``
+hme_top    VSS    1.8     2.33    16.3     ``rebuffer32057``
 ========== ====== ======= ======= ======== ======================================
 
 The top misses its share on both rails. Its worst cells are the output
-buffers of the result ports in the spine's southern rows, below the
-spine's first M6 strap, and the spine's middle rows reach 13 mV. The worst
-drops of the two levels add to 2.55% on VDD and 2.44% on VSS at the virus
-power, or 3.19% and 3.05% at 1.25 times it, against 3%. A spine cell's
-supply does not pass through a bank's grid, so the worst drop that one
-cell sees is the top's figure, 2.66% at 1.25 times the virus power, but
-the shares add by the specification's rule, and the limit is therefore
-not met. ``signoff/pending`` lists the top's drop. The percentages are of
-the typical supply of 0.70 V. No drop was computed at the slow corner's
-0.63 V.
+buffers of lane 6's result ports in the spine's lowest row, below the
+spine's first M6 strap. The worst drops of the two levels add to 2.87% on
+VDD and 2.79% on VSS at the virus power, or 3.59% and 3.49% at 1.25 times
+it, against 3%. A spine cell's supply does not pass through a bank's grid,
+so the worst drop that one cell sees is the top's figure, which alone is
+3.07% on VDD at 1.25 times the virus power, so the limit is not met either
+way. ``signoff/pending`` lists the top's drop. The percentages are of the
+typical supply of 0.70 V. No drop was computed at the slow corner's 0.63 V.
 
 5.1 Activity files
 ------------------
@@ -470,13 +469,13 @@ every pin is annotated. The results are listed in the following table.
 ========================= ======== ========== ================
 File                      Size     Pins       Cell power (mW)
 ========================= ======== ========== ================
-``hme_top_virus.vcd``     1,732 MB 1,306,611  346.02
-``hme_top_workload.vcd``  734 MB   1,306,611  170.38
+``hme_top_virus.vcd``     1,739 MB 1,312,163  349.65
+``hme_top_workload.vcd``  738 MB   1,312,163  171.49
 ``hme_bank_virus.vcd``    147 MB   119,217    33.21
-``hme_bank_workload.vcd`` 57 MB    119,217    15.30
+``hme_bank_workload.vcd`` 57 MB    119,217    15.32
 ========================= ======== ========== ================
 
-The virus draws 2.03 times the cell power of the workload at the top and
+The virus draws 2.04 times the cell power of the workload at the top and
 2.17 times in the bank, against at least 1.4. The window of these files
 lies inside the virus's steady section, over which the sign-off averages
 the bank's cells at 38.96 mW (the total less the macro group). The two

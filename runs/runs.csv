@@ -127,3 +127,4 @@ ci-trial-477b6e9,477b6e9 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOM
 hme_release_8/hme_bank,477b6e9 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed in 3,175 s; power over the virus's steady section 63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20"
 hme_release_8/hme_top,477b6e9 (fresh clone),hme_top,signoff,0.0115,0,0.0113,,0,54572,,"SIGNOFF OPEN 28 passed, ir open (2.45% and 2.33% against 1.8%, worst at lane 6's result port buffers) in 9,547 s; setup at SS met; mutants 28/30 and 18/20 (survivors 18, 24, 94, 106); RELEASE OPEN: 2 of 10 steps open after 12,819 s; handoff (190 read-back checks), activity (ratio 2.04 top, 2.17 bank) and reports in the same clone"
 prove-survivor-94,0e22429,hme_top,proof,,,,,,,,"equivalence proof of sign-off survivor 94 (result slice pointer step in state_idle), read and write steps each in both directions: equivalent; negative run (read step mutated in state_taken) differs at result_beat in frame 14"
+ci-trial-b0c925c,b0c925c (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, alone: 34 of 34 steps passed in 2,413 s, with the proof of survivor 94 and its negative run in the survivor steps"

@@ -10,13 +10,16 @@ Run hme_release_8: make signoff from a fresh clone
 =====
 
 ``make signoff SIGNOFF_ARGS=--record`` ran once, without a stop, in a
-fresh clone of commit 477b6e9 with an empty ``build/``, on 8 layout threads
+fresh clone of commit 6143e77 with an empty ``build/``, on 8 layout threads
 and 4 sign-off jobs. A CI trial ran beside it for its first 35 minutes. It
 started with 120 GB free and ended with ``RELEASE OPEN: 2 of 10 steps
 open, listed in signoff/pending`` and exit code 1 after 12,819 s. An earlier start on
-commit 8bbbf86 was cut off when the machine restarted, with the top's
+commit 953b9c3 was cut off when the machine restarted, with the top's
 sign-off unfinished and the build folder lost, so every stage ran again
-here. The steps ended as listed in the following table
+here. The clone and both CI trials of this release were made before the
+branch names in three merge messages of the history were renamed, when
+commits 6143e77 and da58239 were named 477b6e9 and b0c925c. Their trees
+are the same. The steps ended as listed in the following table
 (``build/release/summary.txt``).
 
 ================= ======= ======== ===============================================

@@ -119,12 +119,12 @@ hme_release_7/hme_bank,85f6871 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0
 hme_release_7/hme_top,85f6871 (fresh clone),hme_top,signoff,-0.0036,-0.0036,0.0103,,0,54551,,"SIGNOFF FAIL 27 passed, slack failed (setup -3.6 ps at SS, one end), ir open (2.13% and 1.98% against 1.8%) in 7,413 s; mutants 28/30 and 19/20; RELEASE FAIL: 1 failed, 1 open of 10 steps after 10,187 s; handoff, activity (ratio 2.03 top, 2.17 bank) and reports in the same clone"
 top_route_10,d3b78cc,hme_top,final,-0.0502,-0.1459,0.0106,,0,,,"sequencer with the first-CU release rule, router's extraction: slice 2's entry gates -17 ps after the setup stage, -50 ps after the balance moved each end's driving buffer beside its gate and left an OAI21x1 on the long wire"
 top_route_11,682bbc5 + chain moves (working tree),hme_top,final,-0.0223,-0.0657,0.0101,,0,,,"routed stages on sign-off's extraction; moving the OAI21 and its buffer beside slice 2's entry gates gave -22.2 ps against -17.6 ps, kept by a slack read after the move"
-top_route_12,3bd18f5,hme_top,final,0.0113,0,0.0113,,0,,,"two BUFx2 ahead of every result slice entry gate's clock pin (48 cells); no port move needed; flat 16/16 (setup SS +23.9 ps, hold FF +7.8 ps, skew 108.6 ps)"
-mutants-top-10,8b0ec7b (bench worktree at the same content),hme_top,own,,,,,,,,"own mutant check with the two first-CU cases: 16 of 19 killed, 2 proved equivalent, seq_front_priority survives (listed)"
-core-reset-first-cu-1,bfb96f5 and 8b0ec7b,hme_top,bench,,,,,,,,"the two first-CU cases fail on bfb96f5 (bundles of CU 100 and the second bundle of CU 2 not answered in 5,000 cycles) and pass with d3b78cc; bench-seeds 12 of 12 at seed 2 and 48 of 48 at seeds 3 to 6"
-model-first-cu-1,2b37277,model,model,,,,,,,,"make model: 5,750,472 states, no deadlock, data property holds (155 s, 2 threads); FAULT_FIRST_CU_WAITS deadlocks in 8 steps with HOLD_SLOTS=2; FAULT_CUT_OWN_CU_ONLY fails the data property in 17 steps"
-ci-trial-477b6e9,477b6e9 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME beside the release run hme_release_8: 34 of 34 steps passed in about 35 minutes (08:06 to 08:41), with the layouts from an empty build folder"
-hme_release_8/hme_bank,477b6e9 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed in 3,175 s; power over the virus's steady section 63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20"
-hme_release_8/hme_top,477b6e9 (fresh clone),hme_top,signoff,0.0115,0,0.0113,,0,54572,,"SIGNOFF OPEN 28 passed, ir open (2.45% and 2.33% against 1.8%, worst at lane 6's result port buffers) in 9,547 s; setup at SS met; mutants 28/30 and 18/20 (survivors 18, 24, 94, 106); RELEASE OPEN: 2 of 10 steps open after 12,819 s; handoff (190 read-back checks), activity (ratio 2.04 top, 2.17 bank) and reports in the same clone"
-prove-survivor-94,0e22429,hme_top,proof,,,,,,,,"equivalence proof of sign-off survivor 94 (result slice pointer step in state_idle), read and write steps each in both directions: equivalent; negative run (read step mutated in state_taken) differs at result_beat in frame 14"
-ci-trial-b0c925c,b0c925c (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, alone: 34 of 34 steps passed in 2,413 s, with the proof of survivor 94 and its negative run in the survivor steps"
+top_route_12,269d95f,hme_top,final,0.0113,0,0.0113,,0,,,"two BUFx2 ahead of every result slice entry gate's clock pin (48 cells); no port move needed; flat 16/16 (setup SS +23.9 ps, hold FF +7.8 ps, skew 108.6 ps)"
+mutants-top-10,faf8303 (bench worktree at the same content),hme_top,own,,,,,,,,"own mutant check with the two first-CU cases: 16 of 19 killed, 2 proved equivalent, seq_front_priority survives (listed)"
+core-reset-first-cu-1,bfb96f5 and faf8303,hme_top,bench,,,,,,,,"the two first-CU cases fail on bfb96f5 (bundles of CU 100 and the second bundle of CU 2 not answered in 5,000 cycles) and pass with d3b78cc; bench-seeds 12 of 12 at seed 2 and 48 of 48 at seeds 3 to 6"
+model-first-cu-1,399b9bf,model,model,,,,,,,,"make model: 5,750,472 states, no deadlock, data property holds (155 s, 2 threads); FAULT_FIRST_CU_WAITS deadlocks in 8 steps with HOLD_SLOTS=2; FAULT_CUT_OWN_CU_ONLY fails the data property in 17 steps"
+ci-trial-6143e77,6143e77 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME beside the release run hme_release_8: 34 of 34 steps passed in about 35 minutes (08:06 to 08:41), with the layouts from an empty build folder"
+hme_release_8/hme_bank,6143e77 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed in 3,175 s; power over the virus's steady section 63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20"
+hme_release_8/hme_top,6143e77 (fresh clone),hme_top,signoff,0.0115,0,0.0113,,0,54572,,"SIGNOFF OPEN 28 passed, ir open (2.45% and 2.33% against 1.8%, worst at lane 6's result port buffers) in 9,547 s; setup at SS met; mutants 28/30 and 18/20 (survivors 18, 24, 94, 106); RELEASE OPEN: 2 of 10 steps open after 12,819 s; handoff (190 read-back checks), activity (ratio 2.04 top, 2.17 bank) and reports in the same clone"
+prove-survivor-94,9d4f347,hme_top,proof,,,,,,,,"equivalence proof of sign-off survivor 94 (result slice pointer step in state_idle), read and write steps each in both directions: equivalent; negative run (read step mutated in state_taken) differs at result_beat in frame 14"
+ci-trial-da58239,da58239 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, alone: 34 of 34 steps passed in 2,413 s, with the proof of survivor 94 and its negative run in the survivor steps"

@@ -453,7 +453,9 @@ inside the bank for a pin-to-flop path.
 The banks route signals to M6 and the top to M7, and M8 and M9 carry power.
 A bank has M1 rails, M5 straps over the cells and over each macro's M4 supply
 pins, and M6 straps that are its supply pins. The top has M7 straps that land
-on the banks' M6, and wide M8 and M9 straps. Bumps at 50 um pitch, alternating
+on the banks' M6, and wide M8 and M9 straps. In the spine it repeats the
+bank's rails and M5 and M6 straps, with one more M6 pair over the lowest
+rows, where the drivers of the result ports stand. Bumps at 50 um pitch, alternating
 VDD and VSS, over the whole outline are the top's supply sources. The bumps stand in
 11 columns and 5 rows centred on the die, and the nets alternate along both
 rows and columns, so that every bump has bumps of the other net on four

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 set ::clock_tree_built 1
-open_corner_stage 4_2_repair
+open_corner_stage 4_3_straps
 run_hook route_repair_settings required
 
 # Routing stops here on any overflow. The router writes the congestion

@@ -119,7 +119,8 @@ $(eval $(call top_stage,3_4_chains,scan_chains,$(TOP)/3_3_dplace.odb flow/common
 $(eval $(call top_stage,4_1_cts,clock_tree,$(TOP)/3_4_chains.odb $(ROUTE_COMMON) \
                                              flow/top/clock_report.tcl flow/common/report.tcl))
 $(eval $(call top_stage,4_2_repair,cts_repair,$(TOP)/4_1_cts.odb $(ROUTE_COMMON) flow/common/report.tcl))
-$(eval $(call top_stage,5_1_grt,global_route,$(TOP)/4_2_repair.odb $(ROUTE_COMMON) flow/common/report.tcl))
+$(eval $(call top_stage,4_3_straps,low_straps,$(TOP)/4_2_repair.odb))
+$(eval $(call top_stage,5_1_grt,global_route,$(TOP)/4_3_straps.odb $(ROUTE_COMMON) flow/common/report.tcl))
 $(eval $(call top_stage,5_2_route,detail_route,$(TOP)/5_1_grt.odb $(ROUTE_COMMON) flow/common/report.tcl))
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_route.odb $(ROUTE_COMMON) flow/common/report.tcl \
                                      flow/top/eco_route.tcl))

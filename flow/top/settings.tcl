@@ -56,6 +56,11 @@ set m6_width               0.288
 set m6_spacing             0.096
 set m6_pitch               5.4
 set m6_offset              0.513
+# One more M6 pair over the spine's lowest rows, which hold the result port
+# drivers (low_straps.tcl): the centres of its straps, power below ground,
+# since the ground straps of M5 begin a row higher.
+set m6_low_power           100.944
+set m6_low_ground          101.328
 # M7 crosses every bank at x = 2.7 + k x 10.8 (VDD) and 8.1 + k x 10.8
 # (VSS) in the bank's frame, the landing points of the bank's sign-off.
 # The core starts at the west edge of banks 0 and 4, so the offset is the

@@ -128,3 +128,7 @@ hme_release_8/hme_bank,6143e77 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0
 hme_release_8/hme_top,6143e77 (fresh clone),hme_top,signoff,0.0115,0,0.0113,,0,54572,,"SIGNOFF OPEN 28 passed, ir open (2.45% and 2.33% against 1.8%, worst at lane 6's result port buffers) in 9,547 s; setup at SS met; mutants 28/30 and 18/20 (survivors 18, 24, 94, 106); RELEASE OPEN: 2 of 10 steps open after 12,819 s; handoff (190 read-back checks), activity (ratio 2.04 top, 2.17 bank) and reports in the same clone"
 prove-survivor-94,9d4f347,hme_top,proof,,,,,,,,"equivalence proof of sign-off survivor 94 (result slice pointer step in state_idle), read and write steps each in both directions: equivalent; negative run (read step mutated in state_taken) differs at result_beat in frame 14"
 ci-trial-da58239,da58239 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, alone: 34 of 34 steps passed in 2,413 s, with the proof of survivor 94 and its negative run in the survivor steps"
+top_ir_2a,85f6871 (rebuilt),hme_top,final,0.0014,0,0.0111,,0,93347,14640.5,"release 1.0.1's top rebuilt on release 1.0.2's bank for comparison; figures of top_route_8; lane 6 ports driven by 31 BUFx6f, 19 BUFx3 and 74 BUFx2 (scripts/port_rows.py); WNS from the final stage with both corners"
+top_ir_2b,6143e77 + no entry-gate delay cells,hme_top,cts_repair,-0.0625,-0.9559,0.0100,,,,,"without the entry-gate delay cells the post-tree repair ends 62.5 ps short at the entry gates and drives lane 6's ports with LVT BUFx6f; not routed"
+top_ir_2c,6143e77 + low M6 pair in the grid stage,hme_top,final,0.0110,0,0.0091,,0,95224,14694.3,"side pins and placement moved; core_clk skew at SS 115.8 ps in the flow (94.2 before); set aside"
+top_ir_2d,c76d723,hme_top,final,0.0024,0,0.0103,,0,93273,14538.0,"low M6 pair after the post-tree repair (stage 4_3_straps); 4_2_repair.def identical to release 1.0.2's; skew SS 94.3 ps, port offset 32.8 ps; 13.4% SLVT; no router marker or wiring fault"

@@ -96,7 +96,7 @@ failing on an abstract with one pin moved to another edge and on one with
 a pin moved to another layer.
 
 The read-back of the views written from the routed databases of run
-``hme_release_8`` (``make handoff`` in its clone) gave the results in the
+``hme_release_9`` (``make handoff`` in its clone) gave the results in the
 following table. The negative run was made on the views of run
 ``hme_release_2``.
 
@@ -107,8 +107,8 @@ Signal pins, edge, layer, span  3,309 pins, 6 table rows  every pin as in the ta
 Outline and obstructions        M1 to M7                  520.56 x 260.28 um, closed
 Supply pins under the bumps     28 VDD, 27 VSS bumps      60 and 67 pieces on M9
 Port names                      LEF, netlist, SS and FF   3,309 ports in each
-Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 4.3 ps
-Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 3.0 ps
+Setup and hold arcs, SS         80 arcs at 20 ports       largest difference 4.4 ps
+Setup and hold arcs, FF         80 arcs at 20 ports       largest difference 3.6 ps
 Negative run                    pin moved to the south    fails, as it must
                                 edge, pin moved to M6
 =============================== ========================= ===========================
@@ -155,7 +155,7 @@ cannot change them, and the sign-off configuration declares these arcs as
 a crossing with that reason.
 
 The clock arrivals at the engine's registers, measured in run
-hme_release_8 with the extracted wires, are listed in the following table
+hme_release_9 with the extracted wires, are listed in the following table
 in ns. They are the top's own registers, and the banks' clock pins are
 not counted. The clock pin of every result slice entry gate takes two
 buffers more than the other gates, so that the enable from ``result_ready``
@@ -164,17 +164,17 @@ has more time, and the flip-flops behind those gates are clocked later.
 ======= ============ ====== ======= ======= ======= =======
 Corner  Clock        Sinks  Minimum Mean    Maximum Skew
 ======= ============ ====== ======= ======= ======= =======
-SS      ``core_clk`` 18,661 0.4730  0.5030  0.5671  0.0941
-SS      ``ring_clk`` 264    0.2288  0.2316  0.2393  0.0106
-TT      ``core_clk`` 18,661 0.3539  0.3767  0.4234  0.0695
-TT      ``ring_clk`` 264    0.1662  0.1685  0.1757  0.0095
-FF      ``core_clk`` 18,661 0.2873  0.3063  0.3426  0.0553
-FF      ``ring_clk`` 264    0.1313  0.1338  0.1402  0.0089
+SS      ``core_clk`` 18,661 0.4712  0.5040  0.5654  0.0942
+SS      ``ring_clk`` 264    0.2285  0.2313  0.2405  0.0121
+TT      ``core_clk`` 18,661 0.3530  0.3776  0.4228  0.0698
+TT      ``ring_clk`` 264    0.1665  0.1684  0.1771  0.0106
+FF      ``core_clk`` 18,661 0.2869  0.3070  0.3430  0.0562
+FF      ``ring_clk`` 264    0.1317  0.1338  0.1416  0.0099
 ======= ============ ====== ======= ======= ======= =======
 
 Across the hierarchy, flat timing of both netlists with every bank on its
-own parasitics read a skew of 108.6 ps at SS over 78,645 ``core_clk``
-flip-flops, and 38.0 ps inside a bank (run hme_release_8).
+own parasitics read a skew of 106.1 ps at SS over 78,645 ``core_clk``
+flip-flops, and 38.0 ps inside a bank (run hme_release_9).
 
 The port budgets that the chip must meet are those of the constraints:
 0.320 ns on ``recon_``, 0.290 ns on ``probe_``, 0.360 ns on ``result_``,
@@ -217,7 +217,7 @@ count to within one flip-flop, and the spine is not evenly filled, so their
 spans do not follow the bank edges. Chain 16 holds the flip-flops of the
 ring node alone, and no chain crosses between the clocks.
 
-The chains of the release layout (run hme_release_8) are listed in the
+The chains of the release layout (run hme_release_9) are listed in the
 following table, from its chain report and that of the bank. The span is
 that of the top's share without its last flip-flop. The north half lies at
 y 125 to 159 um and the south half at y 101 to 129 um.
@@ -409,17 +409,17 @@ The macro has no power model. Its Liberty view is used without the
 placeholder energy tables, and each macro counts 3 mW with both ports busy,
 which is an estimate. Every power and drop figure below rests on it. The top
 counts each bank as a macro of 63.59 mW, the bank's own sign-off figure at
-the virus (run bank-power-window, and again in run hme_release_8), so that
+the virus (run bank-power-window, and again in run hme_release_9), so that
 the top's drop analysis draws the banks' current at their landing points.
 The power of each level at the virus is listed in the following table (run
-hme_release_8).
+hme_release_9).
 
 ========== ========== ============= ======= ======= =======
 Level      Sequential Combinational Clock   Macros  Total
            (mW)       (mW)          (mW)    (mW)    (mW)
 ========== ========== ============= ======= ======= =======
 hme_bank   20.31      13.86         4.79    24.63   63.59
-hme_top    31.25      99.95         10.10   508.72  650.03
+hme_top    31.28      96.59         10.11   508.72  646.70
 ========== ========== ============= ======= ======= =======
 
 The bank's macro group reads 24.63 mW, which is 0.63 mW above eight times
@@ -432,7 +432,7 @@ so the limit there is 3% / 1.25 = 2.4% of 0.70 V. The top's analysis feeds
 each bank at the same landing points that are the sources of the bank's own
 analysis, so the two drops add. The 2.4% is shared as 0.6% in a bank and
 1.8% at the top. The drops are listed in the following table (run
-hme_release_8).
+hme_release_9).
 
 ========== ====== ======= ======= ======== ======================================
 Level      Rail   Limit   Drop    Drop     Worst instance
@@ -440,19 +440,22 @@ Level      Rail   Limit   Drop    Drop     Worst instance
 ========== ====== ======= ======= ======== ======================================
 hme_bank   VDD    0.6     0.42    2.97     ``clkbuf_leaf_4__08032_``
 hme_bank   VSS    0.6     0.46    3.21     ``rebuffer1737``
-hme_top    VDD    1.8     2.45    17.2     ``rebuffer32056``
-hme_top    VSS    1.8     2.33    16.3     ``rebuffer32057``
+hme_top    VDD    1.8     2.08    14.5     ``_061680_``
+hme_top    VSS    1.8     1.68    11.8     ``rebuffer10389``
 ========== ====== ======= ======= ======== ======================================
 
-The top misses its share on both rails. Its worst cells are the output
-buffers of lane 6's result ports in the spine's lowest row, below the
-spine's first M6 strap. The worst drops of the two levels add to 2.87% on
-VDD and 2.79% on VSS at the virus power, or 3.59% and 3.49% at 1.25 times
-it, against 3%. A spine cell's supply does not pass through a bank's grid,
-so the worst drop that one cell sees is the top's figure, which alone is
-3.07% on VDD at 1.25 times the virus power, so the limit is not met either
-way. ``signoff/pending`` lists the top's drop. The percentages are of the
-typical supply of 0.70 V. No drop was computed at the slow corner's 0.63 V.
+The top meets its share on VSS and misses it on VDD. Its worst VDD cells
+lie in the spine's middle rows at x = 366 um, y = 123.9 um, where the
+repair at global routing moved 17 inverters in and sized them up. The
+drivers of the result ports in the spine's lowest rows, which have an M6
+pair of their own under them, read 12.3 mV. The worst drops of the two
+levels add to 2.50% on VDD and 2.14% on VSS at the virus power, or 3.13%
+and 2.68% at 1.25 times it, against 3%. A spine cell's supply does not
+pass through a bank's grid, so the worst drop that one cell sees is the
+top's figure, 2.59% on VDD at 1.25 times the virus power, within the 3%
+rail limit; the sum of the two levels' worst drops, which the shared limit
+counts, is within it on VSS and not on VDD. ``signoff/pending`` lists the
+top's drop. The percentages are of the typical supply of 0.70 V. No drop was computed at the slow corner's 0.63 V.
 
 5.1 Activity files
 ------------------
@@ -469,13 +472,13 @@ every pin is annotated. The results are listed in the following table.
 ========================= ======== ========== ================
 File                      Size     Pins       Cell power (mW)
 ========================= ======== ========== ================
-``hme_top_virus.vcd``     1,739 MB 1,312,163  349.65
-``hme_top_workload.vcd``  738 MB   1,312,163  171.49
+``hme_top_virus.vcd``     1,737 MB 1,307,054  345.76
+``hme_top_workload.vcd``  737 MB   1,307,054  170.20
 ``hme_bank_virus.vcd``    147 MB   119,217    33.21
 ``hme_bank_workload.vcd`` 57 MB    119,217    15.32
 ========================= ======== ========== ================
 
-The virus draws 2.04 times the cell power of the workload at the top and
+The virus draws 2.03 times the cell power of the workload at the top and
 2.17 times in the bank, against at least 1.4. The window of these files
 lies inside the virus's steady section, over which the sign-off averages
 the bank's cells at 38.96 mW (the total less the macro group). The two

@@ -26,16 +26,16 @@ hme_top,bench_probe_rate,8
 hme_top,bench_random_probe_rate,6.3378
 hme_top,bench_virus_from_ns,353.787
 hme_top,bench_virus_to_ns,641.529
-hme_top,cell_area_um2,14837.8
+hme_top,cell_area_um2,14538
 hme_top,core_area_um2,29877.3
 hme_top,die_area_um2,135491
 hme_top,excepted_endpoints,5338
 hme_top,exceptions,20
-hme_top,hold_slack_ns,0.01127
+hme_top,hold_slack_ns,0.010255
 hme_top,max_delays_ns,7.714
 hme_top,period_ns,0.714
-hme_top,power_mw,650.029
-hme_top,setup_slack_ns,0.011472
+hme_top,power_mw,646.7
+hme_top,setup_slack_ns,0.003376
 hme_top,synth_cells,54572
 hme_top,timed_endpoints,82267
-hme_top,wire_length_um,1.32554e+06
+hme_top,wire_length_um,1.32604e+06

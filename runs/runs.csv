@@ -135,3 +135,4 @@ top_ir_2d,c76d723,hme_top,final,0.0024,0,0.0103,,0,93273,14538.0,"low M6 pair af
 ci-trial-c76d723,c76d723 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME beside the release run hme_release_9: 34 of 34 steps passed in 2,596 s, with the layouts from an empty build folder"
 hme_release_9/hme_bank,c76d723 (fresh clone),hme_bank,signoff,0.0290,0,0.0062,,0,22695,,"make signoff in one run: SIGNOFF PASS 28 passed in 3,531 s; figures of hme_release_8 unchanged (63.59 mW, drop 0.42% and 0.46%; mutants 30/30 and 20/20)"
 hme_release_9/hme_top,c76d723 (fresh clone),hme_top,signoff,0.0034,0,0.0103,,0,54572,,"SIGNOFF OPEN 28 passed, ir open on VDD (2.08% at inverters that the global-route repair moved to x = 366 um; VSS 1.68% within 1.8%) in 9,503 s; lane 6 port drivers 12.3 mV (17.2 before); setup SS +3.4 ps, hold FF +10.3 ps, port skew 32.8 ps; flat 16/16 (setup +9.3 ps, skew 106.1 ps); RELEASE OPEN: 2 of 10 steps open after 13,125 s; handoff (190 read-back checks, arcs 4.4 and 3.6 ps), activity (ratio 2.03 top, 2.17 bank) and reports in the same clone"
+ci-trial-7f842a2,7f842a2 (fresh clone),both,ci,,,,,,,,".ci/run with an empty HOME, alone, on the release records: 34 of 34 steps passed in 2,593 s"

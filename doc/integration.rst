@@ -455,7 +455,8 @@ pass through a bank's grid, so the worst drop that one cell sees is the
 top's figure, 2.59% on VDD at 1.25 times the virus power, within the 3%
 rail limit; the sum of the two levels' worst drops, which the shared limit
 counts, is within it on VSS and not on VDD. ``signoff/pending`` lists the
-top's drop. The percentages are of the typical supply of 0.70 V. No drop was computed at the slow corner's 0.63 V.
+top's drop. The percentages are of the typical supply of 0.70 V. No drop
+was computed at the slow corner's 0.63 V.
 
 5.1 Activity files
 ------------------

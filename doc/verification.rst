@@ -597,9 +597,9 @@ chains, which are held in functional mode, can show the address.
 The sequencer of the first-CU release rule (commit d3b78cc) changed the
 numbering of the check's mutants. In runs hme_release_8 and hme_release_9
 it caught 28 of 30 in the main draw and 18 of 20 in the control draw, and
-its survivors were 18, 24, 94 and 106. Survivor 106 makes the change of survivor 105 above
-(``rtl/hme_bucket_table.v``, line 89, in bank 2), so ``make
-prove-survivor-105`` covers it.
+its survivors were 18, 24, 94 and 106. Survivor 106 makes the change of
+survivor 105 above (``rtl/hme_bucket_table.v``, line 89, in bank 2), so
+``make prove-survivor-105`` covers it.
 
 Survivor 94 holds bit 1 of ``pointer + 2'd1`` at 0 in the next state that
 bank 0's result slice forms for no beat and no pop (``state_idle``,
